@@ -1,0 +1,14 @@
+// Two-input NAND in a clock path
+module csr_clock_nand2 (
+  input  logic a,
+  input  logic b,
+  output logic y
+);
+
+  sky130_fd_sc_hd__nand2_4 u_cell (
+    .A (a),
+    .B (b),
+    .Y (y)
+  );
+
+endmodule
