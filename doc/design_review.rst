@@ -1,0 +1,173 @@
+=====================================
+Ratnagiri-CSR design review findings
+=====================================
+
+The plan was reviewed twice before design work, by reviewers who had no part
+in it and worked from the requirements and the plan alone. Findings R1 to R11
+come from the first review and S1 to S4 from the second. Each row gives the
+case that fails, the fix now in the specification (or the reason for none),
+and the test or run that covers it. None of these tests or runs has been run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The bank paired sample k of a frame with h[k + 256m], but that sample
+       is 255 - k samples older than the frame's last, so every 256-tap block
+       ran backwards. A tone 0.25 bin off centre lost 4.2 dB and one 1.25
+       bins off was only 13 dB down. Bin-centred tones hide this.
+     - high
+     - Pair it with h[255 - k + 256m]. Port 1 reads address 255 - k for taps
+       0 to 3, port 0 reads address k for taps 4 to 7 with the halves swapped.
+     - model check test_r1_offbin_tones, bench run workload
+     - not yet run
+   * - R2
+     - With the NCO advancing by its whole frequency every cycle, a symmetric
+       prototype cancels itself half a bin off centre (-46.6 dB), so a
+       tracked chirp fades once per bin crossing.
+     - high
+     - Twiddle by whole bins per cycle, and apply the fraction once per frame
+       as a frame-phase rotation.
+     - model check test_r2_bin_sweep, bench run workload
+     - not yet run
+   * - R3
+     - The dechirp clock gate closed when no transform or stream was running,
+       which dropped the fill writes from frame 19 to 127 and stopped the
+       frame counter, so the next swap never came.
+     - high
+     - Run the fill path and the frame counter on the ungated clock, and open
+       the gate for a fill write too.
+     - RTL assertion that every fill write lands, bench run workload over two
+       spectra
+     - not yet run
+   * - R4
+     - Taking tap 0 from the history SRAM forces frame f - 1 to be computed
+       during frame f, which puts the frame sample 265 cycles or more after
+       its last sample, past the 256-cycle limit for a correction.
+     - medium
+     - Take tap 0 from the input register and discard the oldest slot's
+       read. Corrections now land 44 to 116 cycles after the frame's last
+       sample.
+     - RTL assertion of the correction latency on every frame, bench run
+       workload
+     - not yet run
+   * - R5
+     - The four largest bins are not the four strongest echoes. With echoes at
+       bins 20.5, 45, 70 and 90 they are bins 20, 21, 45 and 70, one echo
+       twice and the fourth lost.
+     - medium
+     - Report the four largest peaks, a peak being at least its left
+       neighbour and greater than its right, wrapping at the ends.
+     - model check test_r5_echo_between_bins, bench run workload
+     - not yet run
+   * - R6
+     - core_rst_n cleared the mux, so core_clk stopped, and the core's reset
+       synchronizer then waited for edges that never came. Every core access
+       hung. Resetting to an enabled side instead gave a 0.19 ns runt in
+       mode B.
+     - high
+     - Reset the mux to both sides off through its own synchronizers on clk_a
+       and clk_b, release the core two edges after the clock restarts, and
+       state the restart latency, minimum length and first accepted transfer.
+     - bench reset runs (minimum length, both modes, alone and together,
+       access in the first cycle after release), switch simulation with a
+       core reset inside
+     - not yet run
+   * - R7
+     - At the slow corner the port buffer, mux2, gate and or2 delay the
+       falling edge about 0.5 ns more than the rising one, so mode A's low
+       phase is 6.1 to 6.2 ns in every cycle, under the 6.5 ns minimum.
+     - high
+     - Combine the gated clocks with clock inverters and a NAND, add scan_clk
+       as a third gated input, keep or2 and mux2 out of the clock path, and
+       budget 0.1 ns of rise and fall difference to the farthest sink.
+     - switch simulation with slow and typical delays, pulses measured at
+       core_clk and the farthest SRAM clock pin
+     - not yet run
+   * - R8
+     - The first clock plan's four-cell root (1.0 to 1.2 ns) and repeaters
+       every 400 um (2.6 ns or more over 4.2 mm) came to 3.8 to 4.4 ns of
+       insertion delay against 3.5 ns.
+     - high
+     - A three-cell root (0.85 ns), clkbuf_16 repeaters about 1 mm apart on a
+       double-width trunk (1.75 ns) and two leaf levels (0.6 ns), 3.4 ns
+       derated. A trial tree is measured at the floorplan, which is changed
+       if it reads over 3.3 ns.
+     - the flow's trial clock tree and insertion-delay script, then the routed
+       database in both modes
+     - not yet run
+   * - R9
+     - Chains stitched by location from the north-edge scan pins began or
+       ended in the register block, whose scan_clk arrives about 2.8 ns
+       before the core tree's mean, against 1.5 ns allowed at port registers.
+     - medium
+     - Start and end every chain on a core-tree register, keep register-port
+       registers inside chains behind lockup latches, and put scan_clk at the
+       west end of the north edge.
+     - sign-off's clocks check in shift, scan shift simulation through every
+       chain
+     - not yet run
+   * - R10
+     - With unrotated SRAMs, dout lay 145 to 340 um from the channel, and a
+       capture register there loaded the pin with 25 to 55 fF against
+       27.6 fF.
+     - low
+     - Place the capture registers, or one buffer per bit, beside the pins and
+       keep the soft blockages off those stretches.
+     - sign-off's electrical check
+     - not yet run
+   * - R11
+     - Sign-off divides the cell and macro area by the whole core, keep-out
+       included, so the planned 45% reads 43.0% there.
+     - low
+     - None. The keep-out is not the block's area, so the project's own
+       script measures utilization without it, and the README gives both
+       figures.
+     - the floorplan check script
+     - not yet run
+   * - S1
+     - Truncating FREQ to its bin puts a signal at 40.9 bins 0.9 bin from the
+       centre of bin 40, in the prototype's stopband (about -105 dB), so the
+       channel loses it.
+     - high
+     - Round the bin, (FREQ + 2^23) >> 24. The signal is then 0.1 bin from
+       bin 41, and the frame phase takes the remaining -0.1 bin.
+     - model check test_s1_rounded_bin, bench run workload
+     - not yet run
+   * - S2
+     - The result stream was timed on core_clk, but no core clock left the
+       block. A receiver on clk_a or clk_b takes a word twice, or misses one,
+       across a switch.
+     - high
+     - Add the res_clk output at the east edge, taken from the tree beside the
+       result registers, and time the res_* ports on it.
+     - bench run switch, which counts res_clk edges, and the port timing in
+       both functional modes
+     - not yet run
+   * - S3
+     - At the start of a run the history still holds samples from before it,
+       so the first seven frames mix in old data, and the tracker follows
+       those frames.
+     - medium
+     - Force tap m to zero while the run's frame f < m, and hold the tracker
+       until frame 8, the first whose predecessor has full history.
+     - bench run workload, compared bit-exact with the model from frame 0
+     - not yet run
+   * - S4
+     - Scan capture is not timed. With both trees on scan_clk in capture, the
+       register-to-core crossings become single-clock paths that can race.
+     - medium
+     - Not built yet, because scan is inserted later. The rule is a capture
+       SDC with test_mode = 1, scan_en = 0, both trees on scan_clk and no
+       exceptions on the crossings, closed on the same database. The case is
+       in the test plan.
+     - capture-mode timing on the routed database
+     - not yet run

@@ -1,0 +1,1010 @@
+==============================
+Ratnagiri-CSR specification
+==============================
+
+Ratnagiri-CSR is the chirp sounding receiver core of an HF frequency-management
+receiver. It sits between the ADC of the analog front end and the host
+processor, takes one real 12-bit sample per core clock cycle, and follows up
+to four sounder sweeps at once. For each sweep it produces a delay spectrum
+every 32,768 cycles, which the host reads as magnitudes and the four strongest
+delay peaks from a 32-bit result stream. The host configures the block over a
+request/acknowledge register port.
+
+The block is one flat sky130hd macro named ``ratnagiri_csr``, with about
+40,000 placed cells and ten 256x32 SRAMs. It runs at 75 MHz (mode A) or
+64 MHz (mode B), and moves between the two between sweeps, while it stays
+configured, so that clock harmonics and ADC spurs stay out of the band being
+swept.
+
+How a sounder channel works, in one example: the transmitter sweeps linearly
+in frequency, and the channel's oscillator (NCO) sweeps with it at the same
+rate. Each echo then leaves a beat tone whose frequency is proportional to its
+delay, and a Fourier transform over 128 frames sorts the echoes into delay
+bins. Two echoes 1 ms apart in delay on a 100 kHz/s sweep differ by 100 Hz in
+beat frequency.
+
+The ports and registers, and every outcome that a testbench can observe at
+them, are specified in the interface document (Ratnagiri-CSR interface).
+
+
+Data flow
+=========
+
+A frame is 256 core cycles. The filter bank splits the input into 256
+branches, one per cycle, so cycle k of a frame serves branch k. Each rotator
+mixes the 256 branch outputs of a frame down to one complex frame sample of
+its channel. The tracker compares successive frame samples of each channel
+and corrects that channel's NCO. The dechirp unit collects 128 frame samples
+per channel, transforms them and streams the result.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 16 44 12
+
+   * - Unit
+     - Instance
+     - Function
+     - Cells (estimate)
+   * - Clock and reset control
+     - ``u_clk_ctrl``
+     - glitch-free mux of clk_a, clk_b and scan_clk, reg_clk test mux, reset
+       synchronizers
+     - 300
+   * - Register port
+     - ``u_regs``
+     - request/acknowledge port on reg_clk, local and core registers, the
+       crossing to the core and the core bus
+     - 3,500
+   * - Polyphase filter bank
+     - ``u_pfb``
+     - sample history, symmetric prototype, eight multiply-accumulates per
+       cycle
+     - 7,500
+   * - Channel rotator (one per channel)
+     - ``g_rot[c].u_rot``
+     - chirp NCO, twiddle, complex mix, frame accumulation and rotation, the
+       channel's registers
+     - 4,400 each
+   * - Tracker (clock-gated)
+     - ``u_track``
+     - phase step of each channel, second-order loop, corrections to the NCOs
+     - 3,000
+   * - Dechirp transform unit (clock-gated)
+     - ``u_dechirp``
+     - double buffer, 128-point FFT, magnitudes, peak search
+     - 9,000
+   * - Result stream
+     - ``u_stream``
+     - 32-bit stream with valid, last and ready, forwarded clock res_clk
+     - 600
+
+The parameter ``NUM_CHANNELS`` (4 planned, 3 accepted) sets the number of
+rotators, the tracker's channel state and the dechirp SRAMs together.
+
+
+Sample numbering and runs
+=========================
+
+We count rising edges of core_clk from the end of a core reset. Core edge 1
+is the first rising edge of core_clk after core_rst_n rises. The core leaves
+reset at edge 2, and edge 3 is the first edge at which core registers leave
+their reset values. The ADC input register captures {adc_ovr, adc_data} at
+every core edge, and the sample captured at edge 3 + n is sample n. Sample n
+belongs to branch n mod 256, which a free-running 8-bit counter in the filter
+bank gives. The count goes on through rate switches, because it counts core
+edges whatever their source. For example, sample 1,000 is branch 232 of the
+fourth 256-sample period after reset.
+
+A run starts when CTRL.RUN is written to 1. It begins at the next sample of
+branch 0 after the write takes effect in the core, and that sample is the
+first of frame 0. If that sample is 256 F0, frame f of the run holds samples
+256 (F0 + f) to 256 (F0 + f) + 255. Writing RUN to 0 stops the run at once.
+The frame in progress (frame F_stop) is abandoned, so it gives no frame
+sample, no ramp, no phase update and no history write. A tracker correction
+for frame F_stop - 1 still lands. Stopping a run does not clear FREQ, SWEEP or
+FPHASE. FRAME counts the complete frames of the current or last run, so it
+reads F_stop after such a stop.
+
+The dechirp unit abandons the fill of its current half when the run stops, and
+the next run refills the same half from its first frame. A transform or
+packet stream that has already started completes.
+
+
+Polyphase filter bank
+=====================
+
+Equation
+--------
+
+The bank evaluates the prototype filter at the last sample of each frame,
+t = 256 (F0 + f) + 255. Writing the tap index as n = 256 m + 255 - k, the
+output of branch k in frame f is
+
+.. math::
+
+   y_k(f) = \sum_{m=0}^{7} h[255 - k + 256 m] \; x[256 (F_0 + f - m) + k]
+
+Sample k of a frame is 255 - k samples older than the frame's last one, so the
+coefficient index runs down as k runs up. For example, branch 10 pairs its
+tap-2 sample, 256 (F0 + f - 2) + 10, with h[757].
+
+The prototype has 2048 taps, is symmetric (h[n] = h[2047 - n]) and holds
+14-bit signed values, so only h[0..1023] are stored. Tap m = 0 is the sample
+from the ADC input register, delayed one cycle to line up with the history
+reads, and never comes from memory.
+
+Arithmetic
+----------
+
+The products are summed exactly, scaled and saturated to 18 bits:
+
+.. math::
+
+   v_k = \mathrm{sat}_{18}\Big(\big(\textstyle\sum_m x_m h_m\big) \gg 9\Big)
+
+Every right shift in the design is arithmetic (rounding toward minus
+infinity), and sat_n clamps to the n-bit signed range. A clamp sets
+FLAGS.PFB_SAT. The ADC sample is used as it arrives, and adc_ovr only sets
+FLAGS.ADC_OVR.
+
+Start of a run
+--------------
+
+During frame f of a run, tap m (m = 1..7) is forced to zero while f < m. In
+frame 0 only tap 0 contributes, in frame 3 taps 0 to 3, and from frame 7 on
+all eight. Without this the first seven frames would mix in history from
+before the run (old samples or those of an earlier run), which the tracker
+would then follow.
+
+History memory
+--------------
+
+The history is a circular buffer of eight frame slots in four SRAMs. Slot s
+lives in history SRAM s >> 1, in half s & 1 (half 0 is bits 15:0, half 1
+bits 31:16), and branch k sits at address k. A sample of frame f of the run
+is written into slot f mod 8 as a sign-extended 16-bit value.
+
+In cycle k all four history SRAMs are read at address k on port 1. That read
+returns the seven previous frames of branch k, taps 1 to 7, and one slot
+which holds the oldest frame. That slot's data is discarded, and the new
+sample is written into it on port 0 with a half-word mask, two cycles after
+the read. The two ports therefore never meet on one address.
+
+Coefficient memory
+------------------
+
+Prototype SRAM P0 holds h[a] in half 0 and h[a + 256] in half 1 at address a,
+and P1 holds h[a + 512] and h[a + 768]. Coefficient index i (0..1023) is
+therefore in SRAM P(i >> 9), at address i & 255, in half (i >> 8) & 1, as a
+sign-extended 16-bit value.
+
+Tap m needs h[255 - k + 256 m]. For m = 0..3 that index is below 1024, and
+port 1 reads it at address 255 - k. For m = 4..7 the symmetry gives
+h[255 - k + 256 m] = h[k + 256 (7 - m)], and port 0 reads it at address k.
+Port 0's halves come out in the opposite order, as the table shows.
+
+.. list-table:: Tap-to-SRAM map for branch k
+   :header-rows: 1
+
+   * - Tap m
+     - Coefficient
+     - SRAM, port, address
+     - Half
+   * - 0
+     - h[255 - k]
+     - P0, port 1, 255 - k
+     - 0
+   * - 1
+     - h[511 - k]
+     - P0, port 1, 255 - k
+     - 1
+   * - 2
+     - h[767 - k]
+     - P1, port 1, 255 - k
+     - 0
+   * - 3
+     - h[1023 - k]
+     - P1, port 1, 255 - k
+     - 1
+   * - 4
+     - h[k + 768]
+     - P1, port 0, k
+     - 1
+   * - 5
+     - h[k + 512]
+     - P1, port 0, k
+     - 0
+   * - 6
+     - h[k + 256]
+     - P0, port 0, k
+     - 1
+   * - 7
+     - h[k]
+     - P0, port 0, k
+     - 0
+
+Coefficient loads and reads from the register port also use port 0 of the
+prototype SRAMs, so they are accepted only while CTRL.RUN = 0. A wrong tap
+order, such as every 256-tap block running backwards, hides from a tone at a
+bin centre, so the model checks the bank against a direct-form filter with
+tones off the bin centres.
+
+Pipeline
+--------
+
+The bank runs eight multiply-accumulates per cycle. The read buses are
+registered as they leave the SRAMs, the 12 x 14-bit multipliers take two
+stages and the eight-input adder tree two more. The branch output is then
+registered once for each rotator, so that no register drives all four, and
+synthesis keeps the copies. The latencies are listed in the section
+Pipeline latencies.
+
+
+Channel rotators
+================
+
+Each channel c has a 32-bit frequency register FREQ, whose bits 31:24 are the
+bin and bits 23:0 the fraction of a bin, a 32-bit sweep rate SWEEP and a
+24-bit frame phase.
+
+Twiddle per cycle
+-----------------
+
+The per-cycle twiddle turns by whole bins only. When branch 0 of frame f
+enters the rotator, it takes the rounded bin
+
+.. math::
+
+   b_f = \big((\mathrm{FREQ} + 2^{23}) \;\mathrm{mod}\; 2^{32}\big) \gg 24
+
+and branch k is mixed with twiddle index idx_k = (k b_f) mod 256, which an
+8-bit accumulator gives one cycle at a time. TWID(i) is the 16-bit sine and
+cosine table of 1024 points,
+c = floor(16384 cos(2 pi i / 1024) + 0.5) and
+s = floor(16384 sin(2 pi i / 1024) + 0.5), and the rotator uses
+(cw, sw) = TWID(4 idx_k). Over the frame it accumulates
+
+.. math::
+
+   acc_I = \sum_k (v_k\,cw_k) \gg 14, \qquad
+   acc_Q = -\sum_k (v_k\,sw_k) \gg 14
+
+with each product shifted before the sum, in 27-bit accumulators that never
+wrap.
+
+The twiddle turns by whole bins because a twiddle that advanced by the whole
+frequency every cycle would turn each tap's eight frames by different angles,
+and with a symmetric prototype the channel would null half a bin off centre
+(below -40 dB). The bin is rounded because a truncated bin puts a signal at
+40.9 bins 0.9 bin from the channel's centre, in the prototype's stopband
+(about -105 dB). The rounded bin is 41, 0.1 bin away (about -0.1 dB).
+
+Frame phase and ramp
+--------------------
+
+The fraction of a bin is applied once per frame. The frame phase starts at
+zero in frame 0 of a run, and the frame sum is rotated by it:
+
+.. math::
+
+   (cp, sp) = \mathrm{TWID}(\varphi_f \gg 14), \quad
+   r_I = (acc_I\,cp + acc_Q\,sp) \gg 14, \quad
+   r_Q = (acc_Q\,cp - acc_I\,sp) \gg 14
+
+The frame sample is I = sat16(r_I >> OUT_SHIFT), Q = sat16(r_Q >> OUT_SHIFT),
+with OUT_SHIFT from CTRL. At the last branch of frame f, the rotator updates
+
+.. math::
+
+   \varphi_{f+1} = (\varphi_f + \mathrm{FREQ}[23{:}0]) \;\mathrm{mod}\; 2^{24}, \qquad
+   \mathrm{FREQ} \leftarrow (\mathrm{FREQ} + \mathrm{SWEEP}) \;\mathrm{mod}\; 2^{32}
+
+with FREQ and SWEEP as they stand at that moment, after any tracker
+correction made during frame f. Each of these additions closes in one
+cycle.
+
+An example: FREQ = 0x28E6_6666 is 40.9 bins. The twiddle uses bin 41, and the
+frame phase advances by 0.9 turn a frame, which is the same as -0.1 turn, the
+signal's offset from bin 41. At 75 MHz one bin is 292.97 kHz and a frame lasts
+3.413 us, so a 100 kHz/s sweep moves 0.341 Hz, or 1.17e-6 bin, per frame,
+which is about SWEEP = 20 in units of 2^-24 bin. FREQ and SWEEP are in bins, so
+their value in hertz scales with the selected sample clock. The block does not
+rescale them on a rate switch.
+
+All rotators run in lockstep, so their frame samples are valid in the same
+cycle.
+
+
+Tracker
+=======
+
+The tracker measures each channel's beat-frequency drift as the phase step
+between successive frame samples and steers the NCO with a second-order loop.
+It starts at frame 8 of a run, the first frame whose predecessor also had
+full history (frame 7 is the first with all eight taps). It keeps the
+previous frame sample of each channel whatever the enables are.
+
+For channel c in frame f >= 8 it forms the product of s_f = I_f + j Q_f and
+the conjugate of s_(f-1):
+
+.. math::
+
+   p_{re} = I_f I_{f-1} + Q_f Q_{f-1}, \qquad
+   p_{im} = Q_f I_{f-1} - I_f Q_{f-1}
+
+exactly (33 bits), and finds its angle by a 16-step CORDIC in vectoring mode,
+on x = p_re and y = p_im (36-bit signed) with a 16-bit angle z = 0:
+
+* if x < 0, then x = -x, y = -y and z = 32768 (half a turn),
+* for i = 0 to 15, if y >= 0, then (x, y, z) becomes
+  (x + (y >> i), y - (x >> i), z + A_i), and otherwise
+  (x - (y >> i), y + (x >> i), z - A_i), with
+  A_i = floor(65536 atan(2^-i) / (2 pi) + 0.5).
+
+The result d_f = z, as a signed 16-bit value, is the phase step in 2^-16 turn
+per frame, which is the same as 2^-16 bin of frequency offset. It is shown in
+TRK_STEP.
+
+If CTRL.TRACK and the channel's TRK_CFG.EN are both set, the loop computes
+
+.. math::
+
+   err = (d_f - \mathrm{TRK\_TARGET}) \;\mathrm{mod}\; 2^{16}\ \text{(signed)}, \quad
+   \Delta F = (\mathrm{sext}_{32}(err) \ll 8) \gg K_F, \quad
+   \Delta S = (\mathrm{sext}_{32}(err) \ll 8) \gg K_S
+
+and adds ΔF to FREQ and ΔS to SWEEP (mod 2^32) in one cycle. The shift by 8
+turns 2^-16 bin into FREQ's unit of 2^-24 bin, so K_F = 0 would remove the
+whole frequency error in one frame. K_F sets the loop's proportional gain on
+frequency, and K_S its integral gain through the sweep rate. For example,
+with K_F = 2 and K_S = 8, an error of 656 (0.01 bin) adds 41,984 to FREQ and
+656 to SWEEP.
+
+The correction for frame f takes effect within 256 cycles of that frame's last
+sample. It lands after branch 0 of frame f + 1 has entered the rotator and
+before branch 255 has, so in the model it applies during frame f + 1, and it
+never meets the ramp at the end of a frame. The frame samples are ready 19
+cycles after the frame's last sample, and the tracker then serves the
+channels in turn, 24 cycles each: four products through one two-stage
+multiplier, the fold into the right half-plane, 16 CORDIC steps and the
+output. The cycle counts are given in the section Pipeline latencies.
+
+The tracker's clock is gated. The gate opens when the frame samples arrive
+and closes after the last channel's correction.
+
+
+Dechirp transform unit
+======================
+
+Double buffer
+-------------
+
+Each channel has one 256x32 SRAM, split into two halves of 128 words (address
+bit 7 selects the half). A word holds I in bits 31:16 and Q in bits 15:0.
+One half fills while the other holds the transform. Frame f of a run is
+written as fill index j = f mod 128, at address {half, bitrev7(j)}, so the
+transform finds its input in bit-reversed order. After the write of j = 127
+(for every channel) the halves swap. Spectrum number n (16 bits, zero at the
+start of each run) covers frames 128 n to 128 n + 127. A run fills first the
+half that the previous run left filling, and half 0 after reset. Note that
+spectrum 0 of a run includes the first seven frames, whose taps were partly
+forced to zero.
+
+The fill path (the 128-frame counter and port 0's address, data and select
+registers) runs on the ungated core clock, because a fill write arrives every
+256 cycles while the engine is idle. The unit's clock gate opens for a
+transform, a stream or a fill write, and its test enable is scan_en.
+
+Transform
+---------
+
+A single radix-2 butterfly engine runs the four transforms in turn, channel 0
+first. Each is a 128-point decimation-in-time FFT in place on the filled half,
+in seven stages s = 0..6 of span h = 2^s. Stage s takes the groups
+g = 0, 2h, 4h, and so on below 128, and in each group the pairs a = g + t,
+b = a + h for t = 0..h-1, with twiddle w = t (64 / h) and
+(cw, sw) = TWID(8 w):
+
+.. math::
+
+   T_{re} = (B_{re}\,cw + B_{im}\,sw) \gg 14, \qquad
+   T_{im} = (B_{im}\,cw - B_{re}\,sw) \gg 14
+
+.. math::
+
+   A' = \mathrm{sat}_{16}\big((A + T) \gg 1\big), \qquad
+   B' = \mathrm{sat}_{16}\big((A - T) \gg 1\big)
+
+for the real and imaginary parts. Every stage halves, so the output is the
+forward DFT divided by 128, and bin i lands at address {half, i} in natural
+order. A transform is 7 stages of 64 butterflies, 448 in all.
+
+The engine reads on port 1 and writes on port 0, one word a cycle. A
+butterfly enters as B and then A in consecutive cycles, and A' and B' leave
+seven and eight cycles after B entered. A stage issues its 64 butterflies in
+128 cycles and then waits until its last results are written, because the
+next stage reads them, so a stage takes 139 cycles. A fill write takes
+port 0 for one cycle. The result that it displaces waits in a one-word skid
+register, and no new butterfly starts until the skid has drained, which costs
+11 cycles whenever a fill write falls inside a stage's issue. The fill writes
+come at fixed points after the swap, so with four channels the transforms
+always take 4,036 cycles (28 stages of 139 cycles and the fill pauses).
+
+Magnitude and peaks
+-------------------
+
+The magnitude of bin i is
+
+.. math::
+
+   mag_i = \max(|I|,|Q|) + (\min(|I|,|Q|) \gg 2) + (\min(|I|,|Q|) \gg 3)
+
+as a 17-bit unsigned value. Bin i is a peak if mag_i >= mag_(i-1) and
+mag_i > mag_(i+1), with bin indices wrapping at 0 and 127. The unit keeps the
+four largest peaks in descending magnitude, and of equal magnitudes the lower
+bin first.
+
+We keep peaks rather than the largest bins because an echo between two bins
+raises both. With echoes at bins 20.5, 45, 70 and 90, the four largest bins
+are 20, 21, 45 and 70: one echo twice and the fourth lost. The peak rule
+reports one of 20 and 21, then 45, 70 and 90. Of two equal neighbours, only
+the higher bin passes the rule, so a flat top gives one peak.
+
+Packets and overrun
+-------------------
+
+Each spectrum leaves as one packet per channel, channels in order, each of
+133 words: a header, 128 magnitude words and four peak words, with res_last
+on the last. If the stream has not finished a spectrum when the next swap
+comes (because res_ready was held low), the rest of the old spectrum is
+dropped, the words already in the output stage complete, an abort word closes
+a cut packet, and FLAGS.RES_DROP is set. The exact words and this rule are given
+in the interface document, section Result stream.
+
+
+Pipeline latencies
+==================
+
+Cycles are core_clk cycles. In the first table, cycle 0 is the cycle in which
+a sample sits in the ADC input register, having been captured at the core
+edge that starts the cycle. An event "at the end of cycle n" is a register
+update at the edge that ends cycle n.
+
+.. list-table:: Branch path
+   :header-rows: 1
+   :widths: 70 14
+
+   * - Event, for the sample of branch k
+     - Cycle
+   * - Sample in the ADC input register
+     - 0
+   * - History taps of branch k captured beside the history SRAMs
+     - 1
+   * - Coefficients captured beside the prototype SRAMs, tap samples
+       registered (start-up zeros applied)
+     - 2
+   * - Multipliers, first and second stage
+     - 3, 4
+   * - Adder tree, first and second stage
+     - 5, 6
+   * - Branch output, saturated, in each rotator's copy register
+     - 7
+   * - Rotator twiddle index, then twiddle, registered
+     - 8, 9
+   * - Mix multipliers, first and second stage
+     - 10, 11
+   * - Frame accumulators include branch k
+     - 12
+
+.. list-table:: Frame and spectrum events (cycle 0 holds the frame's last
+   sample, branch 255, in the ADC input register)
+   :header-rows: 1
+   :widths: 70 14
+
+   * - Event
+     - Cycle
+   * - FREQ ramp and frame-phase update
+     - end of 7
+   * - Branch 0 of the next frame enters the rotator, which takes its bin
+     - 8
+   * - Frame sample valid, SAMPLE updated
+     - 19
+   * - Fill write into the dechirp buffer (the swap, if the fill index was
+       127)
+     - 20
+   * - Tracker busy, 24 cycles for each channel
+     - 20 to 115
+   * - Correction of channel c added to FREQ and SWEEP
+     - end of 44 + 24 c
+   * - Last correction (channel 3), limit 256
+     - end of 116
+   * - Branch 255 of the next frame enters the rotator
+     - 263
+   * - After a swap: transforms of four channels
+     - 21 to 4,056
+   * - After a swap: header of channel 0 on the result port
+     - 4,059
+   * - After a swap: last word of channel 3 taken, res_ready high
+     - 4,870
+
+With four channels the last correction lands 140 cycles before the limit,
+and the ramp at the end of the next frame never meets a correction. With
+three channels the tracker is busy from cycle 20 to 91.
+
+
+Memories
+========
+
+All ten memories are sky130_sram_1kbyte_1rw1r_32x256_8 (479.78 x 397.5 um,
+port 0 read and write, port 1 read only), each behind the wrapper
+``csr_sram_256x32``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 25 25
+
+   * - Instances
+     - Use
+     - Port 0
+     - Port 1
+   * - ``u_pfb.u_hist[0..3]``
+     - sample history, two slots a word
+     - writes the new sample (masked half)
+     - reads taps 1 to 7 at address k
+   * - ``u_pfb.u_proto[0..1]``
+     - prototype, two coefficients a word
+     - reads taps 4 to 7 at address k, coefficient access while stopped
+     - reads taps 0 to 3 at address 255 - k
+   * - ``u_dechirp.g_buf[c].u_buf``
+     - channel c's double buffer
+     - fill writes, butterfly reads and writes
+     - butterfly and magnitude reads
+
+The SRAM takes address and select at rising edge t, from registers loaded at
+edge t - 1, and its read data appears after the following falling edge. The
+data is captured at edge t + 1 by a register with no logic in front of it,
+placed beside the dout pins,
+because that path has only half a period and dout may drive only 27.6 fF. The
+kit's model makes dout unknown shortly after edge t + 1, so the data is never
+used later than that edge. Address, data, mask and select pins are driven
+straight from registers placed beside the macro. No port reads an address in
+the cycle in which the other port writes it.
+
+The kit gives these memories a typical Liberty view only. Sign-off derates
+them by 10%, and every figure below that rests on them is an estimate. The
+kit's 0.04 ns slew limit on the address and mask pins is met by no cell, so
+those pins are held to 0.5 ns instead, the limit that the view gives its other
+inputs, and the exception is listed with that reason.
+
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 16 18 18
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+     - Drives
+   * - clk_a
+     - PLL, west edge
+     - 13.333 ns
+     - 0.400 / 0.050 ns
+     - core in mode A
+   * - clk_b
+     - PLL, west edge, asynchronous to clk_a
+     - 15.625 ns
+     - 0.469 / 0.050 ns
+     - core in mode B
+   * - core_clk
+     - glitch-free mux of clk_a, clk_b and scan_clk
+     - the selected source's
+     - as its source
+     - every unit but the register port, 20 SRAM clock pins, res_clk
+   * - reg_clk
+     - chip controller, north edge, asynchronous to all
+     - 40 ns
+     - 1.2 / 0.050 ns
+     - register port
+   * - scan_clk
+     - test controller, north edge
+     - 50 ns
+     - 1.5 / 0.050 ns
+     - every scanned register, in shift only
+
+Core clock mux
+--------------
+
+Each of the three sources drives its own latch-based clock gate
+(sky130_fd_sc_hd__dlclkp_4), and the gated clocks are combined as
+
+.. math::
+
+   core\_clk = \mathrm{NAND3}(\overline{gclk_a}, \overline{gclk_b}, \overline{gclk_s})
+
+with clock inverters, which is the OR of the three. No or2 or mux2 stands in
+the clock path, because at the slow corner those cells delay the falling edge
+0.2 to 0.3 ns more than the rising one, and mode A's 6.67 ns half period
+leaves only 0.17 ns against the 6.5 ns minimum pulse. The difference between
+rising and falling delay from each clock pin to the farthest sink is budgeted
+at 0.1 ns.
+
+The scan side's gate is enabled by test_mode, which is static. The a and b
+sides pass an ownership token between them, and a side may enable its gate
+only while it holds the token. Each side keeps one token bit on its own clock
+and sees the other side's bit through two synchronizing registers. The a side
+owns the token while the two bits are equal, the b side while they differ, so
+after a core reset (both bits 0) the a side owns it. MODE.SEL_B is
+synchronized into each side by two registers that are never reset.
+
+A side that owns the token and is selected (and test_mode is 0) raises its
+enable through two registers, en_a being the second. A side that owns the
+token and is not selected first drops its enable, and once both registers
+are low it toggles its token bit, which hands the token over. The gate's latch
+takes the enable only while its clock is low, so a side turns on or off only
+at a whole pulse.
+
+A switch from A to B goes as follows. The new select reaches the a side after
+two clk_a edges, and at the next clk_a edge en_a falls, so the pulse that
+starts at that edge is the last from clk_a. One clk_a edge later the a side
+hands the token over. The b side sees it two clk_b edges later, raises its
+enable two clk_b edges after that, and its gate opens in the next low phase,
+so the next rising edge of clk_b is the first core edge from it. The outgoing
+side is off before the incoming side can own the token, so no pulse is
+shorter than a half period of either source, and core_clk stays low for at
+least four periods of the incoming clock in between. A switch from B to A is
+the mirror image. If MODE.SEL_B changes again during a switch, the token
+passes on until it reaches the side selected last, so the mux always ends on
+the latest select.
+
+Resets
+------
+
+There are two resets, ``core_rst_n`` for everything on core_clk and the mux,
+and ``reg_rst_n`` for the register port. Each is asserted asynchronously and
+released through a two-register synchronizer in its own domain. In test_mode
+the synchronized resets are held released, so that shift never resets a
+chain.
+
+core_rst_n also clears both sides' enable registers and token bits
+asynchronously, through a reset synchronizer of its own on clk_a and on
+clk_b (never held released by test_mode). A core reset therefore stops
+core_clk after the pulse in flight, which the gate's latch lets finish. After
+the release each side's synchronizer lets go after two of its own clock's
+edges. In mode A the a side owns the token at once, raises its enable over
+two more clk_a edges, and the fifth clk_a edge after the release is core
+edge 1. In mode B the a side first hands the token over, one clk_a edge after
+its release. The b side needs two clk_b edges to see the token and two more to
+raise its enable, and the next edge is core edge 1, which makes it the seventh
+or eighth clk_b edge after the release.
+The core's own reset synchronizer releases at core edge 2. The resulting
+latencies and the first transfer accepted after a reset are given in the
+interface document, section Resets.
+
+reg_clk has a test mux built the same way. It gates reg_clk with
+not test_mode and scan_clk with test_mode, and combines them with inverters
+and a NAND2. Both gates are static in use, so this mux never switches in
+operation.
+
+Scan
+----
+
+The design has full scan, inserted after the floorplan: eight chains,
+stitched by location after global placement and balanced in length. Every
+chain starts and ends on a register of the core clock tree, and register-port
+registers sit only inside a chain, behind a lockup latch wherever the chain
+passes between the core and register trees. No chain ends on the first stage
+of a synchronizer. The mux's enable registers and synchronizers on clk_a and
+clk_b, and their reset synchronizers, are not scanned, which is the one
+exception to full scan. The tracker's and dechirp unit's clock gates take
+scan_en as their test enable. In shift, core_clk and the register clock both
+come from scan_clk, and the register tree arrives about 3 ns before the core
+tree. Until scan is inserted, scan_out is tied low.
+
+Modes
+-----
+
+Every SDC creates every clock that exists in its mode, so no register is left
+unclocked, and case analysis selects one mux input. Where an SDC needs a clock
+on the mux output after the tree, it is a generated clock named core_clk.
+Crossings between reg_clk and core_clk (and into the mux's synchronizers)
+carry a maximum delay of one destination period, ignoring clock latency, and
+a hold false path. Every other exception has a written reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 36 20
+
+   * - Mode
+     - Settings
+     - Clocks timed
+     - Closed
+   * - func_a
+     - test_mode = 0, scan_en = 0, mux on clk_a
+     - clk_a (core), clk_b (its synchronizers), reg_clk
+     - setup at ss, hold at ss and ff
+   * - func_b
+     - test_mode = 0, scan_en = 0, mux on clk_b
+     - clk_b (core), clk_a (its synchronizers), reg_clk
+     - setup at ss, hold at ss and ff
+   * - shift
+     - test_mode = 1, scan_en = 1, mux on scan_clk
+     - scan_clk (every scanned register), clk_a and clk_b (the mux's
+       synchronizers), reg_clk (reaching nothing)
+     - setup at ss, hold at ss and ff
+
+All three close on one routed database, at ss_100C_1v60 with max RC and 5%
+OCV, and hold also at ff_n40C_1v95 with min RC. Scan capture is not yet a
+mode. When scan is inserted, it gets a capture SDC (test_mode = 1,
+scan_en = 0, both trees on scan_clk, no exceptions on the crossings) closed on
+the same database, because in capture the register-to-core crossings become
+timed paths on one clock.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle of about 1.4:1, long east-west, with a 500 x 500 um
+keep-out at the south-west corner for the sample-clock PLL and its loop
+filter. The keep-out takes no cells, no routing on any layer and no power
+grid. Utilization is counted as the area of cells, taps and macros over the
+core less the keep-out, and starts at 45%.
+
+The ten SRAMs take 10 x 479.78 x 397.5 um = 1.907 mm2, and the standard cells
+about 0.50 mm2 after scan, 2.41 mm2 in all. At 45% that needs 5.35 mm2 of
+core outside the keep-out, or 5.60 mm2 with it. At 1.4:1 the core is then
+about 2,800 x 2,000 um. Sign-off's utilization figure divides by the whole
+core, keep-out included, so it reads about 43.0% for the same layout. The
+outline is fixed at RTL freeze from the measured cell area.
+
+Placement
+---------
+
+Data enters at the west and leaves at the east, so the units are laid out in
+that order.
+
+* West band, about 140 um wide, above the keep-out: the clock mux, right at
+  the clk_a and clk_b pins and in a placement region of its own kept clear of
+  other logic, and the ADC input registers.
+* West half: the six filter-bank SRAMs in two columns of three, with the
+  multiply-accumulate array in a channel about 320 um wide between them. Read
+  ports face the channel where the orientation allows. Two columns with the
+  channel are 2 x 479.78 + 320 = 1,280 um wide, and a column is
+  3 x 397.5 + 2 x 60 = 1,313 um tall, which fits the 1,500 um above the
+  keep-out.
+* Middle: the four rotators and the tracker, beside the filter bank's output
+  registers.
+* East third: the four dechirp SRAMs in a pair north and a pair south of the
+  butterfly engine (each pair 2 x 479.78 + 60 = 1,020 um wide), with the
+  result stream logic and res_clk at the east edge.
+* North edge: the register port, near the middle of the edge, since it
+  reaches the prototype SRAMs and every channel's registers.
+
+Every SRAM edge carries pins, so each macro keeps at least 40 um of clearance
+on every side and 60 um from the next macro. Soft placement blockages cover
+the channels except beside the pins, where the capture registers go. Macro
+orientation follows the pin edges, and each SRAM is turned so that its clock
+pins face the nearer trunk tap.
+
+Pins
+----
+
+The west edge carries clk_a and clk_b just north of the keep-out, then
+core_rst_n and the ADC input. The east edge carries the result stream and
+res_clk. The north edge carries the register port near its middle and the scan
+ports, with scan_clk at its west end. The south edge has no pins. Every port
+has a buffer beside its pin. The order on each edge is given in the
+integration notes.
+
+Power grid
+----------
+
+Signals and clocks route on met1 to met4. The grid has met4 vertical straps
+and met5 horizontal straps, and met5 crosses each SRAM to its met4 supply
+pins (vccd1 on VPWR, vssd1 on VGND). The block's supply pins are the strap
+ends at its west and east edges, and IR drop is judged with the grid fed only
+there.
+
+
+Clock distribution
+==================
+
+The mux sits at the south-west, and the farthest sinks are about 4.2 mm away
+in Manhattan distance. At the slow corner a clkbuf_16 takes about 0.26 ns
+driving 40 fF and 0.42 ns driving 125 fF (about 1 mm of met3 or met4), while
+the wire adds a few picoseconds, so the delay is spent in buffer stages and
+we use few and strong ones. A trunk runs from the mux to the centre of the
+core and on to each quadrant, in met3 and met4 at double width and spacing,
+with clkbuf_16 repeaters about 1 mm apart. The tree builder balances the
+leaves from the trunk's taps, with its skew bounded. The SRAM clock pins hang
+on the same tree as the registers. The ADC input registers at the west edge
+and the result registers at the east edge lie within 0.5 ns of the tree's
+mean arrival, so that they sit on neither the earliest nor the latest branch.
+
+res_clk is taken from the tree beside the result registers through a clock
+buffer, so that it matches their launch clock. The result stream's port delays
+count from the tree's mean arrival, which res_clk carries out to the east
+edge.
+
+reg_clk is a small local tree near the north edge. scan_clk runs from the west
+end of the north edge to the mux as a routed clock net, and only shift
+depends on its length.
+
+
+Sizes and margins
+=================
+
+Each figure below is derived from the kit's data and the sizes above, and
+none has yet been measured on a netlist or layout. Those that rest on the
+SRAM's typical-only model, or on cell counts not yet synthesized, are
+estimates. The cycle counts of the transform come from the unit's RTL.
+
+Insertion delay
+---------------
+
+The limit is 3.5 ns from the clk_a or clk_b pin to any sink, mux included, and
+skew 0.6 ns over every core_clk sink, SRAM clock pins included, in both
+functional modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 18
+
+   * - Stage
+     - Cells
+     - Budget at ss
+   * - Root
+     - port buffer, clock gate, inverter, NAND3
+     - 0.85 ns
+   * - Trunk
+     - four clkbuf_16 over 4.2 mm, 0.42 ns each
+     - 1.75 ns
+   * - Leaves
+     - two buffer levels to about 9,000 registers and 20 SRAM pins
+     - 0.60 ns
+   * - Total
+     - 3.20 ns with a 5% late derate
+     - 3.40 ns
+
+That leaves 0.1 ns. A trial tree is therefore built and measured at the
+floorplan, before the rest of the flow depends on it, and if it reads over
+3.3 ns the floorplan is changed (sinks pulled in from the far corners) before
+routing. The first plan, with a four-cell root and repeaters every 400 um,
+came to 3.8 to 4.4 ns.
+
+Skew
+----
+
+The mux is the root, and every sink hangs on the one tree after its NAND, so
+the skew between sinks is the same in both functional modes. Only the
+insertion delay differs between them, by the difference between the two gate
+paths into the NAND. The tree builder is bounded at 0.6 ns, and the port
+registers at both edges are held within 0.5 ns of the mean arrival.
+
+Pulse width
+-----------
+
+Mode A's half period is 6.667 ns against the 6.5 ns minimum, a margin of
+0.167 ns. The rise and fall difference from pin to farthest sink takes
+0.1 ns of it, which leaves 0.067 ns for the source's own duty cycle. Mode B's
+half period, 7.8125 ns, leaves 1.31 ns.
+
+SRAM read path
+--------------
+
+Read data leaves dout 0.34 to 0.48 ns after the falling edge in the kit's
+typical table, 0.53 ns with sign-off's 10% derate at the 27.6 fF limit. In
+mode A the capture register then has 6.667 ns less 0.53 ns (read), 0.1 ns
+(falling-edge distortion), 0.6 ns (skew), 0.4 ns (uncertainty) and about
+0.3 ns (wire and setup), which leaves about 4.7 ns. Mode B leaves about
+5.9 ns. This is an estimate, because the kit has no slow view of the
+memory, and it is the reason that nothing stands between dout and its
+register.
+
+NCO additions
+-------------
+
+The longest of the rotator's one-cycle additions is the 32-bit ramp
+FREQ + SWEEP, about 3.9 ns at ss with a carry-lookahead adder. With about
+0.5 ns for the register, 0.2 ns setup, 0.6 ns skew and 0.4 ns uncertainty, a
+13.333 ns cycle leaves about 7.7 ns, less about 1 ns for the select between
+the ramp, the tracker correction and a host write.
+
+Transform time
+--------------
+
+From the swap, the four transforms take 4,036 cycles and the four packets,
+at 203 cycles each with res_ready high, 812 more, and the last word is taken
+at the port 4,851 cycles after the swap. That is 14.8% of the 32,768 cycles
+between swaps, which leaves the receiver about 27,900 cycles of slack for
+backpressure before a packet is cut. A packet takes more cycles than words because the unit issues
+a bin read only when its word will find room in a four-word output queue.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 24 24
+
+   * - Interface
+     - External delay
+     - Room in mode A
+     - Room in mode B
+   * - ADC input
+     - 6.0 ns max, 1.0 ns min on the sample clock
+     - 6.9 ns
+     - 9.2 ns
+   * - Result stream
+     - 5.3 ns output, 5.3 ns ready input
+     - 7.6 ns
+     - 9.9 ns
+   * - Register port
+     - 18 ns input and output on reg_clk
+     - 20.8 ns
+     - 20.8 ns
+   * - Scan data
+     - 18 ns on scan_clk, shift only
+     - 30.5 ns
+     - 30.5 ns
+
+Room is the period less the external delay and the setup uncertainty. The
+external delays count from the clock's mean arrival at the block's registers,
+so the tree's insertion delay does not enter these figures, and the port
+registers are held within 3% of the period (0.5 ns at most) of that mean
+arrival. The chip top carries the insertion delay (3.5 ns at most) between its
+own clock and the block's registers.
+
+Power and IR drop
+-----------------
+
+The ten SRAMs take 60 mW at 75 MHz and the cells an estimated 50 mW, about
+110 mW. IR drop is judged at the typical corner, where that is 61 mA at
+1.80 V, and the limit of 3% on each of VPWR and VGND is 54 mV. With the grid
+fed only at the west and east ends of the met5 straps, the straps carry the
+current sideways. A uniformly loaded strap fed at both ends drops I R / 8 at
+its middle, so N straps of width w across the 2,800 um width drop
+
+.. math::
+
+   V = \frac{I}{N} \cdot \frac{R_s L}{8 w}
+     = \frac{0.061 \times 0.0285 \times 2800}{8 N w}
+
+with met5's 0.0285 ohm per square. Straps 1.6 um wide at a pitch of 60 um
+(N = 33) drop about 11 mV (0.6%). The straps south of the keep-out's top edge
+are fed from the east only and drop about four times as much for their length,
+and the load is uneven (the filter-bank SRAMs sit in the west half), so we
+keep the pitch at 60 um or less and leave the rest of the 54 mV for met4, the
+vias and the rails. The block's 3% is its own share. The chip top's drop to
+the strap ends adds to it.
+
+Cell count
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channels
+     - Cells (estimate)
+     - Cell area (estimate)
+   * - 4
+     - 41,500
+     - 0.50 mm2
+   * - 3
+     - 37,100
+     - 0.45 mm2
+
+The difference is one rotator. The tracker's channel state and one dechirp
+SRAM also go with it, which the estimate does not count. ``NUM_CHANNELS`` is
+set after the first synthesis to come nearest 40,000 placed cells, which
+favours four channels. With three channels the core shrinks to about
+5.48 mm2 (2,770 x 1,980 um).
