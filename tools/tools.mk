@@ -1,0 +1,3 @@
+# Programs behind the flow's steps (tools/README.rst)
+SYNTH := gatesyn tools/synth.tcl
+LAYOUT := laypnr -exit
