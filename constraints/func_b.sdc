@@ -1,0 +1,64 @@
+# Rate mode B: the core runs on clk_b
+source [file join [file dirname [info script]] common.sdc]
+
+# Test pins are held by the test controller, low outside test.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Clock muxes. The enables come from registers and the timer cannot carry a constant
+# through a gate's latch, so every closed side is tied at its gated clock. clk_b is then
+# the only clock of the core, and clk_a clocks just its own synchronizers in the mux.
+set_case_analysis 0 [get_pins {u_clk_ctrl.u_gate_a.u_cell/GCLK u_clk_ctrl.u_gate_s.u_cell/GCLK u_clk_ctrl.u_gate_scan_reg.u_cell/GCLK}]
+
+# Forwarded core clock, for the receiver of the result stream
+create_generated_clock -name res_clk -source [get_ports clk_b] -divide_by 1 [get_ports res_clk]
+
+source /opt/signoff/sdc.tcl
+
+# ADC input
+set outside [at_mean_arrival clk_b]
+set_input_delay {*}$outside -max 6.0 [get_ports {adc_data[*] adc_ovr}]
+set_input_delay {*}$outside -min 1.0 [get_ports {adc_data[*] adc_ovr}]
+
+# Result stream
+set_input_delay {*}$outside -max 5.3 [get_ports res_ready]
+set_input_delay {*}$outside -min 5.3 [get_ports res_ready]
+set_output_delay {*}$outside -max 5.3 [get_ports {res_data[*] res_valid res_last}]
+set_output_delay {*}$outside -min 5.3 [get_ports {res_data[*] res_valid res_last}]
+
+# Register port
+set outside [at_mean_arrival reg_clk]
+set_input_delay {*}$outside -max 18.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$outside -min 18.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$outside -max 18.0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$outside -min 18.0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Scan data is idle outside shift: scan_en selects the functional input of every scan
+# flop, so nothing from scan_in is captured and scan_out carries no data.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+
+# Resets are asserted asynchronously and released through a two-flop synchronizer in each
+# domain they reach. Bound the wire to those flops by the shortest destination period.
+set_max_delay 13.333 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# Register port and core: four-phase handshakes, the rate select and the mux status, each
+# into a two-flop synchronizer. Bound each way by one destination period.
+set_max_delay 15.625 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk_b]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk_b]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_b] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk_b] -to [get_clocks reg_clk]
+
+# Idle side of the mux: the rate select and the a side status, into two-flop synchronizers
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk_a]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk_a]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_a] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk_a] -to [get_clocks reg_clk]
+
+# Mux hand-over tokens between the two sample clocks, into two-flop synchronizers
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_b] -to [get_clocks clk_a]
+set_false_path -hold -from [get_clocks clk_b] -to [get_clocks clk_a]
+set_max_delay 15.625 -ignore_clock_latency -from [get_clocks clk_a] -to [get_clocks clk_b]
+set_false_path -hold -from [get_clocks clk_a] -to [get_clocks clk_b]
