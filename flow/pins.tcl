@@ -1,0 +1,36 @@
+# Pins by edge: data in on the west, results out on the east, control on the north
+proc port_names {patterns} {
+    lmap port [get_ports $patterns] {get_full_name $port}
+}
+
+set die [$block getDieArea]
+set die_x2 [expr {[$die xMax] / double($dbu)}]
+set die_y2 [expr {[$die yMax] / double($dbu)}]
+
+# Sample clocks just north of the keep-out, on met3 tracks
+set clock_y [snap_up [expr {$keep_y2 + 12.0}] 0.68 0.34]
+place_pin -pin_name clk_a -layer $IO_PLACER_H -location [list 0 $clock_y] -force_to_die_boundary
+place_pin -pin_name clk_b -layer $IO_PLACER_H -location [list 0 [expr {$clock_y + 6.8}]] -force_to_die_boundary
+
+# scan_clk at the west end of the north edge, on a met2 track
+set scan_clock_x [snap_up [expr {$core_x1 + 20.0}] 0.46 0.23]
+place_pin -pin_name scan_clk -layer $IO_PLACER_V -location [list $scan_clock_x $die_y2] -force_to_die_boundary
+
+# ADC and core reset beside the clock mux
+set adc_low [expr {$keep_y2 + 60.0}]
+set_io_pin_constraint -pin_names [port_names {adc_data* adc_ovr core_rst_n}] -region left:$adc_low-[expr {$adc_low + 300.0}]
+
+# Result stream and its clock in the middle of the east edge
+set middle_y [expr {$die_y2 / 2}]
+set_io_pin_constraint -pin_names [port_names {res_data* res_valid res_last res_ready res_clk}] \
+    -region right:[expr {$middle_y - 250.0}]-[expr {$middle_y + 250.0}]
+
+# Register port near the middle of the north edge, scan at its west end
+set middle_x [expr {$die_x2 / 2}]
+set_io_pin_constraint -pin_names [port_names {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}] \
+    -region top:[expr {$middle_x - 400.0}]-[expr {$middle_x + 400.0}]
+set_io_pin_constraint -pin_names [port_names {test_mode scan_en scan_in* scan_out*}] \
+    -region top:[expr {$scan_clock_x + 10.0}]-[expr {$scan_clock_x + 300.0}]
+
+place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -min_distance 2 -corner_avoidance 20 \
+    -exclude left:0-$keep_y2 -exclude bottom:0-$keep_x2

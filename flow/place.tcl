@@ -1,0 +1,35 @@
+# Placement stage
+source flow/load.tcl
+read_db $BUILD_DIR/floorplan/$DESIGN_NAME.odb
+read_sdc $SDC_FILE
+source flow/rc.tcl
+file mkdir $BUILD_DIR/place
+
+# Port buffers
+buffer_ports -inputs -outputs
+
+# conb_1 beside some cells breaks npc.2, so tie cells keep one site free on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+global_placement -timing_driven -density $PLACE_DENSITY -random_seed $PLACE_SEED
+write_db $BUILD_DIR/place/global.odb
+write_def $BUILD_DIR/place/global.def
+
+# scan_en and test_mode sit under case analysis, which repair leaves unbuffered unless told.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+write_db $BUILD_DIR/place/repaired.odb
+write_def $BUILD_DIR/place/repaired.def
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_wns
+report_tns
+report_design_area
+write_db $BUILD_DIR/place/$DESIGN_NAME.odb
+write_def $BUILD_DIR/place/$DESIGN_NAME.def

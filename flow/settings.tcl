@@ -1,0 +1,114 @@
+# Layout settings of ratnagiri_csr, by stage
+
+# Design and kit
+set DESIGN_NAME ratnagiri_csr
+set PLATFORM_DIR $::env(FLOW_HOME)/platforms/sky130hd
+set KIT_DIR $::env(PDK_ROOT)/sky130A/libs.ref
+set BUILD_DIR [expr {[info exists ::env(FLOW_BUILD_DIR)] ? $::env(FLOW_BUILD_DIR) : "build/flow"}]
+set NUM_CORES 6
+
+set TECH_LEF $PLATFORM_DIR/lef/sky130_fd_sc_hd.tlef
+set SC_LEF $PLATFORM_DIR/lef/sky130_fd_sc_hd_merged.lef
+set SRAM_MASTER sky130_sram_1kbyte_1rw1r_32x256_8
+# Run-time copies of the SRAM views: the LEF with antenna gate areas on the inputs, the
+# Liberty without the address slew limit that no cell meets (the SDC holds those pins).
+set ADDITIONAL_LEFS [list $BUILD_DIR/views/$SRAM_MASTER.lef]
+set SLOW_LIB_FILES [list $KIT_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $BUILD_DIR/views/$SRAM_MASTER.lib]
+set FAST_LIB_FILES [list $KIT_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $BUILD_DIR/views/$SRAM_MASTER.lib]
+set SYNTH_NETLIST $BUILD_DIR/synth/$DESIGN_NAME.v
+set SDC_FILE constraints/func_a.sdc
+set REPORT_MODES {func_a func_b}
+
+set DONT_USE_CELLS {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*}
+
+# Routing layers; met5 carries only the grid
+set MIN_ROUTING_LAYER met1
+set MAX_ROUTING_LAYER met4
+set MIN_CLK_ROUTING_LAYER met3
+set MAX_CLK_ROUTING_LAYER met4
+
+# Floorplan
+set CORE_UTILIZATION 45
+set UTILIZATION_RANGE {40 55}
+set CORE_WIDTH_OVER_HEIGHT 1.4
+set CORE_MARGIN 10.0
+# Core width and height in um once the outline is frozen; empty sizes it from the netlist
+set CORE_SIZE {}
+# The PLL keep-out at the south-west corner of the die: no cells, routes or grid
+set KEEPOUT {0 0 500 500}
+# Taps cover about 1.7% of the rows (one 1.25 um2 cell every 28 um of a 2.72 um row);
+# used only to size the core before tapcell runs.
+set TAP_ROW_SHARE 0.017
+set TAP_CELL_NAME sky130_fd_sc_hd__tapvpwrvgnd_1
+set TAP_DISTANCE 14
+
+# Macros. Clearances are edge to edge; the filter-bank columns stand west of the middle
+# with the multiply-accumulate channel between them, the dechirp buffers in the east.
+set MACRO_HALO 40.0
+set MACRO_SPACING 60.0
+set MAC_CHANNEL_WIDTH 320.0
+set WEST_BAND_WIDTH 140.0
+# SRAM top edges sit 0.8 um above a multiple of 6.9 um, which routed clean on sky130.
+set SRAM_ROW_GRID 6.9
+set SRAM_ROW_OFFSET 0.8
+# slot: {instance pattern, column, row from the south, orientation}
+set MACRO_PLAN {
+    {{^u_pfb\.u_hist\[0\]\.}          pfb_west     0 N}
+    {{^u_pfb\.u_proto\[0\]\.}         pfb_west     1 N}
+    {{^u_pfb\.u_hist\[1\]\.}          pfb_west     2 N}
+    {{^u_pfb\.u_hist\[2\]\.}          pfb_east     0 FN}
+    {{^u_pfb\.u_proto\[1\]\.}         pfb_east     1 FN}
+    {{^u_pfb\.u_hist\[3\]\.}          pfb_east     2 FN}
+    {{^u_dechirp\..*\[0\]\.u_buf\.}   dechirp_west 0 FS}
+    {{^u_dechirp\..*\[1\]\.u_buf\.}   dechirp_east 0 S}
+    {{^u_dechirp\..*\[2\]\.u_buf\.}   dechirp_west 1 N}
+    {{^u_dechirp\..*\[3\]\.u_buf\.}   dechirp_east 1 FN}
+}
+# Placement region of the clock mux, at the sample clock pins
+set CLOCK_MUX_PATTERN {u_clk_ctrl.*}
+# The register clock mux and its reset synchronizer belong near reg_clk on the north edge.
+set CLOCK_MUX_EXCLUDE {u_clk_ctrl.*reg*}
+set CLOCK_MUX_DENSITY 0.35
+
+# Pins, by edge of the die
+set PIN_EDGES {
+    west  {clk_a clk_b core_rst_n adc_data* adc_ovr}
+    east  {res_data* res_valid res_last res_ready res_clk}
+    north {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata* scan_clk test_mode scan_en scan_in* scan_out*}
+}
+# Supply pins are the met5 strap ends
+set SUPPLY_PIN_EDGES {west east}
+set IO_PLACER_H met3
+set IO_PLACER_V met2
+
+# Power grid. Derivation of the straps, for 110 mW at 1.8 V (61 mA) fed from the west and
+# east edges: a met5 strap pair at pitch p carries 61 mA * p / 2,055 um, spread along a
+# 2,880 um run fed at both ends, so its middle drops I * R * L / 8. With p = 54.4 um and
+# 1.6 um straps (0.0285 ohm/sq, 17.8 mohm/um) that is 1.6 mA * 17.8 mohm/um * 360 um =
+# 10 mV, a fifth of the 54 mV that 3% allows; met4, vias and rails add a few more. met4
+# pitch is set by the row pieces between macros (60 um), each of which needs a strap of
+# both nets; its current is small, so its straps are narrow.
+set PDN_MET4_WIDTH 1.6
+set PDN_MET4_PITCH 54.28
+set PDN_MET4_OFFSET 13.57
+set PDN_MET5_WIDTH 1.6
+set PDN_MET5_PITCH 54.4
+set PDN_MET5_OFFSET 13.6
+set PDN_PIN_LENGTH 4.0
+
+# Scan flops: the clock-mux synchronizers stay out of scan
+set SCAN_EXCLUDE_PATTERN {u_clk_ctrl.*}
+set SCAN_EXCLUDE_CLOCKS {clk_a clk_b}
+
+# Placement
+set PLACE_DENSITY 0.55
+set PLACE_SEED 1
+set SETUP_SLACK_MARGIN 0.0
+
+# Trial clock tree: few, strong stages, sink clusters of up to 40 within 400 um
+set CTS_ROOT_BUF sky130_fd_sc_hd__clkbuf_16
+set CTS_TREE_BUF sky130_fd_sc_hd__clkbuf_16
+set CTS_SINK_CLUSTERING_SIZE 40
+set CTS_SINK_CLUSTERING_MAX_DIAMETER 400
+set CTS_BUF_DISTANCE 1500
+set CTS_MAX_SKEW 0.6

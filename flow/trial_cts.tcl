@@ -1,0 +1,20 @@
+# Trial clock tree on the floorplan, to measure insertion delay before the rest of the flow
+source flow/load.tcl
+read_db $BUILD_DIR/floorplan/$DESIGN_NAME.odb
+read_sdc $SDC_FILE
+source flow/rc.tcl
+file mkdir $BUILD_DIR/trial_cts
+
+# Quick placement, enough to put the sinks where they will be
+global_placement -density $PLACE_DENSITY -random_seed $PLACE_SEED
+detailed_placement
+
+clock_tree_synthesis -root_buf $CTS_ROOT_BUF -tree_buf $CTS_TREE_BUF \
+    -sink_clustering_size $CTS_SINK_CLUSTERING_SIZE -sink_clustering_max_diameter $CTS_SINK_CLUSTERING_MAX_DIAMETER \
+    -distance_between_buffers $CTS_BUF_DISTANCE -max_skew $CTS_MAX_SKEW
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -digits 3
+write_db $BUILD_DIR/trial_cts/$DESIGN_NAME.odb
+write_def $BUILD_DIR/trial_cts/$DESIGN_NAME.def

@@ -1,0 +1,332 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the layout settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
+ROUTING_LAYERS = ["met1", "met2", "met3", "met4", "met5"]
+SIGNAL_TOP = "met4"
+
+# Tcl prints every setting as JSON, so that the checks see exactly what the flow sees.
+DUMP_SETTINGS = r"""
+source [lindex $argv 0]
+proc quote {text} {
+    return "\"[string map {\\ \\\\ \" \\\" \n \\n \t \\t} $text]\""
+}
+set pairs {}
+foreach name [lsort [info vars {[A-Z]*}]] {
+    if {[array exists $name]} continue
+    lappend pairs "[quote $name]: [quote [set $name]]"
+}
+puts "{[join $pairs {, }]}"
+"""
+
+
+class Failed(Exception):
+    pass
+
+
+def load_settings(path):
+    run = subprocess.run(["tclsh", "/dev/stdin", str(path)], input=DUMP_SETTINGS, capture_output=True, text=True, timeout=60)
+    if run.returncode != 0:
+        raise Failed(f"cannot read {path}: {run.stderr.strip()}")
+    return json.loads(run.stdout)
+
+
+def tcl_list(text):
+    """Split a Tcl list of plain words and braced groups."""
+    items, depth, word = [], 0, ""
+    for char in text:
+        if char == "{":
+            if depth:
+                word += char
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth:
+                word += char
+            else:
+                items.append(word)
+                word = ""
+        elif char.isspace() and not depth:
+            if word:
+                items.append(word)
+                word = ""
+        else:
+            word += char
+    if word:
+        items.append(word)
+    return items
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = Path(path).read_text(errors="replace")
+        for name, width, height in re.findall(r"^\s*(?:MACRO|SITE)\s+(\S+)\s*$.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M):
+            sizes.setdefault(name, (float(width), float(height)))
+    return sizes
+
+
+def statements(section):
+    """The ';'-ended statements of a DEF section, as token lists."""
+    tokens = section.replace("(", " ( ").replace(")", " ) ").split()
+    current = []
+    for token in tokens:
+        if token == ";":
+            if current:
+                yield current
+            current = []
+        else:
+            current.append(token)
+
+
+def section(text, name):
+    found = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.S | re.M)
+    return found.group(1) if found else ""
+
+
+def points(tokens):
+    """Coordinates of the '( x y )' groups in order, with '*' taken from the point before."""
+    result, last = [], (0, 0)
+    for at, token in enumerate(tokens):
+        if token == "(" and at + 2 < len(tokens):
+            x = last[0] if tokens[at + 1] == "*" else int(tokens[at + 1])
+            y = last[1] if tokens[at + 2] == "*" else int(tokens[at + 2])
+            last = (x, y)
+            result.append(last)
+    return result
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def covers(box, other):
+    return box[0] <= other[0] and box[1] <= other[1] and box[2] >= other[2] and box[3] >= other[3]
+
+
+def wire_boxes(tokens):
+    """(layer, box) of every wire, rectangle and via point in a NETS or SPECIALNETS statement."""
+    boxes = []
+    at = 0
+    while at < len(tokens):
+        token = tokens[at]
+        if token in ("ROUTED", "FIXED", "COVER", "NEW", "SHIELD") and at + 1 < len(tokens) and tokens[at + 1] in LAYER_ORDER:
+            layer = tokens[at + 1]
+            width = 0
+            if at + 2 < len(tokens) and tokens[at + 2].isdigit():
+                width = int(tokens[at + 2])
+            end = at + 2
+            while end < len(tokens) and tokens[end] not in ("NEW", "+"):
+                end += 1
+            corners = points(tokens[at:end])
+            for first, second in zip(corners, corners[1:] or corners):
+                half = width // 2
+                boxes.append((layer, (min(first[0], second[0]) - half, min(first[1], second[1]) - half,
+                                      max(first[0], second[0]) + half, max(first[1], second[1]) + half)))
+            at = end
+        elif token == "RECT" and at + 1 < len(tokens) and tokens[at + 1] in LAYER_ORDER:
+            corners = points(tokens[at:at + 10])
+            boxes.append((tokens[at + 1], (corners[0][0], corners[0][1], corners[1][0], corners[1][1])))
+            at += 2
+        else:
+            at += 1
+    return boxes
+
+
+def check(def_path, settings_path):
+    settings = load_settings(settings_path)
+    problems = []
+    text = Path(def_path).read_text(errors="replace")
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = points(re.search(r"DIEAREA(.*?);", text).group(1).replace("(", " ( ").replace(")", " ) ").split())
+    die = (die[0][0], die[0][1], die[1][0], die[1][1])
+    keepout = tuple(round(float(value) * dbu) for value in tcl_list(settings["KEEPOUT"]))
+
+    lefs = [settings["TECH_LEF"], settings["SC_LEF"], *tcl_list(settings["ADDITIONAL_LEFS"])]
+    sizes = lef_sizes(lefs)
+
+    # Rows give the core
+    row_boxes = []
+    for site, x, y, count, step in re.findall(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M):
+        height = round(sizes[site][1] * dbu)
+        row_boxes.append((int(x), int(y), int(x) + int(count) * int(step), int(y) + height))
+    if not row_boxes:
+        raise Failed("the DEF has no rows")
+    core = (min(box[0] for box in row_boxes), min(box[1] for box in row_boxes),
+            max(box[2] for box in row_boxes), max(box[3] for box in row_boxes))
+
+    # Cells
+    sram = settings["SRAM_MASTER"]
+    plan = [tcl_list(entry) for entry in tcl_list(settings["MACRO_PLAN"])]
+    cell_area = macro_area = 0.0
+    macros = {}
+    plain_flops = []
+    unplaced = []
+    exclude = settings["SCAN_EXCLUDE_PATTERN"]
+    for statement in statements(section(text, "COMPONENTS")):
+        if statement[0] != "-":
+            continue
+        name, master = statement[1], statement[2]
+        if master not in sizes:
+            problems.append(f"no LEF size for {master} ({name})")
+            continue
+        width, height = sizes[master]
+        if master == sram:
+            macro_area += width * height
+        else:
+            cell_area += width * height
+        placed = [at for at, token in enumerate(statement) if token in ("PLACED", "FIXED", "FIRM")]
+        if not placed:
+            unplaced.append(name)
+            continue
+        at = placed[0]
+        x, y = int(statement[at + 2]), int(statement[at + 3])
+        orient = statement[at + 5]
+        if master == sram:
+            macros[name] = orient
+        if orient in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        box = (x, y, x + round(width * dbu), y + round(height * dbu))
+        if overlaps(box, keepout):
+            problems.append(f"{name} ({master}) lies in the keep-out")
+        if re.match(r"sky130_fd_sc_hd__df", master) and not fnmatch.fnmatchcase(name.replace("\\", ""), exclude):
+            plain_flops.append(name)
+
+    if unplaced:
+        problems.append(f"{len(unplaced)} cells are not placed, such as {unplaced[0]}")
+
+    # Utilization over the core less the keep-out
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2
+    clipped = (max(core[0], keepout[0]), max(core[1], keepout[1]), min(core[2], keepout[2]), min(core[3], keepout[3]))
+    keep_area = max(0, clipped[2] - clipped[0]) * max(0, clipped[3] - clipped[1]) / dbu ** 2
+    utilization = 100.0 * (cell_area + macro_area) / (core_area - keep_area)
+    low, high = (float(value) for value in tcl_list(settings["UTILIZATION_RANGE"]))
+    print(f"utilization {utilization:.1f}% of {core_area - keep_area:.0f} um2 (core less keep-out), "
+          f"{100.0 * (cell_area + macro_area) / core_area:.1f}% of the whole core")
+    if not low <= utilization <= high:
+        problems.append(f"utilization {utilization:.1f}% outside {low:g} to {high:g}%")
+
+    # Macros
+    for name, orient in sorted(macros.items()):
+        plain = name.replace("\\", "")
+        slots = [entry for entry in plan if re.search(entry[0], plain)]
+        if not slots:
+            problems.append(f"{name} has no planned slot")
+        elif orient != slots[0][3]:
+            problems.append(f"{name} is {orient}, planned {slots[0][3]}")
+    if len(macros) != len(plan):
+        problems.append(f"{len(macros)} SRAMs placed, {len(plan)} planned")
+
+    # Keep-out: blockages in place, no wire or grid shape inside
+    blockages = list(statements(section(text, "BLOCKAGES")))
+    hard = [points(item) for item in blockages if "PLACEMENT" in item and "SOFT" not in item and "+" not in item[item.index("PLACEMENT") + 1:item.index("PLACEMENT") + 2]]
+    if not any(covers((box[0][0], box[0][1], box[1][0], box[1][1]), keepout) for box in hard if len(box) == 2):
+        problems.append("no hard placement blockage covers the keep-out")
+    for layer in ROUTING_LAYERS:
+        shapes = [points(item) for item in blockages if "LAYER" in item and item[item.index("LAYER") + 1] == layer]
+        if not any(covers((box[0][0], box[0][1], box[1][0], box[1][1]), keepout) for box in shapes if len(box) == 2):
+            problems.append(f"no routing blockage on {layer} covers the keep-out")
+    for kind in ("SPECIALNETS", "NETS"):
+        for statement in statements(section(text, kind)):
+            if statement[0] != "-":
+                continue
+            for layer, box in wire_boxes(statement):
+                if overlaps(box, keepout):
+                    problems.append(f"{kind.lower()} {statement[1]} has a {layer} shape in the keep-out")
+                    break
+                if kind == "NETS" and LAYER_ORDER.index(layer) > LAYER_ORDER.index(SIGNAL_TOP):
+                    problems.append(f"net {statement[1]} is routed on {layer}, above {SIGNAL_TOP}")
+                    break
+
+    # Pins by edge
+    edges = dict(zip(*[iter(tcl_list(settings["PIN_EDGES"]))] * 2))
+    edges = {edge: tcl_list(patterns) for edge, patterns in edges.items()}
+    supply_edges = tcl_list(settings["SUPPLY_PIN_EDGES"])
+    for statement in statements(section(text, "PINS")):
+        if statement[0] != "-":
+            continue
+        name = statement[1]
+        use = statement[statement.index("USE") + 1] if "USE" in statement else "SIGNAL"
+        places = [at for at, token in enumerate(statement) if token in ("PLACED", "FIXED", "COVER")]
+        rects = [at for at, token in enumerate(statement) if token == "LAYER"]
+        if not places:
+            problems.append(f"pin {name} is not placed")
+            continue
+        for at in places:
+            x, y = int(statement[at + 2]), int(statement[at + 3])
+            side = {x <= die[0]: "west", x >= die[2]: "east", y <= die[1]: "south", y >= die[3]: "north"}.get(True)
+            if side is None and rects:
+                offsets = points(statement[rects[0]:rects[0] + 12])
+                reach = max(abs(value) for point in offsets for value in point)
+                side = ("west" if x - reach <= die[0] else "east" if x + reach >= die[2]
+                        else "south" if y - reach <= die[1] else "north" if y + reach >= die[3] else None)
+            if use in ("POWER", "GROUND"):
+                if side not in supply_edges:
+                    problems.append(f"supply pin {name} is on the {side} edge")
+                continue
+            planned = [edge for edge, patterns in edges.items() if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+            if not planned:
+                problems.append(f"pin {name} has no planned edge")
+            elif side != planned[0]:
+                problems.append(f"pin {name} is on the {side} edge, planned {planned[0]}")
+            if overlaps((x - 1, y - 1, x + 1, y + 1), keepout):
+                problems.append(f"pin {name} lies in the keep-out")
+
+    # Routing layers in the settings
+    for key in ("MAX_ROUTING_LAYER", "MAX_CLK_ROUTING_LAYER"):
+        if LAYER_ORDER.index(settings[key]) > LAYER_ORDER.index(SIGNAL_TOP):
+            problems.append(f"{key} is {settings[key]}, above {SIGNAL_TOP}")
+
+    # Scan: every flop but the clock-mux synchronizers is a scan flop
+    if plain_flops:
+        problems.append(f"{len(plain_flops)} flops are not scan flops, such as {plain_flops[0]}")
+
+    return problems
+
+
+def plant_keepout_cell(def_path, out_path, settings_path):
+    """Copy the DEF with one standard cell moved into the keep-out."""
+    settings = load_settings(settings_path)
+    text = Path(def_path).read_text(errors="replace")
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    keepout = [round(float(value) * dbu) for value in tcl_list(settings["KEEPOUT"])]
+    target = f"( {(keepout[0] + keepout[2]) // 2} {(keepout[1] + keepout[3]) // 2} )"
+    pattern = re.compile(r"^(\s*- \S+ sky130_fd_sc_hd__(?!tap)\S+ .*?\+ PLACED )\( -?\d+ -?\d+ \)", re.M)
+    moved, count = pattern.subn(lambda found: found.group(1) + target, text, count=1)
+    if not count:
+        raise Failed("no placed standard cell to move")
+    Path(out_path).write_text(moved)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--plant-keepout-cell", metavar="OUT_DEF", help="write a copy with one cell in the keep-out, and stop")
+    args = parser.parse_args()
+    try:
+        if args.plant_keepout_cell:
+            plant_keepout_cell(args.def_file, args.plant_keepout_cell, args.settings)
+            return 0
+        problems = check(args.def_file, args.settings)
+    except (Failed, OSError, ValueError, IndexError, AttributeError, subprocess.TimeoutExpired) as error:
+        print(f"check_floorplan: cannot check: {error}", file=sys.stderr)
+        return 2
+    for problem in problems[:40]:
+        print(f"FAIL {problem}")
+    if len(problems) > 40:
+        print(f"FAIL ... and {len(problems) - 40} more")
+    print("floorplan check " + ("failed" if problems else "passed"))
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
