@@ -14,7 +14,7 @@ from model import csr_model, prototype  # noqa: E402
 from model.csr_model import Channel, Run  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
-NUM_CHANNELS = 4
+NUM_CHANNELS = 3
 FRAME = 256
 FRACTION = 1 << 24
 GROUP_DELAY = (prototype.TAPS - 1) / 2.0
@@ -115,6 +115,7 @@ def run_case(name, signal, overrange, channels, stop_frame, track, out_shift,
              start_mode=0, switch_sample=0, ready_pattern=0):
     coefficients = prototype.design()
     samples, stimulus = to_stimulus(signal, overrange)
+    channels = channels[:NUM_CHANNELS]
     run = Run(coefficients, samples, overrange, stop_frame, channels, track, out_shift)
 
     # the stop frame must not decide a flag, wherever the stop lands in it

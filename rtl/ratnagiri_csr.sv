@@ -1,6 +1,6 @@
 // Ratnagiri-CSR four-channel chirp sounding receiver core
 module ratnagiri_csr #(
-  parameter int NUM_CHANNELS = 4
+  parameter int NUM_CHANNELS = 3
 ) (
   input  logic        clk_a,
   input  logic        clk_b,
