@@ -50,6 +50,18 @@ set free_area [expr {($cell_area + $macro_area * (1.0 - $share)) / ($target - $s
 set core_area [expr {$free_area + $keep_area}]
 set core_height [expr {round(sqrt($core_area / $CORE_WIDTH_OVER_HEIGHT) / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+# The filter-bank columns of three SRAMs, centred and snapped to the SRAM row grid, must
+# fit above the keep-out. Where the 1.4:1 outline is too low for them, we raise it and
+# narrow it at the same area, so the utilization stays at its target and only the aspect
+# ratio moves.
+set sram_master [[ord::get_db] findMaster $SRAM_MASTER]
+set stack_height [expr {3 * [$sram_master getHeight] / double($dbu) + 2 * $MACRO_SPACING + 2 * $MACRO_HALO + 6 * $SRAM_ROW_GRID}]
+set least_height [expr {[lindex $KEEPOUT 3] - $margin_y + $stack_height}]
+if {$core_height < $least_height} {
+    set core_height [expr {ceil($least_height / $row_height) * $row_height}]
+    set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+}
 if {[llength $CORE_SIZE] == 2} {
     lassign $CORE_SIZE core_width core_height
 }

@@ -1,6 +1,6 @@
 # Synthesis and the layout through placement. The programs come from tools/tools.mk.
 FLOW_DIR ?= build/flow
-NUM_CHANNELS ?= 4
+NUM_CHANNELS ?= 3
 PYTHON ?= python3
 DESIGN := ratnagiri_csr
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
