@@ -198,6 +198,7 @@ def run(case, variant=Variant(), keep_trace=False):
             state.pending = None
 
     result.spectra = unit.spectra
+    unit.stop()
     result.registers = core_registers(case, states, unit, result.flags)
     return result
 

@@ -103,5 +103,9 @@ class Dechirp:
         self.number = (self.number + 1) & 0xFFFF
         return words
 
+    def stop(self):
+        # A stopped run abandons its fill; the next run refills the same half from index 0.
+        self.index = 0
+
     def status(self):
         return (self.number << 16) | (self.index << 8) | (self.half << 1)
