@@ -1,7 +1,7 @@
 # Synthesis of ratnagiri_csr; run from the repository root as
 #   gatesyn tools/synth.tcl OUT_DIR [NUM_CHANNELS]
 set out [lindex $argv 0]
-set channels [expr {[llength $argv] > 1 ? [lindex $argv 1] : 4}]
+set channels [expr {[llength $argv] > 1 ? [lindex $argv 1] : 3}]
 set kit $env(PDK_ROOT)/sky130A/libs.ref
 set platform $env(FLOW_HOME)/platforms/sky130hd
 file mkdir $out
@@ -38,7 +38,7 @@ set_dont_touch [get_cells -filter {ref_name =~ sky130_fd_sc_hd__*} *]
 
 read_sdc -read_dir /opt/signoff constraints/func_a.sdc
 
-synthesize
+synthesize -stages $out/stages
 report_results
 report_results > $out/results.txt
 report_estimate > $out/estimate.txt
