@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] common.sdc]
 # Test pins are held by the test controller, low outside test.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
+# The test controller holds scan_clk low outside shift, so it launches and captures nothing
+# here and needs no input delay.
+set_case_analysis 0 [get_ports scan_clk]
+
 # Clock muxes. The enables come from registers and the timer cannot carry a constant
 # through a gate's latch, so every closed side is tied at its gated clock. clk_b is then
 # the only clock of the core, and clk_a clocks just its own synchronizers in the mux.
@@ -31,11 +35,6 @@ set_input_delay {*}$outside -max 18.0 [get_ports {reg_req reg_we reg_addr[*] reg
 set_input_delay {*}$outside -min 18.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$outside -max 18.0 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$outside -min 18.0 [get_ports {reg_ack reg_rdata[*]}]
-
-# Scan data is idle outside shift: scan_en selects the functional input of every scan
-# flop, so nothing from scan_in is captured and scan_out carries no data.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
 
 # Resets are asserted asynchronously and released through a two-flop synchronizer in each
 # domain they reach. Bound the wire to those flops by the shortest destination period.

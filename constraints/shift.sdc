@@ -26,18 +26,24 @@ set_input_delay {*}$outside -min 18.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 18.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 18.0 [get_ports {scan_out[*]}]
 
-# Functional ports keep their own budgets, on scan_clk, so that no port register is
-# left unconstrained while the chains shift.
-set_input_delay {*}$outside -max 6.0 [get_ports {adc_data[*] adc_ovr}]
-set_input_delay {*}$outside -min 1.0 [get_ports {adc_data[*] adc_ovr}]
-set_input_delay {*}$outside -max 5.3 [get_ports res_ready]
-set_input_delay {*}$outside -min 5.3 [get_ports res_ready]
-set_output_delay {*}$outside -max 5.3 [get_ports {res_data[*] res_valid res_last}]
-set_output_delay {*}$outside -min 5.3 [get_ports {res_data[*] res_valid res_last}]
-set_input_delay {*}$outside -max 18.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}$outside -min 18.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_output_delay {*}$outside -max 18.0 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay {*}$outside -min 18.0 [get_ports {reg_ack reg_rdata[*]}]
+# Functional ports in shift. The tester holds every functional input still and does not
+# observe any functional output while the chains shift, so the inputs are tied by case
+# analysis and the paths to the outputs are false. These ports have no budget in shift.
+# Each output gets a zero delay on scan_clk only so that the timer sees its paths and the
+# false path has them to cut.
+
+# ADC input, held still
+set_case_analysis 0 [get_ports {adc_data[*] adc_ovr}]
+
+# Result stream, ready held still and the data not observed
+set_case_analysis 0 [get_ports res_ready]
+set_output_delay 0.0 -clock scan_clk [get_ports {res_data[*] res_valid res_last}]
+set_false_path -to [get_ports {res_data[*] res_valid res_last}]
+
+# Register port, requests held still and the replies not observed
+set_case_analysis 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay 0.0 -clock scan_clk [get_ports {reg_ack reg_rdata[*]}]
+set_false_path -to [get_ports {reg_ack reg_rdata[*]}]
 
 # Resets are asserted asynchronously and released through a two-flop synchronizer in each
 # domain they reach. Bound the wire to those flops by the shortest destination period.
