@@ -217,8 +217,9 @@ source flow/pdn.tcl
 # Scan flops
 source flow/scan_swap.tcl
 
-check_power_grid -net VPWR
-check_power_grid -net VGND
+# Guards
+source scripts/layout_guards.tcl
+guard_stop floorplan [concat [macro_faults $KEEPOUT] [supply_faults VPWR VGND]]
 
 file mkdir $BUILD_DIR/floorplan
 report_design_area

@@ -1,6 +1,7 @@
 # Synthesis and the layout through placement. The programs come from tools/tools.mk.
 FLOW_DIR ?= build/flow
-NUM_CHANNELS ?= 3
+# The channel count is the top's default, so the netlist and the RTL agree unless a run overrides it
+NUM_CHANNELS ?= $(shell sed -n 's/^ *parameter int NUM_CHANNELS = \([0-9]*\).*/\1/p' rtl/ratnagiri_csr.sv)
 PYTHON ?= python3
 DESIGN := ratnagiri_csr
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
@@ -15,21 +16,54 @@ FLOORPLAN_DEF := $(FLOW_DIR)/floorplan/$(DESIGN).def
 TRIAL_CTS_DB := $(FLOW_DIR)/trial_cts/$(DESIGN).odb
 PLACE_DB := $(FLOW_DIR)/place/$(DESIGN).odb
 PLACE_DEF := $(FLOW_DIR)/place/$(DESIGN).def
+EQUIV_PASS := $(FLOW_DIR)/equiv/passed
 FLOW_SETTINGS := flow/settings.tcl flow/load.tcl flow/rc.tcl
 FLOW_SDC := $(wildcard constraints/*.sdc)
+FLOW_RTL := $(wildcard rtl/*.sv)
+GUARDS := scripts/layout_guards.tcl
 
 # Run a step with its log; on failure show the end of the log and stop.
 logged = $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 
+# A stage whose recipe fails leaves no target behind that looks finished.
+.DELETE_ON_ERROR:
+
 .PHONY: synth floorplan trial-cts place place-timing check-floorplan check-floorplan-test
+.PHONY: equiv guards-test bench-sim flow-ci FORCE
 
 synth: $(FLOW_NETLIST)
 floorplan: $(FLOORPLAN_DB)
-trial-cts: $(TRIAL_CTS_DB)
 place: $(PLACE_DB) place-timing
+equiv: $(EQUIV_PASS)
 
-$(FLOW_NETLIST): $(wildcard rtl/*.sv) $(FLOW_SDC) tools/synth.tcl
+# Stages are redone when the content of their inputs changes, not their dates. Each stamp
+# runs on every call and is rewritten only when that content differs.
+STAMP_DIR := $(FLOW_DIR)/stamps
+STAMP := $(PYTHON) scripts/stamp.py
+SYNTH_VARS := $(STAMP_DIR)/synth.vars
+
+$(STAMP_DIR)/synth.stamp: FORCE
 	mkdir -p $(@D)
+	echo 'NUM_CHANNELS=$(NUM_CHANNELS)' > $(SYNTH_VARS).new
+	if cmp -s $(SYNTH_VARS).new $(SYNTH_VARS); then rm $(SYNTH_VARS).new; else mv $(SYNTH_VARS).new $(SYNTH_VARS); fi
+	$(STAMP) $@ $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_VARS)
+
+$(STAMP_DIR)/floorplan.stamp: FORCE $(FLOW_NETLIST) $(FLOW_VIEWS)
+	$(STAMP) $@ $(FLOW_NETLIST) $(FLOW_VIEWS) $(FLOW_SETTINGS) $(FLOW_SDC) $(GUARDS) \
+	    flow/floorplan.tcl flow/procs.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+
+$(STAMP_DIR)/place.stamp: FORCE $(FLOORPLAN_DB)
+	$(STAMP) $@ $(FLOORPLAN_DB) $(FLOW_VIEWS) $(FLOW_SETTINGS) $(FLOW_SDC) $(GUARDS) flow/place.tcl
+
+$(STAMP_DIR)/equiv.stamp: FORCE $(FLOW_NETLIST)
+	$(STAMP) $@ $(FLOW_NETLIST) $(FLOW_RTL) $(SYNTH_VARS) tools/equiv.sh tools/tools.mk
+
+FORCE:
+
+# Synthesis also writes its inner stages, which guide the equivalence checker.
+$(FLOW_NETLIST): $(STAMP_DIR)/synth.stamp
+	mkdir -p $(@D)
+	rm -rf $(@D)/stages
 	$(call logged,$(SYNTH) $(@D) $(NUM_CHANNELS),$(@D)/synth.log)
 	grep -E '^(cells|registers|area|worst slack)' $(@D)/results.txt
 
@@ -43,20 +77,51 @@ $(FLOW_DIR)/views/$(SRAM).lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
 	mkdir -p $(@D)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
 
-$(FLOORPLAN_DB): $(FLOW_NETLIST) $(FLOW_VIEWS) $(FLOW_SETTINGS) $(FLOW_SDC) flow/floorplan.tcl flow/procs.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+$(FLOORPLAN_DB) $(FLOORPLAN_DEF) &: $(STAMP_DIR)/floorplan.stamp
 	mkdir -p $(@D)
 	$(call logged,$(LAYOUT) flow/floorplan.tcl,$(@D)/floorplan.log)
 
-$(TRIAL_CTS_DB): $(FLOORPLAN_DB) flow/trial_cts.tcl flow/report_clocks.tcl
+# Trial clock tree on the floorplan, judged against the floorplan's insertion-delay budget.
+# One table of sink arrivals is written for each mode and corner (MODE.CORNER.tsv).
+TRIAL_CTS_DIR := $(FLOW_DIR)/trial_cts
+TRIAL_CTS_TABLES := $(foreach mode,func_a func_b,$(foreach corner,slow fast,$(TRIAL_CTS_DIR)/$(mode).$(corner).tsv))
+CLOCK_LATENCY_BUDGET ?= 3.3
+OPENROAD ?= openroad
+
+.PHONY: trial-cts-test
+
+trial-cts: $(TRIAL_CTS_TABLES) $(TRIAL_CTS_DIR)/clock_tree.png
+	$(PYTHON) scripts/clock_latency.py --budget $(CLOCK_LATENCY_BUDGET) --skew 0.6 --port-offset 0.5 \
+	    --report $(TRIAL_CTS_DIR)/clock_latency.rpt $(TRIAL_CTS_TABLES)
+
+$(TRIAL_CTS_DB): $(FLOORPLAN_DB) $(FLOW_SETTINGS) flow/trial_cts.tcl flow/clock_trunk.tcl flow/report_clocks.tcl
 	mkdir -p $(@D)
 	$(call logged,$(LAYOUT) flow/trial_cts.tcl,$(@D)/trial_cts.log)
 	for mode in func_a func_b; do \
 	    $(call logged,STAGE_DB=$@ MODE=$$mode $(LAYOUT) flow/report_clocks.tcl,$(@D)/$$mode.log); \
 	done
 
-$(PLACE_DB): $(FLOORPLAN_DB) flow/place.tcl
+$(TRIAL_CTS_DIR)/%.tsv: $(TRIAL_CTS_DB) flow/clock_latency.tcl
+	$(call logged,STAGE_DB=$< MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) TABLE=$@ $(LAYOUT) flow/clock_latency.tcl,$(TRIAL_CTS_DIR)/$*.log)
+
+$(TRIAL_CTS_DIR)/clock_tree.png: $(TRIAL_CTS_DB) flow/clock_picture.tcl
+	$(call logged,QT_QPA_PLATFORM=offscreen STAGE_DEF=$(TRIAL_CTS_DIR)/$(DESIGN).def PICTURE=$@ $(OPENROAD) -exit -no_init flow/clock_picture.tcl,$(TRIAL_CTS_DIR)/picture.log)
+	test -s $@
+
+# The judge must fail a tree held to a budget that no tree meets, and a missing table.
+trial-cts-test: $(TRIAL_CTS_TABLES)
+	$(PYTHON) scripts/clock_latency.py --budget 1.0 $(TRIAL_CTS_TABLES) > $(TRIAL_CTS_DIR)/budget_test.log; \
+	    status=$$?; cat $(TRIAL_CTS_DIR)/budget_test.log; \
+	    test $$status -eq 1 && grep -q 'OVER, budget 1.000' $(TRIAL_CTS_DIR)/budget_test.log
+	$(PYTHON) scripts/clock_latency.py --budget $(CLOCK_LATENCY_BUDGET) $(TRIAL_CTS_DIR)/missing.tsv; \
+	    test $$? -eq 2
+
+# The placement stage fails on an illegal macro, an unconnected supply, an SDC query that
+# finds nothing or an unconstrained endpoint in any mode (scripts/layout_guards.tcl).
+$(PLACE_DB) $(PLACE_DEF) &: $(STAMP_DIR)/place.stamp
 	mkdir -p $(@D)
 	$(call logged,$(LAYOUT) flow/place.tcl,$(@D)/place.log)
+	grep '^guard: ' $(@D)/place.log
 
 place-timing: $(PLACE_DB) flow/report_timing.tcl
 	for mode in func_a func_b; do \
@@ -65,12 +130,71 @@ place-timing: $(PLACE_DB) flow/report_timing.tcl
 	done
 
 check-floorplan: $(PLACE_DB)
-	$(PYTHON) scripts/check_floorplan.py $(PLACE_DEF) --settings flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py $(PLACE_DEF) --settings flow/settings.tcl --channels $(NUM_CHANNELS)
 
 # The check must reject a placement with one cell moved into the keep-out.
 check-floorplan-test: $(PLACE_DB)
 	mkdir -p $(FLOW_DIR)/check
-	$(PYTHON) scripts/check_floorplan.py $(PLACE_DEF) --settings flow/settings.tcl --plant-keepout-cell $(FLOW_DIR)/check/keepout_cell.def
-	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/check/keepout_cell.def --settings flow/settings.tcl > $(FLOW_DIR)/check/keepout_cell.log; \
+	$(PYTHON) scripts/check_floorplan.py $(PLACE_DEF) --settings flow/settings.tcl --channels $(NUM_CHANNELS) --plant-keepout-cell $(FLOW_DIR)/check/keepout_cell.def
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/check/keepout_cell.def --settings flow/settings.tcl --channels $(NUM_CHANNELS) > $(FLOW_DIR)/check/keepout_cell.log; \
 	    status=$$?; cat $(FLOW_DIR)/check/keepout_cell.log; \
 	    test $$status -eq 1 && grep -q 'lies in the keep-out' $(FLOW_DIR)/check/keepout_cell.log
+
+# Equivalence of the synthesized netlist and the RTL; only a proof passes.
+$(EQUIV_PASS): $(STAMP_DIR)/equiv.stamp
+	mkdir -p $(@D)
+	rm -f $@
+	$(call logged,$(EQUIV) $(FLOW_NETLIST) $(@D) $(NUM_CHANNELS),$(@D)/equiv.log)
+	tail -n 1 $(@D)/equiv.log
+	touch $@
+
+# Guard tests: the placement stage must stop on each planted fault with its own message.
+# Cases: a misspelt pin in the shift SDC, the result data's output delays taken out of
+# func_b, one SRAM moved onto another, and a cell's power pin on a net of its own.
+GUARD_DIR := $(FLOW_DIR)/guards
+GUARD_CASES := sdc_miss unconstrained macro_overlap supply_open
+
+guard_case = SDC_DIR=$(GUARD_DIR)/$(1)/sdc FLOW_BUILD_DIR=$(GUARD_DIR)/$(1) $(LAYOUT) flow/place.tcl \
+	    > $(GUARD_DIR)/$(1)/place.log 2>&1; status=$$?; \
+	    echo "$(1): exit $$status"; grep '^guard: ' $(GUARD_DIR)/$(1)/place.log; \
+	    test $$status -ne 0 && grep -q '$(2)' $(GUARD_DIR)/$(1)/place.log
+
+guards-test: $(FLOORPLAN_DB) $(FLOW_VIEWS)
+	rm -rf $(GUARD_DIR)
+	for case in $(GUARD_CASES); do \
+	    mkdir -p $(GUARD_DIR)/$$case/floorplan $(GUARD_DIR)/$$case/sdc && \
+	    cp -r $(FLOW_DIR)/views $(GUARD_DIR)/$$case/ && \
+	    cp constraints/*.sdc $(GUARD_DIR)/$$case/sdc/ || exit 1; \
+	done
+	sed -i 's/u_gate_reg\.u_cell/u_gate_rg.u_cell/' $(GUARD_DIR)/sdc_miss/sdc/shift.sdc
+	sed -i '/set_output_delay.*res_data/d' $(GUARD_DIR)/unconstrained/sdc/func_b.sdc
+	cp $(FLOORPLAN_DB) $(GUARD_DIR)/sdc_miss/floorplan/
+	cp $(FLOORPLAN_DB) $(GUARD_DIR)/unconstrained/floorplan/
+	for fault in macro_overlap supply_open; do \
+	    FAULT=$$fault FAULT_IN=$(FLOORPLAN_DB) FAULT_OUT=$(GUARD_DIR)/$$fault/floorplan/$(DESIGN).odb \
+	        $(LAYOUT) scripts/plant_fault.tcl > $(GUARD_DIR)/$$fault/plant.log 2>&1 || { tail -n 30 $(GUARD_DIR)/$$fault/plant.log; exit 1; }; \
+	    grep '^fault: ' $(GUARD_DIR)/$$fault/plant.log; \
+	done
+	$(call guard_case,sdc_miss,shift: get_pins u_clk_ctrl.u_gate_rg.u_cell/GCLK matches nothing)
+	$(call guard_case,unconstrained,func_b: res_data\[0\] .There are)
+	$(call guard_case,macro_overlap,overlaps macro)
+	$(call guard_case,supply_open,/VPWR is on VPWR_island)
+	grep -q 'the grid of VPWR is not connected' $(GUARD_DIR)/supply_open/place.log
+
+# One short run of the top-level testbench against the RTL in the simulator, with the
+# kit's cell models and the SRAM model
+BENCH_TEST ?= regs
+BENCH_SEED ?= 1
+BENCH_DIR := $(FLOW_DIR)/bench
+KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(SRAM_KIT)/verilog/$(SRAM).v
+
+bench-sim:
+	mkdir -p $(BENCH_DIR)
+	$(call logged,$(SIMULATE) ratnagiri_csr_tb $(BENCH_SEED) 'FUNCTIONAL UNIT_DELAY=' $(KIT_MODELS) $(FLOW_RTL) \
+	    tb/ratnagiri_csr_tb.sv +test=$(BENCH_TEST),$(BENCH_DIR)/$(BENCH_TEST).log)
+	grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$(BENCH_TEST).log
+	grep -q '^BENCH PASS' $(BENCH_DIR)/$(BENCH_TEST).log
+
+# The flow as CI runs it from a clean checkout
+flow-ci: synth floorplan place check-floorplan check-floorplan-test equiv

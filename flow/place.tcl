@@ -1,7 +1,12 @@
 # Placement stage
 source flow/load.tcl
+source scripts/layout_guards.tcl
 read_db $BUILD_DIR/floorplan/$DESIGN_NAME.odb
-read_sdc $SDC_FILE
+guard_stop "placement macro" [macro_faults $KEEPOUT]
+
+# SDC_DIR lets the guard tests give the stage a broken copy of the constraints.
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : [file dirname $SDC_FILE]}]
+read_sdc $sdc_dir/[file tail $SDC_FILE]
 source flow/rc.tcl
 file mkdir $BUILD_DIR/place
 
@@ -31,5 +36,11 @@ estimate_parasitics -placement
 report_wns
 report_tns
 report_design_area
+
+# Guards, in every mode
+set faults [supply_faults VPWR VGND]
+lappend faults {*}[constraint_faults $sdc_dir {func_a func_b shift} $SLOW_LIB_FILES]
+guard_stop placement $faults
+
 write_db $BUILD_DIR/place/$DESIGN_NAME.odb
 write_def $BUILD_DIR/place/$DESIGN_NAME.def

@@ -105,10 +105,29 @@ set PLACE_DENSITY 0.55
 set PLACE_SEED 1
 set SETUP_SLACK_MARGIN 0.0
 
-# Trial clock tree: few, strong stages, sink clusters of up to 40 within 400 um
-set CTS_ROOT_BUF sky130_fd_sc_hd__clkbuf_16
+# Clock tree. A trunk of clkbuf_16 repeaters takes the core clock from the mux's NAND to a
+# hub at the centre of the core, branch drivers at the hub feed taps placed among the sinks,
+# and the tree builder balances the leaves below each tap.
+set CLOCK_ROOT {u_clk_ctrl.u_core_nand.u_cell Y}
+set REGISTER_CLOCK_ROOT {u_clk_ctrl.u_reg_nand.u_cell Y}
+set CLOCK_GATE_PATTERN sky130_fd_sc_hd__sdlclkp_*
+set TRUNK_BUF sky130_fd_sc_hd__clkbuf_16
+set TRUNK_STEP 1000.0
+set TRUNK_NDR_LAYERS met3:met4
+# Clearances from macros and the keep-out: repeaters may stand in a macro's halo, and
+# trunk wires run in the channels between macros.
+set TRUNK_CELL_CLEARANCE 10.0
+set TRUNK_WIRE_CLEARANCE 5.0
+# The sample clocks' own synchronizers in the mux get one buffer each, beside the mux gates.
+set SAMPLE_CLOCK_PORTS {clk_a clk_b}
+set MUX_GATE_PATTERN sky130_fd_sc_hd__dlclkp_*
+set SYNC_CLOCK_BUF sky130_fd_sc_hd__clkbuf_4
+# Sinks per tap, for a tree of two levels below each tap, and taps per branch driver
+set TAP_SINKS 80
+set GATED_TAP_SINKS 80
+set TAPS_PER_BRANCH 4
 set CTS_TREE_BUF sky130_fd_sc_hd__clkbuf_16
 set CTS_SINK_CLUSTERING_SIZE 40
 set CTS_SINK_CLUSTERING_MAX_DIAMETER 400
 set CTS_BUF_DISTANCE 1500
-set CTS_MAX_SKEW 0.6
+set CTS_MAX_SKEW 0.3

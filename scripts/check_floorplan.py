@@ -141,7 +141,7 @@ def wire_boxes(tokens):
     return boxes
 
 
-def check(def_path, settings_path):
+def check(def_path, settings_path, channels):
     settings = load_settings(settings_path)
     problems = []
     text = Path(def_path).read_text(errors="replace")
@@ -222,8 +222,10 @@ def check(def_path, settings_path):
             problems.append(f"{name} has no planned slot")
         elif orient != slots[0][3]:
             problems.append(f"{name} is {orient}, planned {slots[0][3]}")
-    if len(macros) != len(plan):
-        problems.append(f"{len(macros)} SRAMs placed, {len(plan)} planned")
+    # Six filter-bank SRAMs and one dechirp buffer per channel
+    expected = 6 + channels
+    if len(macros) != expected:
+        problems.append(f"{len(macros)} SRAMs placed, {expected} planned at {channels} channels")
 
     # Keep-out: blockages in place, no wire or grid shape inside
     blockages = list(statements(section(text, "BLOCKAGES")))
@@ -310,13 +312,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--channels", type=int, required=True, help="NUM_CHANNELS of the netlist")
     parser.add_argument("--plant-keepout-cell", metavar="OUT_DEF", help="write a copy with one cell in the keep-out, and stop")
     args = parser.parse_args()
     try:
         if args.plant_keepout_cell:
             plant_keepout_cell(args.def_file, args.plant_keepout_cell, args.settings)
             return 0
-        problems = check(args.def_file, args.settings)
+        problems = check(args.def_file, args.settings, args.channels)
     except (Failed, OSError, ValueError, IndexError, AttributeError, subprocess.TimeoutExpired) as error:
         print(f"check_floorplan: cannot check: {error}", file=sys.stderr)
         return 2

@@ -1,0 +1,157 @@
+# Core clock arrival at every sink, for one mode and corner: STAGE_DB, MODE, CORNER and
+# TABLE from the environment. The table is judged by scripts/clock_latency.py.
+source flow/settings.tcl
+set_thread_count $NUM_CORES
+
+# One corner only, so that each table holds exactly that corner's delays
+read_lef $TECH_LEF
+read_lef $SC_LEF
+foreach lef $ADDITIONAL_LEFS {
+    read_lef $lef
+}
+set corner $::env(CORNER)
+if {$corner eq "slow"} {
+    set libs $SLOW_LIB_FILES
+} elseif {$corner eq "fast"} {
+    set libs $FAST_LIB_FILES
+} else {
+    error "clock latency: CORNER is slow or fast, not $corner"
+}
+foreach lib $libs {
+    read_liberty $lib
+}
+read_db $::env(STAGE_DB)
+set mode $::env(MODE)
+read_sdc constraints/$mode.sdc
+source flow/rc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc is_repeater {master} {
+    regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|dlybuf|bufinv)[a-z0-9]*_[0-9]+$} [$master getName]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Sinks of the core clock: walk from the mux's NAND through buffers and clock gates
+set root_inst [$block findInst [lindex $CLOCK_ROOT 0]]
+if {$root_inst eq "NULL"} {
+    error "clock latency: no instance [lindex $CLOCK_ROOT 0]"
+}
+set sinks {}
+set nets [list [[$root_inst findITerm [lindex $CLOCK_ROOT 1]] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            lappend sinks [list sram $iterm]
+        } elseif {[string match $CLOCK_GATE_PATTERN [$master getName]]} {
+            lappend sinks [list gate $iterm]
+            lappend nets [output_net $inst]
+        } elseif {[is_repeater $master]} {
+            if {[output_net $inst] ne "NULL"} {
+                lappend nets [output_net $inst]
+            }
+        } else {
+            lappend sinks [list register $iterm]
+        }
+    }
+}
+
+# Registers at the ports: the first register behind each ADC input and res_ready, and the
+# last one ahead of each result stream output, through buffers only
+proc registers_from {net direction} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$direction eq "forward" && [$iterm isInputSignal] || $direction eq "back" && [$iterm isOutputSignal]} {
+                if {[is_repeater [$inst getMaster]]} {
+                    foreach other [$inst getITerms] {
+                        if {$direction eq "forward" && [$other isOutputSignal] || $direction eq "back" && [$other isInputSignal]} {
+                            if {[$other getNet] ne "NULL"} {
+                                lappend nets [$other getNet]
+                            }
+                        }
+                    }
+                } else {
+                    lappend found [$inst getName]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set port_group {}
+foreach {group direction patterns} {
+    adc forward {adc_data* adc_ovr}
+    stream back {res_data* res_valid res_last}
+    stream forward {res_ready}
+} {
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                foreach inst [registers_from [$bterm getNet] $direction] {
+                    dict set port_group $inst $group
+                }
+            }
+        }
+    }
+}
+if {![llength [lsearch -all [dict values $port_group] adc]] || ![llength [lsearch -all [dict values $port_group] stream]]} {
+    error "clock latency: no ADC or result stream register found"
+}
+
+# Every SRAM clock pin in the design, to check that the walk reached them all
+set sram_pins 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match clk* [[$iterm getMTerm] getName]]} {
+                incr sram_pins
+            }
+        }
+    }
+}
+
+# Rising edge of the mode's core clock at each sink, early and late
+set clock [expr {$mode eq "func_b" ? "clk_b" : "clk_a"}]
+set table [open $::env(TABLE) w]
+puts $table "# mode $mode corner $corner clock $clock sinks [llength $sinks] sram_pins $sram_pins"
+foreach sink $sinks {
+    lassign $sink kind iterm
+    set inst [$iterm getInst]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    with_output_to_variable text {report_arrival -digits 4 [get_pins $pin]}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        set early -
+        set late -
+    }
+    lassign [$iterm getAvgXY] found x y
+    set group [expr {[dict exists $port_group [$inst getName]] ? [dict get $port_group [$inst getName]] : "-"}]
+    puts $table [format "%s\t%s\t%s\t%.1f\t%.1f\t%s\t%s" $kind $group [string map {\\ {}} $pin] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $early $late]
+}
+close $table
+puts "clock latency: $mode $corner, [llength $sinks] sinks written to $::env(TABLE)"

@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+"""Judge the core clock's insertion delay, skew and port-register arrivals from the
+tables that flow/clock_latency.tcl writes, one for each mode and corner."""
+
+import argparse
+import statistics
+import sys
+from pathlib import Path
+
+
+class Failed(Exception):
+    pass
+
+
+def read_table(path):
+    path = Path(path)
+    if not path.is_file():
+        raise Failed(f"{path}: no such table")
+    lines = path.read_text().splitlines()
+    if not lines or not lines[0].startswith("# "):
+        raise Failed(f"{path}: no header line")
+    words = lines[0][2:].split()
+    header = dict(zip(words[0::2], words[1::2]))
+    for key in ("mode", "corner", "clock", "sinks", "sram_pins"):
+        if key not in header:
+            raise Failed(f"{path}: the header lacks {key}")
+    sinks = []
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != 7:
+            raise Failed(f"{path}:{number}: expected 7 fields, found {len(fields)}")
+        kind, group, pin, _, _, early, late = fields
+        if early == "-" or late == "-":
+            raise Failed(f"{path}:{number}: {pin} has no arrival of {header['clock']}")
+        sinks.append({"kind": kind, "group": group, "pin": pin, "early": float(early), "late": float(late)})
+    if len(sinks) != int(header["sinks"]) or not sinks:
+        raise Failed(f"{path}: {len(sinks)} sinks read, {header['sinks']} announced")
+    srams = sum(sink["kind"] == "sram" for sink in sinks)
+    if srams != int(header["sram_pins"]):
+        raise Failed(f"{path}: the core clock reaches {srams} of the {header['sram_pins']} SRAM clock pins")
+    return header, sinks
+
+
+def judge(header, sinks, args):
+    """Lines of the report and the number of limits missed."""
+    registers = [sink for sink in sinks if sink["kind"] == "register"]
+    timed = [sink for sink in sinks if sink["kind"] in ("register", "sram")]
+    latest = max(sinks, key=lambda sink: sink["late"])
+    earliest = min(timed, key=lambda sink: sink["late"])
+    mean = statistics.mean(sink["late"] for sink in registers)
+    skew = max(sink["late"] for sink in timed) - earliest["late"]
+    label = f"{header['mode']} {header['corner']}"
+    lines = [f"{label}: {len(registers)} registers, {sum(s['kind'] == 'sram' for s in sinks)} SRAM pins, "
+             f"{sum(s['kind'] == 'gate' for s in sinks)} clock gates, from {header['clock']}"]
+    missed = 0
+    if header["corner"] == "slow":
+        verdict = "ok" if latest["late"] <= args.budget else "OVER"
+        missed += verdict != "ok"
+        lines.append(f"  insertion delay {latest['late']:.3f} ns at {latest['pin']} ({verdict}, budget {args.budget:.3f})")
+    verdict = "ok" if skew <= args.skew else "OVER"
+    missed += verdict != "ok"
+    lines.append(f"  skew {skew:.3f} ns, {earliest['late']:.3f} at {earliest['pin']} ({verdict}, limit {args.skew:.3f})")
+    lines.append(f"  mean register arrival {mean:.3f} ns")
+    for kind in ("sram", "gate"):
+        arrivals = [sink["late"] for sink in sinks if sink["kind"] == kind]
+        if arrivals:
+            lines.append(f"  {kind} pins {min(arrivals):.3f} to {max(arrivals):.3f} ns")
+    for group in ("adc", "stream"):
+        members = [sink for sink in registers if sink["group"] == group]
+        if not members:
+            raise Failed(f"{label}: no {group} port register among the sinks")
+        far = max(members, key=lambda sink: abs(sink["late"] - mean))
+        offset = far["late"] - mean
+        verdict = "ok" if abs(offset) <= args.port_offset else "OVER"
+        missed += verdict != "ok"
+        lines.append(f"  {group} registers {min(s['late'] for s in members) - mean:+.3f} to "
+                     f"{max(s['late'] for s in members) - mean:+.3f} ns from the mean, "
+                     f"{len(members)} registers ({verdict}, limit {args.port_offset:.3f})")
+    return lines, missed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("tables", nargs="+", help="tables of flow/clock_latency.tcl")
+    parser.add_argument("--budget", type=float, required=True, help="insertion delay budget at the slow corner, ns")
+    parser.add_argument("--skew", type=float, default=0.6, help="skew limit, ns")
+    parser.add_argument("--port-offset", type=float, default=0.5, help="port registers' limit from the mean, ns")
+    parser.add_argument("--report", help="file for the report")
+    args = parser.parse_args()
+    try:
+        report = []
+        missed = 0
+        for path in args.tables:
+            lines, count = judge(*read_table(path), args)
+            report += lines
+            missed += count
+        if not any(read_table(path)[0]["corner"] == "slow" for path in args.tables):
+            raise Failed("no table of the slow corner, where the insertion delay is judged")
+    except (Failed, ValueError, OSError) as error:
+        print(f"clock latency: cannot judge: {error}", file=sys.stderr)
+        return 2
+    report.append(f"{'PASS' if not missed else 'FAIL'}: {missed} limits missed")
+    text = "\n".join(report) + "\n"
+    print(text, end="")
+    if args.report:
+        Path(args.report).write_text(text)
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
