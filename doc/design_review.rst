@@ -54,8 +54,8 @@ yet.
        its last sample, past the 256-cycle limit for a correction.
      - medium
      - Take tap 0 from the input register and discard the oldest slot's
-       read. Corrections now land 44 to 116 cycles after the frame's last
-       sample.
+       read. Corrections now land 44 to 92 cycles after the frame's last
+       sample with three channels (116 with four).
      - RTL assertion of the correction latency on every frame, bench run
        workload
      - not yet run
@@ -100,7 +100,12 @@ yet.
      - A three-cell root (0.85 ns), clkbuf_16 repeaters about 1 mm apart on a
        double-width trunk (1.75 ns) and two leaf levels (0.6 ns), 3.4 ns
        derated. A trial tree is measured at the floorplan, which is changed
-       if it reads over 3.3 ns.
+       if it reads over 3.3 ns. The first trial tree, left to the tree
+       builder at four channels, read 5.07 ns from clk_a, over the 3.3 ns
+       floorplan budget, so a scripted trunk was added. It places the
+       repeaters from the mux to a hub at the centre of the core, with branch
+       drivers at the hub feeding taps among the sinks, and the tree builder
+       then balances the leaves below each tap.
      - the flow's trial clock tree and insertion-delay script, then the routed
        database in both modes
      - not yet run
@@ -134,40 +139,43 @@ yet.
      - the floorplan check script
      - not yet run
    * - S1
-     - Truncating FREQ to its bin puts a signal at 40.9 bins 0.9 bin from the
-       centre of bin 40, in the prototype's stopband (about -105 dB), so the
-       channel loses it.
+     - The per-cycle twiddle used FREQ's bin truncated. A signal at 40.9 bins
+       then sits 0.9 bin from the centre of bin 40, in the prototype's
+       stopband (about -105 dB), and the channel loses it.
      - high
      - Round the bin, (FREQ + 2^23) >> 24. The signal is then 0.1 bin from
        bin 41, and the frame phase takes the remaining -0.1 bin.
      - model check test_s1_rounded_bin, bench run workload
      - not yet run
    * - S2
-     - The result stream was timed on core_clk, but no core clock left the
-       block. A receiver on clk_a or clk_b takes a word twice, or misses one,
-       across a switch.
+     - The result stream was launched on core_clk, which never left the
+       block. A receiver clocked by clk_a or clk_b takes a word twice, or
+       misses one, when the core switches between them.
      - high
-     - Add the res_clk output at the east edge, taken from the tree beside the
-       result registers, and time the res_* ports on it.
+     - Add the res_clk output at the east edge, driven by a clock buffer in
+       the result stream unit from the core clock beside the result
+       registers, and time the res_* ports from the tree's mean arrival,
+       which res_clk carries out.
      - bench run switch, which counts res_clk edges, and the port timing in
        both functional modes
      - not yet run
    * - S3
-     - At the start of a run the history still holds samples from before it,
-       so the first seven frames mix in old data, and the tracker follows
-       those frames.
+     - At the start of a run the history SRAMs still hold samples from
+       before it, so the first seven frames mix in old data, and the tracker
+       steers the NCOs by them.
      - medium
      - Force tap m to zero while the run's frame f < m, and hold the tracker
        until frame 8, the first whose predecessor has full history.
      - bench run workload, compared bit-exact with the model from frame 0
      - not yet run
    * - S4
-     - Scan capture is not timed. With both trees on scan_clk in capture, the
-       register-to-core crossings become single-clock paths that can race.
+     - No mode times scan capture. In capture both clock trees run on
+       scan_clk, so the crossings between the register port and the core
+       become paths on one clock, and they can race while their functional
+       exceptions hide them.
      - medium
      - Not built yet, because scan is inserted later. The rule is a capture
        SDC with test_mode = 1, scan_en = 0, both trees on scan_clk and no
-       exceptions on the crossings, closed on the same database. The case is
-       in the test plan.
+       exceptions on the crossings, closed on the same database.
      - capture-mode timing on the routed database
      - not yet run

@@ -2,9 +2,11 @@
 Ratnagiri-CSR
 =============
 
-Ratnagiri-CSR is the four-channel chirp sounding receiver core of an HF
+Ratnagiri-CSR is the chirp sounding receiver core of an HF
 frequency-management receiver, a flat sky130hd block that turns the front
-end's ADC samples into delay spectra for the host. Its documents are:
+end's ADC samples into delay spectra for the host. It is built with three
+channels (``NUM_CHANNELS`` = 3, within the accepted 3 to 4) and nine SRAMs.
+Its documents are:
 
 * `Ratnagiri-CSR specification <specification.rst>`_, the design with its
   arithmetic, pipeline, memories, clocking, floorplan and derived margins;

@@ -13,9 +13,10 @@ Pins
 
 The pins sit on three edges, in groups that follow the data flow. The south
 edge and the PLL keep-out carry no pins. Pins on the west and east edges are
-on met3, pins on the north edge on met2. The exact position of every pin is in
-the block's LEF view. Within a group, the order of the bits is chosen by the
-pin placer.
+on met3, pins on the north edge on met2. The outline and the keep-out are
+given in the specification, section Floorplan, and the exact position of
+every pin is in the block's LEF view. Within a group, the order of the bits is
+chosen by the pin placer.
 
 .. list-table::
    :header-rows: 1

@@ -187,9 +187,9 @@ ADC input
 adc_data and adc_ovr are captured at every rising edge of core_clk. The ADC
 launches them on the selected sample clock, and samples offered while core_clk
 is stopped (in a switch or a core reset) are not taken. The sample captured at
-core edge 3 + n after a core reset is sample n. An adc_ovr of 1 sets
-FLAGS.ADC_OVR whether or not a run is on, and the sample value is used as it
-is.
+core edge 3 + n after a core reset is sample n. Every sample captured with
+adc_ovr = 1 sets FLAGS.ADC_OVR at the next core edge, whether or not a run is
+on, and its value is used as it is.
 
 
 Register port
@@ -264,8 +264,8 @@ both resets.
    * - 0x01
      - CONFIG
      - RO
-     - 0x0000_0104
-     - [3:0] NUM_CHANNELS (4 shown), [15:8] version, 0x01
+     - 0x0000_0103
+     - [3:0] NUM_CHANNELS (3 as built), [15:8] version, 0x01
    * - 0x02
      - MODE
      - RW
@@ -345,6 +345,13 @@ both resets.
      - 0
      - [31:16] I and [15:0] Q of the last frame sample
 
+STATUS shows the fill of the dechirp buffers. During a run its fill index is
+the index j of the next frame sample to be written. The dechirp unit clears the
+index while no run is on, because the next run refills the abandoned half
+from index 0, so STATUS reads fill index 0 after a stop. The fill half and
+the spectrum number keep their values, and the spectrum number returns to 0
+when the next run starts.
+
 A coefficient access while CTRL.RUN = 0 reads or writes h[COEF_ADDR] and then
 increments COEF_ADDR, so 1024 writes of COEF_DATA after COEF_ADDR = 0 load the
 whole stored half of the prototype. The value is stored sign-extended from
@@ -371,12 +378,12 @@ is lost or repeated unless the next swap arrives first (see Overrun below).
 Behind the port register the output holds one more word in a skid register,
 which lets res_ready reach the unit through a register.
 
-res_clk is core_clk itself, taken from the tree beside the result registers,
-so a receiver on res_clk sees exactly one edge per core cycle, also across a
-rate switch, where res_clk stops low for the switch and restarts on the new
-clock. It also stops during a core reset. A receiver must run on res_clk and
-not on clk_a or clk_b, because across a switch a word would otherwise be taken
-twice or missed.
+res_clk is core_clk itself, through a clock buffer on the tree beside the
+result registers, so a receiver on res_clk sees one edge per core cycle, also
+across a rate switch, where res_clk stops low for the switch and restarts on
+the new clock. It also stops during a core reset. A receiver must run on
+res_clk and not on clk_a or clk_b, because across a switch a word would
+otherwise be taken twice or missed.
 
 Packets
 -------
@@ -384,9 +391,9 @@ Packets
 During a run the dechirp buffers swap every 32,768 cycles (128 frames), and
 each swap starts one spectrum. Each spectrum gives one packet per channel,
 channels in order 0 to NUM_CHANNELS - 1, each of 133 words with res_last on
-word 132. With res_ready high, the first header is on the port 4,040 cycles
-after the swap, a packet takes 203 cycles, and the last word of the spectrum
-is taken 4,851 cycles after the swap.
+word 132, so a spectrum is 399 words. With res_ready high, the first header
+is on the port 3,034 cycles after the swap, a packet takes 203 cycles, and
+the last word of the spectrum is taken 3,642 cycles after the swap.
 
 .. list-table::
    :header-rows: 1
@@ -419,20 +426,25 @@ A swap comes every 128 frames. If the previous spectrum has not been fully
 taken when the next swap happens, because res_ready was held low, the rest of
 the previous spectrum is dropped:
 
-* the words already in the output stage are delivered in order: the word on
-  the port, the word in the skid register if there is one, and the word that
-  the dechirp unit was offering to the output stage, three words at most;
+* the words of the old packet that have already left the transform unit are
+  still sent, in order: the word in the port register, the word in the
+  stream's skid register and the word that the dechirp unit offers to the
+  stream, up to three words;
 * if the last of those words does not carry res_last, or if there is none
   but a packet is open, one abort word with res_last follows;
 * every other queued word and every packet not yet started is dropped;
 * FLAGS.RES_DROP is set at the end of the second cycle after the swap;
 * the new spectrum's packets then follow as usual.
 
-For example, with res_ready low from the middle of channel 1's packet until
-after the next swap, the receiver gets three more words of that packet, an
-abort word, and then the new spectrum from channel 0's header on. RES_DROP is
-set only when a word is dropped, so a swap that finds only the final word of
-the last packet waiting for res_ready cuts nothing and sets nothing.
+When res_ready is held low in the middle of a packet, the three places fill
+within a few cycles, so exactly three more words of the cut packet arrive.
+For example, if the receiver takes the first 40 words of the spectrum
+(channel 0's header and bins 0 to 38) and then holds res_ready low until
+after the next swap, it gets words 40 to 42 of that packet (bins 39 to 41),
+the abort word 0xFE00_0000 with res_last, and then the new spectrum from
+channel 0's header on, and FLAGS reads RES_DROP set. RES_DROP is set only
+when a word is dropped, so a swap that finds only the final word of the last
+packet waiting for res_ready cuts nothing and sets nothing.
 
 
 Scan
@@ -486,11 +498,15 @@ After core_rst_n rises, core edge 1 (the first core_clk edge) comes at:
      - 93.8 to 125 ns
 
 Each figure may be one source period later when the release falls within a
-synchronizer's recovery window. The core leaves reset at core edge 2, core
-registers first change at core edge 3, and sample 0 is captured at core
-edge 3. The core accepts a transfer from core edge 3 on: a core access that is
-waiting is sampled at edge 3, put on the core bus in the cycle after edge 5,
-and a write takes effect at edge 6.
+synchronizer's recovery window. Mode B takes longer because the a side of the
+clock mux holds the ownership token after a reset, so it must first hand the
+token to the b side (specification, section Core clock mux).
+
+The core leaves reset at core edge 2, core registers first change at core
+edge 3, and sample 0 is captured at core edge 3. The core accepts a transfer
+from core edge 3 on: a core access that is waiting is sampled at edge 3, put
+on the core bus in the cycle after edge 5, and a write takes effect at
+edge 6.
 
 Register reset alone
 --------------------
@@ -516,11 +532,22 @@ Both resets together behave as each alone, so the core restarts on clk_a.
 Transfers cut by a reset
 ------------------------
 
-A core access whose acknowledge the register port has not yet taken, when
-core_rst_n falls, is performed again after the core reset ends. A write
-therefore lands after the reset, and a read returns the value after the reset.
-A replayed COEF_DATA access uses COEF_ADDR as reset (0). An access whose
-acknowledge the port has already taken completes with the data it had.
+A core access is in flight from the reg_clk edge that takes its request until
+its reg_ack rises. If core_rst_n falls in that time, the access ends in one of
+two ways:
+
+* it took effect before the reset, which then clears the register like any
+  earlier write, and a read returns the value from before the reset;
+* it is performed after the core reset ends, so a write lands after the
+  reset, and a read returns the value after it.
+
+The window that decides it is the two reg_clk periods (80 ns) before reg_ack
+rises, in which the register port may already hold the core's acknowledge in
+its synchronizer. If core_rst_n falls before that window, the access is
+performed after the reset. If it falls inside the window, either outcome can
+be seen, and the order is free. A COEF_DATA access performed after the reset
+uses COEF_ADDR as reset (0). A core reset that falls after reg_ack has risen
+finds the access complete.
 
 A transfer cut by reg_rst_n may or may not have taken effect in the core, and
 the host gets no acknowledge for it. The core drops a request that is
@@ -594,7 +621,8 @@ write takes effect at the end of that cycle.
    * - res_ready held low past the next swap
      - See Overrun.
    * - Core access while the core is in reset or core_clk is stopped
-     - It waits and completes after the restart, replayed if it was cut.
+     - It waits and completes after the restart. One that the reset cut ends
+       as described under Transfers cut by a reset.
    * - Local access while the core is in reset
      - Answered as usual.
    * - Any access while the register port is in reset

@@ -4,14 +4,14 @@ Ratnagiri-CSR specification
 
 Ratnagiri-CSR is the chirp sounding receiver core of an HF frequency-management
 receiver. It sits between the ADC of the analog front end and the host
-processor, takes one real 12-bit sample per core clock cycle, and follows up
-to four sounder sweeps at once. For each sweep it produces a delay spectrum
+processor, takes one real 12-bit sample per core clock cycle, and follows
+three sounder sweeps at once. For each sweep it produces a delay spectrum
 every 32,768 cycles, which the host reads as magnitudes and the four strongest
 delay peaks from a 32-bit result stream. The host configures the block over a
 request/acknowledge register port.
 
 The block is one flat sky130hd macro named ``ratnagiri_csr``, with about
-40,000 placed cells and ten 256x32 SRAMs. It runs at 75 MHz (mode A) or
+47,600 placed cells and nine 256x32 SRAMs. It runs at 75 MHz (mode A) or
 64 MHz (mode B), and moves between the two between sweeps, while it stays
 configured, so that clock harmonics and ADC spurs stay out of the band being
 swept.
@@ -44,7 +44,7 @@ per channel, transforms them and streams the result.
    * - Unit
      - Instance
      - Function
-     - Cells (estimate)
+     - Cells (plan estimate)
    * - Clock and reset control
      - ``u_clk_ctrl``
      - glitch-free mux of clk_a, clk_b and scan_clk, reg_clk test mux, reset
@@ -78,8 +78,12 @@ per channel, transforms them and streams the result.
      - 32-bit stream with valid, last and ready, forwarded clock res_clk
      - 600
 
-The parameter ``NUM_CHANNELS`` (4 planned, 3 accepted) sets the number of
-rotators, the tracker's channel state and the dechirp SRAMs together.
+The parameter ``NUM_CHANNELS`` sets the number of rotators, the tracker's
+channel state and the dechirp buffers together. The requirements plan four
+channels and accept three to four. The top's default is 3, because three
+channels come nearest the planned 40,000 placed cells, as the section Cell
+count shows. The design still builds with four, and every figure in these
+documents is for three channels unless it says otherwise.
 
 
 Sample numbering and runs
@@ -235,7 +239,7 @@ Pipeline
 The bank runs eight multiply-accumulates per cycle. The read buses are
 registered as they leave the SRAMs, the 12 x 14-bit multipliers take two
 stages and the eight-input adder tree two more. The branch output is then
-registered once for each rotator, so that no register drives all four, and
+registered once for each rotator, so that no register drives them all, and
 synthesis keeps the copies. The latencies are listed in the section
 Pipeline latencies.
 
@@ -398,11 +402,11 @@ transform, a stream or a fill write, and its test enable is scan_en.
 Transform
 ---------
 
-A single radix-2 butterfly engine runs the four transforms in turn, channel 0
-first. Each is a 128-point decimation-in-time FFT in place on the filled half,
-in seven stages s = 0..6 of span h = 2^s. Stage s takes the groups
-g = 0, 2h, 4h, and so on below 128, and in each group the pairs a = g + t,
-b = a + h for t = 0..h-1, with twiddle w = t (64 / h) and
+A single radix-2 butterfly engine runs the transforms of all channels in turn,
+channel 0 first. Each is a 128-point decimation-in-time FFT in place on the
+filled half, in seven stages s = 0..6 of span h = 2^s. Stage s takes the
+groups g = 0, 2h, 4h, and so on below 128, and in each group the pairs
+a = g + t, b = a + h for t = 0..h-1, with twiddle w = t (64 / h) and
 (cw, sw) = TWID(8 w):
 
 .. math::
@@ -421,14 +425,15 @@ order. A transform is 7 stages of 64 butterflies, 448 in all.
 
 The engine reads on port 1 and writes on port 0, one word a cycle. A
 butterfly enters as B and then A in consecutive cycles, and A' and B' leave
-seven and eight cycles after B entered. A stage issues its 64 butterflies in
+seven and eight cycles after B entered. A stage starts its 64 butterflies in
 128 cycles and then waits until its last results are written, because the
 next stage reads them, so a stage takes 139 cycles. A fill write takes
 port 0 for one cycle. The result that it displaces waits in a one-word skid
 register, and no new butterfly starts until the skid has drained, which costs
-11 cycles whenever a fill write falls inside a stage's issue. The fill writes
-come at fixed points after the swap, so with four channels the transforms
-always take 4,036 cycles (28 stages of 139 cycles and the fill pauses).
+11 cycles whenever a fill write falls inside a stage's first 128 cycles. The
+fill writes come at fixed points after the swap, so the transforms always
+take the same time, 3,030 cycles with three channels (21 stages of 139
+cycles and the fill pauses).
 
 Magnitude and peaks
 -------------------
@@ -513,29 +518,30 @@ update at the edge that ends cycle n.
        127)
      - 20
    * - Tracker busy, 24 cycles for each channel
-     - 20 to 115
+     - 20 to 91
    * - Correction of channel c added to FREQ and SWEEP
      - end of 44 + 24 c
-   * - Last correction (channel 3), limit 256
-     - end of 116
+   * - Last correction (channel 2), limit 256
+     - end of 92
    * - Branch 255 of the next frame enters the rotator
      - 263
-   * - After a swap: transforms of four channels
-     - 21 to 4,056
+   * - After a swap: transforms of three channels
+     - 21 to 3,050
    * - After a swap: header of channel 0 on the result port
-     - 4,059
-   * - After a swap: last word of channel 3 taken, res_ready high
-     - 4,870
+     - 3,053
+   * - After a swap: last word of channel 2 taken, res_ready high
+     - 3,661
 
-With four channels the last correction lands 140 cycles before the limit,
-and the ramp at the end of the next frame never meets a correction. With
-three channels the tracker is busy from cycle 20 to 91.
+The last correction lands 164 cycles before the limit, and the ramp at the
+end of the next frame never meets a correction. With four channels the
+tracker is busy until cycle 115, and the last correction lands at the end of
+cycle 116.
 
 
 Memories
 ========
 
-All ten memories are sky130_sram_1kbyte_1rw1r_32x256_8 (479.78 x 397.5 um,
+All nine memories are sky130_sram_1kbyte_1rw1r_32x256_8 (479.78 x 397.5 um,
 port 0 read and write, port 1 read only), each behind the wrapper
 ``csr_sram_256x32``.
 
@@ -555,8 +561,8 @@ port 0 read and write, port 1 read only), each behind the wrapper
      - prototype, two coefficients a word
      - reads taps 4 to 7 at address k, coefficient access while stopped
      - reads taps 0 to 3 at address 255 - k
-   * - ``u_dechirp.g_buf[c].u_buf``
-     - channel c's double buffer
+   * - ``u_dechirp.g_buf[0..2].u_buf``
+     - channel c's double buffer (``g_buf[c]``)
      - fill writes, butterfly reads and writes
      - butterfly and magnitude reads
 
@@ -606,7 +612,7 @@ Clocks
      - glitch-free mux of clk_a, clk_b and scan_clk
      - the selected source's
      - as its source
-     - every unit but the register port, 20 SRAM clock pins, res_clk
+     - every unit but the register port, 18 SRAM clock pins, res_clk
    * - reg_clk
      - chip controller, north edge, asynchronous to all
      - 40 ns
@@ -759,12 +765,25 @@ filter. The keep-out takes no cells, no routing on any layer and no power
 grid. Utilization is counted as the area of cells, taps and macros over the
 core less the keep-out, and starts at 45%.
 
-The ten SRAMs take 10 x 479.78 x 397.5 um = 1.907 mm2, and the standard cells
-about 0.50 mm2 after scan, 2.41 mm2 in all. At 45% that needs 5.35 mm2 of
-core outside the keep-out, or 5.60 mm2 with it. At 1.4:1 the core is then
-about 2,800 x 2,000 um. Sign-off's utilization figure divides by the whole
-core, keep-out included, so it reads about 43.0% for the same layout. The
-outline is fixed at RTL freeze from the measured cell area.
+The nine SRAMs take 9 x 479.78 x 397.5 um = 1.716 mm2. The synthesized cells
+take 0.386 mm2, counting every flop at the size of its scan twin, and the tap
+cells about 1.7% of the rows outside the SRAMs, 0.052 mm2. At 45% that needs
+4.79 mm2 of core outside the keep-out, or 5.03 mm2 with it, and at 1.4:1 the
+core would be about 2,652 x 1,896 um.
+
+That core is 4 um too low for the filter bank. A column of three SRAMs is
+3 x 397.5 + 2 x 60 = 1,313 um tall, and with its 40 um halos and its SRAM
+edges moved up onto the routing grid it needs about 1,410 um above the
+keep-out, where the 1.4:1 core leaves 1,406 um. The floorplan therefore
+raises the core to the height of the columns, with room for the grid steps,
+and narrows it at the same area, so the utilization stays at 45% and only the
+aspect ratio moves, to 1.36. The core is 2,614.6 x 1,923.0 um, and with a
+10 um margin on every side the die is 2,634.9 x 1,944.8 um.
+
+Sign-off's utilization figure divides by the whole core, keep-out included,
+so it reads 42.9% for the same floorplan. After global placement and repair
+the placer counts 44.4%. The outline is fixed at RTL freeze from the measured
+cell area.
 
 Placement
 ---------
@@ -775,17 +794,18 @@ that order.
 * West band, about 140 um wide, above the keep-out: the clock mux, right at
   the clk_a and clk_b pins and in a placement region of its own kept clear of
   other logic, and the ADC input registers.
-* West half: the six filter-bank SRAMs in two columns of three, with the
-  multiply-accumulate array in a channel about 320 um wide between them. Read
-  ports face the channel where the orientation allows. Two columns with the
-  channel are 2 x 479.78 + 320 = 1,280 um wide, and a column is
-  3 x 397.5 + 2 x 60 = 1,313 um tall, which fits the 1,500 um above the
-  keep-out.
-* Middle: the four rotators and the tracker, beside the filter bank's output
+* West half: the six filter-bank SRAMs in two columns of three, centred in
+  the height above the keep-out, with the multiply-accumulate array in a
+  channel about 320 um wide between them. Read ports face the channel where
+  the orientation allows. Two columns with the channel are
+  2 x 479.78 + 320 = 1,280 um wide.
+* Middle: the three rotators and the tracker, beside the filter bank's output
   registers.
-* East third: the four dechirp SRAMs in a pair north and a pair south of the
-  butterfly engine (each pair 2 x 479.78 + 60 = 1,020 um wide), with the
-  result stream logic and res_clk at the east edge.
+* East third: the three dechirp SRAMs around the butterfly engine. The
+  buffers of channels 0 and 1 sit side by side at the south-east corner
+  (2 x 479.78 + 60 = 1,020 um wide), and the buffer of channel 2 at the north
+  edge above channel 0's. The result stream logic and res_clk are at the east
+  edge.
 * North edge: the register port, near the middle of the edge, since it
   reaches the prototype SRAMs and every channel's registers.
 
@@ -818,22 +838,32 @@ there.
 Clock distribution
 ==================
 
-The mux sits at the south-west, and the farthest sinks are about 4.2 mm away
+The mux sits at the south-west, and the farthest sinks are about 4.0 mm away
 in Manhattan distance. At the slow corner a clkbuf_16 takes about 0.26 ns
 driving 40 fF and 0.42 ns driving 125 fF (about 1 mm of met3 or met4), while
 the wire adds a few picoseconds, so the delay is spent in buffer stages and
-we use few and strong ones. A trunk runs from the mux to the centre of the
-core and on to each quadrant, in met3 and met4 at double width and spacing,
-with clkbuf_16 repeaters about 1 mm apart. The tree builder balances the
-leaves from the trunk's taps, with its skew bounded. The SRAM clock pins hang
-on the same tree as the registers. The ADC input registers at the west edge
-and the result registers at the east edge lie within 0.5 ns of the tree's
-mean arrival, so that they sit on neither the earliest nor the latest branch.
+we use few and strong ones.
 
-res_clk is taken from the tree beside the result registers through a clock
-buffer, so that it matches their launch clock. The result stream's port delays
-count from the tree's mean arrival, which res_clk carries out to the east
-edge.
+The trunk is laid by a script of its own (flow/clock_trunk.tcl) before the
+tree builder runs. clkbuf_16 repeaters about 1 mm apart carry core_clk from
+the mux's NAND3 to a hub at the centre of the core, and branch drivers at the
+hub feed taps placed among the sinks, which are grouped by location. The
+tracker's and dechirp unit's clock gates also stand at the hub, so that a
+gated sink passes its gate where an ungated one passes a branch driver. Trunk
+and branch nets run on met3 and met4 at double width and spacing. The tree
+builder then balances the leaves below each tap, with its skew bounded. The
+SRAM clock pins hang on the same tree as the registers, and the mux's own
+synchronizers get one clock buffer on each sample clock, beside the mux's
+gates. The ADC input registers at the west edge and the result registers at
+the east edge lie within 0.5 ns of the tree's mean arrival, so that they sit
+on neither the earliest nor the latest branch.
+
+res_clk is driven by a clock buffer (clkbuf_4, ``u_stream.u_res_clk_buf``)
+in the result stream unit, from the same core_clk as the result registers, so
+it hangs on the tree beside them and matches their launch clock. The result
+stream's port delays count from the tree's mean arrival, which res_clk carries
+out to the east edge, and every SDC declares res_clk as a clock generated from
+the selected source at its port.
 
 reg_clk is a small local tree near the north edge. scan_clk runs from the west
 end of the north edge to the mux as a routed clock net, and only shift
@@ -843,10 +873,11 @@ depends on its length.
 Sizes and margins
 =================
 
-Each figure below is derived from the kit's data and the sizes above, and
-none has yet been measured on a netlist or layout. Those that rest on the
-SRAM's typical-only model, or on cell counts not yet synthesized, are
-estimates. The cycle counts of the transform come from the unit's RTL.
+The cell counts and the outline come from the first synthesis, floorplan and
+global placement. The other figures below are derived from the kit's data and
+those sizes, and none has yet been measured on a routed layout. Those that
+rest on the SRAM's typical-only model, or on the cells' power, are estimates.
+The cycle counts of the transform come from a simulation of the unit's RTL.
 
 Insertion delay
 ---------------
@@ -866,10 +897,10 @@ functional modes.
      - port buffer, clock gate, inverter, NAND3
      - 0.85 ns
    * - Trunk
-     - four clkbuf_16 over 4.2 mm, 0.42 ns each
+     - four clkbuf_16 over 4.0 mm, 0.42 ns each
      - 1.75 ns
    * - Leaves
-     - two buffer levels to about 9,000 registers and 20 SRAM pins
+     - two buffer levels to about 5,400 registers and 18 SRAM pins
      - 0.60 ns
    * - Total
      - 3.20 ns with a 5% late derate
@@ -879,7 +910,9 @@ That leaves 0.1 ns. A trial tree is therefore built and measured at the
 floorplan, before the rest of the flow depends on it, and if it reads over
 3.3 ns the floorplan is changed (sinks pulled in from the far corners) before
 routing. The first plan, with a four-cell root and repeaters every 400 um,
-came to 3.8 to 4.4 ns.
+came to 3.8 to 4.4 ns. The first trial tree, which the tree builder made on
+its own, read well over 3.3 ns (design review, R8), and the scripted trunk
+described under Clock distribution is the response.
 
 Skew
 ----
@@ -922,12 +955,14 @@ the ramp, the tracker correction and a host write.
 Transform time
 --------------
 
-From the swap, the four transforms take 4,036 cycles and the four packets,
-at 203 cycles each with res_ready high, 812 more, and the last word is taken
-at the port 4,851 cycles after the swap. That is 14.8% of the 32,768 cycles
-between swaps, which leaves the receiver about 27,900 cycles of slack for
-backpressure before a packet is cut. A packet takes more cycles than words because the unit issues
-a bin read only when its word will find room in a four-word output queue.
+From the swap, the three transforms take 3,030 cycles and the three
+packets, at 203 cycles each with res_ready high, 609 more, and the last word
+is taken at the port 3,642 cycles after the swap. That is 11.1% of the 32,768
+cycles between swaps, which leaves the receiver about 29,100 cycles of slack
+for backpressure before a packet is cut. With four channels the last word is
+taken 4,851 cycles after the swap (14.8%). A packet takes more cycles than
+words because the unit starts a bin read only when its word will find room in
+a four-word output queue.
 
 Port budgets
 ------------
@@ -967,44 +1002,60 @@ own clock and the block's registers.
 Power and IR drop
 -----------------
 
-The ten SRAMs take 60 mW at 75 MHz and the cells an estimated 50 mW, about
-110 mW. IR drop is judged at the typical corner, where that is 61 mA at
-1.80 V, and the limit of 3% on each of VPWR and VGND is 54 mV. With the grid
-fed only at the west and east ends of the met5 straps, the straps carry the
-current sideways. A uniformly loaded strap fed at both ends drops I R / 8 at
-its middle, so N straps of width w across the 2,800 um width drop
+The nine SRAMs take 9 x 6 mW = 54 mW at 75 MHz, and the cells an estimated
+42 mW (50 mW at four channels, scaled by cell area), about 96 mW. IR drop is
+judged at the typical corner, where that is 53 mA at 1.80 V, and the limit of
+3% on each of VPWR and VGND is 54 mV. With the grid fed only at the west and
+east ends of the met5 straps, the straps carry the current sideways. A
+uniformly loaded strap fed at both ends drops I R / 8 at its middle, so N
+straps of width w across the 2,615 um core width drop
 
 .. math::
 
    V = \frac{I}{N} \cdot \frac{R_s L}{8 w}
-     = \frac{0.061 \times 0.0285 \times 2800}{8 N w}
+     = \frac{0.053 \times 0.0285 \times 2615}{8 N w}
 
-with met5's 0.0285 ohm per square. Straps 1.6 um wide at a pitch of 60 um
-(N = 33) drop about 11 mV (0.6%). The straps south of the keep-out's top edge
-are fed from the east only and drop about four times as much for their length,
-and the load is uneven (the filter-bank SRAMs sit in the west half), so we
-keep the pitch at 60 um or less and leave the rest of the 54 mV for met4, the
-vias and the rails. The block's 3% is its own share. The chip top's drop to
-the strap ends adds to it.
+with met5's 0.0285 ohm per square. Straps 1.6 um wide at the grid's pitch of
+54.4 um (N = 35 over the 1,923 um core height) drop about 9 mV (0.5%). The
+straps south of the keep-out's top edge are fed from the east only and drop
+about four times as much for their length, and the load is uneven (the
+filter-bank SRAMs sit in the west half), so we keep the pitch under 60 um and
+leave the rest of the 54 mV for met4, the vias and the rails. The block's 3%
+is its own share. The chip top's drop to the strap ends adds to it.
 
 Cell count
 ----------
+
+The requirements ask for about 40,000 placed cells and accept three or four
+channels, so ``NUM_CHANNELS`` was set after the first synthesis and global
+placement of both. The table gives standard cells, without the SRAMs. The
+placed count is taken after placement and repair, with taps and fill left
+out. Cell area counts every flop at the size of its scan twin.
 
 .. list-table::
    :header-rows: 1
 
    * - Channels
-     - Cells (estimate)
-     - Cell area (estimate)
+     - Synthesized cells
+     - Registers
+     - Placed cells
+     - Cell area
+     - SRAMs
    * - 4
-     - 41,500
-     - 0.50 mm2
+     - 43,683
+     - 6,242
+     - 55,795
+     - 0.455 mm2
+     - 10
    * - 3
-     - 37,100
-     - 0.45 mm2
+     - 36,715
+     - 5,412
+     - 47,598
+     - 0.386 mm2
+     - 9
 
-The difference is one rotator. The tracker's channel state and one dechirp
-SRAM also go with it, which the estimate does not count. ``NUM_CHANNELS`` is
-set after the first synthesis to come nearest 40,000 placed cells, which
-favours four channels. With three channels the core shrinks to about
-5.48 mm2 (2,770 x 1,980 um).
+Placement and repair add about 10,900 cells to the three-channel netlist and
+12,100 to the four-channel one. Three channels come nearest 40,000, so the
+top's default is 3. The difference is one rotator, the tracker's state for
+one channel and one dechirp buffer. With four channels the same rules give a
+core of 2,803.2 x 2,004.6 um.
