@@ -216,8 +216,9 @@ module csr_clk_ctrl (
     .rst_n_out (reg_rst_n_sync)
   );
 
-  // checks
-  a_side_a_exclusive: assert property (@(posedge clk_a) en_a |-> !en_b);
-  a_side_b_exclusive: assert property (@(posedge clk_b) en_b |-> !en_a);
+  // Checked once both side resets have let go. In simulation an enable whose reset is low
+  // from time 0 keeps its start value until the first edge of its own clock.
+  a_side_a_exclusive: assert property (@(posedge clk_a) !(rst_a_n && rst_b_n && en_a && en_b));
+  a_side_b_exclusive: assert property (@(posedge clk_b) !(rst_a_n && rst_b_n && en_b && en_a));
 
 endmodule

@@ -39,6 +39,7 @@ module csr_dechirp #(
 
   logic                          gated_clk;
   logic                          gate_open;
+  logic                          gate_enable;
   logic                          start_request;
   logic                          engine_busy;
   logic                          leftover;
@@ -173,9 +174,14 @@ module csr_dechirp #(
     end
   end
 
+  // The gate is also open while the reset is held, so that the gated registers are cleared
+  // at the same core_clk edges as the rest of the core when the reset has no falling edge
+  // in simulation.
+  assign gate_enable = gate_open | ~rst_n;
+
   csr_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (gate_open),
+    .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

@@ -159,7 +159,7 @@ module csr_regs_core (
   end
 
   // checks
-  a_core_bus_pulse: assert property (@(posedge clk) cb_req |=> !cb_req);
-  a_coef_only_stopped: assert property (@(posedge clk) coef_req |-> !run);
+  a_core_bus_pulse: assert property (@(posedge clk) !(rst_n && cb_req && $past(cb_req)));
+  a_coef_only_stopped: assert property (@(posedge clk) !(rst_n && coef_req && run));
 
 endmodule

@@ -343,14 +343,16 @@ module csr_rotator #(
     end
   end
 
-  // Case equality keeps these checks quiet while the registers are unknown before reset.
+  // The checks wait for the reset to let go. A register whose reset is already low at time 0
+  // sees no reset edge in simulation and is cleared only at the first core_clk edges after
+  // the release, so the value that those edges sample means nothing.
   a_correction_latency: assert property (@(posedge clk)
-    correction_pending !== 1'b1 || correction_age < 9'(CorrectionWindow));
+    rst_n !== 1'b1 || correction_pending !== 1'b1 || correction_age < 9'(CorrectionWindow));
 
   a_correction_before_frame_end: assert property (@(posedge clk)
-    frame_end !== 1'b1 || correction_pending === 1'b0);
+    rst_n !== 1'b1 || frame_end !== 1'b1 || correction_pending === 1'b0);
 
   a_correction_with_step: assert property (@(posedge clk)
-    corr_valid !== 1'b1 || step_valid === 1'b1);
+    rst_n !== 1'b1 || corr_valid !== 1'b1 || step_valid === 1'b1);
 
 endmodule

@@ -61,9 +61,11 @@ module csr_tracker #(
   logic [31:0]        corr_freq_value;
   logic [31:0]        corr_sweep_value;
 
-  // clock gate
+  // Clock gate. It is also open while the reset is held, so that the gated registers are
+  // cleared at the same core_clk edges as the rest of the core when the reset has no falling
+  // edge in simulation.
   assign step_pulse_any = |step_pulse;
-  assign gate_enable = |fs_valid || busy || step_pulse_any;
+  assign gate_enable = |fs_valid || busy || step_pulse_any || !rst_n;
 
   csr_clock_gate u_gate (
     .clk         (clk),
@@ -193,11 +195,12 @@ module csr_tracker #(
     assign corr_sweep[c] = corr_sweep_value;
   end
 
-  // Case equality keeps these checks quiet while the registers are unknown before reset.
+  // The checks wait for the reset to let go, because the first core_clk edges sample
+  // registers that they are only then clearing.
   a_burst_before_next_frame: assert property (@(posedge clk)
-    busy !== 1'b1 || fs_valid === '0);
+    rst_n !== 1'b1 || busy !== 1'b1 || fs_valid === '0);
 
   a_channels_in_lockstep: assert property (@(posedge clk)
-    (|(fs_valid ^ {NUM_CHANNELS{fs_valid[0]}})) !== 1'b1);
+    rst_n !== 1'b1 || (|(fs_valid ^ {NUM_CHANNELS{fs_valid[0]}})) !== 1'b1);
 
 endmodule

@@ -1,4 +1,4 @@
-// Ratnagiri-CSR four-channel chirp sounding receiver core
+// Ratnagiri-CSR chirp sounding receiver core, NUM_CHANNELS tracked channels
 module ratnagiri_csr #(
   parameter int NUM_CHANNELS = 3
 ) (
