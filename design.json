@@ -50,7 +50,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 50.0,
       "target_ns": 50.0
     }
   ],
@@ -89,7 +89,7 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=regs +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=offbin +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/specification.rst",
