@@ -1,0 +1,41 @@
+# Ratnagiri-CSR: model, bench, synthesis, layout and checks.
+# The programs behind each step are bound in tools/tools.mk; see tools/README.rst.
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/ratnagiri_csr.toml
+BUILD := build
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: all model-check cases rom generated-check function early ci
+
+all: model-check function place check-floorplan
+
+# Generated sources: the ROM and the bench's cases. The committed copies must equal what
+# the generators write, which generated-check holds them to.
+rom:
+	$(PYTHON) model/gen_rom.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+generated-check: rom cases
+	git diff --exit-code --stat rtl/csr_sincos_rom.sv tests/cases
+
+model-check:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# Sign-off's function checks on the RTL and bench, mutants included
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 6
+
+# Constraints and taps of the placed layout, before any routing
+early: $(PLACE_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DEF)
+
+# Every landing: model checks, sign-off's function checks, the flow through placement with
+# its guards and the equivalence check, and the early sign-off run on the placed layout
+ci:
+	bash scripts/ci.sh

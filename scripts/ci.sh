@@ -1,0 +1,35 @@
+#!/bin/bash
+# Runs each landing step in turn, logs it under build/ci/, and ends with a count.
+# Every step runs even after a failure, so one report shows all that is broken.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+steps=(
+    "model-check"
+    "generated-check"
+    "function"
+    "flow-ci"
+    "early"
+)
+
+passed=0
+failed=0
+for step in "${steps[@]}"; do
+    log="build/ci/${step}.log"
+    start=$(date +%s)
+    if make --no-print-directory "$step" > "$log" 2>&1; then
+        result=PASS
+        passed=$((passed + 1))
+    else
+        result=FAIL
+        failed=$((failed + 1))
+    fi
+    echo "$result  $step  ($(( $(date +%s) - start )) s, $log)"
+    if [ "$result" = FAIL ]; then
+        tail -n 25 "$log" | sed 's/^/    /'
+    fi
+done
+
+echo "ci: ${passed} passed, ${failed} failed"
+test "$failed" -eq 0
