@@ -8,6 +8,7 @@ BUILD := build
 
 include tools/tools.mk
 include flow/flow.mk
+include sim/switch/switch.mk
 
 .PHONY: all model-check cases rom generated-check function early ci
 
