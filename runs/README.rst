@@ -1,0 +1,16 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Slacks are at ss_100C_1v60 in
+func_a and func_b; hold, overflow and DRC columns stay empty until a run reaches the clock
+tree, global routing and detailed routing. Each run has a short record beside this file.
+
+====  =====================================  ========  =================  ==========  ======  ========  =====  ==============================  ==============================
+run   stage reached                          channels  WNS a / b (ns)     TNS (ns)    hold    overflow  DRC    area                            record
+====  =====================================  ========  =================  ==========  ======  ========  =====  ==============================  ==============================
+r01   placement                              4         +0.882 / +3.105    0 / 0       .       .         .      46.2% (core less keep-out)      ``r01_first_placement.rst``
+r02   trial clock tree (floorplan)           4         .                  .           .       .         .      .                               ``r02_trial_clock_tree.rst``
+r03   placement                              3         +0.728 / +2.951    0 / 0       .       .         .      46.1% (43.9% whole core)        ``r03_placement_three_channels.rst``
+====  =====================================  ========  =================  ==========  ======  ========  =====  ==============================  ==============================
+
+A dot means the run did not reach the stage that gives that figure.
