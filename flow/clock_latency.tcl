@@ -1,5 +1,5 @@
-# Core clock arrival at every sink, for one mode and corner: STAGE_DB, MODE, CORNER and
-# TABLE from the environment. The table is judged by scripts/clock_latency.py.
+# Core clock latency at every sink, rising and falling, for one mode and corner: STAGE_DB,
+# MODE, CORNER and TABLE from the environment. The table is judged by scripts/clock_latency.py.
 source flow/settings.tcl
 set_thread_count $NUM_CORES
 
@@ -135,8 +135,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Rising edge of the mode's core clock at each sink, early and late
+# Rising and falling edge of the mode's core clock at each sink, early and late, as latency
+# from the same edge at the clock pin
 set clock [expr {$mode eq "func_b" ? "clk_b" : "clk_a"}]
+with_output_to_variable text {report_arrival -digits 4 [get_ports $clock]}
+if {![regexp "\\($clock v\\) r \[-:\]+ f (\[-0-9.\]+):" $text -> fall_edge]} {
+    error "clock latency: no falling edge of $clock at its pin"
+}
 set table [open $::env(TABLE) w]
 puts $table "# mode $mode corner $corner clock $clock sinks [llength $sinks] sram_pins $sram_pins"
 foreach sink $sinks {
@@ -148,10 +153,17 @@ foreach sink $sinks {
         set early -
         set late -
     }
+    if {[regexp "\\($clock v\\) r \[-:\]+ f (\[-0-9.\]+):(\[-0-9.\]+)" $text -> fall_early fall_late]} {
+        set fall_early [format %.4f [expr {$fall_early - $fall_edge}]]
+        set fall_late [format %.4f [expr {$fall_late - $fall_edge}]]
+    } else {
+        set fall_early -
+        set fall_late -
+    }
     lassign [$iterm getAvgXY] found x y
     set group [expr {[dict exists $port_group [$inst getName]] ? [dict get $port_group [$inst getName]] : "-"}]
-    puts $table [format "%s\t%s\t%s\t%.1f\t%.1f\t%s\t%s" $kind $group [string map {\\ {}} $pin] \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $early $late]
+    puts $table [format "%s\t%s\t%s\t%.1f\t%.1f\t%s\t%s\t%s\t%s" $kind $group [string map {\\ {}} $pin] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $early $late $fall_early $fall_late]
 }
 close $table
 puts "clock latency: $mode $corner, [llength $sinks] sinks written to $::env(TABLE)"

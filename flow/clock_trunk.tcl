@@ -1,8 +1,7 @@
-# Core clock trunk: repeaters from the mux to a hub at the centre of the core, branches
-# from the hub, and taps along the branches for the tree builder
+# Core clock trunk: a feed from the mux to a spine across the sinks, and three levels of
+# drivers from the spine to taps that each drive about TAP_SINKS sinks
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_master [[ord::get_db] findMaster $TRUNK_BUF]
 
 proc microns {value} {
     expr {$value / double($::dbu)}
@@ -110,82 +109,114 @@ proc move_sink {iterm net} {
     $inst setDoNotTouch $held
 }
 
-# Groups of nearby points: {centre members} for each of count groups, by k-means on
-# Manhattan distance, starting from points spread along the sorted list
-proc clusters {points count} {
-    set points [lsort -real -index 0 $points]
-    set centres {}
-    for {set index 0} {$index < $count} {incr index} {
-        lappend centres [lindex $points [expr {(2 * $index + 1) * [llength $points] / (2 * $count)}]]
-    }
-    for {set round 0} {$round < 20} {incr round} {
-        set members [lrepeat $count {}]
-        set index 0
+proc spread {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Parts of nearly equal count: {centre members} for each, by halving the points along x or
+# y, whichever leaves the two halves the smaller spread, until there are as many parts as
+# asked. Around a macro the cut then tends to fall in the macro, not across the rows.
+proc partition {points parts} {
+    if {$parts <= 1 || [llength $points] <= 1} {
+        set sum_x 0.0
+        set sum_y 0.0
         foreach point $points {
-            set best 0
-            set best_distance Inf
-            set candidate 0
-            foreach centre $centres {
-                set distance [manhattan $point $centre]
-                if {$distance < $best_distance} {
-                    set best $candidate
-                    set best_distance $distance
-                }
-                incr candidate
-            }
-            lset members $best end+1 $index
-            incr index
+            set sum_x [expr {$sum_x + [lindex $point 0]}]
+            set sum_y [expr {$sum_y + [lindex $point 1]}]
         }
-        set moved {}
-        foreach group $members centre $centres {
-            if {![llength $group]} {
-                lappend moved $centre
-                continue
-            }
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach index $group {
-                set sum_x [expr {$sum_x + [lindex $points $index 0]}]
-                set sum_y [expr {$sum_y + [lindex $points $index 1]}]
-            }
-            lappend moved [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-        }
-        if {$moved eq $centres} {
-            break
-        }
-        set centres $moved
+        set count [llength $points]
+        return [list [list [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] [lmap point $points {lindex $point 2}]]]
     }
-    set result {}
-    foreach group $members centre $centres {
-        if {[llength $group]} {
-            lappend result [list $centre [lmap index $group {lindex $points $index 2}]]
+    set low_parts [expr {$parts / 2}]
+    set cut [expr {round([llength $points] * double($low_parts) / $parts)}]
+    set best Inf
+    foreach axis {0 1} {
+        set sorted [lsort -real -index $axis $points]
+        set low [lrange $sorted 0 $cut-1]
+        set high [lrange $sorted $cut end]
+        set cost [expr {[spread $low] + [spread $high]}]
+        if {$cost < $best} {
+            set best $cost
+            set halves [list $low $high]
         }
     }
-    return $result
+    concat [partition [lindex $halves 0] $low_parts] [partition [lindex $halves 1] [expr {$parts - $low_parts}]]
 }
 
 proc manhattan {from to} {
     expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
 
-proc add_buffer {name x y input_net} {
-    set inst [odb::dbInst_create $::block $::trunk_master $name]
+# A clock cell at {x y} on input_net, and the new net that it drives
+proc add_cell {name master x y input_net} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     if {$inst eq "NULL"} {
-        error "clock trunk: cannot make $name"
+        error "clock trunk: cannot make $name of $master"
     }
     $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
     $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input_net
+    set input {}
+    set output {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    $input connect $input_net
     set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
-    [$inst findITerm X] connect $net
+    $output connect $net
     lappend ::trunk_insts $inst
     return $net
+}
+
+proc inverting {master} {
+    string match *inv* $master
+}
+
+proc tap_list {indices} {
+    lmap index $indices {list {*}[lindex $::tap_points $index] $index}
+}
+
+# From point, one region driver for each group of about TAPS_PER_DRIVER taps, driving the
+# wire to the group's centre, where a group driver drives the taps
+proc branch {net point taps} {
+    lassign $::TRUNK_LEVEL_CELLS - region_master group_master tap_master
+    lassign $point x y
+    foreach group [partition $taps [expr {max(1, round([llength $taps] / double($::TAPS_PER_DRIVER)))}]] {
+        lassign $group centre members
+        set region_net [add_cell clock_branch_[incr ::branch_count] $region_master $x $y $net]
+        lassign [free_point {*}$centre $::cell_boxes] group_x group_y
+        set group_net [add_cell clock_branch_[incr ::branch_count] $group_master $group_x $group_y $region_net]
+        lappend ::trunk_nets $region_net $group_net
+        foreach index $members {
+            lassign [lindex $::tap_points $index] tap_x tap_y
+            set tap_net [add_cell clock_tap_$index $tap_master $tap_x $tap_y $group_net]
+            foreach iterm [lindex $::tap_members $index] {
+                move_sink $iterm $tap_net
+            }
+            incr ::tap_count
+        }
+    }
 }
 
 set trunk_insts {}
 set wire_boxes [obstacles $TRUNK_WIRE_CLEARANCE]
 set cell_boxes [obstacles $TRUNK_CELL_CLEARANCE]
+
+# Every sink must see an even number of inversions. The clock gates take the place of
+# spine drivers, so those must not invert.
+set inversions 0
+foreach master [concat $TRUNK_FEED $TRUNK_LEVEL_CELLS] {
+    incr inversions [inverting $master]
+}
+if {$inversions % 2 || [inverting [lindex $TRUNK_LEVEL_CELLS 0]]} {
+    error "clock trunk: the feed and levels invert the clock $inversions times, or the spine drivers invert"
+}
 
 # Root: the NAND that joins the gated sample clocks
 set root_inst [$block findInst [lindex $CLOCK_ROOT 0]]
@@ -215,93 +246,109 @@ foreach iterm [$core_net getITerms] {
     }
 }
 
-# Hub at the centre of the core, out of the macros
-set core [$block getCoreArea]
-set hub [free_point [microns [expr {([$core xMin] + [$core xMax]) / 2}]] \
-    [microns [expr {([$core yMin] + [$core yMax]) / 2}]] $cell_boxes]
-lassign $hub hub_x hub_y
-
-# Repeaters from the root to the hub, evenly spaced about TRUNK_STEP apart
-set corner [clear_corner $root_xy $hub $wire_boxes]
-set path_length [expr {[manhattan $root_xy $corner] + [manhattan $corner $hub]}]
-set segments [expr {max(1, round($path_length / $TRUNK_STEP))}]
-set first_leg [manhattan $root_xy $corner]
-set net $core_net
-for {set index 0} {$index < $segments} {incr index} {
-    set along [expr {$index * $path_length / $segments}]
-    if {$along <= $first_leg} {
-        set share [expr {$first_leg > 0 ? $along / $first_leg : 0}]
-        set x [expr {[lindex $root_xy 0] + $share * ([lindex $corner 0] - [lindex $root_xy 0])}]
-        set y [expr {[lindex $root_xy 1] + $share * ([lindex $corner 1] - [lindex $root_xy 1])}]
-    } else {
-        set share [expr {($along - $first_leg) / ($path_length - $first_leg)}]
-        set x [expr {[lindex $corner 0] + $share * ($hub_x - [lindex $corner 0])}]
-        set y [expr {[lindex $corner 1] + $share * ($hub_y - [lindex $corner 1])}]
-    }
-    lassign [free_point $x $y $cell_boxes] x y
-    set net [add_buffer clock_trunk_$index $x $y $net]
-    puts [format "clock trunk: repeater %d at %.1f %.1f" $index $x $y]
-}
-set hub_net $net
-set trunk_nets [list $core_net]
-for {set index 0} {$index < $segments} {incr index} {
-    lappend trunk_nets [$block findNet clock_trunk_${index}_net]
-}
-puts [format "clock trunk: hub at %.1f %.1f, %.0f um of trunk from the root" $hub_x $hub_y $path_length]
-
-# The clock gates stand at the hub, so that a gated sink passes the gate where an
-# ungated one passes a branch driver of its own.
-set groups [list core $hub_net $sinks $TAP_SINKS]
+# Taps: the sinks of each group clustered by location, each sink on its nearest tap
+set groups [list core $sinks $TAP_SINKS]
 foreach gate $gates {
     lassign $gate clock_pin gated_net
-    set inst [$clock_pin getInst]
-    $inst setLocation [expr {round($hub_x * $dbu)}] [expr {round($hub_y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    lappend trunk_insts $inst
-    move_sink $clock_pin $hub_net
     set gated {}
     foreach iterm [$gated_net getITerms] {
         if {[$iterm isInputSignal]} {
             lappend gated $iterm
         }
     }
-    lappend groups [$inst getName] $gated_net $gated $GATED_TAP_SINKS
-    lappend trunk_nets $gated_net
+    lappend groups [[$clock_pin getInst] getName] $gated $GATED_TAP_SINKS
 }
-
-# Taps: the sinks of each group clustered by location, each sink on its nearest tap,
-# and the taps clustered again into branches, each with a driver at the hub
-set CLOCK_TAP_NETS {}
-set branch_nets {}
-set tap_count 0
-foreach {group source_net members size} $groups {
+set tap_points {}
+set tap_members {}
+set group_taps {}
+foreach {group members size} $groups {
     set points [lmap iterm $members {list {*}[iterm_xy $iterm] $iterm}]
-    set taps [clusters $points [expr {max(1, round([llength $members] / double($size)))}]]
-    set tap_points {}
-    set tap_members {}
-    foreach tap $taps {
+    set taps {}
+    foreach tap [partition $points [expr {max(1, round([llength $members] / double($size)))}]] {
         lassign $tap centre members_of_tap
-        lappend tap_points [list {*}[free_point {*}$centre $cell_boxes] [llength $tap_members]]
+        lappend taps [list {*}[free_point {*}$centre $cell_boxes] [llength $tap_points]]
+        lappend tap_points [lrange [lindex $taps end] 0 1]
         lappend tap_members $members_of_tap
     }
-    set branch_count [expr {max(1, round([llength $tap_points] / double($TAPS_PER_BRANCH)))}]
-    set branch_index 0
-    foreach branch [clusters $tap_points $branch_count] {
-        set branch_net [add_buffer clock_branch_[llength $branch_nets] $hub_x $hub_y $source_net]
-        lappend branch_nets $branch_net
-        foreach index [lindex $branch 1] {
-            lassign [lindex $tap_points $index] x y
-            set tap_net [add_buffer clock_tap_$tap_count $x $y $branch_net]
-            foreach iterm [lindex $tap_members $index] {
-                move_sink $iterm $tap_net
-            }
-            lappend CLOCK_TAP_NETS [$tap_net getName]
-            incr tap_count
-        }
-        incr branch_index
-    }
-    puts [format "clock trunk: %s, %d sinks on %d taps in %d branches" $group [llength $members] [llength $tap_points] $branch_index]
+    dict set group_taps $group $taps
+    puts [format "clock trunk: %s, %d sinks on %d taps" $group [llength $members] [llength $taps]]
 }
+
+# Regions of the ungated taps, and the centre of each gate's taps
+set centres {}
+set regions [partition [dict get $group_taps core] $TRUNK_REGIONS]
+foreach region $regions {
+    lappend centres [lindex $region 0]
+}
+foreach gate $gates {
+    lassign $gate clock_pin gated_net
+    set gated [partition [dict get $group_taps [[$clock_pin getInst] getName]] 1]
+    lappend centres [lindex $gated 0 0]
+}
+
+# Spine: an east-west wire at the taps' median height, from the westmost to the eastmost
+# centre. A region's driver stands on the spine at the point nearest the region's centre,
+# so that the region wire is only as long as the region lies off the spine, and the spine
+# itself is one net with no buffer along it.
+set heights [lsort -real [lmap point $tap_points {lindex $point 1}]]
+set spine_y [lindex $heights [expr {[llength $heights] / 2}]]
+set spine_x1 [tcl::mathfunc::min {*}[lmap centre $centres {lindex $centre 0}]]
+set spine_x2 [tcl::mathfunc::max {*}[lmap centre $centres {lindex $centre 0}]]
+set spine_start [free_point $spine_x1 $spine_y $cell_boxes]
+
+# Feed from the root to the west end of the spine, its cells evenly spaced over the way
+set corner [clear_corner $root_xy $spine_start $wire_boxes]
+set path_length [expr {[manhattan $root_xy $corner] + [manhattan $corner $spine_start]}]
+set first_leg [manhattan $root_xy $corner]
+set net $core_net
+set trunk_nets [list $core_net]
+set index 0
+foreach master $TRUNK_FEED {
+    set along [expr {[llength $TRUNK_FEED] > 1 ? $index * $path_length / ([llength $TRUNK_FEED] - 1) : 0}]
+    if {$along <= $first_leg} {
+        set share [expr {$first_leg > 0 ? $along / $first_leg : 0}]
+        set x [expr {[lindex $root_xy 0] + $share * ([lindex $corner 0] - [lindex $root_xy 0])}]
+        set y [expr {[lindex $root_xy 1] + $share * ([lindex $corner 1] - [lindex $root_xy 1])}]
+    } else {
+        set share [expr {($along - $first_leg) / ($path_length - $first_leg)}]
+        set x [expr {[lindex $corner 0] + $share * ([lindex $spine_start 0] - [lindex $corner 0])}]
+        set y [expr {[lindex $corner 1] + $share * ([lindex $spine_start 1] - [lindex $corner 1])}]
+    }
+    lassign [free_point $x $y $cell_boxes] x y
+    set net [add_cell clock_trunk_$index $master $x $y $net]
+    lappend trunk_nets $net
+    puts [format "clock trunk: feed %d, %s at %.1f %.1f" $index $master $x $y]
+    incr index
+}
+set spine_net $net
+puts [format "clock trunk: spine at y %.1f from x %.1f to %.1f, %.0f um of feed from the root" \
+    $spine_y $spine_x1 $spine_x2 $path_length]
+
+# Ungated regions: a spine driver each, driving the wire to the region's centre
+set branch_count 0
+set tap_count 0
+foreach region $regions {
+    lassign $region centre members
+    lassign [free_point [expr {min(max([lindex $centre 0], $spine_x1), $spine_x2)}] $spine_y $cell_boxes] x y
+    set region_net [add_cell clock_branch_[incr branch_count] [lindex $TRUNK_LEVEL_CELLS 0] $x $y $spine_net]
+    lappend trunk_nets $region_net
+    branch $region_net [free_point {*}$centre $cell_boxes] [tap_list $members]
+}
+
+# A clock gate takes the place of a spine driver, so that gated and ungated sinks pass the
+# same number of stages. It stands at the centre of its taps, on a stub of the spine, which
+# costs the spine less than the gate would lose driving the region wire itself.
+foreach gate $gates centre [lrange $centres [llength $regions] end] {
+    lassign $gate clock_pin gated_net
+    set inst [$clock_pin getInst]
+    lassign [free_point {*}$centre $cell_boxes] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend trunk_insts $inst
+    move_sink $clock_pin $spine_net
+    branch $gated_net [list $x $y] [dict get $group_taps [$inst getName]]
+}
+puts "clock trunk: $branch_count branch drivers, $tap_count taps"
 
 # The mux's own synchronizers run on the sample clocks ahead of the mux. Each side gets one
 # buffer of its own, so that no port drives registers bare and the builder never pads them
@@ -348,9 +395,8 @@ foreach inst $trunk_insts {
 
 # Trunk and branch nets at double width and spacing
 create_ndr -name clock_trunk -width [list $TRUNK_NDR_LAYERS *2] -spacing [list $TRUNK_NDR_LAYERS *2]
-foreach net [concat $trunk_nets $branch_nets] {
+foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-set CLOCK_TREE_NETS $CLOCK_TAP_NETS
-puts "clock trunk: [llength $trunk_insts] cells, [llength $CLOCK_TAP_NETS] taps"
+puts "clock trunk: [llength $trunk_insts] cells"

@@ -91,7 +91,7 @@ OPENROAD ?= openroad
 .PHONY: trial-cts-test
 
 trial-cts: $(TRIAL_CTS_TABLES) $(TRIAL_CTS_DIR)/clock_tree.png
-	$(PYTHON) scripts/clock_latency.py --budget $(CLOCK_LATENCY_BUDGET) --skew 0.6 --port-offset 0.5 \
+	$(PYTHON) scripts/clock_latency.py --budget $(CLOCK_LATENCY_BUDGET) --skew 0.6 --port-offset 0.5 --rise-fall 0.1 \
 	    --report $(TRIAL_CTS_DIR)/clock_latency.rpt $(TRIAL_CTS_TABLES)
 
 $(TRIAL_CTS_DB): $(FLOORPLAN_DB) $(FLOW_SETTINGS) flow/trial_cts.tcl flow/clock_trunk.tcl flow/report_clocks.tcl
@@ -108,12 +108,16 @@ $(TRIAL_CTS_DIR)/clock_tree.png: $(TRIAL_CTS_DB) flow/clock_picture.tcl
 	$(call logged,QT_QPA_PLATFORM=offscreen STAGE_DEF=$(TRIAL_CTS_DIR)/$(DESIGN).def PICTURE=$@ $(OPENROAD) -exit -no_init flow/clock_picture.tcl,$(TRIAL_CTS_DIR)/picture.log)
 	test -s $@
 
-# The judge must fail a tree held to a budget that no tree meets, and a missing table.
+# The judge must fail a tree held to a budget that no tree meets, a missing table and a
+# table with a sink whose falling edge was not found.
 trial-cts-test: $(TRIAL_CTS_TABLES)
 	$(PYTHON) scripts/clock_latency.py --budget 1.0 $(TRIAL_CTS_TABLES) > $(TRIAL_CTS_DIR)/budget_test.log; \
 	    status=$$?; cat $(TRIAL_CTS_DIR)/budget_test.log; \
 	    test $$status -eq 1 && grep -q 'OVER, budget 1.000' $(TRIAL_CTS_DIR)/budget_test.log
 	$(PYTHON) scripts/clock_latency.py --budget $(CLOCK_LATENCY_BUDGET) $(TRIAL_CTS_DIR)/missing.tsv; \
+	    test $$? -eq 2
+	sed '2s/[^\t]*$$/-/' $(TRIAL_CTS_DIR)/func_a.slow.tsv > $(TRIAL_CTS_DIR)/no_fall.tsv
+	$(PYTHON) scripts/clock_latency.py --budget $(CLOCK_LATENCY_BUDGET) $(TRIAL_CTS_DIR)/no_fall.tsv; \
 	    test $$? -eq 2
 
 # The placement stage fails on an illegal macro, an unconnected supply, an SDC query that

@@ -105,14 +105,22 @@ set PLACE_DENSITY 0.55
 set PLACE_SEED 1
 set SETUP_SLACK_MARGIN 0.0
 
-# Clock tree. A trunk of clkbuf_16 repeaters takes the core clock from the mux's NAND to a
-# hub at the centre of the core, branch drivers at the hub feed taps placed among the sinks,
-# and the tree builder balances the leaves below each tap.
+# Clock tree. A feed takes the core clock from the mux's NAND to a spine that runs east-west
+# across the sinks. Spine drivers hang on it, one for each region of taps, and below them
+# each path passes a region driver, a group driver and a tap, so that every sink sees the
+# same six stages after the NAND. The clock gates stand in for spine drivers.
 set CLOCK_ROOT {u_clk_ctrl.u_core_nand.u_cell Y}
 set REGISTER_CLOCK_ROOT {u_clk_ctrl.u_reg_nand.u_cell Y}
 set CLOCK_GATE_PATTERN sky130_fd_sc_hd__sdlclkp_*
-set TRUNK_BUF sky130_fd_sc_hd__clkbuf_16
-set TRUNK_STEP 1000.0
+# A clkinv_16 pair carries the feed in about half the time of two clkbuf_16.
+set TRUNK_FEED {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
+# Spine, region and group drivers, and the taps. Group drivers and taps are inverters, which
+# are faster than buffers at these loads. The spine drivers are clkbuf_8 because a clkbuf_16
+# there delays the falling edge about 0.06 ns more than the rising one, which put the
+# ungated sinks over the rise/fall budget at ss.
+set TRUNK_LEVEL_CELLS {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
+set TRUNK_REGIONS 7
+set TAPS_PER_DRIVER 4
 set TRUNK_NDR_LAYERS met3:met4
 # Clearances from macros and the keep-out: repeaters may stand in a macro's halo, and
 # trunk wires run in the channels between macros.
@@ -122,10 +130,11 @@ set TRUNK_WIRE_CLEARANCE 5.0
 set SAMPLE_CLOCK_PORTS {clk_a clk_b}
 set MUX_GATE_PATTERN sky130_fd_sc_hd__dlclkp_*
 set SYNC_CLOCK_BUF sky130_fd_sc_hd__clkbuf_4
-# Sinks per tap, for a tree of two levels below each tap, and taps per branch driver
-set TAP_SINKS 80
-set GATED_TAP_SINKS 80
-set TAPS_PER_BRANCH 4
+# Sinks per tap. Gated taps are larger so that a clock gate drives about as many region
+# drivers as a spine driver does, to avoid a slow gate stage.
+set TAP_SINKS 32
+set GATED_TAP_SINKS 48
+# The tree builder makes only the register clock tree.
 set CTS_TREE_BUF sky130_fd_sc_hd__clkbuf_16
 set CTS_SINK_CLUSTERING_SIZE 40
 set CTS_SINK_CLUSTERING_MAX_DIAMETER 400

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Judge the core clock's insertion delay, skew and port-register arrivals from the
-tables that flow/clock_latency.tcl writes, one for each mode and corner."""
+"""Judge the core clock's insertion delay, skew, rise/fall difference and port-register
+arrivals from the tables that flow/clock_latency.tcl writes, one for each mode and corner."""
 
 import argparse
 import statistics
@@ -27,12 +27,13 @@ def read_table(path):
     sinks = []
     for number, line in enumerate(lines[1:], start=2):
         fields = line.split("\t")
-        if len(fields) != 7:
-            raise Failed(f"{path}:{number}: expected 7 fields, found {len(fields)}")
-        kind, group, pin, _, _, early, late = fields
-        if early == "-" or late == "-":
-            raise Failed(f"{path}:{number}: {pin} has no arrival of {header['clock']}")
-        sinks.append({"kind": kind, "group": group, "pin": pin, "early": float(early), "late": float(late)})
+        if len(fields) != 9:
+            raise Failed(f"{path}:{number}: expected 9 fields, found {len(fields)}")
+        kind, group, pin, _, _, early, late, fall_early, fall_late = fields
+        if "-" in (early, late, fall_early, fall_late):
+            raise Failed(f"{path}:{number}: {pin} lacks an edge of {header['clock']}")
+        sinks.append({"kind": kind, "group": group, "pin": pin, "early": float(early), "late": float(late),
+                      "fall": float(fall_late)})
     if len(sinks) != int(header["sinks"]) or not sinks:
         raise Failed(f"{path}: {len(sinks)} sinks read, {header['sinks']} announced")
     srams = sum(sink["kind"] == "sram" for sink in sinks)
@@ -60,6 +61,13 @@ def judge(header, sinks, args):
     verdict = "ok" if skew <= args.skew else "OVER"
     missed += verdict != "ok"
     lines.append(f"  skew {skew:.3f} ns, {earliest['late']:.3f} at {earliest['pin']} ({verdict}, limit {args.skew:.3f})")
+    # The falling edge must track the rising one, or the pulses at the sinks shrink.
+    worst = max(timed, key=lambda sink: abs(sink["fall"] - sink["late"]))
+    difference = worst["fall"] - worst["late"]
+    verdict = "ok" if abs(difference) <= args.rise_fall else "OVER"
+    missed += verdict != "ok"
+    lines.append(f"  fall less rise {difference:+.3f} ns at {worst['pin']}, {latest['fall'] - latest['late']:+.3f} "
+                 f"at the latest sink ({verdict}, limit {args.rise_fall:.3f})")
     lines.append(f"  mean register arrival {mean:.3f} ns")
     for kind in ("sram", "gate"):
         arrivals = [sink["late"] for sink in sinks if sink["kind"] == kind]
@@ -85,6 +93,7 @@ def main():
     parser.add_argument("--budget", type=float, required=True, help="insertion delay budget at the slow corner, ns")
     parser.add_argument("--skew", type=float, default=0.6, help="skew limit, ns")
     parser.add_argument("--port-offset", type=float, default=0.5, help="port registers' limit from the mean, ns")
+    parser.add_argument("--rise-fall", type=float, default=0.1, help="limit on fall less rise latency at a sink, ns")
     parser.add_argument("--report", help="file for the report")
     args = parser.parse_args()
     try:
