@@ -10,7 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include sim/switch/switch.mk
 
-.PHONY: all model-check cases rom generated-check function early ci
+.PHONY: all model-check cases rom generated-check function early ci picture
 
 all: model-check function place check-floorplan
 
@@ -40,3 +40,9 @@ early: $(PLACE_DEF)
 # its guards and the equivalence check, and the early sign-off run on the placed layout
 ci:
 	bash scripts/ci.sh
+
+# Picture of the placed layout, for the README and the run records
+PICTURE ?= $(FLOW_DIR)/place/$(DESIGN).png
+picture: $(PLACE_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_SRAM_LEF=$(FLOW_DIR)/views/$(SRAM).lef PICTURE_DEF=$(PLACE_DEF) \
+	    PICTURE_PNG=$(PICTURE) openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1
