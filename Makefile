@@ -9,6 +9,7 @@ BUILD := build
 include tools/tools.mk
 include flow/flow.mk
 include sim/switch/switch.mk
+include sim/reset/reset.mk
 
 .PHONY: all model-check cases rom generated-check function early ci picture
 

@@ -1,0 +1,56 @@
+# Four-state reset check of the RTL and the synthesized netlist (sim/reset/README.rst).
+# Included after flow/flow.mk, whose netlist, RTL list and SRAM names it uses.
+RESET_SIM ?= tools/reset_sim.sh
+RESET_DIR := build/reset
+RESET_THREADS := 1
+RESET_SEED ?= 1
+RESET_TIMEOUT ?= 10m
+
+RESET_SOURCE_NETLIST ?= $(FLOW_NETLIST)
+RESET_NETLIST := $(RESET_DIR)/netlist/$(DESIGN).v
+RESET_SRAM_MODEL := $(RESET_DIR)/models/$(SRAM).v
+RESET_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+RESET_BENCH := sim/reset/reset_tb.sv
+
+.PHONY: reset-check reset-check-test
+
+# One run: $(1) design sources, $(2) log
+reset_run = timeout $(RESET_TIMEOUT) $(RESET_SIM) reset_tb $(RESET_SEED) $(RESET_THREADS) 'FUNCTIONAL UNIT_DELAY=' \
+    $(RESET_CELL_MODELS) $(RESET_SRAM_MODEL) $(1) $(RESET_BENCH) > $(2) 2>&1
+
+# Both runs must exit 0 and print the closing PASS line; a run cut short prints none.
+reset-check: $(RESET_NETLIST) $(RESET_SRAM_MODEL)
+	$(call reset_run,$(FLOW_RTL),$(RESET_DIR)/rtl.log) || { tail -n 30 $(RESET_DIR)/rtl.log; exit 1; }
+	grep '^RESET ' $(RESET_DIR)/rtl.log
+	grep -q '^RESET PASS' $(RESET_DIR)/rtl.log
+	$(call reset_run,$(RESET_NETLIST),$(RESET_DIR)/netlist.log) || { tail -n 30 $(RESET_DIR)/netlist.log; exit 1; }
+	grep '^RESET ' $(RESET_DIR)/netlist.log
+	grep -q '^RESET PASS' $(RESET_DIR)/netlist.log
+
+# The netlist is copied, so that a synthesis run that starts meanwhile changes nothing here.
+$(RESET_NETLIST): $(RESET_SOURCE_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+# Run-time copy of the kit's SRAM model that does not print every access
+$(RESET_SRAM_MODEL): $(SRAM_KIT)/verilog/$(SRAM).v
+	mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+	grep -q 'parameter VERBOSE = 0 ;' $@
+
+# Known bad input, which must fail: a copy of the RTL in which the stream's output valid
+# register has lost its reset. With res_ready held low, res_valid then stays unknown.
+RESET_TEST_DIR := $(RESET_DIR)/test
+RESET_TEST_RTL := $(patsubst rtl/%,$(RESET_TEST_DIR)/rtl/%,$(FLOW_RTL))
+
+reset-check-test: $(RESET_SRAM_MODEL)
+	rm -rf $(RESET_TEST_DIR)/rtl
+	mkdir -p $(RESET_TEST_DIR)/rtl
+	cp $(FLOW_RTL) $(RESET_TEST_DIR)/rtl/
+	sed -i "/if (!rst_n) begin/,/end else begin/{/res_valid <= 1'b0;/d}" $(RESET_TEST_DIR)/rtl/csr_stream.sv
+	diff rtl/csr_stream.sv $(RESET_TEST_DIR)/rtl/csr_stream.sv; test $$? -eq 1
+	$(call reset_run,$(RESET_TEST_RTL),$(RESET_TEST_DIR)/no_valid_reset.log); \
+	    status=$$?; grep -m 3 '^ERROR:' $(RESET_TEST_DIR)/no_valid_reset.log; grep '^RESET ' $(RESET_TEST_DIR)/no_valid_reset.log; \
+	    test $$status -ne 0 && grep -q '^RESET FAIL' $(RESET_TEST_DIR)/no_valid_reset.log && \
+	    grep -q '^ERROR: .*res_valid is x' $(RESET_TEST_DIR)/no_valid_reset.log
