@@ -29,9 +29,9 @@ generated-check: rom cases
 model-check:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
-# Sign-off's function checks on the RTL and bench, mutants included
+# Sign-off's function checks on the RTL and bench, with coverage and mutants
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 6
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6
 
 # Constraints and taps of the placed layout, before any routing
 early: $(PLACE_DEF)
