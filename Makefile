@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include sim/switch/switch.mk
 include sim/reset/reset.mk
+include sim/scan/scan.mk
 
 .PHONY: all model-check cases rom generated-check function early ci picture
 

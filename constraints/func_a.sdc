@@ -36,6 +36,13 @@ set_input_delay {*}$outside -min 18.0 [get_ports {reg_req reg_we reg_addr[*] reg
 set_output_delay {*}$outside -max 18.0 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$outside -min 18.0 [get_ports {reg_ack reg_rdata[*]}]
 
+# Scan data. The test controller holds scan_in low outside test, as it does scan_clk.
+# scan_out carries the ends of the chains and is not observed outside shift, so its paths
+# are false here. The zero delay on clk_a only gives the timer the paths to cut.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+set_output_delay 0.0 -clock clk_a [get_ports {scan_out[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+
 # Resets are asserted asynchronously and released through a two-flop synchronizer in each
 # domain they reach. Bound the wire to those flops by the shortest destination period.
 set_max_delay 13.333 -ignore_clock_latency -from [get_ports core_rst_n]

@@ -19,6 +19,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density $PLACE_DENSITY -random_seed $PLACE_SEED
 write_db $BUILD_DIR/place/global.odb
 write_def $BUILD_DIR/place/global.def
+source flow/scan_stitch.tcl
 
 # scan_en and test_mode sit under case analysis, which repair leaves unbuffered unless told.
 estimate_parasitics -placement
