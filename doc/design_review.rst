@@ -6,8 +6,7 @@ The plan was reviewed twice before design work, by reviewers who had no part
 in it and worked from the requirements and the plan alone. Findings R1 to R11
 come from the first review and S1 to S4 from the second. Each row gives the
 case that fails, the fix now in the specification (or the reason for none),
-and the test or run that covers it. None of these tests or runs has been run
-yet.
+and the test or run that covers it, with the result of its last run.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +26,10 @@ yet.
      - high
      - Pair it with h[255 - k + 256m]. Port 1 reads address 255 - k for taps
        0 to 3, port 0 reads address k for taps 4 to 7 with the halves swapped.
-     - model check test_r1_offbin_tones, bench run workload
-     - not yet run
+     - model checks test_r1_filter_bank_matches_direct_form and
+       test_r1_reversed_taps_caught; bench run offbin (a tone 1.25 bins off a centre,
+       every word against the model)
+     - passed
    * - R2
      - With the NCO advancing by its whole frequency every cycle, a symmetric
        prototype cancels itself half a bin off centre (-46.6 dB), so a
@@ -36,8 +37,10 @@ yet.
      - high
      - Twiddle by whole bins per cycle, and apply the fraction once per frame
        as a frame-phase rotation.
-     - model check test_r2_bin_sweep, bench run workload
-     - not yet run
+     - model checks test_r2_chirp_keeps_prototype_response and
+       test_r2_whole_frequency_nco_caught; bench run workload (a chirp across bins,
+       every word against the model)
+     - passed
    * - R3
      - The dechirp clock gate closed when no transform or stream was running,
        which dropped the fill writes from frame 19 to 127 and stopped the
@@ -45,9 +48,9 @@ yet.
      - high
      - Run the fill path and the frame counter on the ungated clock, and open
        the gate for a fill write too.
-     - RTL assertion that every fill write lands, bench run workload over two
-       spectra
-     - not yet run
+     - RTL assertion a_fill_write_lands in every bench run; bench run workload over
+       two spectra
+     - passed
    * - R4
      - Taking tap 0 from the history SRAM forces frame f - 1 to be computed
        during frame f, which puts the frame sample 265 cycles or more after
@@ -56,9 +59,9 @@ yet.
      - Take tap 0 from the input register and discard the oldest slot's
        read. Corrections now land 44 to 92 cycles after the frame's last
        sample with three channels (116 with four).
-     - RTL assertion of the correction latency on every frame, bench run
-       workload
-     - not yet run
+     - RTL assertions a_correction_latency and a_correction_before_frame_end in every
+       bench run
+     - passed
    * - R5
      - The four largest bins are not the four strongest echoes. With echoes at
        bins 20.5, 45, 70 and 90 they are bins 20, 21, 45 and 70, one echo
@@ -66,8 +69,9 @@ yet.
      - medium
      - Report the four largest peaks, a peak being at least its left
        neighbour and greater than its right, wrapping at the ends.
-     - model check test_r5_echo_between_bins, bench run workload
-     - not yet run
+     - model checks test_r5_every_echo_reported_once and test_r5_largest_bins_caught;
+       bench run workload (an echo between delay bins)
+     - passed
    * - R6
      - core_rst_n cleared the mux, so core_clk stopped, and the core's reset
        synchronizer then waited for edges that never came. Every core access
@@ -77,10 +81,10 @@ yet.
      - Reset the mux to both sides off through its own synchronizers on clk_a
        and clk_b, release the core two edges after the clock restarts, and
        state the restart latency, minimum length and first accepted transfer.
-     - bench reset runs (minimum length, both modes, alone and together,
-       access in the first cycle after release), switch simulation with a
-       core reset inside
-     - not yet run
+     - bench runs reset_core, reset_reg and reset_both (minimum lengths, an access in
+       the first cycle after release, random start); switch simulation with a core
+       reset among 1,000 switches
+     - passed; switch simulation on the synthesized netlist only
    * - R7
      - At the slow corner the port buffer, mux2, gate and or2 delay the
        falling edge about 0.5 ns more than the rising one, so mode A's low
@@ -89,9 +93,10 @@ yet.
      - Combine the gated clocks with clock inverters and a NAND, add scan_clk
        as a third gated input, keep or2 and mux2 out of the clock path, and
        budget 0.1 ns of rise and fall difference to the farthest sink.
-     - switch simulation with slow and typical delays, pulses measured at
-       core_clk and the farthest SRAM clock pin
-     - not yet run
+     - switch simulation with ss and tt delays, pulses measured at core_clk, res_clk
+       and every SRAM clock pin; again on the routed netlist
+     - passed on the synthesized netlist with an ideal tree (shortest 6.633 ns high,
+       6.700 ns low at ss); routed netlist not yet run
    * - R8
      - The first clock plan's four-cell root (1.0 to 1.2 ns) and repeaters
        every 400 um (2.6 ns or more over 4.2 mm) came to 3.8 to 4.4 ns of
@@ -106,9 +111,10 @@ yet.
        repeaters from the mux to a hub at the centre of the core, with branch
        drivers at the hub feeding taps among the sinks, and the tree builder
        then balances the leaves below each tap.
-     - the flow's trial clock tree and insertion-delay script, then the routed
-       database in both modes
-     - not yet run
+     - trial clock tree and its latency check (make trial-cts); the same check on the
+       built tree
+     - trial tree passed (3.078 ns from clk_a, 3.116 ns from clk_b, 0.474 ns of skew
+       at ss); routed tree not yet run
    * - R9
      - Chains stitched by location from the north-edge scan pins began or
        ended in the register block, whose scan_clk arrives about 2.8 ns
@@ -117,9 +123,9 @@ yet.
      - Start and end every chain on a core-tree register, keep register-port
        registers inside chains behind lockup latches, and put scan_clk at the
        west end of the north edge.
-     - sign-off's clocks check in shift, scan shift simulation through every
-       chain
-     - not yet run
+     - scan stitching report and scan shift simulation (make scan-sim); sign-off's
+       clocks check in shift
+     - stitching and shift simulation passed; sign-off's clocks check not yet run
    * - R10
      - With unrotated SRAMs, dout lay 145 to 340 um from the channel, and a
        capture register there loaded the pin with 25 to 55 fF against
@@ -136,8 +142,8 @@ yet.
      - None. The keep-out is not the block's area, so the project's own
        script measures utilization without it, and the README gives both
        figures.
-     - the floorplan check script
-     - not yet run
+     - the floorplan check script (make check-floorplan), in CI
+     - passed (46.1% over the core less the keep-out, 43.9% over the whole core)
    * - S1
      - The per-cycle twiddle used FREQ's bin truncated. A signal at 40.9 bins
        then sits 0.9 bin from the centre of bin 40, in the prototype's
@@ -145,8 +151,10 @@ yet.
      - high
      - Round the bin, (FREQ + 2^23) >> 24. The signal is then 0.1 bin from
        bin 41, and the frame phase takes the remaining -0.1 bin.
-     - model check test_s1_rounded_bin, bench run workload
-     - not yet run
+     - model checks test_rounded_bin_passes_tone and test_truncated_bin_caught; bench
+       runs workload and switch, whose chirps cross the upper half of bins, every
+       word against the model
+     - passed
    * - S2
      - The result stream was launched on core_clk, which never left the
        block. A receiver clocked by clk_a or clk_b takes a word twice, or
@@ -156,9 +164,9 @@ yet.
        the result stream unit from the core clock beside the result
        registers, and time the res_* ports from the tree's mean arrival,
        which res_clk carries out.
-     - bench run switch, which counts res_clk edges, and the port timing in
-       both functional modes
-     - not yet run
+     - bench run switch, whose stream monitor runs on res_clk and compares every word
+       across the switch; port timing on res_clk's tree
+     - bench run passed; port timing after the tree not yet run
    * - S3
      - At the start of a run the history SRAMs still hold samples from
        before it, so the first seven frames mix in old data, and the tracker
@@ -166,8 +174,9 @@ yet.
      - medium
      - Force tap m to zero while the run's frame f < m, and hold the tracker
        until frame 8, the first whose predecessor has full history.
-     - bench run workload, compared bit-exact with the model from frame 0
-     - not yet run
+     - bench run offbin from a random start state, SRAM contents included, every word
+       against the model from frame 0
+     - passed
    * - S4
      - No mode times scan capture. In capture both clock trees run on
        scan_clk, so the crossings between the register port and the core
@@ -178,4 +187,4 @@ yet.
        SDC with test_mode = 1, scan_en = 0, both trees on scan_clk and no
        exceptions on the crossings, closed on the same database.
      - capture-mode timing on the routed database
-     - not yet run
+     - not built yet

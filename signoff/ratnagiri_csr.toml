@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/ratnagiri_csr.v"
-def = "build/flow/final/ratnagiri_csr.def"
-gds = "build/flow/final/ratnagiri_csr.gds"
+def = "build/flow/finish/ratnagiri_csr.def"
+gds = "build/flow/finish/ratnagiri_csr.gds"
 
 [[mode]]
 name = "func_a"
@@ -19,8 +19,10 @@ sdc = ["constraints/func_b.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The run-time LEF gives the SRAM inputs an antenna gate area, which the kit's lacks.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # Scan is stitched after placement; the RTL carries the ports with the outputs tied low.
 [[inserted]]
@@ -28,3 +30,50 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# SRAM address and mask inputs: the view asks 0.04 ns of slew, which no cell of the kit
+# drives; the SDC holds them to 0.5 ns, the view's limit on its other inputs.
+[[timing.macro_pin]]
+name = [
+    "u_pfb.u_hist[0].u_macro/addr0",
+    "u_pfb.u_hist[0].u_macro/addr1",
+    "u_pfb.u_hist[0].u_macro/wmask0",
+    "u_pfb.u_hist[1].u_macro/addr0",
+    "u_pfb.u_hist[1].u_macro/addr1",
+    "u_pfb.u_hist[1].u_macro/wmask0",
+    "u_pfb.u_hist[2].u_macro/addr0",
+    "u_pfb.u_hist[2].u_macro/addr1",
+    "u_pfb.u_hist[2].u_macro/wmask0",
+    "u_pfb.u_hist[3].u_macro/addr0",
+    "u_pfb.u_hist[3].u_macro/addr1",
+    "u_pfb.u_hist[3].u_macro/wmask0",
+    "u_pfb.u_proto[0].u_macro/addr0",
+    "u_pfb.u_proto[0].u_macro/addr1",
+    "u_pfb.u_proto[0].u_macro/wmask0",
+    "u_pfb.u_proto[1].u_macro/addr0",
+    "u_pfb.u_proto[1].u_macro/addr1",
+    "u_pfb.u_proto[1].u_macro/wmask0",
+    "u_dechirp.g_buf[0].u_buf.u_macro/addr0",
+    "u_dechirp.g_buf[0].u_buf.u_macro/addr1",
+    "u_dechirp.g_buf[0].u_buf.u_macro/wmask0",
+    "u_dechirp.g_buf[1].u_buf.u_macro/addr0",
+    "u_dechirp.g_buf[1].u_buf.u_macro/addr1",
+    "u_dechirp.g_buf[1].u_buf.u_macro/wmask0",
+    "u_dechirp.g_buf[2].u_buf.u_macro/addr0",
+    "u_dechirp.g_buf[2].u_buf.u_macro/addr1",
+    "u_dechirp.g_buf[2].u_buf.u_macro/wmask0",
+]
+reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is met by no cell; held to the SDC's 0.5 ns"
+
+# Lockup latches that the stitching adds where a chain passes between the core and
+# register clock trees
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on the scan chains, open while the feeding flop's clock is low, so that the later tree takes the bit half a period late in shift"
+
+# Old history must not reach a run's first frames: only a start with random SRAM contents
+# shows it, so the random-start off-bin run must fail on this fault.
+[[fault]]
+patch = "tests/faults/s3_old_history.patch"
+fails = "bench"
