@@ -44,6 +44,9 @@ module ratnagiri_csr_tb;
   localparam realtime SAMPLE_DRIVE_NS = 2.0;
   localparam realtime REG_DRIVE_NS = 3.0;
 
+  // reg_ack and reg_rdata change only this soon after a rising edge of reg_clk
+  localparam realtime REG_LAUNCH_NS = 10.0;
+
   // window before reg_ack in which the port may already hold the core's acknowledge
   localparam realtime ACK_TAKE_NS = 81.0;
 
@@ -52,6 +55,12 @@ module ratnagiri_csr_tb;
   localparam int RESTART_A_LAST = 6;
   localparam int RESTART_B_FIRST = 7;
   localparam int RESTART_B_LAST = 9;
+
+  // stream sizes
+  localparam int SWAP_CYCLES = 32768;
+  localparam int PACKET_WORDS = 133;
+
+  localparam real PI = 3.141592653589793;
 
   // sample sources
   localparam int SOURCE_ZERO = 0;
@@ -145,15 +154,25 @@ module ratnagiri_csr_tb;
   bit          snap_last = 1'b0;
   logic [31:0] snap_data = 32'd0;
   int          want_count = 0;
+  int          want_index = 0;
   int          got_count = 0;
   int          header_edge = -1;
   int          header_spectrum = -1;
   int          spectrum_interval = -1;
+  bit          check_offers = 1'b0;
+  int          offer_edge = -1;
+  int          offer_spectrum = -1;
+
+  // a cut whose position is free: one abort word may replace want_stream[cut_first .. cut_resume - 1]
+  int          cut_first = -1;
+  int          cut_resume = -1;
+  int          cut_index = -1;
 
   // register port
   bit          host_cut = 1'b0;
   int          reg_timeout_cycles = 1000;
   realtime     ack_rise_time = 0.0;
+  realtime     reg_rise_time = 0.0;
   realtime     request_time = 0.0;
   realtime     core_reset_fall_time = 0.0;
 
@@ -229,6 +248,7 @@ module ratnagiri_csr_tb;
   initial begin : reg_clock_source
     #(11.9);
     forever begin
+      reg_rise_time = $realtime;
       reg_clk = 1'b1;
       #(20.0);
       reg_clk = 1'b0;
@@ -299,6 +319,7 @@ module ratnagiri_csr_tb;
     sample_index = -1;
     snap_valid = 1'b0;
     snap_ready = 1'b0;
+    offer_spectrum = -1;
     core_reset_fall_time = $realtime;
   end
 
@@ -360,6 +381,9 @@ module ratnagiri_csr_tb;
         report_error($sformatf("stream word %08h (last %0d) changed or vanished before it was taken, now valid %0b data %08h",
                                snap_data, snap_last, res_valid, res_data));
     end
+    if (monitors_on && res_valid === 1'b1 && !(snap_valid && snap_data === res_data) && res_last === 1'b0 &&
+        res_data[31:24] == 8'hA5 && res_data[17:16] == 2'd0)
+      header_offered(int'(res_data[15:0]));
     res_ready = next_ready();
     snap_valid = monitors_on && res_valid === 1'b1;
     snap_data = res_data;
@@ -367,12 +391,32 @@ module ratnagiri_csr_tb;
     snap_ready = res_ready;
   endtask
 
+  // Swaps come every 32,768 cycles and the transforms take a fixed time, so in the case runs channel 0's
+  // headers are offered exactly that far apart, also after a swap that cut a held spectrum.
+  task automatic header_offered(input int spectrum);
+    if (check_offers && offer_spectrum >= 0 && spectrum == offer_spectrum + 1 && core_edges - offer_edge != SWAP_CYCLES)
+      report_error($sformatf("header of spectrum %0d offered %0d core edges after that of spectrum %0d, expected %0d",
+                             spectrum, core_edges - offer_edge, offer_spectrum, SWAP_CYCLES));
+    if (verbose)
+      $display("header of spectrum %0d offered at core edge %0d, sample %0d", spectrum, core_edges, sample_index);
+    offer_spectrum = spectrum;
+    offer_edge = core_edges;
+  endtask
+
   task automatic accept_word(input logic [32:0] word);
-    if (got_count >= want_count) begin
-      report_error($sformatf("unexpected stream word %0d: %09h", got_count, word));
-    end else if (word !== want_stream[got_count]) begin
+    // abort word of a cut whose position is free, allowed only after a word without res_last
+    if (cut_resume >= 0 && cut_index < 0 && want_index >= cut_first && want_index < cut_resume &&
+        !want_stream[want_index - 1][32] && word === {1'b1, ABORT_WORD}) begin
+      cut_index = want_index;
+      want_index = cut_resume;
+      got_count++;
+      return;
+    end
+    if (want_index >= want_count) begin
+      report_error($sformatf("unexpected stream word %0d: %09h", want_index, word));
+    end else if (word !== want_stream[want_index]) begin
       report_error($sformatf("stream word %0d: got %09h, expected %09h (bit 32 is res_last)",
-                             got_count, word, want_stream[got_count]));
+                             want_index, word, want_stream[want_index]));
     end
     if (word[31:24] == 8'hA5 && word[17:16] == 2'd0 && !word[32]) begin
       if (header_edge >= 0 && spectrum_interval < 0 && int'(word[15:0]) == header_spectrum + 1)
@@ -381,6 +425,7 @@ module ratnagiri_csr_tb;
       header_spectrum = int'(word[15:0]);
     end
     got_count++;
+    want_index++;
   endtask
 
   task automatic wait_sample(input int n);
@@ -400,6 +445,12 @@ module ratnagiri_csr_tb;
   endtask
 
   // register port monitors
+  always @(reg_ack or reg_rdata) begin
+    if (monitors_on && reg_rst_n === 1'b1 && $realtime - reg_rise_time > REG_LAUNCH_NS)
+      report_error($sformatf("reg_ack %0b or reg_rdata %08h changed %0.3f ns after the rising edge of reg_clk",
+                             reg_ack, reg_rdata, $realtime - reg_rise_time));
+  end
+
   always @(posedge reg_ack) begin
     ack_rise_time = $realtime;
     if (monitors_on && !reg_rst_n)
@@ -725,6 +776,7 @@ module ratnagiri_csr_tb;
     read_case(name);
     set_watchdog((real'(run_start) + 256.0 * real'(stop_frame + 40) + 60000.0) * 16.0 + 2.0e6);
     sample_source = SOURCE_CASE;
+    check_offers = 1'b1;
 
     // expected words
     // After the hold, the words in the output stage (port, skid and the offered word) still come, then the abort word.
@@ -967,6 +1019,145 @@ module ratnagiri_csr_tb;
     reg_write(ADDR_FREQ, 32'h89AB_CDEF);
     reg_write(ADDR_SWEEP, 32'd0);
     reg_expect(ADDR_FREQ, 32'h89AB_CDEF, 32'hFFFF_FFFF, "FREQ with SWEEP = 0");
+
+    tracking_overrun();
+  endtask
+
+  // A zero product leaves y at 0, so every CORDIC step adds its A_i.
+  function automatic logic [15:0] zero_product_step();
+    logic [15:0] angle;
+    angle = 16'd0;
+    for (int i = 0; i < 16; i++)
+      angle += 16'($rtoi($floor(65536.0 * $atan(2.0 ** (-i)) / (2.0 * PI) + 0.5)));
+    return angle;
+  endfunction
+
+  // spectrum of zero input: no bin is a peak
+  task automatic add_zero_spectrum(input int spectrum);
+    for (int c = 0; c < channels; c++) begin
+      want_stream[want_count++] = {1'b0, 8'hA5, 6'd0, 2'(c), 16'(spectrum)};
+      for (int i = 0; i < 128; i++)
+        want_stream[want_count++] = {2'b00, 7'(i), 24'd0};
+      for (int r = 0; r < 4; r++)
+        want_stream[want_count++] = {r == 3, 32'h8000_0000};
+    end
+  endtask
+
+  // Loop corrections on every channel over 258 frames of zero input, and an overrun that finds
+  // res_ready high, so the swap cuts channel 1's packet while its words are flowing.
+  task automatic tracking_overrun();
+    localparam int StopFrame = 258;
+    localparam int Hold = 40;
+    logic [31:0] freq [0:3];
+    logic [31:0] sweep [0:3];
+    logic [31:0] delta_freq [0:3];
+    logic [31:0] delta_sweep [0:3];
+    logic [15:0] step;
+    logic [15:0] target;
+    logic [15:0] error;
+    logic [31:0] phase;
+    logic [4:0]  shift_freq;
+    logic [4:0]  shift_sweep;
+    int frame_base;
+    int stop_edge;
+
+    // loop settings
+    sample_source = SOURCE_ZERO;
+    step = zero_product_step();
+    for (int c = 0; c < channels; c++) begin
+      freq[c] = next_random();
+      sweep[c] = next_random();
+      target = 16'(next_random());
+      error = step - target;
+      shift_freq = 5'(2 + c);
+      shift_sweep = 5'(8 + c);
+      delta_freq[c] = $signed({{8{error[15]}}, error, 8'd0}) >>> shift_freq;
+      delta_sweep[c] = $signed({{8{error[15]}}, error, 8'd0}) >>> shift_sweep;
+      reg_write(ADDR_FREQ + 8 * c, freq[c]);
+      reg_write(ADDR_SWEEP + 8 * c, sweep[c]);
+      reg_write(ADDR_TRK_CFG + 8 * c, {15'd0, 1'b1, 3'd0, shift_sweep, 3'd0, shift_freq});
+      reg_write(ADDR_TRK_TARGET + 8 * c, {16'd0, target});
+    end
+
+    // expected words, with the cut free in spectrum 0 after the words held in the output stage
+    want_count = 0;
+    want_index = 0;
+    got_count = 0;
+    add_zero_spectrum(0);
+    add_zero_spectrum(1);
+    cut_first = Hold + 3;
+    cut_resume = channels * PACKET_WORDS;
+    cut_index = -1;
+    hold_after = Hold;
+    ready_mode = READY_HOLD_AFTER;
+
+    // run with TRACK
+    reg_write(ADDR_FLAGS, 32'hFFFF_FFFF);
+    wait_sample(((sample_index + 255) / 256) * 256 + 16);
+    frame_base = sample_index - 16 + 256;
+    reg_write(ADDR_CTRL, 32'h0000_0003);
+    if (sample_index > frame_base - 8)
+      fail_now($sformatf("RUN landed at sample %0d, after branch 0 at %0d", sample_index, frame_base));
+    if (verbose)
+      $display("tracking run from sample %0d", frame_base);
+
+    // COEF_REJECT in a run
+    reg_expect(ADDR_CTRL, 32'h3, 32'hFFFF_FFFF, "CTRL in the tracking run");
+    reg_expect(ADDR_FLAGS, 32'd0, FLAG_COEF_REJECT, "COEF_REJECT after other accesses in a run");
+    reg_expect(ADDR_COEF_DATA, 32'd0, 32'hFFFF_FFFF, "COEF_DATA read in a run");
+    reg_expect(ADDR_FLAGS, FLAG_COEF_REJECT, FLAG_COEF_REJECT, "COEF_REJECT after a refused read");
+    reg_write(ADDR_FLAGS, FLAG_COEF_REJECT);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS.RUN after W1C of COEF_REJECT");
+    reg_expect(ADDR_FLAGS, 32'd0, FLAG_COEF_REJECT, "COEF_REJECT after W1C");
+
+    // res_ready falls after word 40 and rises again 200 cycles before frame 255 ends
+    wait_sample(frame_base + 256 * 256 - 200);
+    if (got_count != Hold)
+      report_error($sformatf("overrun with res_ready high: %0d words taken before the hold, expected %0d", got_count, Hold));
+    ready_mode = READY_HIGH;
+
+    // stop
+    wait_sample(frame_base + StopFrame * 256 + 32);
+    reg_write(ADDR_CTRL, 32'h0000_0002);
+    if (sample_index > frame_base + StopFrame * 256 + 250)
+      fail_now($sformatf("the stop landed at sample %0d, after frame %0d", sample_index, StopFrame));
+    stop_edge = core_edges;
+    while (want_index < want_count) begin
+      wait_edges(256);
+      if (core_edges - stop_edge > 20000)
+        fail_now($sformatf("overrun with res_ready high: %0d of %0d stream words arrived", want_index, want_count));
+    end
+    wait_edges(1024);
+    if (cut_index < 0)
+      report_error("overrun with res_ready high: no abort word closed the cut packet");
+    else
+      $display("overrun with res_ready high: abort word after word %0d of spectrum 0", cut_index - 1);
+    if (want_index != want_count)
+      report_error($sformatf("overrun with res_ready high: stream ended at word %0d, expected %0d", want_index, want_count));
+    reg_expect(ADDR_FLAGS, FLAG_RES_DROP, 32'hFFFF_FFFF, "FLAGS after the overrun with res_ready high");
+    reg_write(ADDR_FLAGS, FLAG_RES_DROP);
+    reg_expect(ADDR_FLAGS, 32'd0, 32'hFFFF_FFFF, "FLAGS after clearing RES_DROP");
+
+    // The correction for frame f lands in frame f + 1 ahead of its ramp, and frame StopFrame - 1's still lands.
+    reg_expect(ADDR_FRAME, StopFrame, 32'hFFFF_FFFF, "FRAME after the tracking run");
+    for (int c = 0; c < channels; c++) begin
+      phase = 32'd0;
+      for (int f = 0; f <= StopFrame; f++) begin
+        if (f >= 9) begin
+          freq[c] += delta_freq[c];
+          sweep[c] += delta_sweep[c];
+        end
+        if (f < StopFrame) begin
+          phase = (phase + freq[c]) & 32'h00FF_FFFF;
+          freq[c] += sweep[c];
+        end
+      end
+      reg_expect(ADDR_FREQ + 8 * c, freq[c], 32'hFFFF_FFFF, $sformatf("FREQ %0d after the tracking run", c));
+      reg_expect(ADDR_SWEEP + 8 * c, sweep[c], 32'hFFFF_FFFF, $sformatf("SWEEP %0d after the tracking run", c));
+      reg_expect(ADDR_FPHASE + 8 * c, phase, 32'hFFFF_FFFF, $sformatf("FPHASE %0d after the tracking run", c));
+      reg_expect(ADDR_TRK_STEP + 8 * c, {{16{step[15]}}, step}, 32'hFFFF_FFFF, $sformatf("TRK_STEP %0d of zero input", c));
+      reg_expect(ADDR_SAMPLE + 8 * c, 32'd0, 32'hFFFF_FFFF, $sformatf("SAMPLE %0d of zero input", c));
+    end
   endtask
 
   // A loaded prototype keeps the frame samples known in a four-state simulator.
