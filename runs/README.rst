@@ -12,6 +12,7 @@ r01   placement                              4         +0.882 / +3.105    0 / 0 
 r02   trial clock tree (floorplan)           4         .                  .           .       .         .      .                               ``r02_trial_clock_tree.rst``
 r03   placement                              3         +0.728 / +2.951    0 / 0       .       .         .      46.1% (43.9% whole core)        ``r03_placement_three_channels.rst``
 r04   trial clock tree (floorplan)           3         .                  .           .       .         .      .                               ``r04_clock_trunk.rst``
+r05   mutants (RTL)                          3         .                  .           .       .         .      .                               ``r05_mutants.rst``
 ====  =====================================  ========  =================  ==========  ======  ========  =====  ==============================  ==============================
 
 A dot means the run did not reach the stage that gives that figure.
