@@ -53,7 +53,7 @@ $(STAMP_DIR)/floorplan.stamp: FORCE $(FLOW_NETLIST) $(FLOW_VIEWS)
 	    flow/floorplan.tcl flow/procs.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 
 $(STAMP_DIR)/place.stamp: FORCE $(FLOORPLAN_DB)
-	$(STAMP) $@ $(FLOORPLAN_DB) $(FLOW_VIEWS) $(FLOW_SETTINGS) $(FLOW_SDC) $(GUARDS) flow/place.tcl
+	$(STAMP) $@ $(FLOORPLAN_DB) $(FLOW_VIEWS) $(FLOW_SETTINGS) $(FLOW_SDC) $(GUARDS) flow/place.tcl flow/scan_stitch.tcl
 
 $(STAMP_DIR)/equiv.stamp: FORCE $(FLOW_NETLIST)
 	$(STAMP) $@ $(FLOW_NETLIST) $(FLOW_RTL) $(SYNTH_VARS) tools/equiv.sh tools/tools.mk
@@ -202,3 +202,63 @@ bench-sim:
 
 # The flow as CI runs it from a clean checkout
 flow-ci: synth floorplan place check-floorplan check-floorplan-test equiv
+
+# Clock tree, routing, fill and GDS. Each stage writes a database and a DEF of its own.
+CTS_DIR := $(FLOW_DIR)/cts
+ROUTE_DIR := $(FLOW_DIR)/route
+FINISH_DIR := $(FLOW_DIR)/finish
+CTS_DB := $(CTS_DIR)/$(DESIGN).odb
+ROUTE_DB := $(ROUTE_DIR)/$(DESIGN).odb
+FINISH_DB := $(FINISH_DIR)/$(DESIGN).odb
+FINISH_DEF := $(FINISH_DIR)/$(DESIGN).def
+FINAL_GDS := $(FINISH_DIR)/$(DESIGN).gds
+CTS_TABLES := $(foreach mode,func_a func_b,$(foreach corner,slow fast,$(CTS_DIR)/$(mode).$(corner).tsv))
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+KIT_CELLS_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+
+.PHONY: cts cts-latency route finish gds
+
+cts: $(CTS_DB) cts-latency
+route: $(ROUTE_DB)
+finish: $(FINISH_DB)
+gds: $(FINAL_GDS)
+
+$(STAMP_DIR)/cts.stamp: FORCE $(PLACE_DB)
+	$(STAMP) $@ $(PLACE_DB) $(FLOW_VIEWS) $(FLOW_SETTINGS) $(FLOW_SDC) flow/scenes.tcl flow/cts.tcl flow/clock_trunk.tcl
+
+$(STAMP_DIR)/route.stamp: FORCE $(CTS_DB)
+	$(STAMP) $@ $(CTS_DB) $(FLOW_VIEWS) $(FLOW_SETTINGS) $(FLOW_SDC) flow/scenes.tcl flow/route.tcl
+
+$(STAMP_DIR)/finish.stamp: FORCE $(ROUTE_DB)
+	$(STAMP) $@ $(ROUTE_DB) $(FLOW_VIEWS) $(FLOW_SETTINGS) flow/finish.tcl
+
+$(CTS_DB) $(CTS_DIR)/$(DESIGN).def &: $(STAMP_DIR)/cts.stamp
+	mkdir -p $(@D)
+	$(call logged,$(LAYOUT) flow/cts.tcl,$(@D)/cts.log)
+	grep '^cts: ' $(@D)/cts.log
+
+# Insertion delay, skew and port registers of the built tree, by the trial tree's limits
+$(CTS_DIR)/%.tsv: $(CTS_DB) flow/clock_latency.tcl
+	$(call logged,STAGE_DB=$< MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) TABLE=$@ $(LAYOUT) flow/clock_latency.tcl,$(CTS_DIR)/$*.log)
+
+cts-latency: $(CTS_TABLES)
+	$(PYTHON) scripts/clock_latency.py --budget $(CLOCK_LATENCY_BUDGET) --skew 0.6 --port-offset 0.5 --rise-fall 0.1 \
+	    --report $(CTS_DIR)/clock_latency.rpt $(CTS_TABLES)
+
+# Global routing stops on overflow, and the router's leftover violations are counted in the log.
+$(ROUTE_DB) $(ROUTE_DIR)/$(DESIGN).def &: $(STAMP_DIR)/route.stamp
+	mkdir -p $(@D)
+	$(call logged,$(LAYOUT) flow/route.tcl,$(@D)/route.log)
+	grep -E '^(global|repaired|routed|route): ' $(@D)/route.log
+
+$(FINISH_DB) $(FINISH_DEF) $(FINISH_DIR)/$(DESIGN).v &: $(STAMP_DIR)/finish.stamp
+	mkdir -p $(@D)
+	$(call logged,$(LAYOUT) flow/finish.tcl,$(@D)/finish.log)
+	grep '^finish: ' $(@D)/finish.log
+
+$(FINAL_GDS): $(FINISH_DEF) flow/gds.py $(FLOW_DIR)/views/$(SRAM).lef
+	$(call logged,$(KLAYOUT_PYTHON) flow/gds.py $< $@ --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_DIR)/views/$(SRAM).lef \
+	    --cells $(KIT_CELLS_GDS) $(SRAM_KIT)/gds/$(SRAM).gds,$(FINISH_DIR)/gds.log)
+	grep '^gds: wrote' $(FINISH_DIR)/gds.log
