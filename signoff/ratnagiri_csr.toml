@@ -77,3 +77,40 @@ reason = "lockup latches on the scan chains, open while the feeding flop's clock
 [[fault]]
 patch = "tests/faults/s3_old_history.patch"
 fails = "bench"
+
+# Clock-domain crossings
+
+# Levels into two-flop synchronizers: the mux's enables and hand-over tokens between the
+# sample clocks, the rate select from the register port, and the register port's four-phase
+# request and acknowledge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_ctrl.en_a", "u_clk_ctrl.en_b", "u_clk_ctrl.token_a", "u_clk_ctrl.token_b", "u_regs.u_core.xfer_ack", "u_regs.u_host.sel_b", "u_regs.u_host.xfer_req"]
+reason = "each is a level that changes once per hand-over or transfer and is held until the other side answers"
+
+# Resets are asserted at once and released through a reset synchronizer in each domain.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clk_ctrl.u_core_rst.stage1", "u_clk_ctrl.u_core_rst.stage2", "u_clk_ctrl.u_rst_a.stage1", "u_clk_ctrl.u_rst_a.stage2", "u_clk_ctrl.u_rst_b.stage1", "u_clk_ctrl.u_rst_b.stage2"]
+reason = "the core reset pin, released on core_clk and on each side of the clock mux"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_clk_ctrl.u_reg_rst.stage1", "u_clk_ctrl.u_reg_rst.stage2"]
+reason = "the register-port reset pin, released on the register clock"
+
+# Words of a register transfer, held still from before the request is raised until the
+# acknowledge has come back, and taken only after the synchronized request or acknowledge.
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_host.xfer_addr", "u_regs.u_host.xfer_we", "u_regs.u_host.xfer_wdata"]
+to = ["u_regs.u_core.cb_addr", "u_regs.u_core.cb_we", "u_regs.u_core.cb_wdata"]
+reason = "address, direction and write data of a transfer, held by the four-phase handshake and taken by the core after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.xfer_rdata"]
+to = ["u_regs.u_host.reg_rdata"]
+reason = "read data of a transfer, held by the core until the request falls and taken by the register port after its synchronized acknowledge"
