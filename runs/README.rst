@@ -13,6 +13,7 @@ r02   trial clock tree (floorplan)           4         .                  .     
 r03   placement                              3         +0.728 / +2.951    0 / 0       .       .         .      46.1% (43.9% whole core)        ``r03_placement_three_channels.rst``
 r04   trial clock tree (floorplan)           3         .                  .           .       .         .      .                               ``r04_clock_trunk.rst``
 r05   mutants (RTL)                          3         .                  .           .       .         .      .                               ``r05_mutants.rst``
+r06   whole sign-off, routed and GDS         3         +1.927 / +4.150    0 / 0       +0.113  0         6      44.4% (sign-off's, whole core)  ``r06_first_signoff.rst``
 ====  =====================================  ========  =================  ==========  ======  ========  =====  ==============================  ==============================
 
 A dot means the run did not reach the stage that gives that figure.
