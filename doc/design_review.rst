@@ -57,8 +57,8 @@ and the test or run that covers it, with the result of its last run.
        its last sample, past the 256-cycle limit for a correction.
      - medium
      - Take tap 0 from the input register and discard the oldest slot's
-       read. Corrections now land 44 to 92 cycles after the frame's last
-       sample with three channels (116 with four).
+       read. Corrections now land 71 to 119 cycles after the frame's last
+       sample with three channels (143 with four).
      - RTL assertions a_correction_latency and a_correction_before_frame_end in every
        bench run
      - passed

@@ -592,11 +592,11 @@ write takes effect at the end of that cycle.
        write counts from the next of those points after it.
    * - TRK_CFG, TRK_TARGET or CTRL.TRACK write during the tracker's burst
      - Each channel's settings are read in the cycle that computes its
-       correction (cycle 43 + 24 c after the frame's last sample), so the
+       correction (cycle 70 + 24 c after the frame's last sample), so the
        write counts for every correction computed after it.
    * - CTRL.OUT_SHIFT write while a frame sample is scaled
-     - I is scaled in cycle 16 and Q in cycle 18 after the frame's last
-       sample. A write that lands at the end of cycle 16 or 17 scales that
+     - I is scaled in cycle 29 and Q in cycle 45 after the frame's last
+       sample. A write that lands at the end of cycles 29 to 44 scales that
        frame's I with the old and its Q with the new shift.
    * - W1C clear of FLAGS in the same cycle as a flag set
      - The flag stays set.
@@ -608,9 +608,9 @@ write takes effect at the end of that cycle.
      - No effect on the run.
    * - CTRL.RUN = 0 written (core bus cycle t)
      - The last sample of the run is the one captured at the end of cycle
-       t + 1. A frame sample is written to the dechirp buffer 19 cycles after
+       t + 1. A frame sample is written to the dechirp buffer 46 cycles after
        its frame's last sample, and only while RUN = 1. A frame whose last
-       sample is captured at the end of cycles t - 19 to t + 1 is therefore
+       sample is captured at the end of cycles t - 46 to t + 1 is therefore
        complete (counted in FRAME, with its frame sample and tracker step)
        but not written, and if it was the last frame of a spectrum, that
        spectrum is lost. The next run refills the same half from its first

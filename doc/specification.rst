@@ -367,7 +367,7 @@ with K_F = 2 and K_S = 8, an error of 656 (0.01 bin) adds 41,984 to FREQ and
 The correction for frame f takes effect within 256 cycles of that frame's last
 sample. It lands after branch 0 of frame f + 1 has entered the rotator and
 before branch 255 has, so in the model it applies during frame f + 1, and it
-never meets the ramp at the end of a frame. The frame samples are ready 19
+never meets the ramp at the end of a frame. The frame samples are ready 46
 cycles after the frame's last sample, and the tracker then serves the
 channels in turn, 24 cycles each: four products through one two-stage
 multiplier, the fold into the right half-plane, 16 CORDIC steps and the
@@ -431,9 +431,12 @@ next stage reads them, so a stage takes 139 cycles. A fill write takes
 port 0 for one cycle. The result that it displaces waits in a one-word skid
 register, and no new butterfly starts until the skid has drained, which costs
 11 cycles whenever a fill write falls inside a stage's first 128 cycles. The
-fill writes come at fixed points after the swap, so the transforms always
-take the same time, 3,030 cycles with three channels (21 stages of 139
-cycles and the fill pauses).
+fill writes come at fixed points after the swap, so during a run the
+transforms always take the same time, 3,030 cycles with three channels (21
+stages of 139 cycles and 111 cycles of fill pauses). When the run ends
+during the transforms, the fill writes stop and the transforms finish early,
+by up to 111 cycles. For example, a run that stops two frames after the swap
+puts the headers 100 cycles earlier than usual.
 
 Magnitude and peaks
 -------------------
@@ -513,29 +516,29 @@ update at the edge that ends cycle n.
    * - Branch 0 of the next frame enters the rotator, which takes its bin
      - 8
    * - Frame sample valid, SAMPLE updated
-     - 19
+     - 46
    * - Fill write into the dechirp buffer (the swap, if the fill index was
        127)
-     - 20
+     - 47
    * - Tracker busy, 24 cycles for each channel
-     - 20 to 91
+     - 47 to 118
    * - Correction of channel c added to FREQ and SWEEP
-     - end of 44 + 24 c
+     - end of 71 + 24 c
    * - Last correction (channel 2), limit 256
-     - end of 92
+     - end of 119
    * - Branch 255 of the next frame enters the rotator
      - 263
    * - After a swap: transforms of three channels
-     - 21 to 3,050
+     - 48 to 3,077
    * - After a swap: header of channel 0 on the result port
-     - 3,053
+     - 3,080
    * - After a swap: last word of channel 2 taken, res_ready high
-     - 3,661
+     - 3,688
 
-The last correction lands 164 cycles before the limit, and the ramp at the
+The last correction lands 137 cycles before the limit, and the ramp at the
 end of the next frame never meets a correction. With four channels the
-tracker is busy until cycle 115, and the last correction lands at the end of
-cycle 116.
+tracker is busy until cycle 142, and the last correction lands at the end of
+cycle 143.
 
 
 Memories
