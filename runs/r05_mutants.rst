@@ -37,5 +37,6 @@ a coefficient access, in which RUN cannot change. A probe with random input, tra
 24 stops spread over frames, half of them restarted within the frame, gave output identical
 to the RTL's for all four.
 
-Found on the way, for the specification: after an overrun that finds res_ready high, the
-next spectrum's header comes about 100 cycles earlier than after a normal swap.
+Found on the way: in the zero-input run the spectrum after an overrun came about 100 cycles
+early. A later measurement traced it to the run stopping two frames after that swap, so the
+transforms lost their fill pauses; the specification now says so.
