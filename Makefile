@@ -12,7 +12,7 @@ include sim/switch/switch.mk
 include sim/reset/reset.mk
 include sim/scan/scan.mk
 
-.PHONY: all model-check cases rom generated-check function early ci picture
+.PHONY: all model-check cases rom generated-check function early ci picture pin-order
 
 all: model-check function place check-floorplan
 
@@ -48,3 +48,7 @@ PICTURE ?= $(FLOW_DIR)/place/$(DESIGN).png
 picture: $(PLACE_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_SRAM_LEF=$(FLOW_DIR)/views/$(SRAM).lef PICTURE_DEF=$(PLACE_DEF) \
 	    PICTURE_PNG=$(PICTURE) openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1
+
+# The chip top's pin order, from the final layout
+pin-order: $(FINISH_DEF)
+	$(PYTHON) scripts/pin_order.py $(FINISH_DEF) doc/pin_order.rst
