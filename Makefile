@@ -11,6 +11,7 @@ include flow/flow.mk
 include sim/switch/switch.mk
 include sim/reset/reset.mk
 include sim/scan/scan.mk
+include flow/handoff.mk
 
 .PHONY: all model-check cases rom generated-check function early ci picture pin-order
 
