@@ -182,12 +182,12 @@ proc tap_list {indices} {
     lmap index $indices {list {*}[lindex $::tap_points $index] $index}
 }
 
-# From point, one region driver for each group of about TAPS_PER_DRIVER taps, driving the
+# From point, one region driver for each group of about taps_per_driver taps, driving the
 # wire to the group's centre, where a group driver drives the taps
-proc branch {net point taps} {
+proc branch {net point taps taps_per_driver} {
     lassign $::TRUNK_LEVEL_CELLS - region_master group_master tap_master
     lassign $point x y
-    foreach group [partition $taps [expr {max(1, round([llength $taps] / double($::TAPS_PER_DRIVER)))}]] {
+    foreach group [partition $taps [expr {max(1, round([llength $taps] / double($taps_per_driver)))}]] {
         lassign $group centre members
         set region_net [add_cell clock_branch_[incr ::branch_count] $region_master $x $y $net]
         lassign [free_point {*}$centre $::cell_boxes] group_x group_y
@@ -263,8 +263,20 @@ set tap_members {}
 set group_taps {}
 foreach {group members size} $groups {
     set points [lmap iterm $members {list {*}[iterm_xy $iterm] $iterm}]
+    set queue [partition $points [expr {max(1, round([llength $members] / double($size)))}]]
+    set parts {}
+    while {[llength $queue]} {
+        set part [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set part_points [lmap iterm [lindex $part 1] {list {*}[iterm_xy $iterm] $iterm}]
+        if {[llength $part_points] >= $size / 2 && [spread $part_points] > $TAP_SPREAD} {
+            lappend queue {*}[partition $part_points 2]
+        } else {
+            lappend parts $part
+        }
+    }
     set taps {}
-    foreach tap [partition $points [expr {max(1, round([llength $members] / double($size)))}]] {
+    foreach tap $parts {
         lassign $tap centre members_of_tap
         lappend taps [list {*}[free_point {*}$centre $cell_boxes] [llength $tap_points]]
         lappend tap_points [lrange [lindex $taps end] 0 1]
@@ -287,32 +299,38 @@ foreach gate $gates {
 }
 
 # Spine: an east-west wire at the taps' median height, from the westmost to the eastmost
-# centre. A region's driver stands on the spine at the point nearest the region's centre,
-# so that the region wire is only as long as the region lies off the spine, and the spine
-# itself is one net with no buffer along it.
+# centre, in two halves driven from its middle. A region's driver stands on the spine at the
+# point nearest the region's centre, so that the region wire is only as long as the region
+# lies off the spine, and each half is one net with no buffer along it.
 set heights [lsort -real [lmap point $tap_points {lindex $point 1}]]
 set spine_y [lindex $heights [expr {[llength $heights] / 2}]]
 set spine_x1 [tcl::mathfunc::min {*}[lmap centre $centres {lindex $centre 0}]]
 set spine_x2 [tcl::mathfunc::max {*}[lmap centre $centres {lindex $centre 0}]]
 set spine_start [free_point $spine_x1 $spine_y $cell_boxes]
+set spine_middle [free_point [expr {($spine_x1 + $spine_x2) / 2.0}] $spine_y $cell_boxes]
 
-# Feed from the root to the west end of the spine, its cells evenly spaced over the way
+# Feed from the root to the west end of the spine and along it to the middle, its cells
+# evenly spaced over the way
 set corner [clear_corner $root_xy $spine_start $wire_boxes]
-set path_length [expr {[manhattan $root_xy $corner] + [manhattan $corner $spine_start]}]
-set first_leg [manhattan $root_xy $corner]
+set feed_points [list $root_xy $corner $spine_start $spine_middle]
+set path_length 0.0
+foreach from [lrange $feed_points 0 end-1] to [lrange $feed_points 1 end] {
+    set path_length [expr {$path_length + [manhattan $from $to]}]
+}
 set net $core_net
 set trunk_nets [list $core_net]
 set index 0
 foreach master $TRUNK_FEED {
     set along [expr {[llength $TRUNK_FEED] > 1 ? $index * $path_length / ([llength $TRUNK_FEED] - 1) : 0}]
-    if {$along <= $first_leg} {
-        set share [expr {$first_leg > 0 ? $along / $first_leg : 0}]
-        set x [expr {[lindex $root_xy 0] + $share * ([lindex $corner 0] - [lindex $root_xy 0])}]
-        set y [expr {[lindex $root_xy 1] + $share * ([lindex $corner 1] - [lindex $root_xy 1])}]
-    } else {
-        set share [expr {($along - $first_leg) / ($path_length - $first_leg)}]
-        set x [expr {[lindex $corner 0] + $share * ([lindex $spine_start 0] - [lindex $corner 0])}]
-        set y [expr {[lindex $corner 1] + $share * ([lindex $spine_start 1] - [lindex $corner 1])}]
+    foreach from [lrange $feed_points 0 end-1] to [lrange $feed_points 1 end] {
+        set leg [manhattan $from $to]
+        if {$along <= $leg || $to eq [lindex $feed_points end]} {
+            set share [expr {$leg > 0 ? min($along / $leg, 1.0) : 0}]
+            set x [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}]
+            set y [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]
+            break
+        }
+        set along [expr {$along - $leg}]
     }
     lassign [free_point $x $y $cell_boxes] x y
     set net [add_cell clock_trunk_$index $master $x $y $net]
@@ -320,9 +338,20 @@ foreach master $TRUNK_FEED {
     puts [format "clock trunk: feed %d, %s at %.1f %.1f" $index $master $x $y]
     incr index
 }
-set spine_net $net
 puts [format "clock trunk: spine at y %.1f from x %.1f to %.1f, %.0f um of feed from the root" \
     $spine_y $spine_x1 $spine_x2 $path_length]
+
+# The last feed cell drives the west half, and a copy of it beside it on the same input net
+# the east half.
+set middle_x [lindex $spine_middle 0]
+lassign [free_point $middle_x $spine_y $cell_boxes] x y
+set east_net [add_cell clock_trunk_east [lindex $TRUNK_FEED end] $x $y [lindex $trunk_nets end-1]]
+lappend trunk_nets $east_net
+set spine_nets [list $net $east_net]
+
+proc spine_net_at {x} {
+    lindex $::spine_nets [expr {$x >= $::middle_x}]
+}
 
 # Ungated regions: a spine driver each, driving the wire to the region's centre
 set branch_count 0
@@ -330,9 +359,9 @@ set tap_count 0
 foreach region $regions {
     lassign $region centre members
     lassign [free_point [expr {min(max([lindex $centre 0], $spine_x1), $spine_x2)}] $spine_y $cell_boxes] x y
-    set region_net [add_cell clock_branch_[incr branch_count] [lindex $TRUNK_LEVEL_CELLS 0] $x $y $spine_net]
+    set region_net [add_cell clock_branch_[incr branch_count] [lindex $TRUNK_LEVEL_CELLS 0] $x $y [spine_net_at $x]]
     lappend trunk_nets $region_net
-    branch $region_net [free_point {*}$centre $cell_boxes] [tap_list $members]
+    branch $region_net [free_point {*}$centre $cell_boxes] [tap_list $members] $TAPS_PER_DRIVER
 }
 
 # A clock gate takes the place of a spine driver, so that gated and ungated sinks pass the
@@ -345,8 +374,8 @@ foreach gate $gates centre [lrange $centres [llength $regions] end] {
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     lappend trunk_insts $inst
-    move_sink $clock_pin $spine_net
-    branch $gated_net [list $x $y] [dict get $group_taps [$inst getName]]
+    move_sink $clock_pin [spine_net_at $x]
+    branch $gated_net [list $x $y] [dict get $group_taps [$inst getName]] $GATED_TAPS_PER_DRIVER
 }
 puts "clock trunk: $branch_count branch drivers, $tap_count taps"
 

@@ -4,7 +4,7 @@ set STAGE_DB $BUILD_DIR/place/$DESIGN_NAME.odb
 source flow/scenes.tcl
 file mkdir $BUILD_DIR/cts
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $PADDED_MASTERS -left 1 -right 1
 
 # Core clock: the scripted trunk down to the taps
 source flow/clock_trunk.tcl

@@ -13,8 +13,7 @@ file mkdir $BUILD_DIR/place
 # Port buffers
 buffer_ports -inputs -outputs
 
-# conb_1 beside some cells breaks npc.2, so tie cells keep one site free on each side.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $PADDED_MASTERS -left 1 -right 1
 
 global_placement -timing_driven -density $PLACE_DENSITY -random_seed $PLACE_SEED
 write_db $BUILD_DIR/place/global.odb

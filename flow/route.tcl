@@ -9,7 +9,7 @@ foreach mode $TIMING_MODES {
     set_propagated_clock [all_clocks]
 }
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $PADDED_MASTERS -left 1 -right 1
 
 # Global route, signals on met1 to met4; met5 is the grid's
 global_route -congestion_report_file $BUILD_DIR/route/congestion.rpt -verbose
@@ -41,6 +41,122 @@ write_def $BUILD_DIR/route/global_repaired.def
 
 detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
     -output_drc $BUILD_DIR/route/drc.rpt
+
+# An SRAM pin on met4 that the router reaches only by a via from met3 is charged by the
+# sign-off antenna check with all the met4 of its net, and credited neither the driver's
+# diffusion nor the net's other gates, so a diode beside it would not count either. Where
+# that met4 breaks the side-area ratio (with the 30% margin of the repair above), the pin
+# gets a buffer of its own beside it, and both nets are routed again.
+proc met4_wire {net} {
+    set wire [$net getWire]
+    set length 0
+    set boxes {}
+    if {$wire eq "NULL"} {
+        return [list 0 {}]
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met4"} {
+            set length [expr {$length + max([$shape getDX], [$shape getDY])}]
+            lappend boxes [$shape getBox]
+        }
+    }
+    list $length $boxes
+}
+
+proc met4_pin_boxes {iterm} {
+    set boxes {}
+    set transform [[$iterm getInst] getTransform]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+            if {[$geometry getTechLayer] ne "NULL" && [[$geometry getTechLayer] getName] eq "met4"} {
+                set box [$geometry getBox]
+                set placed [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                $transform apply $placed
+                lappend boxes $placed
+            }
+        }
+    }
+    return $boxes
+}
+
+proc via_only_sram_pins {limit} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+                continue
+            }
+            set pin_boxes [met4_pin_boxes $iterm]
+            lassign [met4_wire [$iterm getNet]] length wire_boxes
+            if {![llength $pin_boxes] || $length <= $limit} {
+                continue
+            }
+            set touched 0
+            foreach pin_box $pin_boxes {
+                foreach wire_box $wire_boxes {
+                    incr touched [$pin_box intersects $wire_box]
+                }
+            }
+            if {!$touched} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set met4_thickness [lindex [[[ord::get_db_tech] findLayer met4] getThickness] end]
+set met4_side_ratio 400.0
+set sram_gate_area 0.06
+set met4_limit [expr {$met4_side_ratio * 0.7 * $sram_gate_area * $dbu / (2.0 * $met4_thickness) * $dbu}]
+set antenna_pins [via_only_sram_pins $met4_limit]
+
+if {[llength $antenna_pins]} {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental
+    set index 0
+    foreach iterm $antenna_pins {
+        set inst [$iterm getInst]
+        set net [$iterm getNet]
+        set macro_box [$inst getBBox]
+        set pin_box [lindex [met4_pin_boxes $iterm] 0]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+        if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+            set y [expr {[$macro_box yMin] / double($dbu) - 3.0}]
+        } else {
+            set y [expr {[$macro_box yMax] / double($dbu) + 3.0}]
+        }
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        puts "route: antenna buffer at $pin, [format %.1f [expr {[lindex [met4_wire $net] 0] / double($dbu)}]] um of met4 on [$net getName]"
+        odb::dbWire_destroy [$net getWire]
+        insert_buffer -net [$net getName] -load_pins [list $pin] -buffer_cell sky130_fd_sc_hd__buf_2 \
+            -location [list $x $y] -buffer_name sram_antenna_buf_$index -net_name sram_antenna_net_$index
+        incr index
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+        -output_drc $BUILD_DIR/route/drc.rpt
+}
+puts "route: [llength $antenna_pins] SRAM pins buffered against antennas, [llength [via_only_sram_pins $met4_limit]] left"
 write_db $BUILD_DIR/route/$DESIGN_NAME.odb
 write_def $BUILD_DIR/route/$DESIGN_NAME.def
 
