@@ -32,8 +32,9 @@ set CORE_UTILIZATION 45
 set UTILIZATION_RANGE {40 55}
 set CORE_WIDTH_OVER_HEIGHT 1.4
 set CORE_MARGIN 10.0
-# Core width and height in um once the outline is frozen; empty sizes it from the netlist
-set CORE_SIZE {}
+# Core width and height in um, frozen at RTL freeze: the outline that 45% utilization gave
+# at three channels (387,101 um2 of cells as scan twins, nine SRAMs)
+set CORE_SIZE {2615.56 1923.04}
 # The PLL keep-out at the south-west corner of the die: no cells, routes or grid
 set KEEPOUT {0 0 500 500}
 # Taps cover about 1.7% of the rows (one 1.25 um2 cell every 28 um of a 2.72 um row);
