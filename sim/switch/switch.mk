@@ -21,7 +21,7 @@ SWITCH_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primi
 SWITCH_BENCH := sim/switch/switch_pulse_pkg.sv sim/switch/switch_pulse_meter.sv sim/switch/switch_tb.sv
 SWITCH_SDF_INPUTS := sim/switch/sdf.tcl constraints/func_a.sdc constraints/common.sdc
 
-.PHONY: switch-sim switch-sim-test
+.PHONY: switch-sim switch-sim-test switch-sim-routed
 
 # One run: $(1) netlist, $(2) SDF, $(3) corner, $(4) defines, $(5) plusargs, $(6) log.
 # The kit's cell models are read without FUNCTIONAL, so that their specify blocks take the SDF.
@@ -74,3 +74,9 @@ switch-sim-test: $(SWITCH_TEST_DIR)/or2.ss_100C_1v60.sdf $(SWITCH_DIR)/tt_025C_1
 	$(call switch_run,$(SWITCH_NETLIST),$(SWITCH_DIR)/tt_025C_1v80.sdf,tt_025C_1v80,,+switches=$(SWITCH_TEST_COUNT) +min_pulse_ns=6.7,$(SWITCH_TEST_DIR)/bound.log); \
 	    status=$$?; grep '^SWITCH \|^ERROR: a pulse' $(SWITCH_TEST_DIR)/bound.log; \
 	    test $$status -ne 0 && grep -q '^SWITCH FAIL' $(SWITCH_TEST_DIR)/bound.log && grep -q '^ERROR: a pulse at core_clk is under 6.700 ns' $(SWITCH_TEST_DIR)/bound.log
+
+# The same run on the routed netlist with the slow corner's extracted parasitics (from
+# make handoff), so that the SRAM clock pins are measured behind their wires. Both corners
+# take the slow extraction's wires; only the cell delays change between them.
+switch-sim-routed: $(FINISH_DIR)/$(DESIGN).v build/handoff/$(DESIGN).ss_100C_1v60.spef
+	$(MAKE) switch-sim SWITCH_SOURCE_NETLIST=$(FINISH_DIR)/$(DESIGN).v SWITCH_SPEF=build/handoff/$(DESIGN).ss_100C_1v60.spef
