@@ -25,7 +25,13 @@ set mode $::env(MODE)
 read_sdc constraints/$mode.sdc
 source flow/rc.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Extracted wires on a routed layout, placement estimates before it
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

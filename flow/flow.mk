@@ -262,3 +262,21 @@ $(FINAL_GDS): $(FINISH_DEF) flow/gds.py $(FLOW_DIR)/views/$(SRAM).lef
 	    --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_DIR)/views/$(SRAM).lef \
 	    --cells $(KIT_CELLS_GDS) $(SRAM_KIT)/gds/$(SRAM).gds,$(FINISH_DIR)/gds.log)
 	grep '^gds: wrote' $(FINISH_DIR)/gds.log
+
+# The routed tree measured with the whole sign-off run's extracted wires, held to the
+# specification's limits: 3.5 ns of insertion delay, 0.6 ns of skew, 0.1 ns rise/fall.
+# It follows the sign-off run, which writes those parasitics.
+ROUTED_LATENCY_DIR := $(FLOW_DIR)/routed_latency
+ROUTED_SPEF_slow := build/signoff/$(DESIGN)/parasitics/ss_100C_1v60.spef
+ROUTED_SPEF_fast := build/signoff/$(DESIGN)/parasitics/ff_n40C_1v95.spef
+ROUTED_TABLES := $(foreach mode,func_a func_b,$(foreach corner,slow fast,$(ROUTED_LATENCY_DIR)/$(mode).$(corner).tsv))
+
+.PHONY: routed-latency
+$(ROUTED_LATENCY_DIR)/%.tsv: $(FINISH_DB) $(ROUTED_SPEF_slow) $(ROUTED_SPEF_fast) flow/clock_latency.tcl
+	mkdir -p $(@D)
+	$(call logged,STAGE_DB=$(FINISH_DB) MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) TABLE=$@ \
+	    SPEF=$(ROUTED_SPEF_$(subst .,,$(suffix $*))) $(LAYOUT) flow/clock_latency.tcl,$(ROUTED_LATENCY_DIR)/$*.log)
+
+routed-latency: $(ROUTED_TABLES)
+	$(PYTHON) scripts/clock_latency.py --budget 3.5 --skew 0.6 --port-offset 0.5 --rise-fall 0.1 \
+	    --report $(ROUTED_LATENCY_DIR)/clock_latency.rpt $(ROUTED_TABLES)
