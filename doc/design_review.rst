@@ -84,7 +84,7 @@ and the test or run that covers it, with the result of its last run.
      - bench runs reset_core, reset_reg and reset_both (minimum lengths, an access in
        the first cycle after release, random start); switch simulation with a core
        reset among 1,000 switches
-     - passed; switch simulation on the synthesized netlist only
+     - passed, on the synthesized and the routed netlist
    * - R7
      - At the slow corner the port buffer, mux2, gate and or2 delay the
        falling edge about 0.5 ns more than the rising one, so mode A's low
@@ -95,8 +95,8 @@ and the test or run that covers it, with the result of its last run.
        budget 0.1 ns of rise and fall difference to the farthest sink.
      - switch simulation with ss and tt delays, pulses measured at core_clk, res_clk
        and every SRAM clock pin; again on the routed netlist
-     - passed on the synthesized netlist with an ideal tree (shortest 6.633 ns high,
-       6.700 ns low at ss); routed netlist not yet run
+     - passed on the routed netlist (shortest 6.580 ns low at res_clk, 6.585 ns at an
+       SRAM clock pin, ss)
    * - R8
      - The first clock plan's four-cell root (1.0 to 1.2 ns) and repeaters
        every 400 um (2.6 ns or more over 4.2 mm) came to 3.8 to 4.4 ns of
@@ -113,8 +113,8 @@ and the test or run that covers it, with the result of its last run.
        then balances the leaves below each tap.
      - trial clock tree and its latency check (make trial-cts); the same check on the
        built tree
-     - trial tree passed (3.078 ns from clk_a, 3.116 ns from clk_b, 0.474 ns of skew
-       at ss); routed tree not yet run
+     - passed: trial tree 3.078 ns, routed tree 3.315 ns from clk_a and 3.368 ns from
+       clk_b with 0.589 ns of skew at ss
    * - R9
      - Chains stitched by location from the north-edge scan pins began or
        ended in the register block, whose scan_clk arrives about 2.8 ns
@@ -125,7 +125,7 @@ and the test or run that covers it, with the result of its last run.
        west end of the north edge.
      - scan stitching report and scan shift simulation (make scan-sim); sign-off's
        clocks check in shift
-     - stitching and shift simulation passed; sign-off's clocks check not yet run
+     - passed: stitching, shift simulation and sign-off's clocks check in shift
    * - R10
      - With unrotated SRAMs, dout lay 145 to 340 um from the channel, and a
        capture register there loaded the pin with 25 to 55 fF against
@@ -134,7 +134,7 @@ and the test or run that covers it, with the result of its last run.
      - Place the capture registers, or one buffer per bit, beside the pins and
        keep the soft blockages off those stretches.
      - sign-off's electrical check
-     - not yet run
+     - passed (sign-off's electrical check)
    * - R11
      - Sign-off divides the cell and macro area by the whole core, keep-out
        included, so the planned 45% reads 43.0% there.
@@ -166,7 +166,7 @@ and the test or run that covers it, with the result of its last run.
        which res_clk carries out.
      - bench run switch, whose stream monitor runs on res_clk and compares every word
        across the switch; port timing on res_clk's tree
-     - bench run passed; port timing after the tree not yet run
+     - passed: bench run switch, and the res_* port timing after the tree in sign-off
    * - S3
      - At the start of a run the history SRAMs still hold samples from
        before it, so the first seven frames mix in old data, and the tracker

@@ -1062,3 +1062,14 @@ Placement and repair add about 10,900 cells to the three-channel netlist and
 top's default is 3. The difference is one rotator, the tracker's state for
 one channel and one dechirp buffer. With four channels the same rules give a
 core of 2,803.2 x 2,004.6 um.
+
+
+RTL freeze
+==========
+
+The RTL is frozen from the commit on which the whole sign-off first passed. At freeze the
+design synthesizes to 36,808 cells, 387,101 um2 of standard cells counted as their scan twins,
+and the routed layout holds 456,503 um2 of cells besides the nine SRAMs. The outline that 45%
+utilization over the core less the keep-out gave is fixed with it: a core of
+2615.56 x 1923.04 um in a die of 2635.8 x 1944.8 um. From here on an RTL change needs a reason
+from a report, a review or a failing test.

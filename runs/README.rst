@@ -14,6 +14,7 @@ r03   placement                              3         +0.728 / +2.951    0 / 0 
 r04   trial clock tree (floorplan)           3         .                  .           .       .         .      .                               ``r04_clock_trunk.rst``
 r05   mutants (RTL)                          3         .                  .           .       .         .      .                               ``r05_mutants.rst``
 r06   whole sign-off, routed and GDS         3         +1.927 / +4.150    0 / 0       +0.113  0         6      44.4% (sign-off's, whole core)  ``r06_first_signoff.rst``
+r07   whole sign-off, routed and GDS         3         +0.989 / +3.212    0 / 0       +0.111  0         0      44.4% (sign-off's, whole core)  ``r07_signoff_pass.rst``
 ====  =====================================  ========  =================  ==========  ======  ========  =====  ==============================  ==============================
 
 A dot means the run did not reach the stage that gives that figure.

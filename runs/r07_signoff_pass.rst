@@ -6,7 +6,8 @@ RTL, the constraints or the limits changed. The layout was rebuilt from the floo
 (about 2 minutes 40 seconds) and the whole sign-off ran again with ``--record`` (19 minutes
 on six cores). It reads SIGNOFF PASS: 30 checks pass, and frozen, rebuilt, levels and record
 have nothing to judge. The run wrote ``runs/signoff.csv``. It ran on commit 8db4af5's
-scripts.
+scripts; the layout that the later commits rebuild (with the outline frozen) has the same
+DEF and GDS, byte for byte.
 
 =======================================  ======================  ======================
 item                                     r06                     r07
@@ -41,7 +42,10 @@ run (``make routed-latency``)::
     func_b slow: insertion delay 3.368 ns, skew 0.590 ns, fall less rise -0.078 ns
     func_a fast: skew 0.205 ns; func_b fast: skew 0.205 ns
 
-Skew has only 0.01 ns of margin at ss, and insertion delay 0.13 ns. Sign-off's own
+Skew has only 0.01 ns of margin at ss, and insertion delay 0.13 ns. The same script on the
+hand-off SPEFs, which ``make handoff`` extracts separately, read 0.608 ns of skew at ss,
+over the limit; the two extractions disagree by about 0.02 ns, which is more than the
+margin, so the skew stands as an open item in ``signoff/pending`` under a project key. Sign-off's own
 ``clock_latency_ns`` (3.825 ns) is the largest mean arrival over all clocks, which is
 scan_clk in shift; the specification's 3.5 ns limit is read here as core_clk's, from the
 clk_a or clk_b pin, and core_clk's mean arrivals are 2.98 and 3.04 ns.
