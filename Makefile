@@ -15,7 +15,7 @@ include flow/handoff.mk
 
 .PHONY: all model-check cases rom generated-check function early ci picture pin-order
 
-all: model-check function place check-floorplan
+all: model-check function check-floorplan handoff
 
 # Generated sources: the ROM and the bench's cases. The committed copies must equal what
 # the generators write, which generated-check holds them to.

@@ -21,6 +21,19 @@ hold slack, worst (ff)                   +0.113 ns               +0.111 ns
 power (workload, typical)                109.4 mW                109.6 mW
 =======================================  ======================  ======================
 
+Slack by mode and corner (ns)::
+
+    mode      corner             setup      hold
+    func_a    ss_100C_1v60      +0.989    +0.466
+    func_a    tt_025C_1v80      +4.716    +0.232
+    func_a    ff_n40C_1v95      +5.128    +0.111
+    func_b    ss_100C_1v60      +3.212    +0.466
+    func_b    tt_025C_1v80      +5.805    +0.232
+    func_b    ff_n40C_1v95      +6.214    +0.111
+    shift     ss_100C_1v60      +9.482    +0.466
+    shift     tt_025C_1v80     +11.367    +0.232
+    shift     ff_n40C_1v95     +11.993    +0.111
+
 Causes and fixes. The antenna net reached an SRAM data input from met3 through a via, with
 no met4 wire touching the pin, so sign-off credits only the pin's own gate; the route stage
 now looks for that pattern on every SRAM input and puts a buffer beside the pin where the
