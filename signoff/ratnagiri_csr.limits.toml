@@ -71,6 +71,43 @@ modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
 
+# Scan capture (test_mode high, scan_en low): every scanned register on scan_clk. The
+# sample clocks still run the mux's own synchronizers, and reg_clk is gated off.
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
+optional = true
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
+optional = true
+
+[[timing.clock]]
+name = "clk_a"
+modes = ["capture"]
+period_ns = 13.333
+uncertainty_ns = [0.05, 0.4]
+optional = true
+
+[[timing.clock]]
+name = "clk_b"
+modes = ["capture"]
+period_ns = 15.625
+uncertainty_ns = [0.05, 0.469]
+optional = true
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+optional = true
+
 # ADC input, west edge, launched on the active sample clock.
 [[timing.port]]
 name = ["adc_data", "adc_ovr"]
@@ -98,6 +135,14 @@ modes = ["shift"]
 input_ns = [18.0, 18.0]
 output_ns = [18.0, 18.0]
 
+# Scan capture: any port that the test controller times gets the north edge's test budget.
+[[timing.port]]
+name = ["adc_data", "adc_ovr", "res_data", "res_valid", "res_last", "res_ready", "reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata", "scan_in", "scan_out"]
+modes = ["capture"]
+input_ns = [18.0, 18.0]
+output_ns = [18.0, 18.0]
+optional = true
+
 # Every port: driven by a mid-size buffer of the chip top, loaded by a short top-level net.
 [[timing.port]]
 name = "*"
@@ -116,3 +161,9 @@ macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 6.0
 [[goal]]
 figure = "bench_spectrum_interval_cycles"
 max = 32768
+
+# The outline frozen with the RTL: a core of 2615.56 x 1923.04 um in a die of
+# 2635.80 x 1944.80 um (5,126,104 um2), from 45% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 5126200
