@@ -144,6 +144,10 @@ check-floorplan-test: $(PLACE_DB)
 	    status=$$?; cat $(FLOW_DIR)/check/keepout_cell.log; \
 	    test $$status -eq 1 && grep -q 'lies in the keep-out' $(FLOW_DIR)/check/keepout_cell.log
 
+	$(PYTHON) scripts/check_floorplan.py $(PLACE_DEF) --settings flow/settings.tcl --channels $(NUM_CHANNELS) --plant-lockup-bypass $(FLOW_DIR)/check/lockup_bypass.def
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/check/lockup_bypass.def --settings flow/settings.tcl --channels $(NUM_CHANNELS) > $(FLOW_DIR)/check/lockup_bypass.log; \
+	    status=$$?; cat $(FLOW_DIR)/check/lockup_bypass.log; \
+	    test $$status -eq 1 && grep -q 'with no lockup latch' $(FLOW_DIR)/check/lockup_bypass.log
 # Equivalence of the synthesized netlist and the RTL; only a proof passes.
 $(EQUIV_PASS): $(STAMP_DIR)/equiv.stamp
 	mkdir -p $(@D)

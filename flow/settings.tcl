@@ -100,6 +100,7 @@ set PDN_PIN_LENGTH 4.0
 # Scan flops: the clock-mux synchronizers stay out of scan
 set SCAN_EXCLUDE_PATTERN {u_clk_ctrl.*}
 set SCAN_EXCLUDE_CLOCKS {clk_a clk_b}
+set SCAN_CHAINS 8
 
 # Placement
 set PLACE_DENSITY 0.55

@@ -12,6 +12,10 @@ from pathlib import Path
 LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
 ROUTING_LAYERS = ["met1", "met2", "met3", "met4", "met5"]
 SIGNAL_TOP = "met4"
+SCAN_FLOP = "sky130_fd_sc_hd__sdf*"
+LOCKUP_LATCH = "sky130_fd_sc_hd__dlxtn_*"
+# Buffers and inverters, input A
+BUFFER_MASTER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkinvlp|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$")
 
 # Tcl prints every setting as JSON, so that the checks see exactly what the flow sees.
 DUMP_SETTINGS = r"""
@@ -72,6 +76,27 @@ def lef_sizes(paths):
         for name, width, height in re.findall(r"^\s*(?:MACRO|SITE)\s+(\S+)\s*$.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M):
             sizes.setdefault(name, (float(width), float(height)))
     return sizes
+
+
+def lef_outputs(paths):
+    """Output pins of every LEF macro."""
+    outputs = {}
+    macro = pin = None
+    for path in paths:
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if len(words) < 2:
+                continue
+            if words[0] == "MACRO":
+                macro, pin = words[1], None
+                outputs[macro] = set()
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
+                outputs[macro].add(pin)
+            elif words[0] == "END" and words[1] == macro:
+                macro = pin = None
+    return outputs
 
 
 def statements(section):
@@ -139,6 +164,161 @@ def wire_boxes(tokens):
         else:
             at += 1
     return boxes
+
+
+def connections(text):
+    """Instance masters, the members of each net, and the net on each instance pin."""
+    masters = {}
+    for statement in statements(section(text, "COMPONENTS")):
+        if statement[0] == "-":
+            masters[statement[1]] = statement[2]
+    members = {}
+    net_of = {}
+    for statement in statements(section(text, "NETS")):
+        if statement[0] != "-":
+            continue
+        name = statement[1]
+        pins = []
+        at = 2
+        while at < len(statement) and statement[at] == "(":
+            if at + 3 >= len(statement) or statement[at + 3] != ")":
+                raise Failed(f"cannot read the connections of net {name}")
+            pins.append((statement[at + 1], statement[at + 2]))
+            net_of[statement[at + 1], statement[at + 2]] = name
+            at += 4
+        members[name] = pins
+    if not masters or not members:
+        raise Failed("the DEF has no components or no nets")
+    return masters, members, net_of
+
+
+def check_chains(text, settings, outputs):
+    """Trace every scan chain from its scan_in port to its scan_out port."""
+    problems = []
+    masters, members, net_of = connections(text)
+    drivers = {}
+    for net, pins in members.items():
+        for inst, pin in pins:
+            if inst != "PIN" and pin in outputs[masters[inst]]:
+                drivers[net] = (inst, pin)
+    roots = {tuple(tcl_list(settings["CLOCK_ROOT"])): "core", tuple(tcl_list(settings["REGISTER_CLOCK_ROOT"])): "register"}
+    gate_pattern = settings["CLOCK_GATE_PATTERN"]
+
+    def clock_tree(inst, pin):
+        """core or register, by walking back through buffers, inverters and clock gates"""
+        net = net_of.get((inst, pin))
+        for _ in range(32):
+            if net not in drivers:
+                return None
+            inst, pin = drivers[net]
+            if (inst.replace("\\", ""), pin) in roots:
+                return roots[inst.replace("\\", ""), pin]
+            if BUFFER_MASTER.match(masters[inst]):
+                net = net_of.get((inst, "A"))
+            elif fnmatch.fnmatchcase(masters[inst], gate_pattern):
+                net = net_of.get((inst, "CLK"))
+            else:
+                return None
+        return None
+
+    def chain_loads(net):
+        """Scan inputs, lockup latches and scan_out ports fed by a net, through buffers and inverters"""
+        found, pending, seen = [], [net], set()
+        while pending:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in members[net]:
+                if inst == "PIN":
+                    if pin.startswith("scan_out["):
+                        found.append(pin)
+                    continue
+                master = masters[inst]
+                if pin == "SCD" and fnmatch.fnmatchcase(master, SCAN_FLOP):
+                    found.append(inst)
+                elif pin == "D" and fnmatch.fnmatchcase(master, LOCKUP_LATCH):
+                    found.append(inst)
+                elif pin == "A" and BUFFER_MASTER.match(master):
+                    pending.extend(net_of.get((inst, output)) for output in outputs[master])
+        return found
+
+    # Ports give the chain count
+    ports = set(re.findall(r"^\s*- (scan_(?:in|out)\[\d+\])", section(text, "PINS"), re.M))
+    count = len([port for port in ports if port.startswith("scan_in[")])
+    expected = int(settings["SCAN_CHAINS"])
+    if ports != {f"scan_{side}[{chain}]" for side in ("in", "out") for chain in range(count)}:
+        problems.append(f"scan ports do not pair up as scan_in[c] and scan_out[c]: {' '.join(sorted(ports))}")
+    if count != expected:
+        problems.append(f"{count} scan chains, {expected} required")
+
+    # Trace
+    owner = {}
+    chains = []
+    for chain in range(count):
+        elements = []
+        last = f"scan_in[{chain}]"
+        loads = chain_loads(last if last in members else None)
+        while True:
+            if len(loads) != 1:
+                listed = f" ({' '.join(loads[:3])})" if loads else ""
+                problems.append(f"chain {chain} cannot be traced past {last}, which feeds {len(loads)} chain loads{listed}")
+                break
+            load = loads[0]
+            if load.startswith("scan_out["):
+                if load != f"scan_out[{chain}]":
+                    problems.append(f"chain {chain} ends at {load}")
+                break
+            if load in owner:
+                problems.append(f"{load} is reached twice, from chain {owner[load]} and chain {chain}")
+                break
+            owner[load] = chain
+            elements.append(load)
+            last = load
+            loads = chain_loads(net_of.get((load, "Q")))
+        chains.append(elements)
+
+    # Clock trees and lockup latches
+    lengths = []
+    for chain, elements in enumerate(chains):
+        flops = [inst for inst in elements if fnmatch.fnmatchcase(masters[inst], SCAN_FLOP)]
+        latches = len(elements) - len(flops)
+        lengths.append(len(flops))
+        print(f"scan chain {chain}: {len(flops)} flops, {latches} lockup latch{'' if latches == 1 else 'es'}")
+        trees = {}
+        for inst in elements:
+            trees[inst] = clock_tree(inst, "CLK" if inst in flops else "GATE_N")
+            if trees[inst] is None:
+                problems.append(f"the clock of {inst} on chain {chain} leads to neither clock root")
+        if not flops or None in trees.values():
+            continue
+        for end in (flops[0], flops[-1]):
+            if trees[end] != "core":
+                problems.append(f"chain {chain} starts or ends on {end}, on the {trees[end]} tree")
+        previous = latch = None
+        for inst in elements:
+            if inst not in flops:
+                if previous is None or latch is not None:
+                    problems.append(f"lockup latch {inst} on chain {chain} does not follow a flop")
+                elif trees[inst] != trees[previous]:
+                    problems.append(f"lockup latch {inst} is on the {trees[inst]} tree, its feeding flop {previous} on the {trees[previous]} tree")
+                latch = inst
+                continue
+            if previous is not None and trees[inst] != trees[previous] and latch is None:
+                problems.append(f"chain {chain} passes from the {trees[previous]} tree to the {trees[inst]} tree with no lockup latch, between {previous} and {inst}")
+            if previous is not None and trees[inst] == trees[previous] and latch is not None:
+                problems.append(f"lockup latch {latch} on chain {chain} stands between two flops of the {trees[inst]} tree")
+            previous, latch = inst, None
+        if latch is not None:
+            problems.append(f"chain {chain} ends on lockup latch {latch}")
+
+    # Coverage and balance
+    missing = [inst for inst, master in masters.items() if fnmatch.fnmatchcase(master, SCAN_FLOP) and inst not in owner]
+    if missing:
+        problems.append(f"{len(missing)} scan flops are on no chain, such as {missing[0]}")
+    if lengths and max(lengths) - min(lengths) > 1:
+        problems.append(f"chain lengths {' '.join(map(str, lengths))} differ by more than one flop")
+    return problems
 
 
 def check(def_path, settings_path, channels):
@@ -290,6 +470,7 @@ def check(def_path, settings_path, channels):
     # Scan: every flop but the clock-mux synchronizers is a scan flop
     if plain_flops:
         problems.append(f"{len(plain_flops)} flops are not scan flops, such as {plain_flops[0]}")
+    problems.extend(check_chains(text, settings, lef_outputs(lefs)))
 
     return problems
 
@@ -308,20 +489,65 @@ def plant_keepout_cell(def_path, out_path, settings_path):
     Path(out_path).write_text(moved)
 
 
+def plant_lockup_bypass(def_path, out_path):
+    """Copy the DEF with the first lockup latch taken out and its D net joined to its Q net's loads."""
+    text = Path(def_path).read_text(errors="replace")
+    masters, members, net_of = connections(text)
+    latches = [inst for inst, master in masters.items() if fnmatch.fnmatchcase(master, LOCKUP_LATCH)
+               and (inst, "D") in net_of and (inst, "Q") in net_of]
+    if not latches:
+        raise Failed("no lockup latch to bypass")
+    latch = latches[0]
+    loads = [f"( {inst} {pin} )" for inst, pin in members[net_of[latch, "Q"]] if inst != latch]
+
+    def edit(text, kind, name, change):
+        """Apply change to the statement of one net or component, within its own section."""
+        span = re.search(rf"^{kind} \d+ ;\n.*?^END {kind}$", text, re.S | re.M)
+        found = re.compile(rf"^ *- {re.escape(name)} .*?;\n", re.S | re.M).search(text, span.start(), span.end())
+        if not found:
+            raise Failed(f"cannot find {name} in {kind}")
+        return text[:found.start()] + change(found.group(0)) + text[found.end():]
+
+    def drop(pin):
+        def change(statement):
+            if f" ( {latch} {pin} )" not in statement:
+                raise Failed(f"cannot find {latch} {pin} on its net")
+            return statement.replace(f" ( {latch} {pin} )", "", 1)
+        return change
+
+    data = net_of[latch, "D"]
+    text = edit(text, "NETS", data, lambda statement: drop("D")(statement).replace(f"- {data} ", f"- {data} {' '.join(loads)} ", 1))
+    text = edit(text, "NETS", net_of[latch, "Q"], lambda statement: "")
+    if (latch, "GATE_N") in net_of:
+        text = edit(text, "NETS", net_of[latch, "GATE_N"], drop("GATE_N"))
+    text = edit(text, "COMPONENTS", latch, lambda statement: "")
+    for kind in ("COMPONENTS", "NETS"):
+        text = re.sub(rf"^{kind} (\d+) ;", lambda match: f"{kind} {int(match.group(1)) - 1} ;", text, count=1, flags=re.M)
+    Path(out_path).write_text(text)
+    print(f"bypassed {latch}: {data} now feeds {' '.join(loads)}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--channels", type=int, required=True, help="NUM_CHANNELS of the netlist")
     parser.add_argument("--plant-keepout-cell", metavar="OUT_DEF", help="write a copy with one cell in the keep-out, and stop")
+    parser.add_argument("--plant-lockup-bypass", metavar="OUT_DEF", help="write a copy with one lockup latch bypassed, and stop")
     args = parser.parse_args()
     try:
         if args.plant_keepout_cell:
             plant_keepout_cell(args.def_file, args.plant_keepout_cell, args.settings)
             return 0
+        if args.plant_lockup_bypass:
+            plant_lockup_bypass(args.def_file, args.plant_lockup_bypass)
+            return 0
         problems = check(args.def_file, args.settings, args.channels)
     except (Failed, OSError, ValueError, IndexError, AttributeError, subprocess.TimeoutExpired) as error:
         print(f"check_floorplan: cannot check: {error}", file=sys.stderr)
+        return 2
+    except KeyError as error:
+        print(f"check_floorplan: cannot check: {error.args[0]} not found", file=sys.stderr)
         return 2
     for problem in problems[:40]:
         print(f"FAIL {problem}")
