@@ -1,18 +1,30 @@
 #!/bin/sh
-# Equivalence of the synthesized netlist and the RTL
-#   tools/equiv.sh NETLIST WORK_DIR NUM_CHANNELS
+# Equivalence of a netlist and the RTL
+#   tools/equiv.sh NETLIST WORK_DIR NUM_CHANNELS                   synthesized netlist
+#   tools/equiv.sh --placed STAGES NETLIST WORK_DIR NUM_CHANNELS   placed netlist, scan stitched
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so it
 # runs in the real folder of WORK_DIR with its inputs copied into WORK_DIR/in.
 set -eu
+placed=0
+stages=
+if [ "${1:-}" = --placed ]; then
+    placed=1
+    stages=${2:-}
+    shift 2
+fi
+if [ $# -ne 3 ]; then
+    echo "usage: tools/equiv.sh [--placed STAGES] NETLIST WORK_DIR NUM_CHANNELS" >&2
+    exit 1
+fi
 netlist=$1
 channels=$3
-stages=$(dirname "$netlist")/stages
+stages=${stages:-$(dirname "$netlist")/stages}
 kit=$PDK_ROOT/sky130A/libs.ref
 cell_lib=$kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 sram_lib=$kit/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
 if [ ! -f "$netlist" ] || [ ! -d "$stages" ]; then
-    echo "equiv: $netlist or its stages folder $stages is missing" >&2
+    echo "equiv: $netlist or the stages folder $stages is missing" >&2
     exit 1
 fi
 
@@ -20,15 +32,47 @@ rm -rf "$2/in"
 mkdir -p "$2/in"
 work=$(realpath "$2")
 
+# Scan in the placed netlist
+# The stitched chains drive scan_out, which the RTL ties low, so the port leaves both sides.
+# test_mode is held low with scan_en, as in functional mode.
+constants="scan_en: 0"
+remove_port=
+if [ $placed = 1 ]; then
+    constants="scan_en: 0, test_mode: 0"
+    remove_port="--remove-port scan_out"
+fi
+
 # Reference from the RTL, at the channel count of the netlist
 gatesyn ref --top ratnagiri_csr -G NUM_CHANNELS="$channels" --lib "$cell_lib" --lib "$sram_lib" \
-    --findings "$work/in/findings.txt" -o "$work/in/ref.v" rtl/*.sv
-cp "$netlist" "$work/in/net.v"
+    $remove_port --findings "$work/in/findings.txt" -o "$work/in/ref.v" rtl/*.sv
+
+if [ $placed = 1 ]; then
+    python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
+import re
+import sys
+
+source, target = sys.argv[1:]
+with open(source) as file:
+    text = file.read()
+end = text.index(";") + 1
+header, count = re.subn(r",\s*scan_out\b", "", text[:end], count=1)
+body, declared = re.subn(r"^(\s*)output(\s+\[7:0\]\s+scan_out\s*;)", r"\1wire\2", text[end:], count=1, flags=re.M)
+if count != 1 or declared != 1:
+    sys.exit(f"equiv: no output port scan_out[7:0] in {source}")
+with open(target, "w") as file:
+    file.write(header + body)
+PYTHON
+else
+    cp "$netlist" "$work/in/net.v"
+fi
+
+# The synthesis stages guide the search, also through the placer's repairs. Without them the
+# placed netlist ended with no answer after nine minutes.
 cp -r "$stages" "$work/in/stages"
 
 # Every clock is listed, so control_rule must be off: glitches and crossings are left to
-# the timing and crossing checks. scan_en is held low, as in functional mode. The
-# reference has an x (findings.txt), which golden_x: dont_care lets match either value.
+# the timing and crossing checks. The reference has an x (findings.txt), which
+# golden_x: dont_care lets match either value.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -41,9 +85,9 @@ golden_x: dont_care
 coarse_cells: true
 clock: [clk_a, clk_b, reg_clk, scan_clk]
 control_rule: off
-constants: {scan_en: 0}
+constants: {$constants}
 hints: ['in/stages']
-threads: 6
+threads: 4
 budget_wall_s: 600
 report_json: report.json
 JOB
