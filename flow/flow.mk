@@ -157,6 +157,44 @@ $(EQUIV_PASS): $(STAMP_DIR)/equiv.stamp
 	touch $@
 
 # Guard tests: the placement stage must stop on each planted fault with its own message.
+# Equivalence of the placed netlist and the RTL. Scan chains, port and repair buffers and
+# the placer's rebuilt logic are all in it, and the synthesis stages still guide the search.
+EQUIV_PLACED_DIR ?= $(FLOW_DIR)/equiv_placed
+PLACED_NETLIST := $(EQUIV_PLACED_DIR)/$(DESIGN).v
+EQUIV_PLACED_PASS := $(EQUIV_PLACED_DIR)/passed
+SYNTH_STAGES := $(FLOW_DIR)/synth/stages
+
+.PHONY: equiv-placed equiv-test
+equiv-placed: $(EQUIV_PLACED_PASS)
+
+$(PLACED_NETLIST): $(PLACE_DB) flow/netlist.tcl
+	mkdir -p $(@D)
+	$(call logged,STAGE_DB=$(PLACE_DB) NETLIST=$@ $(LAYOUT) flow/netlist.tcl,$(@D)/netlist.log)
+	test -s $@
+
+$(STAMP_DIR)/equiv_placed.stamp: FORCE $(PLACED_NETLIST)
+	$(STAMP) $@ $(PLACED_NETLIST) $(FLOW_RTL) $(SYNTH_VARS) tools/equiv.sh tools/tools.mk
+
+$(EQUIV_PLACED_PASS): $(STAMP_DIR)/equiv_placed.stamp
+	rm -f $@
+	$(call logged,$(EQUIV) --placed $(SYNTH_STAGES) $(PLACED_NETLIST) $(@D)/proof $(NUM_CHANNELS),$(@D)/equiv.log)
+	tail -n 1 $(@D)/equiv.log
+	touch $@
+
+# The checker must not pass a copy of the placed netlist in which one gate in front of a
+# rotator's accumulator computes another function. The good netlist passes first, so the
+# one changed cell is all that differs.
+EQUIV_FAULT_REGISTER ?= g_rot[0].u_rot.acc_i[16]
+EQUIV_TEST_DIR := $(EQUIV_PLACED_DIR)/test
+
+equiv-test: $(EQUIV_PLACED_PASS)
+	mkdir -p $(EQUIV_TEST_DIR)
+	$(PYTHON) scripts/netlist_fault.py $(PLACED_NETLIST) $(EQUIV_TEST_DIR)/fault.v --register '$(EQUIV_FAULT_REGISTER)'
+	$(EQUIV) --placed $(SYNTH_STAGES) $(EQUIV_TEST_DIR)/fault.v $(EQUIV_TEST_DIR)/proof $(NUM_CHANNELS) \
+	    > $(EQUIV_TEST_DIR)/equiv.log 2>&1; \
+	    status=$$?; echo "faulty netlist: exit $$status"; tail -n 1 $(EQUIV_TEST_DIR)/equiv.log; \
+	    test $$status -ne 0
+
 # Cases: a misspelt pin in the shift SDC, the result data's output delays taken out of
 # func_b, one SRAM moved onto another, and a cell's power pin on a net of its own.
 GUARD_DIR := $(FLOW_DIR)/guards
@@ -205,7 +243,7 @@ bench-sim:
 	grep -q '^BENCH PASS' $(BENCH_DIR)/$(BENCH_TEST).log
 
 # The flow as CI runs it from a clean checkout
-flow-ci: synth floorplan place check-floorplan check-floorplan-test equiv
+flow-ci: synth floorplan place check-floorplan check-floorplan-test equiv equiv-placed
 
 # Clock tree, routing, fill and GDS. Each stage writes a database and a DEF of its own.
 CTS_DIR := $(FLOW_DIR)/cts
