@@ -1,12 +1,27 @@
 # Hand-off views for chip integration, and the whole sign-off run with the project's own checks
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_THREADS := 4
-HANDOFF_MODES := func_a func_b shift common
+HANDOFF_THREADS ?= 4
+SIGNOFF_RUN := build/signoff/$(DESIGN)
 
-HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)__$(corner).lib $(HANDOFF_DIR)/$(DESIGN).$(corner).spef)
-HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v \
-    $(HANDOFF_TIMING) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(mode).sdc)
+# Modes as sign-off times them, so that a mode joins the hand-off once it is in the configuration
+HANDOFF_MODES := $(shell $(PYTHON) scripts/handoff_manifest.py modes $(CONFIG))
+HANDOFF_CASES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
+
+# Timing models of the rate modes. Each clock listed for a mode must check inputs in its model.
+HANDOFF_MODEL_MODES := func_a func_b
+MODEL_CLOCKS_func_a := clk_a reg_clk
+MODEL_CLOCKS_func_b := clk_b reg_clk
+HANDOFF_MODEL_CASES := $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
+
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN).$(corner).spef)
+HANDOFF_VIEWS := $(foreach suffix,odb def gds lef v,$(HANDOFF_DIR)/$(DESIGN).$(suffix)) $(HANDOFF_SPEFS) \
+    $(foreach case,$(HANDOFF_MODEL_CASES),$(HANDOFF_DIR)/lib/$(DESIGN).$(case).lib) \
+    $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/sdc/$(case).sdc) \
+    $(foreach case,$(HANDOFF_CASES),$(foreach check,setup hold,$(HANDOFF_DIR)/timing/$(subst .,/,$(case))/$(check).rpt)) \
+    $(foreach corner,$(SWITCH_CORNERS),$(HANDOFF_DIR)/switch/$(corner).log) \
+    $(HANDOFF_DIR)/port_slacks.rpt $(HANDOFF_DIR)/model_arcs.rpt
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.rst
 
 # The final layout is taken as it stands: the stamp reads its files without naming them to
 # make, so the layout stages are never redone here, and a missing file stops the build.
@@ -16,33 +31,42 @@ HANDOFF_INPUTS := $(HANDOFF_STAMP) $(FLOW_VIEWS) $(FLOW_SETTINGS) flow/handoff.t
 $(HANDOFF_STAMP): FORCE
 	$(STAMP) $@ $(FINISH_DB) $(FINISH_DEF) $(FINISH_DIR)/$(DESIGN).v $(FINAL_GDS)
 
-# Timing views are written from a run-time copy of the func_a constraints without
-# set_driving_cell, because the model would count the port drivers into every arc.
-HANDOFF_SDC := $(HANDOFF_DIR)/model_sdc/func_a.sdc
+# The sign-off run must have read this DEF and GDS, and the SDC of every mode, byte for byte.
+# Dates can't tell this, since the finish stage may be run again and write the same files.
+SIGNOFF_LAYOUT := $(HANDOFF_DIR)/stamps/signoff_layout.stamp
+SIGNOFF_SDC := $(HANDOFF_DIR)/stamps/signoff_sdc.stamp
+
+$(SIGNOFF_LAYOUT): FORCE
+	$(PYTHON) scripts/handoff_manifest.py provenance --config $(CONFIG) --run $(SIGNOFF_RUN) --stamp $@ $(FINISH_DEF) $(FINAL_GDS)
+
+$(SIGNOFF_SDC): FORCE
+	$(PYTHON) scripts/handoff_manifest.py provenance --config $(CONFIG) --run $(SIGNOFF_RUN) --stamp $@ --modes
 
 .PHONY: handoff signoff
 
-handoff: $(HANDOFF_VIEWS)
-	for view in $(HANDOFF_VIEWS); do \
+handoff: $(HANDOFF_MANIFEST)
+	test -n "$(HANDOFF_MODES)" || { echo "handoff: no mode in $(CONFIG)"; exit 1; }
+	for view in $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST); do \
 	    test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
-	ls -l $(HANDOFF_VIEWS)
+	cat $(HANDOFF_MANIFEST)
 
-# A GDS older than the final DEF was merged from an earlier layout.
-$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_STAMP)
-	test $(FINAL_GDS) -nt $(FINISH_DEF) || { echo "handoff: $(FINAL_GDS) is older than $(FINISH_DEF)"; exit 1; }
+$(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(SIGNOFF_LAYOUT) $(SIGNOFF_SDC) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py manifest --corners $(HANDOFF_CORNERS) --config $(CONFIG) --run $(SIGNOFF_RUN) \
+	    --design $(DESIGN) --dir $(HANDOFF_DIR) --out $@ $(HANDOFF_VIEWS)
+
+# Layout views
+$(HANDOFF_DIR)/$(DESIGN).odb: $(HANDOFF_STAMP)
+	cp $(FINISH_DB) $@
+
+$(HANDOFF_DIR)/$(DESIGN).def: $(HANDOFF_STAMP) $(SIGNOFF_LAYOUT)
+	cp $(FINISH_DEF) $@
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_STAMP) $(SIGNOFF_LAYOUT)
 	cp $(FINAL_GDS) $@
 
 $(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_STAMP)
 	cp $(FINISH_DIR)/$(DESIGN).v $@
-
-$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/model_sdc/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	sed '/^ *set_driving_cell /d' $< > $@
 
 $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_INPUTS)
 	mkdir -p $(HANDOFF_DIR)/logs
@@ -50,12 +74,69 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_INPUTS)
 	    $(LAYOUT) flow/handoff.tcl,$(HANDOFF_DIR)/logs/abstract.log)
 	grep '^handoff: ' $(HANDOFF_DIR)/logs/abstract.log
 
-# One session for each corner, with only that corner's libraries loaded
-$(HANDOFF_DIR)/$(DESIGN)__%.lib $(HANDOFF_DIR)/$(DESIGN).%.spef: $(HANDOFF_INPUTS) $(HANDOFF_SDC) $(HANDOFF_DIR)/model_sdc/common.sdc
+# The sign-off run's own parasitics, once their nets are found to match the layout's
+$(HANDOFF_DIR)/$(DESIGN).%.spef: $(SIGNOFF_RUN)/parasitics/%.spef $(HANDOFF_INPUTS) $(SIGNOFF_LAYOUT)
 	mkdir -p $(HANDOFF_DIR)/logs
-	$(call logged,VIEW=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_SDC=$(HANDOFF_SDC) \
-	    $(LAYOUT) flow/handoff.tcl,$(HANDOFF_DIR)/logs/$*.log)
-	grep -E '^(worst slack|\[WARNING)' $(HANDOFF_DIR)/logs/$*.log
+	$(call logged,VIEW=spef CORNER=$* SPEF=$< HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	    $(LAYOUT) flow/handoff.tcl,$(HANDOFF_DIR)/logs/spef.$*.log)
+	grep '^handoff: ' $(HANDOFF_DIR)/logs/spef.$*.log
+	cp $< $@
+
+# Timing reports of the sign-off run
+$(HANDOFF_DIR)/timing/%.rpt: $(SIGNOFF_RUN)/timing/%.rpt $(SIGNOFF_LAYOUT) $(SIGNOFF_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+# The switch simulation of the routed netlist, which make switch-sim-routed runs. A log of
+# another netlist, or one that did not pass, is not handed off.
+$(HANDOFF_DIR)/switch/%.log: $(SWITCH_DIR)/%.log $(HANDOFF_DIR)/$(DESIGN).v
+	cmp -s $(SWITCH_NETLIST) $(HANDOFF_DIR)/$(DESIGN).v || { echo "handoff: $< is of another netlist than $(HANDOFF_DIR)/$(DESIGN).v"; exit 1; }
+	grep '^SWITCH PASS ' $< || { echo "handoff: $< did not pass"; exit 1; }
+	mkdir -p $(@D)
+	cp $< $@
+
+# Stand-alone SDC of each mode and corner, written in the session that takes the port slacks
+# of the project's constraints; a second session takes them again with the hand-off SDC.
+# Cases are MODE.CORNER.
+case_mode = $(basename $(1))
+case_corner = $(subst .,,$(suffix $(1)))
+HANDOFF_SDC_SESSION = MODE=$(call case_mode,$*) CORNER=$(call case_corner,$*) \
+    SPEF=$(HANDOFF_DIR)/$(DESIGN).$(call case_corner,$*).spef HANDOFF_THREADS=$(HANDOFF_THREADS)
+
+$(HANDOFF_DIR)/sdc/%.sdc $(HANDOFF_DIR)/slacks/%.project.tsv: $(HANDOFF_SPEFS) $(HANDOFF_INPUTS) $(SIGNOFF_SDC) $(FLOW_SDC) \
+    $(CONFIG) flow/handoff_sdc.tcl
+	mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/slacks $(HANDOFF_DIR)/logs
+	sdc="$$($(PYTHON) scripts/handoff_manifest.py sdc $(CONFIG) $(call case_mode,$*))" && test -n "$$sdc" && \
+	$(call logged,$(HANDOFF_SDC_SESSION) SDC_IN="$$sdc" SLACKS=$(HANDOFF_DIR)/slacks/$*.project.tsv \
+	    SDC_OUT=$(HANDOFF_DIR)/sdc/$*.sdc $(LAYOUT) flow/handoff_sdc.tcl,$(HANDOFF_DIR)/logs/sdc.$*.log)
+	grep '^handoff: ' $(HANDOFF_DIR)/logs/sdc.$*.log
+
+$(HANDOFF_DIR)/slacks/%.handoff.tsv: $(HANDOFF_DIR)/sdc/%.sdc
+	$(call logged,$(HANDOFF_SDC_SESSION) SDC_IN=$< SLACKS=$@ $(LAYOUT) flow/handoff_sdc.tcl,$(HANDOFF_DIR)/logs/slacks.$*.log)
+
+# Every port slack of the hand-off SDC within 1 ps of the project's
+$(HANDOFF_DIR)/port_slacks.rpt: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/slacks/$(case).project.tsv $(HANDOFF_DIR)/slacks/$(case).handoff.tsv) \
+    scripts/compare_port_slacks.py
+	$(PYTHON) scripts/compare_port_slacks.py --tables $(HANDOFF_DIR)/slacks --tolerance-ps 1 --report $@ $(HANDOFF_CASES)
+
+# Timing models, one session for each mode and corner, from the hand-off SDC without
+# set_driving_cell, because the model would count the port drivers into every arc.
+$(HANDOFF_DIR)/lib/$(DESIGN).%.lib: $(HANDOFF_DIR)/sdc/%.sdc $(HANDOFF_SPEFS) $(HANDOFF_INPUTS)
+	mkdir -p $(@D) $(HANDOFF_DIR)/model_sdc $(HANDOFF_DIR)/logs
+	sed '/^ *set_driving_cell /d' $< > $(HANDOFF_DIR)/model_sdc/$*.sdc
+	$(call logged,VIEW=model $(HANDOFF_SDC_SESSION) MODEL_SDC=$(HANDOFF_DIR)/model_sdc/$*.sdc MODEL=$@ HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(LAYOUT) flow/handoff.tcl,$(HANDOFF_DIR)/logs/model.$*.log)
+	grep -E '^(handoff: |worst slack)' $(HANDOFF_DIR)/logs/model.$*.log
+
+# Each model read back alone, with its arcs counted by clock
+$(HANDOFF_DIR)/arcs/%.txt: $(HANDOFF_DIR)/lib/$(DESIGN).%.lib flow/handoff.tcl
+	mkdir -p $(@D)
+	$(call logged,VIEW=arcs MODEL=$< ARCS=$@ MODEL_CLOCKS='$(MODEL_CLOCKS_$(call case_mode,$*))' HANDOFF_DIR=$(HANDOFF_DIR) \
+	    HANDOFF_THREADS=1 $(LAYOUT) flow/handoff.tcl,$(HANDOFF_DIR)/logs/arcs.$*.log)
+
+$(HANDOFF_DIR)/model_arcs.rpt: $(foreach case,$(HANDOFF_MODEL_CASES),$(HANDOFF_DIR)/arcs/$(case).txt)
+	cat $^ > $@
+	cat $@
 
 # Every stage from the netlist to the GDS, then the whole sign-off run and the project's own
 # checks. The checks all run, whatever fails first. A sign-off verdict of OPEN counts as passed

@@ -1,8 +1,45 @@
-# Hand-off views of the final layout, one session each: the abstract (VIEW=abstract) or a corner's timing
+# Hand-off views of the final layout, one session each: the abstract (VIEW=abstract), the check
+# of a corner's parasitics (spef), a mode's timing model at a corner (model) or its arcs (arcs)
 source flow/settings.tcl
 set_thread_count $::env(HANDOFF_THREADS)
 set view $::env(VIEW)
 set out_dir $::env(HANDOFF_DIR)
+
+# Arcs of a written model by clock, read back alone. Every clock named in MODEL_CLOCKS must
+# check the inputs it captures, or the chip top can't time the mode.
+if {$view eq "arcs"} {
+    read_liberty $::env(MODEL)
+    set cells [get_lib_cells */$DESIGN_NAME]
+    if {[llength $cells] != 1} {
+        error "handoff: $::env(MODEL) holds [llength $cells] cells named $DESIGN_NAME"
+    }
+    set counts {}
+    foreach arc_set [[lindex $cells 0] timing_arc_sets] {
+        set role [$arc_set role]
+        if {$role in {width period "min clock tree path" "max clock tree path"}} continue
+        set clock [[$arc_set from] name]
+        set count [expr {[dict exists $counts $clock $role] ? [dict get $counts $clock $role] : 0}]
+        dict set counts $clock $role [incr count]
+    }
+    set table [open $::env(ARCS) w]
+    puts $table "[file tail $::env(MODEL)]:"
+    foreach clock [lsort [dict keys $counts]] {
+        set roles [dict get $counts $clock]
+        puts $table [format "  %-10s %s" $clock [join [lmap role [lsort [dict keys $roles]] {
+            string cat "$role [dict get $roles $role]"
+        }] ", "]]
+    }
+    close $table
+    foreach clock $::env(MODEL_CLOCKS) {
+        foreach role {setup hold} {
+            if {![dict exists $counts $clock $role]} {
+                error "handoff: $::env(MODEL) has no $role arcs on $clock"
+            }
+        }
+    }
+    puts "handoff: arcs of [file tail $::env(MODEL)] by clock written to $::env(ARCS)"
+    exit
+}
 
 read_lef $TECH_LEF
 read_lef $SC_LEF
@@ -71,28 +108,52 @@ if {$view eq "abstract"} {
 }
 
 # One corner per session. With several corners loaded, the fast model takes the slow corner's
-# clock-to-output delays.
-set rc_rules [dict get {
-    ss_100C_1v60 max
-    tt_025C_1v80 nom
-    ff_n40C_1v95 min
-} $view]
-read_liberty $KIT_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$view.lib
+# clock-to-output delays and hides hold misses at the chip top.
+set corner $::env(CORNER)
+read_liberty $KIT_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 read_liberty $BUILD_DIR/views/$SRAM_MASTER.lib
 read_db $BUILD_DIR/finish/$DESIGN_NAME.odb
-source flow/rc.tcl
 
-# Parasitics with the kit's rules of the corner: max RC at ss, nominal at tt, min at ff
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_rules.calibre
-write_spef $out_dir/$DESIGN_NAME.$view.spef
-read_spef $out_dir/$DESIGN_NAME.$view.spef
+# Parasitics of the sign-off run. Every net that the file names must be one of the layout's,
+# and only drivers whose net reaches no load may lack parasitics.
+with_output_to_variable text { read_spef $::env(SPEF) }
+puts -nonewline $text
+if {[regexp -line {^.*(WARNING|ERROR).*$} $text line]} {
+    error "handoff: $::env(SPEF) does not fit the layout: $line"
+}
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set block [ord::get_db_block]
+set unloaded 0
+foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set slash [string last / $name]
+    if {$slash < 0} {
+        set bterm [$block findBTerm $name]
+        set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    } else {
+        set inst [$block findInst [string map {\\ {}} [string range $name 0 $slash-1]]]
+        if {$inst eq "NULL"} {
+            error "handoff: unannotated driver $name is not in the layout"
+        }
+        set net [[$inst findITerm [string range $name $slash+1 end]] getNet]
+    }
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "handoff: $::env(SPEF) has no parasitics for net [$net getName], driven by $name"
+    }
+    incr unloaded
+}
+puts "handoff: $::env(SPEF) annotates every loaded net; $unloaded drivers without a load have none"
+if {$view eq "spef"} {
+    exit
+}
 
-# Port budgets count from the built tree, as in sign-off. The constraints are a run-time copy
-# without set_driving_cell, because the model would otherwise count the driver into every arc.
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+# The mode's hand-off SDC at this corner without set_driving_cell, because the model would
+# otherwise count the port drivers into every arc
+set mode $::env(MODE)
+read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-write_timing_model -library_name ${DESIGN_NAME}_$view -cell_name $DESIGN_NAME $out_dir/${DESIGN_NAME}__$view.lib
+write_timing_model -library_name ${DESIGN_NAME}_${mode}_$corner -cell_name $DESIGN_NAME $::env(MODEL)
