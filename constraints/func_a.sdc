@@ -15,6 +15,8 @@ set_case_analysis 0 [get_pins {u_clk_ctrl.u_gate_b.u_cell/GCLK u_clk_ctrl.u_gate
 
 # Forwarded core clock, for the receiver of the result stream
 create_generated_clock -name res_clk -source [get_ports clk_a] -divide_by 1 [get_ports res_clk]
+set_clock_uncertainty -setup 0.400 [get_clocks res_clk]
+set_clock_uncertainty -hold 0.050 [get_clocks res_clk]
 
 source /opt/signoff/sdc.tcl
 
@@ -23,11 +25,11 @@ set outside [at_mean_arrival clk_a]
 set_input_delay {*}$outside -max 6.0 [get_ports {adc_data[*] adc_ovr}]
 set_input_delay {*}$outside -min 1.0 [get_ports {adc_data[*] adc_ovr}]
 
-# Result stream
-set_input_delay {*}$outside -max 5.3 [get_ports res_ready]
-set_input_delay {*}$outside -min 5.3 [get_ports res_ready]
-set_output_delay {*}$outside -max 5.3 [get_ports {res_data[*] res_valid res_last}]
-set_output_delay {*}$outside -min 5.3 [get_ports {res_data[*] res_valid res_last}]
+# Result stream. The receiver runs on res_clk, so the budgets count from res_clk at its pin.
+set_input_delay -clock res_clk -max 5.3 [get_ports res_ready]
+set_input_delay -clock res_clk -min 5.3 [get_ports res_ready]
+set_output_delay -clock res_clk -max 5.3 [get_ports {res_data[*] res_valid res_last}]
+set_output_delay -clock res_clk -min 5.3 [get_ports {res_data[*] res_valid res_last}]
 
 # Register port
 set outside [at_mean_arrival reg_clk]

@@ -585,6 +585,22 @@ kit's 0.04 ns slew limit on the address and mask pins is met by no cell, so
 those pins are held to 0.5 ns instead, the limit that the view gives its other
 inputs, and the exception is listed with that reason.
 
+The kit's LEF and Liberty views of the SRAM carry no antenna data, so the flow
+adds ANTENNAGATEAREA 0.06 to every input pin in a run-time copy of the LEF.
+The figure rests on the kit's SPICE netlist of the macro, and a Magic
+extraction of its GDS gives the same gates. Every address, data, mask and
+select pin drives only the D input of one sky130_fd_bd_sram__openram_dff,
+whose input stage is an nfet of 1.0 x 0.15 um and a pfet of 3.0 x 0.15 um
+(0.60 um2 of gate). clk0 and clk1 drive only the first inverter of the clock
+buffer, an nfet of 0.36 x 0.15 um and a pfet of 1.12 x 0.15 um (0.222 um2). No
+input net reaches diffusion inside the macro, so the pins have no diffusion
+area. 0.06 um2 lies below both figures, by a factor of 3.7 at the clocks and
+10 at the other inputs. The antenna ratio grows as the gate area shrinks, so
+the check sees every SRAM input as more exposed than it is, and a net that
+passes with 0.06 also passes with the kit's own areas. The metal inside the
+macro between a pin and its gate is not counted, since the kit gives no
+partial areas for it.
+
 
 Clocks and resets
 =================
@@ -712,9 +728,10 @@ passes between the core and register trees. No chain ends on the first stage
 of a synchronizer. The mux's enable registers and synchronizers on clk_a and
 clk_b, and their reset synchronizers, are not scanned, which is the one
 exception to full scan. The tracker's and dechirp unit's clock gates take
-scan_en as their test enable. In shift, core_clk and the register clock both
-come from scan_clk, and the register tree arrives about 3 ns before the core
-tree. Until scan is inserted, scan_out is tied low.
+scan_en as their test enable. In both test modes, core_clk and the register
+clock come from scan_clk, and the register tree arrives before the core tree
+(0.8 ns at ss in the layout of r07). Until scan is inserted, scan_out is tied
+low.
 
 Modes
 -----
@@ -747,13 +764,23 @@ a hold false path. Every other exception has a written reason.
      - scan_clk (every scanned register), clk_a and clk_b (the mux's
        synchronizers), reg_clk (reaching nothing)
      - setup at ss, hold at ss and ff
+   * - capture
+     - test_mode = 1, scan_en = 0, mux on scan_clk
+     - as in shift
+     - setup at ss, hold at ss and ff
 
-All three close on one routed database, at ss_100C_1v60 with max RC and 5%
-OCV, and hold also at ff_n40C_1v95 with min RC. Scan capture is not yet a
-mode. When scan is inserted, it gets a capture SDC (test_mode = 1,
-scan_en = 0, both trees on scan_clk, no exceptions on the crossings) closed on
-the same database, because in capture the register-to-core crossings become
-timed paths on one clock.
+All four close on one routed database, at ss_100C_1v60 with max RC and 5%
+OCV, and hold also at ff_n40C_1v95 with min RC. In capture the registers take
+their functional inputs, so the paths between the register block and the core
+are paths of one clock, timed for setup and hold across the two trees with no
+exception. Only the crossings into the mux's own synchronizers on clk_a and
+clk_b keep their bounds. The tester applies and strobes every port on scan_clk
+with the north edge's 18 ns test budget.
+
+The 3.5 ns insertion-delay limit applies to core_clk, from the clk_a or clk_b
+pin. scan_clk reaches the core tree through the same mux from a pin at the
+north-west corner, about 1,400 um away, and its insertion delay in the test
+modes is not held to that limit.
 
 
 Floorplan

@@ -171,5 +171,17 @@ foreach sink $sinks {
     puts $table [format "%s\t%s\t%s\t%.1f\t%.1f\t%s\t%s\t%s\t%s" $kind $group [string map {\\ {}} $pin] \
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $early $late $fall_early $fall_late]
 }
+
+# The forwarded clock at its own pin, against which the result stream's budgets count. The
+# pin carries the generated clock res_clk, whose edges are those of the mode's clock.
+with_output_to_variable text {report_arrival -digits 4 [get_ports res_clk]}
+if {![regexp "\\(res_clk \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]
+    || ![regexp "\\(res_clk v\\) r \[-:\]+ f (\[-0-9.\]+):(\[-0-9.\]+)" $text -> fall_early fall_late]} {
+    error "clock latency: no edge of res_clk at its pin"
+}
+set box [[lindex [[$block findBTerm res_clk] getBPins] 0] getBBox]
+puts $table [format "forwarded\t-\tres_clk\t%.1f\t%.1f\t%s\t%s\t%.4f\t%.4f" \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+    $early $late [expr {$fall_early - $fall_edge}] [expr {$fall_late - $fall_edge}]]
 close $table
 puts "clock latency: $mode $corner, [llength $sinks] sinks written to $::env(TABLE)"

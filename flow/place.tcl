@@ -39,7 +39,7 @@ report_design_area
 
 # Guards, in every mode
 set faults [supply_faults VPWR VGND]
-lappend faults {*}[constraint_faults $sdc_dir {func_a func_b shift} $SLOW_LIB_FILES]
+lappend faults {*}[constraint_faults $sdc_dir {func_a func_b shift capture} $SLOW_LIB_FILES]
 guard_stop placement $faults
 
 write_db $BUILD_DIR/place/$DESIGN_NAME.odb

@@ -12,8 +12,8 @@ foreach lib [lsort -unique [concat $SLOW_LIB_FILES $FAST_LIB_FILES]] {
 }
 read_db $STAGE_DB
 
-# Every mode that sign-off times, shift included
-set TIMING_MODES {func_a func_b shift}
+# Every mode that sign-off times, the test modes included
+set TIMING_MODES {func_a func_b shift capture}
 
 proc read_modes {} {
     foreach mode $::TIMING_MODES {

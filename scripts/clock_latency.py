@@ -25,6 +25,7 @@ def read_table(path):
         if key not in header:
             raise Failed(f"{path}: the header lacks {key}")
     sinks = []
+    forwarded = []
     for number, line in enumerate(lines[1:], start=2):
         fields = line.split("\t")
         if len(fields) != 9:
@@ -32,17 +33,20 @@ def read_table(path):
         kind, group, pin, _, _, early, late, fall_early, fall_late = fields
         if "-" in (early, late, fall_early, fall_late):
             raise Failed(f"{path}:{number}: {pin} lacks an edge of {header['clock']}")
-        sinks.append({"kind": kind, "group": group, "pin": pin, "early": float(early), "late": float(late),
-                      "fall": float(fall_late)})
+        entry = {"kind": kind, "group": group, "pin": pin, "early": float(early), "late": float(late),
+                 "fall": float(fall_late)}
+        (forwarded if kind == "forwarded" else sinks).append(entry)
     if len(sinks) != int(header["sinks"]) or not sinks:
         raise Failed(f"{path}: {len(sinks)} sinks read, {header['sinks']} announced")
     srams = sum(sink["kind"] == "sram" for sink in sinks)
     if srams != int(header["sram_pins"]):
         raise Failed(f"{path}: the core clock reaches {srams} of the {header['sram_pins']} SRAM clock pins")
-    return header, sinks
+    if len(forwarded) != 1:
+        raise Failed(f"{path}: {len(forwarded)} rows for the forwarded clock, expected one")
+    return header, sinks, forwarded[0]
 
 
-def judge(header, sinks, args):
+def judge(header, sinks, forwarded, args):
     """Lines of the report and the number of limits missed."""
     registers = [sink for sink in sinks if sink["kind"] == "register"]
     timed = [sink for sink in sinks if sink["kind"] in ("register", "sram")]
@@ -73,6 +77,8 @@ def judge(header, sinks, args):
         arrivals = [sink["late"] for sink in sinks if sink["kind"] == kind]
         if arrivals:
             lines.append(f"  {kind} pins {min(arrivals):.3f} to {max(arrivals):.3f} ns")
+    lines.append(f"  res_clk at its pin {forwarded['early']:.3f} to {forwarded['late']:.3f} ns, "
+                 f"{forwarded['late'] - mean:+.3f} ns from the mean register arrival")
     for group in ("adc", "stream"):
         members = [sink for sink in registers if sink["group"] == group]
         if not members:

@@ -2,10 +2,14 @@
 include = "signoff/ratnagiri_csr.limits.toml"
 design = "design.json"
 
+# The flow's build folder; a trial layout in another folder is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/ratnagiri_csr.v"
-def = "build/flow/finish/ratnagiri_csr.def"
-gds = "build/flow/finish/ratnagiri_csr.gds"
+synth = "$flow/synth/ratnagiri_csr.v"
+def = "$flow/finish/ratnagiri_csr.def"
+gds = "$flow/finish/ratnagiri_csr.gds"
 
 [[mode]]
 name = "func_a"
@@ -19,10 +23,28 @@ sdc = ["constraints/func_b.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# The forwarded core clock, against which the result stream is timed in the functional modes,
+# takes the uncertainty of the sample clock that it carries.
+[[timing.clock]]
+name = "res_clk"
+modes = ["func_a"]
+period_ns = 13.333
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name = "res_clk"
+modes = ["func_b"]
+period_ns = 15.625
+uncertainty_ns = [0.05, 0.469]
+
 # The run-time LEF gives the SRAM inputs an antenna gate area, which the kit's lacks.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # Scan is stitched after placement; the RTL carries the ports with the outputs tied low.
 [[inserted]]
