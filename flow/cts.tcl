@@ -44,7 +44,9 @@ report_scenes tree
 
 # Setup at ss, hold at ff with a margin against the routed wires
 set hold_margin 0.1
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+if {[worst_slack -max] < $SETUP_REPAIR_BELOW} {
+    repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -15,20 +15,27 @@ buffer_ports -inputs -outputs
 
 set_placement_padding -masters $PADDED_MASTERS -left 1 -right 1
 
-global_placement -timing_driven -density $PLACE_DENSITY -random_seed $PLACE_SEED
+# Timing-driven placement weights nets by slack but keeps none of its trial buffering: left
+# to itself it kept 10,000 buffers and inverters that no limit needed (run r08).
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $PLACE_DENSITY -random_seed $PLACE_SEED
 write_db $BUILD_DIR/place/global.odb
 write_def $BUILD_DIR/place/global.def
 source flow/scan_stitch.tcl
 
-# scan_en and test_mode sit under case analysis, which repair leaves unbuffered unless told.
+# scan_en and test_mode sit under case analysis, which repair would leave unbuffered, so
+# they are freed for it and tied again after.
 estimate_parasitics -placement
-repair_design -case_ports
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 write_db $BUILD_DIR/place/repaired.odb
 write_def $BUILD_DIR/place/repaired.def
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+if {[worst_slack -max] < $SETUP_REPAIR_BELOW} {
+    repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+}
 detailed_placement
 check_placement
 

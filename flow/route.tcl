@@ -24,7 +24,9 @@ set hold_margin 0.1
 global_route -start_incremental
 repair_design
 repair_test_nets
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+if {[worst_slack -max] < $SETUP_REPAIR_BELOW} {
+    repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -226,6 +226,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$buffer findITerm X] connect $net
     $buffer setLocation [$pin_box xMin] [expr {[$core yMax] - 4 * [$buffer_master getHeight]}]
     $buffer setPlacementStatus PLACED
+    # Timing repair would otherwise remove it as a buffer with one load, and leave the port bare.
+    $buffer setDoNotTouch 1
 
     set lockups {}
     set previous ""
