@@ -269,7 +269,7 @@ foreach {group members size} $groups {
         set part [lindex $queue 0]
         set queue [lrange $queue 1 end]
         set part_points [lmap iterm [lindex $part 1] {list {*}[iterm_xy $iterm] $iterm}]
-        if {[llength $part_points] >= $size / 2 && [spread $part_points] > $TAP_SPREAD} {
+        if {[llength $part_points] >= 2 && [spread $part_points] > $TAP_SPREAD} {
             lappend queue {*}[partition $part_points 2]
         } else {
             lappend parts $part

@@ -1,6 +1,6 @@
 # Finish stage: fill, supplies, and the final database, DEF and netlist
 source flow/load.tcl
-read_db $BUILD_DIR/route/$DESIGN_NAME.odb
+read_db $BUILD_DIR/$::env(FINISH_FROM)/$DESIGN_NAME.odb
 file mkdir $BUILD_DIR/finish
 
 # Fill cells only: decap cells placed after routing can break spacing to the wires.

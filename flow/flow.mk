@@ -136,18 +136,19 @@ place-timing: $(PLACE_DB) flow/report_timing.tcl
 check-floorplan: $(PLACE_DB)
 	$(PYTHON) scripts/check_floorplan.py $(PLACE_DEF) --settings flow/settings.tcl --channels $(NUM_CHANNELS)
 
-# The check must reject a placement with one cell moved into the keep-out.
+# The check must reject a placement with one cell moved into the keep-out, and one with a
+# lockup latch bypassed so that a chain changes clock tree without it.
 check-floorplan-test: $(PLACE_DB)
 	mkdir -p $(FLOW_DIR)/check
 	$(PYTHON) scripts/check_floorplan.py $(PLACE_DEF) --settings flow/settings.tcl --channels $(NUM_CHANNELS) --plant-keepout-cell $(FLOW_DIR)/check/keepout_cell.def
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/check/keepout_cell.def --settings flow/settings.tcl --channels $(NUM_CHANNELS) > $(FLOW_DIR)/check/keepout_cell.log; \
 	    status=$$?; cat $(FLOW_DIR)/check/keepout_cell.log; \
 	    test $$status -eq 1 && grep -q 'lies in the keep-out' $(FLOW_DIR)/check/keepout_cell.log
-
 	$(PYTHON) scripts/check_floorplan.py $(PLACE_DEF) --settings flow/settings.tcl --channels $(NUM_CHANNELS) --plant-lockup-bypass $(FLOW_DIR)/check/lockup_bypass.def
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/check/lockup_bypass.def --settings flow/settings.tcl --channels $(NUM_CHANNELS) > $(FLOW_DIR)/check/lockup_bypass.log; \
 	    status=$$?; cat $(FLOW_DIR)/check/lockup_bypass.log; \
 	    test $$status -eq 1 && grep -q 'with no lockup latch' $(FLOW_DIR)/check/lockup_bypass.log
+
 # Equivalence of the synthesized netlist and the RTL; only a proof passes.
 $(EQUIV_PASS): $(STAMP_DIR)/equiv.stamp
 	mkdir -p $(@D)
@@ -156,7 +157,6 @@ $(EQUIV_PASS): $(STAMP_DIR)/equiv.stamp
 	tail -n 1 $(@D)/equiv.log
 	touch $@
 
-# Guard tests: the placement stage must stop on each planted fault with its own message.
 # Equivalence of the placed netlist and the RTL. Scan chains, port and repair buffers and
 # the placer's rebuilt logic are all in it, and the synthesis stages still guide the search.
 EQUIV_PLACED_DIR ?= $(FLOW_DIR)/equiv_placed
@@ -195,6 +195,7 @@ equiv-test: $(EQUIV_PLACED_PASS)
 	    status=$$?; echo "faulty netlist: exit $$status"; tail -n 1 $(EQUIV_TEST_DIR)/equiv.log; \
 	    test $$status -ne 0
 
+# Guard tests: the placement stage must stop on each planted fault with its own message.
 # Cases: a misspelt pin in the shift SDC, the result data's output delays taken out of
 # func_b, one SRAM moved onto another, and a cell's power pin on a net of its own.
 GUARD_DIR := $(FLOW_DIR)/guards
@@ -248,6 +249,10 @@ flow-ci: synth floorplan place check-floorplan check-floorplan-test equiv equiv-
 # Clock tree, routing, fill and GDS. Each stage writes a database and a DEF of its own.
 CTS_DIR := $(FLOW_DIR)/cts
 ROUTE_DIR := $(FLOW_DIR)/route
+# ECO rounds on the routed database, each on the extraction of the one before
+ECO_ROUNDS := eco1 eco2
+ECO_DB := $(FLOW_DIR)/$(lastword $(ECO_ROUNDS))/$(DESIGN).odb
+EXTRACT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 FINISH_DIR := $(FLOW_DIR)/finish
 CTS_DB := $(CTS_DIR)/$(DESIGN).odb
 ROUTE_DB := $(ROUTE_DIR)/$(DESIGN).odb
@@ -259,21 +264,22 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 KIT_CELLS_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 
-.PHONY: cts cts-latency route finish gds
+.PHONY: cts cts-latency route eco finish gds
 
 cts: $(CTS_DB) cts-latency
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 finish: $(FINISH_DB)
 gds: $(FINAL_GDS)
 
 $(STAMP_DIR)/cts.stamp: FORCE $(PLACE_DB)
-	$(STAMP) $@ $(PLACE_DB) $(FLOW_VIEWS) $(FLOW_SETTINGS) $(FLOW_SDC) flow/scenes.tcl flow/cts.tcl flow/clock_trunk.tcl
+	$(STAMP) $@ $(PLACE_DB) $(FLOW_VIEWS) $(FLOW_SETTINGS) $(FLOW_SDC) flow/scenes.tcl flow/cts.tcl flow/clock_trunk.tcl flow/balance_taps.tcl
 
 $(STAMP_DIR)/route.stamp: FORCE $(CTS_DB)
 	$(STAMP) $@ $(CTS_DB) $(FLOW_VIEWS) $(FLOW_SETTINGS) $(FLOW_SDC) flow/scenes.tcl flow/route.tcl
 
-$(STAMP_DIR)/finish.stamp: FORCE $(ROUTE_DB)
-	$(STAMP) $@ $(ROUTE_DB) $(FLOW_VIEWS) $(FLOW_SETTINGS) flow/finish.tcl
+$(STAMP_DIR)/finish.stamp: FORCE $(ECO_DB)
+	$(STAMP) $@ $(ECO_DB) $(FLOW_VIEWS) $(FLOW_SETTINGS) flow/finish.tcl
 
 $(CTS_DB) $(CTS_DIR)/$(DESIGN).def &: $(STAMP_DIR)/cts.stamp
 	mkdir -p $(@D)
@@ -294,9 +300,30 @@ $(ROUTE_DB) $(ROUTE_DIR)/$(DESIGN).def &: $(STAMP_DIR)/route.stamp
 	$(call logged,$(LAYOUT) flow/route.tcl,$(@D)/route.log)
 	grep -E '^(global|repaired|routed|route): ' $(@D)/route.log
 
+# Sign-off's extraction of a routed stage, one corner a session
+$(FLOW_DIR)/%.spef: flow/extract.tcl
+	$(call logged,DEF=$(@D)/$(DESIGN).def CORNER=$(notdir $*) SPEF=$@ $(OPENROAD) -no_splash -no_init -exit flow/extract.tcl,$(@D)/extract_$(notdir $*).log)
+
+$(foreach corner,$(EXTRACT_CORNERS),$(ROUTE_DIR)/$(corner).spef): $(ROUTE_DB)
+
+# An ECO round: $(1) the stage it reads, $(2) the round
+define eco_round
+$(foreach corner,$(EXTRACT_CORNERS),$(FLOW_DIR)/$(2)/$(corner).spef): $(FLOW_DIR)/$(2)/$(DESIGN).odb
+
+$(STAMP_DIR)/$(2).stamp: FORCE $(FLOW_DIR)/$(1)/$(DESIGN).odb $(foreach corner,$(EXTRACT_CORNERS),$(FLOW_DIR)/$(1)/$(corner).spef)
+	$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(FLOW_VIEWS) $$(FLOW_SETTINGS) $$(FLOW_SDC) flow/scenes.tcl flow/balance_taps.tcl flow/eco.tcl
+
+$(FLOW_DIR)/$(2)/$(DESIGN).odb $(FLOW_DIR)/$(2)/$(DESIGN).def &: $(STAMP_DIR)/$(2).stamp
+	mkdir -p $$(@D)
+	$$(call logged,ECO_FROM=$(1) ECO_TO=$(2) $$(LAYOUT) flow/eco.tcl,$$(@D)/eco.log)
+	grep -E '^(balance taps|$(2)): ' $$(@D)/eco.log
+endef
+$(eval $(call eco_round,route,eco1))
+$(eval $(call eco_round,eco1,eco2))
+
 $(FINISH_DB) $(FINISH_DEF) $(FINISH_DIR)/$(DESIGN).v &: $(STAMP_DIR)/finish.stamp
 	mkdir -p $(@D)
-	$(call logged,$(LAYOUT) flow/finish.tcl,$(@D)/finish.log)
+	$(call logged,FINISH_FROM=$(lastword $(ECO_ROUNDS)) $(LAYOUT) flow/finish.tcl,$(@D)/finish.log)
 	grep '^finish: ' $(@D)/finish.log
 
 $(FINAL_GDS): $(FINISH_DEF) flow/gds.py $(FLOW_DIR)/views/$(SRAM).lef
@@ -305,20 +332,39 @@ $(FINAL_GDS): $(FINISH_DEF) flow/gds.py $(FLOW_DIR)/views/$(SRAM).lef
 	    --cells $(KIT_CELLS_GDS) $(SRAM_KIT)/gds/$(SRAM).gds,$(FINISH_DIR)/gds.log)
 	grep '^gds: wrote' $(FINISH_DIR)/gds.log
 
-# The routed tree measured with the whole sign-off run's extracted wires, held to the
-# specification's limits: 3.5 ns of insertion delay, 0.6 ns of skew, 0.1 ns rise/fall.
-# It follows the sign-off run, which writes those parasitics.
+# The routed tree measured on extracted wires and held to the specification's limits: 3.5 ns
+# of insertion delay, 0.6 ns of skew, and the plan's 0.1 ns rise/fall. routed-latency takes
+# the whole sign-off run's parasitics, so it follows that run. routed-latency-layout takes
+# the layout tool's own extraction of the same layout, with the same rules and via
+# resistances, as a second reading that the skew must also meet.
 ROUTED_LATENCY_DIR := $(FLOW_DIR)/routed_latency
-ROUTED_SPEF_slow := build/signoff/$(DESIGN)/parasitics/ss_100C_1v60.spef
-ROUTED_SPEF_fast := build/signoff/$(DESIGN)/parasitics/ff_n40C_1v95.spef
-ROUTED_TABLES := $(foreach mode,func_a func_b,$(foreach corner,slow fast,$(ROUTED_LATENCY_DIR)/$(mode).$(corner).tsv))
+LAYOUT_RC_DIR := $(FINISH_DIR)/layout_rc
+ROUTED_SPEF_signoff_slow := build/signoff/$(DESIGN)/parasitics/ss_100C_1v60.spef
+ROUTED_SPEF_signoff_fast := build/signoff/$(DESIGN)/parasitics/ff_n40C_1v95.spef
+ROUTED_SPEF_layout_slow := $(LAYOUT_RC_DIR)/ss_100C_1v60.spef
+ROUTED_SPEF_layout_fast := $(LAYOUT_RC_DIR)/ff_n40C_1v95.spef
+routed_tables = $(foreach mode,func_a func_b,$(foreach corner,slow fast,$(ROUTED_LATENCY_DIR)/$(1)/$(mode).$(corner).tsv))
 
-.PHONY: routed-latency
-$(ROUTED_LATENCY_DIR)/%.tsv: $(FINISH_DB) $(ROUTED_SPEF_slow) $(ROUTED_SPEF_fast) flow/clock_latency.tcl
+.PHONY: routed-latency routed-latency-layout
+
+$(LAYOUT_RC_DIR)/%.spef: $(FINISH_DEF) flow/extract.tcl
 	mkdir -p $(@D)
-	$(call logged,STAGE_DB=$(FINISH_DB) MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) TABLE=$@ \
-	    SPEF=$(ROUTED_SPEF_$(subst .,,$(suffix $*))) $(LAYOUT) flow/clock_latency.tcl,$(ROUTED_LATENCY_DIR)/$*.log)
+	$(call logged,DEF=$(FINISH_DEF) CORNER=$* SPEF=$@ $(LAYOUT) flow/extract.tcl,$(@D)/$*.log)
 
-routed-latency: $(ROUTED_TABLES)
+# One table: $(1) the extraction (signoff or layout)
+define routed_table
+$(ROUTED_LATENCY_DIR)/$(1)/%.tsv: $(FINISH_DB) $(ROUTED_SPEF_$(1)_slow) $(ROUTED_SPEF_$(1)_fast) flow/clock_latency.tcl
+	mkdir -p $$(@D)
+	$$(call logged,STAGE_DB=$(FINISH_DB) MODE=$$(basename $$*) CORNER=$$(subst .,,$$(suffix $$*)) TABLE=$$@ \
+	    SPEF=$$(ROUTED_SPEF_$(1)_$$(subst .,,$$(suffix $$*))) $$(LAYOUT) flow/clock_latency.tcl,$$(@D)/$$*.log)
+endef
+$(eval $(call routed_table,signoff))
+$(eval $(call routed_table,layout))
+
+routed-latency: $(call routed_tables,signoff)
 	$(PYTHON) scripts/clock_latency.py --budget 3.5 --skew 0.6 --port-offset 0.5 --rise-fall 0.1 \
-	    --report $(ROUTED_LATENCY_DIR)/clock_latency.rpt $(ROUTED_TABLES)
+	    --report $(ROUTED_LATENCY_DIR)/signoff.rpt $^
+
+routed-latency-layout: $(call routed_tables,layout)
+	$(PYTHON) scripts/clock_latency.py --budget 3.5 --skew 0.6 --port-offset 0.5 --rise-fall 0.1 \
+	    --report $(ROUTED_LATENCY_DIR)/layout.rpt $^

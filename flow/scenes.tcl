@@ -22,9 +22,18 @@ proc read_modes {} {
 }
 
 read_modes
+
+# Extracted parasitics of each corner, where a stage gives them (SCENE_SPEF: slow and fast files)
+set parasitics {slow {} fast {}}
+if {[info exists SCENE_SPEF]} {
+    foreach {corner file} $SCENE_SPEF {
+        read_spef -name $corner $file
+        dict set parasitics $corner [list -spef $corner]
+    }
+}
 foreach mode $TIMING_MODES {
-    define_scene ${mode}_slow -mode $mode -liberty $SLOW_LIB_FILES
-    define_scene ${mode}_fast -mode $mode -liberty $FAST_LIB_FILES
+    define_scene ${mode}_slow -mode $mode -liberty $SLOW_LIB_FILES {*}[dict get $parasitics slow]
+    define_scene ${mode}_fast -mode $mode -liberty $FAST_LIB_FILES {*}[dict get $parasitics fast]
 }
 source flow/rc.tcl
 

@@ -147,9 +147,10 @@ set MUX_GATE_PATTERN sky130_fd_sc_hd__dlclkp_*
 set SYNC_CLOCK_BUF sky130_fd_sc_hd__clkbuf_4
 # Sinks per tap, behind a clock gate or not. Taps of 48 behind the dechirp gate, and taps
 # whose sinks spread over several hundred um around a macro, gave 215 ps of clock slew at
-# typical, so a tap of half a tap or more whose sinks spread further than TAP_SPREAD (width
-# plus height, um) is split in two. Smaller taps are not split, since a tap of a few sinks
-# runs early.
+# typical, so a tap whose sinks spread further than TAP_SPREAD (width plus height, um) is
+# split in two. Small taps were once left whole because they run early, but those that hold
+# an SRAM's clock pins and its address registers spread up to 1,200 um and reached 151 ps
+# at typical (run r10); the ECO rounds now delay early taps.
 set TAP_SINKS 32
 set GATED_TAP_SINKS 32
 set TAP_SPREAD 450.0
@@ -159,3 +160,15 @@ set CTS_SINK_CLUSTERING_SIZE 40
 set CTS_SINK_CLUSTERING_MAX_DIAMETER 400
 set CTS_BUF_DISTANCE 1500
 set CTS_MAX_SKEW 0.3
+# Tap balancing on the routed layout: a tap whose sinks see the clock more than TAP_WINDOW
+# ns before the latest tap at ss gets a clock buffer ahead of it. A clkbuf_16 there adds
+# about 0.3 ns and leaves the sinks' fall-less-rise under 0.07 ns. A clkbuf_2 adds 0.45 ns
+# but gives the tap so slow an edge that its falling output lags by 0.16 ns (run r09). The
+# buffer takes load off the group driver, whose other taps then arrive up to 0.12 ns
+# earlier, so a second round catches those.
+set TAP_NAME_PATTERN clock_tap_*
+set TAP_DELAY_CELL sky130_fd_sc_hd__clkbuf_16
+set TAP_WINDOW 0.35
+
+# ECO on the routed layout: hold repair on sign-off's extraction, with a small margin
+set ECO_HOLD_MARGIN 0.05
