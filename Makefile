@@ -44,11 +44,13 @@ early: $(PLACE_DEF)
 ci:
 	bash scripts/ci.sh
 
-# Picture of the placed layout, for the README and the run records
-PICTURE ?= $(FLOW_DIR)/place/$(DESIGN).png
-picture: $(PLACE_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_SRAM_LEF=$(FLOW_DIR)/views/$(SRAM).lef PICTURE_DEF=$(PLACE_DEF) \
-	    PICTURE_PNG=$(PICTURE) openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1
+# Picture of a stage's layout, the placed one unless PICTURE_DEF names another
+PICTURE_DEF ?= $(PLACE_DEF)
+PICTURE ?= $(basename $(PICTURE_DEF)).png
+picture: $(PICTURE_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_SRAM_LEF=$(FLOW_DIR)/views/$(SRAM).lef PICTURE_DEF=$(PICTURE_DEF) \
+	    PICTURE_PNG=$(PICTURE) openroad -exit -no_init flow/picture.tcl > $(basename $(PICTURE)).log 2>&1
+	test -s $(PICTURE)
 
 # The chip top's pin order, from the final layout
 pin-order: $(FINISH_DEF)

@@ -2,17 +2,18 @@
 # Included after flow/flow.mk, whose netlist, SRAM names and layout program it uses.
 SWITCH_SIM ?= tools/switch_sim.sh
 SWITCH_DIR := build/switch
-SWITCH_CORNERS := ss_100C_1v60 tt_025C_1v80
+SWITCH_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SWITCH_THREADS := 4
 SWITCH_SEED ?= 1
 SWITCH_COUNT ?= 1000
 SWITCH_TEST_COUNT ?= 100
 SWITCH_TIMEOUT ?= 2h
 
-# The synthesized netlist for now. A routed netlist is simulated the same way, given with
-# its parasitics (SWITCH_SPEF); the SRAM clock pins are then measured behind their wires.
+# The synthesized netlist by default. A routed netlist is simulated the same way, given
+# with a folder of parasitics (SWITCH_SPEF_DIR, one CORNER.spef for each corner); the SRAM
+# clock pins are then measured behind their wires.
 SWITCH_SOURCE_NETLIST ?= $(FLOW_NETLIST)
-SWITCH_SPEF ?=
+SWITCH_SPEF_DIR ?=
 
 SWITCH_NETLIST := $(SWITCH_DIR)/netlist/$(DESIGN).v
 SWITCH_SRAM_MODEL := $(SWITCH_DIR)/models/$(SRAM).v
@@ -29,14 +30,19 @@ switch_run = timeout $(SWITCH_TIMEOUT) $(SWITCH_SIM) switch_tb $(SWITCH_SEED) $(
     $(SWITCH_CELL_MODELS) $(SWITCH_SRAM_MODEL) $(1) $(SWITCH_BENCH) \
     +sdf=$(2) +corner=$(3) +seed=$(SWITCH_SEED) $(5) > $(6) 2>&1
 
-# Both corners must pass.
+# Every corner must pass. The corners run side by side.
 switch-sim: $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_DIR)/$(corner).sdf) $(SWITCH_SRAM_MODEL)
 	for corner in $(SWITCH_CORNERS); do \
-	    $(call switch_run,$(SWITCH_NETLIST),$(SWITCH_DIR)/$$corner.sdf,$$corner,,+switches=$(SWITCH_COUNT),$(SWITCH_DIR)/$$corner.log) \
-	        || { tail -n 20 $(SWITCH_DIR)/$$corner.log; exit 1; }; \
-	    grep '^SWITCH ' $(SWITCH_DIR)/$$corner.log; \
-	    grep -q '^SWITCH PASS' $(SWITCH_DIR)/$$corner.log || exit 1; \
-	done
+	    rm -f $(SWITCH_DIR)/$$corner.log; \
+	    $(call switch_run,$(SWITCH_NETLIST),$(SWITCH_DIR)/$$corner.sdf,$$corner,,+switches=$(SWITCH_COUNT),$(SWITCH_DIR)/$$corner.log) & \
+	done; \
+	wait; \
+	failed=0; \
+	for corner in $(SWITCH_CORNERS); do \
+	    echo "$$corner:"; grep '^SWITCH ' $(SWITCH_DIR)/$$corner.log || tail -n 20 $(SWITCH_DIR)/$$corner.log; \
+	    grep -q '^SWITCH PASS' $(SWITCH_DIR)/$$corner.log || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # The netlist is copied, so that a synthesis run that starts meanwhile changes nothing here.
 $(SWITCH_NETLIST): $(SWITCH_SOURCE_NETLIST)
@@ -49,9 +55,9 @@ $(SWITCH_SRAM_MODEL): $(SRAM_KIT)/verilog/$(SRAM).v
 	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
 	grep -q 'parameter VERBOSE = 0 ;' $@
 
-$(SWITCH_DIR)/%.sdf: $(SWITCH_NETLIST) $(SWITCH_SPEF) $(SWITCH_SDF_INPUTS)
+$(SWITCH_DIR)/%.sdf: $(SWITCH_NETLIST) $(if $(SWITCH_SPEF_DIR),$(SWITCH_SPEF_DIR)/%.spef) $(SWITCH_SDF_INPUTS)
 	mkdir -p $(@D)
-	$(call logged,CORNER=$* NETLIST=$< SPEF=$(SWITCH_SPEF) SDF=$@ $(LAYOUT) sim/switch/sdf.tcl,$(SWITCH_DIR)/$*.sdf.log)
+	$(call logged,CORNER=$* NETLIST=$< SPEF=$(if $(SWITCH_SPEF_DIR),$(SWITCH_SPEF_DIR)/$*.spef) SDF=$@ $(LAYOUT) sim/switch/sdf.tcl,$(SWITCH_DIR)/$*.sdf.log)
 	test -s $@
 
 # Known bad inputs, each of which must fail: the core clock NAND replaced by an or2 driven
@@ -75,8 +81,9 @@ switch-sim-test: $(SWITCH_TEST_DIR)/or2.ss_100C_1v60.sdf $(SWITCH_DIR)/tt_025C_1
 	    status=$$?; grep '^SWITCH \|^ERROR: a pulse' $(SWITCH_TEST_DIR)/bound.log; \
 	    test $$status -ne 0 && grep -q '^SWITCH FAIL' $(SWITCH_TEST_DIR)/bound.log && grep -q '^ERROR: a pulse at core_clk is under 6.700 ns' $(SWITCH_TEST_DIR)/bound.log
 
-# The same run on the routed netlist with the slow corner's extracted parasitics (from
-# make handoff), so that the SRAM clock pins are measured behind their wires. Both corners
-# take the slow extraction's wires; only the cell delays change between them.
-switch-sim-routed: $(FINISH_DIR)/$(DESIGN).v build/handoff/$(DESIGN).ss_100C_1v60.spef
-	$(MAKE) switch-sim SWITCH_SOURCE_NETLIST=$(FINISH_DIR)/$(DESIGN).v SWITCH_SPEF=build/handoff/$(DESIGN).ss_100C_1v60.spef
+# The same run on the routed netlist with each corner's parasitics from the whole sign-off
+# run, so that the SRAM clock pins are measured behind their wires.
+SIGNOFF_SPEF_DIR := build/signoff/$(DESIGN)/parasitics
+
+switch-sim-routed: $(FINISH_DIR)/$(DESIGN).v $(foreach corner,$(SWITCH_CORNERS),$(SIGNOFF_SPEF_DIR)/$(corner).spef)
+	$(MAKE) switch-sim SWITCH_SOURCE_NETLIST=$(FINISH_DIR)/$(DESIGN).v SWITCH_SPEF_DIR=$(SIGNOFF_SPEF_DIR)
