@@ -4,7 +4,8 @@ Ratnagiri-CSR design review findings
 
 The plan was reviewed twice before design work, by reviewers who had no part
 in it and worked from the requirements and the plan alone. Findings R1 to R11
-come from the first review and S1 to S4 from the second. Each row gives the
+come from the first review and S1 to S4 from the second. P1 to P4 were found
+afterwards, in the reports of the first whole sign-off runs. Each row gives the
 case that fails, the fix now in the specification (or the reason for none),
 and the test or run that covers it, with the result of its last run.
 
@@ -113,8 +114,8 @@ and the test or run that covers it, with the result of its last run.
        then balances the leaves below each tap.
      - trial clock tree and its latency check (make trial-cts); the same check on the
        built tree
-     - passed: trial tree 3.078 ns, routed tree 3.315 ns from clk_a and 3.368 ns from
-       clk_b with 0.589 ns of skew at ss
+     - passed: trial tree 3.078 ns, routed tree 3.276 ns from clk_a and 3.328 ns from
+       clk_b with 0.358 ns of skew at ss (r11)
    * - R9
      - Chains stitched by location from the north-edge scan pins began or
        ended in the register block, whose scan_clk arrives about 2.8 ns
@@ -165,8 +166,8 @@ and the test or run that covers it, with the result of its last run.
        registers, and time the res_* ports from the tree's mean arrival,
        which res_clk carries out.
      - bench run switch, whose stream monitor runs on res_clk and compares every word
-       across the switch; port timing on res_clk's tree
-     - passed: bench run switch, and the res_* port timing after the tree in sign-off
+       across the switch; port timing against res_clk at its pin (P4)
+     - passed: bench run switch, and the res_* port timing in sign-off (r11)
    * - S3
      - At the start of a run the history SRAMs still hold samples from
        before it, so the first seven frames mix in old data, and the tracker
@@ -183,8 +184,54 @@ and the test or run that covers it, with the result of its last run.
        become paths on one clock, and they can race while their functional
        exceptions hide them.
      - medium
-     - Not built yet, because scan is inserted later. The rule is a capture
-       SDC with test_mode = 1, scan_en = 0, both trees on scan_clk and no
-       exceptions on the crossings, closed on the same database.
-     - capture-mode timing on the routed database
-     - not built yet
+     - A capture SDC with test_mode = 1, scan_en = 0, both trees on scan_clk
+       and no exceptions between the register port and the core, closed on
+       the same database. The register tree arrives about 0.8 ns before the
+       core tree in test mode, and the hold paths across them (for example
+       xfer_we into cb_we) meet by 0.96 ns at ss.
+     - sign-off's timing checks in mode capture
+     - passed: setup +9.500 ns at ss, hold +0.117 ns at ff worst (r11)
+   * - P1
+     - The tree met the 0.6 ns skew limit by 0.01 ns with sign-off's
+       parasitics, and missed it with the hand-off SPEF (0.608 ns). The
+       hand-off extraction left out the kit's via resistances and used
+       another extraction engine.
+     - medium
+     - Hand off sign-off's own SPEF, extract for the ECO rounds as sign-off
+       does, and put a clock buffer ahead of every tap more than 0.35 ns
+       before the latest, in two ECO rounds on the routed layout.
+     - make routed-latency (sign-off's parasitics) and make
+       routed-latency-layout (the layout tool's extraction)
+     - passed: 0.358 ns with sign-off's parasitics, 0.405 ns with the
+       layout tool's, at ss (r09, r11)
+   * - P2
+     - CI proved only the synthesized netlist, while the last netlist of the
+       CI flow is the placed one, with scan chains, port and repair buffers
+       and rebuilt logic.
+     - medium
+     - Prove the placed netlist too, with test_mode and scan_en held low and
+       scan_out taken off both sides.
+     - make equiv-placed in CI; make equiv-test, which must not pass a copy
+       with one changed gate
+     - passed (about 15 s); the planted fault ends NOT-EQUIVALENT
+   * - P3
+     - The CI check held the placed design to the floorplan but not to the
+       scan targets.
+     - low
+     - Trace the eight chains in the placed DEF: lengths, core-tree ends, a
+       lockup latch at every change of clock tree and none elsewhere.
+     - make check-floorplan in CI; make check-floorplan-test, with a lockup
+       latch bypassed
+     - passed; the bypassed latch fails the check
+   * - P4
+     - The integration notes had the receiver time the result stream against
+       res_clk, while the SDCs counted the 5.3 ns from core_clk's mean
+       arrival at the registers, so the two disagreed by res_clk's own delay
+       to its pin.
+     - medium
+     - Give the result stream's delays against res_clk, the generated clock
+       on its port, so that they count from that pin, and report res_clk's
+       arrival there against the registers' mean.
+     - sign-off's timing checks in func_a and func_b; make routed-latency
+     - passed: res_clk at its pin 0.186 ns after the registers' mean at ss
+       (r11)

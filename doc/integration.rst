@@ -78,17 +78,19 @@ Clocks
 
 Both sample clocks must run in either mode, because the mux hands over
 between them and each side's reset synchronizer runs on its own clock. The
-port delays of every interface count from the clock's mean arrival at the
+ADC and register port delays count from the clock's mean arrival at the
 block's port registers. Up to 3.5 ns of insertion delay lies between the clk_a
 or clk_b pin and those registers, and the chip top must allow for it in the
 ADC's launch timing.
 
 res_clk carries the core clock to the east edge from the tree beside the result
 registers. The receiver of the result stream must run on res_clk, with
-res_data, res_valid, res_last and res_ready routed alongside it and held to
-the 5.3 ns port delays against it. res_clk stops low during a rate switch (for
-at least four periods of the incoming clock) and during a core reset, and
-restarts without a short pulse.
+res_data, res_valid, res_last and res_ready routed alongside it. Their 5.3 ns
+port delays count from res_clk at its own pin, which is how the SDCs of both
+functional modes constrain them: res_clk is a generated clock on its port, and
+the result stream's input and output delays are given against it. res_clk stops
+low during a rate switch (for at least four periods of the incoming clock) and
+during a core reset, and restarts without a short pulse.
 
 
 Resets
@@ -113,7 +115,7 @@ complete when CLKSTAT shows only the new side on.
 Constraints
 ===========
 
-Each mode has its own SDC, and all three close on one routed database.
+Each mode has its own SDC, and all four close on one routed database.
 
 .. list-table::
    :header-rows: 1
@@ -128,11 +130,122 @@ Each mode has its own SDC, and all three close on one routed database.
    * - constraints/shift.sdc
      - scan shift: test_mode = 1, scan_en = 1, every scanned register on
        scan_clk
+   * - constraints/capture.sdc
+     - scan capture: test_mode = 1, scan_en = 0, every scanned register on
+       scan_clk, the register port's paths into the core timed as paths of
+       one clock
 
-constraints/common.sdc holds the clocks, derates, drive and load that all
-three share. Each mode also creates res_clk as a generated clock on its port.
-A capture mode (test_mode = 1, scan_en = 0) gets its own SDC when scan is
-inserted.
+constraints/common.sdc holds the clocks, derates, drive and load that all four
+share. Each mode also creates res_clk as a generated clock on its port. These
+SDCs use sign-off's helper for the mean clock arrival, which the chip top does
+not have. ``make handoff`` writes stand-alone copies, one for each mode and
+corner, in which each port delay names the register whose arrival is nearest
+the mean (``-reference_pin``), with the mean itself stated in a comment. On the
+routed database they give the same port slacks as the project's constraints,
+and the hand-off holds the comparison (``port_slacks.rpt``).
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views below into ``build/handoff/``, with a
+manifest that names each file, the commit it was built from and the sign-off
+run that passed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - View
+     - Use
+   * - ratnagiri_csr.gds, .def, .odb, .v
+     - the routed layout, its DEF and database, and the netlist
+   * - ratnagiri_csr.lef
+     - abstract for placement and routing at the chip top: pins, the met1 to
+       met4 obstruction with the PLL keep-out open, and the met5 straps
+   * - ratnagiri_csr.CORNER.spef
+     - the parasitics that the sign-off run extracted and timed, for each of
+       ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - lib/ratnagiri_csr.func_a.CORNER.lib
+     - timing model for mode A: use it when the chip top times the block with
+       the core on clk_a
+   * - lib/ratnagiri_csr.func_b.CORNER.lib
+     - timing model for mode B, with the arcs on clk_b
+   * - sdc/MODE.CORNER.sdc
+     - stand-alone constraints of each mode at each corner
+   * - timing/MODE/CORNER/
+     - the sign-off run's setup and hold reports for every mode and corner
+   * - switch/CORNER.log
+     - the clock switch simulation of the routed netlist
+
+The test modes have no timing model, because the chip top does not time the
+block in test; their SDCs and reports are handed off.
+
+
+Clock figures
+=============
+
+Measured on the routed layout with the sign-off run's parasitics (run r11). Insertion delay
+counts from the clock pin to the latest sink, mux included, and skew takes in the SRAM clock
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - Mode
+     - Corner
+     - Insertion delay
+     - Skew
+     - res_clk at its pin, after the registers' mean
+   * - func_a
+     - ss_100C_1v60
+     - 3.276 ns from clk_a
+     - 0.358 ns
+     - 0.186 ns
+   * - func_a
+     - ff_n40C_1v95
+     - 1.299 ns from clk_a
+     - 0.142 ns
+     - 0.074 ns
+   * - func_b
+     - ss_100C_1v60
+     - 3.328 ns from clk_b
+     - 0.358 ns
+     - 0.186 ns
+   * - func_b
+     - ff_n40C_1v95
+     - 1.322 ns from clk_b
+     - 0.143 ns
+     - 0.074 ns
+   * - shift, capture
+     - ss_100C_1v60
+     - 3.883 ns mean arrival from scan_clk
+     - .
+     - .
+
+In the test modes scan_clk runs from its pin at the north-west corner to the mux, about
+1,400 um, and the register tree arrives about 0.8 ns before the core tree (r10). The test modes are
+not held to the 3.5 ns limit.
+
+At the east edge the result data, valid and last change 0.13 ns (ff) to 2.09 ns (ss) after
+res_clk's rising edge at its pin, so a receiver on res_clk that samples on the next rising
+edge has the rest of the period, less its own setup time, and 0.13 ns of hold at its pins
+before the chip top's own routing.
+
+
+Power and IR drop
+=================
+
+The workload run of the testbench (one spectrum per channel at 75 MHz) draws 112.9 mW at
+typical, of which 80.0 mW are the nine SRAMs at the specification's 6 mW each and 11.7 mW the
+clock network (run r11). The static drop on the block's grid is 10.6 mV (0.59%) on VPWR
+and VGND, fed at the met5 strap ends. The chip top's own drop up to those strap ends comes
+on top and must fit the chip's share of the limit.
+
+The SRAMs have a typical Liberty view only. Every path into or out of an SRAM, the
+timing models' SRAM arcs and the SRAMs' share of power are estimates, derated by 10% in
+timing.
 
 
 What the chip top provides

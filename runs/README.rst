@@ -15,6 +15,10 @@ r04   trial clock tree (floorplan)           3         .                  .     
 r05   mutants (RTL)                          3         .                  .           .       .         .      .                               ``r05_mutants.rst``
 r06   whole sign-off, routed and GDS         3         +1.927 / +4.150    0 / 0       +0.113  0         6      44.4% (sign-off's, whole core)  ``r06_first_signoff.rst``
 r07   whole sign-off, routed and GDS         3         +0.989 / +3.212    0 / 0       +0.111  0         0      44.4% (sign-off's, whole core)  ``r07_signoff_pass.rst``
+r08   placement (buffer count)               3         +0.461 / .         0 / 0       .       .         .      45.5% (core less keep-out)      ``r08_placement_buffers.rst``
+r09   ECO rounds, routed (clock skew)        3         .                  .           .       0         0      .                               ``r09_clock_skew.rst``
+r10   whole sign-off, four modes, GDS        3         +0.841 / +3.064    0 / 0       +0.127  0         0      457,021 um2 of cells            ``r10_capture_signoff.rst``
+r11   whole sign-off, four modes, GDS        3         +0.898 / +3.121    0 / 0       +0.117  0         0      456,837 um2 of cells            ``r11_signoff_pass.rst``
 ====  =====================================  ========  =================  ==========  ======  ========  =====  ==============================  ==============================
 
 A dot means the run did not reach the stage that gives that figure.
