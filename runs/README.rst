@@ -19,6 +19,7 @@ r08   placement (buffer count)               3         +0.461 / .         0 / 0 
 r09   ECO rounds, routed (clock skew)        3         .                  .           .       0         0      .                               ``r09_clock_skew.rst``
 r10   whole sign-off, four modes, GDS        3         +0.841 / +3.064    0 / 0       +0.127  0         0      457,021 um2 of cells            ``r10_capture_signoff.rst``
 r11   whole sign-off, four modes, GDS        3         +0.898 / +3.121    0 / 0       +0.117  0         0      456,837 um2 of cells            ``r11_signoff_pass.rst``
+r12   release: clean checkout, make signoff  3         +0.898 / +3.121    0 / 0       +0.117  0         0      456,837 um2 of cells            ``r12_release.rst``
 ====  =====================================  ========  =================  ==========  ======  ========  =====  ==============================  ==============================
 
 A dot means the run did not reach the stage that gives that figure.
