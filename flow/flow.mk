@@ -108,8 +108,8 @@ $(TRIAL_CTS_DIR)/clock_tree.png: $(TRIAL_CTS_DB) flow/clock_picture.tcl
 	$(call logged,QT_QPA_PLATFORM=offscreen STAGE_DEF=$(TRIAL_CTS_DIR)/$(DESIGN).def PICTURE=$@ $(OPENROAD) -exit -no_init flow/clock_picture.tcl,$(TRIAL_CTS_DIR)/picture.log)
 	test -s $@
 
-# The judge must fail a tree held to a budget that no tree meets, a missing table and a
-# table with a sink whose falling edge was not found.
+# The judge must fail a tree held to a budget that no tree meets, a missing table, a table
+# with a sink whose falling edge was not found and one without res_clk's row.
 trial-cts-test: $(TRIAL_CTS_TABLES)
 	$(PYTHON) scripts/clock_latency.py --budget 1.0 $(TRIAL_CTS_TABLES) > $(TRIAL_CTS_DIR)/budget_test.log; \
 	    status=$$?; cat $(TRIAL_CTS_DIR)/budget_test.log; \
@@ -118,6 +118,9 @@ trial-cts-test: $(TRIAL_CTS_TABLES)
 	    test $$? -eq 2
 	sed '2s/[^\t]*$$/-/' $(TRIAL_CTS_DIR)/func_a.slow.tsv > $(TRIAL_CTS_DIR)/no_fall.tsv
 	$(PYTHON) scripts/clock_latency.py --budget $(CLOCK_LATENCY_BUDGET) $(TRIAL_CTS_DIR)/no_fall.tsv; \
+	    test $$? -eq 2
+	sed '/^forwarded/d' $(TRIAL_CTS_DIR)/func_a.slow.tsv > $(TRIAL_CTS_DIR)/no_res_clk.tsv
+	$(PYTHON) scripts/clock_latency.py --budget $(CLOCK_LATENCY_BUDGET) $(TRIAL_CTS_DIR)/no_res_clk.tsv; \
 	    test $$? -eq 2
 
 # The placement stage fails on an illegal macro, an unconnected supply, an SDC query that
