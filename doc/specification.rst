@@ -874,26 +874,35 @@ driving 40 fF and 0.42 ns driving 125 fF (about 1 mm of met3 or met4), while
 the wire adds a few picoseconds, so the delay is spent in buffer stages and
 we use few and strong ones.
 
-The trunk is laid by a script of its own (flow/clock_trunk.tcl) before the
-tree builder runs. clkbuf_16 repeaters about 1 mm apart carry core_clk from
-the mux's NAND3 to a hub at the centre of the core, and branch drivers at the
-hub feed taps placed among the sinks, which are grouped by location. The
-tracker's and dechirp unit's clock gates also stand at the hub, so that a
-gated sink passes its gate where an ungated one passes a branch driver. Trunk
-and branch nets run on met3 and met4 at double width and spacing. The tree
-builder then balances the leaves below each tap, with its skew bounded. The
-SRAM clock pins hang on the same tree as the registers, and the mux's own
-synchronizers get one clock buffer on each sample clock, beside the mux's
-gates. The ADC input registers at the west edge and the result registers at
-the east edge lie within 0.5 ns of the tree's mean arrival, so that they sit
-on neither the earliest nor the latest branch.
+The core clock's tree is laid by a script of its own (flow/clock_trunk.tcl)
+rather than by the tree builder. Two clkinv_16 carry core_clk from the mux's
+NAND3 to the middle of a spine that runs east-west at the taps' median height,
+and drive its two halves. Spine drivers (clkbuf_16) stand on the spine, one for
+each of seven regions of taps, and below each of them a path passes a region
+driver, a group driver and a tap, so that every sink sees the same stages
+after the NAND. The tracker's and dechirp unit's clock gates stand in for
+spine drivers. A tap is a clkinv_16 with up to 32 sinks, and a tap whose sinks
+spread over more than 450 um (width plus height) is split, whatever its size,
+because taps that hold an SRAM's clock pins and its address registers would
+otherwise spread up to 1,200 um and give slow clock edges. Trunk and branch
+nets run on met3 and met4 at double width and spacing. The SRAM clock pins
+hang on the same tree as the registers, and the mux's own synchronizers get
+one clock buffer on each sample clock, beside the mux's gates.
+
+The stages balance the tree only by their cells, and the wires above the taps
+leave some taps early. On the routed layout, two ECO rounds read each tap's
+arrival at ss on the same extraction as sign-off, and put a clkbuf_16 ahead of
+every tap that is more than 0.35 ns before the latest one. The latest taps,
+behind the dechirp clock gate, are left alone, so the insertion delay does not
+grow. The ADC input registers at the west edge and the result registers at the
+east edge lie within 0.5 ns of the tree's mean arrival.
 
 res_clk is driven by a clock buffer (clkbuf_4, ``u_stream.u_res_clk_buf``)
 in the result stream unit, from the same core_clk as the result registers, so
-it hangs on the tree beside them and matches their launch clock. The result
-stream's port delays count from the tree's mean arrival, which res_clk carries
-out to the east edge, and every SDC declares res_clk as a clock generated from
-the selected source at its port.
+it hangs on the tree beside them and matches their launch clock. Every SDC
+declares res_clk as a clock generated from the selected source at its port,
+and in the functional modes the result stream's port delays are given against
+it, so they count from res_clk at its pin.
 
 reg_clk is a small local tree near the north edge. scan_clk runs from the west
 end of the north edge to the mux as a routed clock net, and only shift
@@ -904,9 +913,10 @@ Sizes and margins
 =================
 
 The cell counts and the outline come from the first synthesis, floorplan and
-global placement. The other figures below are derived from the kit's data and
-those sizes, and none has yet been measured on a routed layout. Those that
-rest on the SRAM's typical-only model, or on the cells' power, are estimates.
+global placement. The other figures below are the plan's, derived from the
+kit's data and those sizes; the routed layout's own figures are in the README
+and the run records. Those that rest on the SRAM's typical-only model, or on
+the cells' power, are estimates.
 The cycle counts of the transform come from a simulation of the unit's RTL.
 
 Insertion delay
@@ -950,8 +960,9 @@ Skew
 The mux is the root, and every sink hangs on the one tree after its NAND, so
 the skew between sinks is the same in both functional modes. Only the
 insertion delay differs between them, by the difference between the two gate
-paths into the NAND. The tree builder is bounded at 0.6 ns, and the port
-registers at both edges are held within 0.5 ns of the mean arrival.
+paths into the NAND. The taps are balanced on the routed layout as described
+under Clock distribution, and the port registers at both edges are held within
+0.5 ns of the mean arrival.
 
 Pulse width
 -----------
