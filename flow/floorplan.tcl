@@ -154,8 +154,18 @@ foreach inst [$block getInsts] {
     lappend placed $inst
     puts [format "floorplan: %-36s %-12s row %d %-2s at %.3f %.3f" $name $column $row $orient $x $y]
 }
-if {[llength $placed] != [llength $MACRO_PLAN]} {
-    puts "floorplan: warning: [llength $placed] SRAMs placed, [llength $MACRO_PLAN] planned"
+
+# Every planned slot holds exactly one SRAM, so a netlist that lost or doubled a macro stops here.
+foreach entry $MACRO_PLAN {
+    set holders {}
+    foreach inst $placed {
+        if {[regexp [lindex $entry 0] [string map {\\ {}} [$inst getName]]]} {
+            lappend holders [$inst getName]
+        }
+    }
+    if {[llength $holders] != 1} {
+        error "floorplan: the planned slot [lrange $entry 1 end] ([lindex $entry 0]) holds [llength $holders] SRAMs [join $holders]"
+    }
 }
 
 # Soft blockages on the macro channels, but beside each edge's pins, where the

@@ -198,6 +198,29 @@ equiv-test: $(EQUIV_PLACED_PASS)
 	    status=$$?; echo "faulty netlist: exit $$status"; tail -n 1 $(EQUIV_TEST_DIR)/equiv.log; \
 	    test $$status -ne 0
 
+# The floorplan stage must stop when a planned SRAM is missing from the netlist and when an
+# SRAM has no slot in the plan. Each case floorplans a copy of the netlist with one SRAM
+# taken out or renamed.
+MACRO_TEST_DIR := $(FLOW_DIR)/macro_test
+MACRO_TEST_SRAM ?= u_dechirp.g_buf[2].u_buf.u_macro
+
+macro_case = FLOW_BUILD_DIR=$(MACRO_TEST_DIR)/$(1) $(LAYOUT) flow/floorplan.tcl > $(MACRO_TEST_DIR)/$(1)/floorplan.log 2>&1; \
+	    status=$$?; echo "$(1): exit $$status"; grep -m 1 'floorplan: .*SRAM\|no slot' $(MACRO_TEST_DIR)/$(1)/floorplan.log; \
+	    test $$status -ne 0 && grep -q '$(2)' $(MACRO_TEST_DIR)/$(1)/floorplan.log
+
+.PHONY: floorplan-test
+floorplan-test: $(FLOW_NETLIST) $(FLOW_VIEWS)
+	rm -rf $(MACRO_TEST_DIR)
+	for case in sram_missing sram_unplanned; do \
+	    mkdir -p $(MACRO_TEST_DIR)/$$case/synth && cp -r $(FLOW_DIR)/views $(MACRO_TEST_DIR)/$$case/ || exit 1; \
+	done
+	$(PYTHON) scripts/plant_sram_fault.py $(FLOW_NETLIST) $(MACRO_TEST_DIR)/sram_missing/synth/$(DESIGN).v \
+	    --instance '$(MACRO_TEST_SRAM)' --drop
+	$(PYTHON) scripts/plant_sram_fault.py $(FLOW_NETLIST) $(MACRO_TEST_DIR)/sram_unplanned/synth/$(DESIGN).v \
+	    --instance '$(MACRO_TEST_SRAM)' --rename u_dechirp.g_spare.u_macro
+	$(call macro_case,sram_missing,holds 0 SRAMs)
+	$(call macro_case,sram_unplanned,u_dechirp.g_spare.u_macro has no slot in MACRO_PLAN)
+
 # Guard tests: the placement stage must stop on each planted fault with its own message.
 # Cases: a misspelt pin in the shift SDC, the result data's output delays taken out of
 # func_b, one SRAM moved onto another, and a cell's power pin on a net of its own.
@@ -247,7 +270,7 @@ bench-sim:
 	grep -q '^BENCH PASS' $(BENCH_DIR)/$(BENCH_TEST).log
 
 # The flow as CI runs it from a clean checkout
-flow-ci: synth floorplan place check-floorplan check-floorplan-test equiv equiv-placed
+flow-ci: synth floorplan floorplan-test place check-floorplan check-floorplan-test equiv equiv-placed
 
 # Clock tree, routing, fill and GDS. Each stage writes a database and a DEF of its own.
 CTS_DIR := $(FLOW_DIR)/cts

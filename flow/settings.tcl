@@ -63,7 +63,6 @@ set MACRO_PLAN {
     {{^u_dechirp\..*\[0\]\.u_buf\.}   dechirp_west 0 FS}
     {{^u_dechirp\..*\[1\]\.u_buf\.}   dechirp_east 0 S}
     {{^u_dechirp\..*\[2\]\.u_buf\.}   dechirp_west 1 N}
-    {{^u_dechirp\..*\[3\]\.u_buf\.}   dechirp_east 1 FN}
 }
 # Placement region of the clock mux, at the sample clock pins
 set CLOCK_MUX_PATTERN {u_clk_ctrl.*}
