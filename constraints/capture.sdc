@@ -21,20 +21,23 @@ create_generated_clock -name res_clk -source [get_ports scan_clk] -divide_by 1 [
 source /opt/signoff/sdc.tcl
 
 # Ports. The tester applies the inputs and strobes the outputs once per capture cycle, all
-# against scan_clk with the north edge's test budget.
+# against scan_clk with the north edge's test budget. The budget bounds setup. Hold is timed
+# with the far side changing at the clock edge (-min 0.0), but for the ADC inputs, which keep
+# the ADC's own 1.0 ns minimum in every mode.
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 18.0 [get_ports {adc_data[*] adc_ovr res_ready}]
-set_input_delay {*}$outside -min 18.0 [get_ports {adc_data[*] adc_ovr res_ready}]
+set_input_delay {*}$outside -min 1.0 [get_ports {adc_data[*] adc_ovr}]
+set_input_delay {*}$outside -min 0.0 [get_ports res_ready]
 set_output_delay {*}$outside -max 18.0 [get_ports {res_data[*] res_valid res_last}]
-set_output_delay {*}$outside -min 18.0 [get_ports {res_data[*] res_valid res_last}]
+set_output_delay {*}$outside -min 0.0 [get_ports {res_data[*] res_valid res_last}]
 set_input_delay {*}$outside -max 18.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}$outside -min 18.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$outside -max 18.0 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay {*}$outside -min 18.0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 set_input_delay {*}$outside -max 18.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 18.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 18.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 18.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Resets are asserted asynchronously. In test mode they pass the reset synchronizers
 # straight to the registers, and the clock mux's own synchronizers still run on the sample

@@ -26,17 +26,19 @@ set_input_delay {*}$outside -max 6.0 [get_ports {adc_data[*] adc_ovr}]
 set_input_delay {*}$outside -min 1.0 [get_ports {adc_data[*] adc_ovr}]
 
 # Result stream. The receiver runs on res_clk, so the budgets count from res_clk at its pin.
+# The specification's 5.3 ns bounds setup only. Hold is timed with the far side changing at
+# the clock edge (-min 0.0), a receiver with no hold time and a driver with no minimum delay.
 set_input_delay -clock res_clk -max 5.3 [get_ports res_ready]
-set_input_delay -clock res_clk -min 5.3 [get_ports res_ready]
+set_input_delay -clock res_clk -min 0.0 [get_ports res_ready]
 set_output_delay -clock res_clk -max 5.3 [get_ports {res_data[*] res_valid res_last}]
-set_output_delay -clock res_clk -min 5.3 [get_ports {res_data[*] res_valid res_last}]
+set_output_delay -clock res_clk -min 0.0 [get_ports {res_data[*] res_valid res_last}]
 
-# Register port
+# Register port. The 18 ns budget bounds setup, and hold is timed from the clock edge as above.
 set outside [at_mean_arrival reg_clk]
 set_input_delay {*}$outside -max 18.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}$outside -min 18.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$outside -max 18.0 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay {*}$outside -min 18.0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan data. The test controller holds scan_in low outside test, as it does scan_clk.
 # scan_out carries the ends of the chains and is not observed outside shift, so its paths

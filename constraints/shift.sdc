@@ -19,12 +19,13 @@ create_generated_clock -name res_clk -source [get_ports scan_clk] -divide_by 1 [
 
 source /opt/signoff/sdc.tcl
 
-# Scan data
+# Scan data. The 18 ns budget bounds setup. Hold is timed with the tester's side changing at
+# the clock edge (-min 0.0), a strobe with no hold time and a driver with no minimum delay.
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 18.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 18.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 18.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 18.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Functional ports in shift. The tester holds every functional input still and does not
 # observe any functional output while the chains shift, so the inputs are tied by case
