@@ -140,9 +140,23 @@ share. Each mode also creates res_clk as a generated clock on its port. These
 SDCs use sign-off's helper for the mean clock arrival, which the chip top does
 not have. ``make handoff`` writes stand-alone copies, one for each mode and
 corner, in which each port delay names the register whose arrival is nearest
-the mean (``-reference_pin``), with the mean itself stated in a comment. On the
-routed database they give the same port slacks as the project's constraints,
-and the hand-off holds the comparison (``port_slacks.rpt``).
+the mean (``-reference_pin``), with the mean itself stated in a comment. They
+keep the project's comments, among them the minimum delays on which the port
+hold checks rest. On the routed database the copies give the same port slacks
+as the project's constraints, and the hand-off holds the comparison
+(``port_slacks.rpt``).
+
+The specification's port figures (5.3 ns on the result stream, 18 ns on the
+register port and the scan ports) bound setup. Hold at those ports is timed
+with the far side changing at the clock edge (``-min 0.0``), in every mode, as
+for a receiver with no hold time and a driver with no minimum delay. The chip
+top must therefore give the block's inputs no less than zero delay after the
+clock edge that launches them (counted, as the budgets are, from the mean
+arrival at the block's registers, or from res_clk at its pin), and its
+receivers of the block's outputs need no more than zero hold time. The ADC
+inputs keep the ADC's own 1.0 ns minimum, in every mode. ``port_hold.rpt`` in
+the hand-off gives the worst hold slack of each port group in each mode and
+corner.
 
 
 Hand-off views
@@ -171,6 +185,10 @@ run that passed it.
        the core on clk_a
    * - lib/ratnagiri_csr.func_b.CORNER.lib
      - timing model for mode B, with the arcs on clk_b
+   * - lib/ratnagiri_csr.shift.CORNER.lib
+     - timing model for scan shift, with the arcs on scan_clk
+   * - lib/ratnagiri_csr.capture.CORNER.lib
+     - timing model for scan capture, with the arcs on scan_clk
    * - sdc/MODE.CORNER.sdc
      - stand-alone constraints of each mode at each corner
    * - timing/MODE/CORNER/
@@ -178,8 +196,13 @@ run that passed it.
    * - switch/CORNER.log
      - the clock switch simulation of the routed netlist
 
-The test modes have no timing model, because the chip top does not time the
-block in test; their SDCs and reports are handed off.
+The models leave out the path exceptions that the SDCs give with -to or
+-through. An output whose paths a mode cuts therefore keeps its arcs in that
+mode's model, and the chip top must cut them in its own constraints. These are
+scan_out in func_a and func_b, and in shift the result stream and the register
+port's replies (res_data, res_valid, res_last, reg_ack and reg_rdata), which
+the tester does not observe. An input that a mode ties by case analysis has no
+arcs in its model, so the shift model times only scan_in among the data inputs.
 
 
 Clock figures

@@ -8,10 +8,13 @@ SIGNOFF_RUN := build/signoff/$(DESIGN)
 HANDOFF_MODES := $(shell $(PYTHON) scripts/handoff_manifest.py modes $(CONFIG))
 HANDOFF_CASES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
 
-# Timing models of the rate modes. Each clock listed for a mode must check inputs in its model.
-HANDOFF_MODEL_MODES := func_a func_b
+# Timing models of every mode. Each clock listed for a mode must check inputs in its model.
+# In both test modes scan_clk clocks every port that has a delay.
+HANDOFF_MODEL_MODES := $(HANDOFF_MODES)
 MODEL_CLOCKS_func_a := clk_a reg_clk
 MODEL_CLOCKS_func_b := clk_b reg_clk
+MODEL_CLOCKS_shift := scan_clk
+MODEL_CLOCKS_capture := scan_clk
 HANDOFF_MODEL_CASES := $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
 
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN).$(corner).spef)
@@ -20,7 +23,7 @@ HANDOFF_VIEWS := $(foreach suffix,odb def gds lef v,$(HANDOFF_DIR)/$(DESIGN).$(s
     $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/sdc/$(case).sdc) \
     $(foreach case,$(HANDOFF_CASES),$(foreach check,setup hold,$(HANDOFF_DIR)/timing/$(subst .,/,$(case))/$(check).rpt)) \
     $(foreach corner,$(SWITCH_CORNERS),$(HANDOFF_DIR)/switch/$(corner).log) \
-    $(HANDOFF_DIR)/port_slacks.rpt $(HANDOFF_DIR)/model_arcs.rpt
+    $(HANDOFF_DIR)/port_slacks.rpt $(HANDOFF_DIR)/port_hold.rpt $(HANDOFF_DIR)/model_arcs.rpt
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.rst
 
 # The final layout is taken as it stands: the stamp reads its files without naming them to
@@ -119,6 +122,10 @@ $(HANDOFF_DIR)/port_slacks.rpt: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/s
     scripts/compare_port_slacks.py
 	$(PYTHON) scripts/compare_port_slacks.py --tables $(HANDOFF_DIR)/slacks --tolerance-ps 1 --report $@ $(HANDOFF_CASES)
 
+# Worst hold slack of each port group, from the project constraints' port slacks
+$(HANDOFF_DIR)/port_hold.rpt: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/slacks/$(case).project.tsv) scripts/port_hold.py
+	$(PYTHON) scripts/port_hold.py --tables $(HANDOFF_DIR)/slacks --report $@ $(HANDOFF_CASES)
+
 # Timing models, one session for each mode and corner, from the hand-off SDC without
 # set_driving_cell, because the model would count the port drivers into every arc.
 $(HANDOFF_DIR)/lib/$(DESIGN).%.lib: $(HANDOFF_DIR)/sdc/%.sdc $(HANDOFF_SPEFS) $(HANDOFF_INPUTS)
@@ -130,7 +137,7 @@ $(HANDOFF_DIR)/lib/$(DESIGN).%.lib: $(HANDOFF_DIR)/sdc/%.sdc $(HANDOFF_SPEFS) $(
 
 # Each model read back alone, with its arcs counted by clock
 $(HANDOFF_DIR)/arcs/%.txt: $(HANDOFF_DIR)/lib/$(DESIGN).%.lib flow/handoff.tcl
-	mkdir -p $(@D)
+	mkdir -p $(@D) $(HANDOFF_DIR)/logs
 	$(call logged,VIEW=arcs MODEL=$< ARCS=$@ MODEL_CLOCKS='$(MODEL_CLOCKS_$(call case_mode,$*))' HANDOFF_DIR=$(HANDOFF_DIR) \
 	    HANDOFF_THREADS=1 $(LAYOUT) flow/handoff.tcl,$(HANDOFF_DIR)/logs/arcs.$*.log)
 

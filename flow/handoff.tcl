@@ -8,6 +8,9 @@ set out_dir $::env(HANDOFF_DIR)
 # Arcs of a written model by clock, read back alone. Every clock named in MODEL_CLOCKS must
 # check the inputs it captures, or the chip top can't time the mode.
 if {$view eq "arcs"} {
+    if {[llength $::env(MODEL_CLOCKS)] == 0} {
+        error "handoff: no clock is named to check in $::env(MODEL)"
+    }
     read_liberty $::env(MODEL)
     set cells [get_lib_cells */$DESIGN_NAME]
     if {[llength $cells] != 1} {

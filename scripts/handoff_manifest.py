@@ -83,6 +83,7 @@ def describe(name: str, design: str) -> str:
         (r"timing/(\w+)/(\w+)/(setup|hold)\.rpt", "sign-off {2} paths of mode {0} at {1}"),
         (r"switch/(\w+)\.log", "clock switch simulation of the routed netlist at {0}"),
         (r"port_slacks\.rpt", "port slacks of the hand-off SDCs against the project's constraints"),
+        (r"port_hold\.rpt", "worst hold slack of each port group by mode and corner"),
         (r"model_arcs\.rpt", "arcs of each timing model by clock"),
     ]
     for pattern, text in patterns:
