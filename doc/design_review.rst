@@ -96,8 +96,8 @@ and the test or run that covers it, with the result of its last run.
        budget 0.1 ns of rise and fall difference to the farthest sink.
      - switch simulation with ss and tt delays, pulses measured at core_clk, res_clk
        and every SRAM clock pin; again on the routed netlist
-     - passed on the routed netlist (shortest 6.580 ns low at res_clk, 6.585 ns at an
-       SRAM clock pin, ss)
+     - passed on the routed netlist (shortest 6.601 ns low at res_clk, 6.589 ns at an
+       SRAM clock pin, ss, r14)
    * - R8
      - The first clock plan's four-cell root (1.0 to 1.2 ns) and repeaters
        every 400 um (2.6 ns or more over 4.2 mm) came to 3.8 to 4.4 ns of
@@ -114,8 +114,8 @@ and the test or run that covers it, with the result of its last run.
        then balances the leaves below each tap.
      - trial clock tree and its latency check (make trial-cts); the same check on the
        built tree
-     - passed: trial tree 3.078 ns, routed tree 3.276 ns from clk_a and 3.328 ns from
-       clk_b with 0.358 ns of skew at ss (r11)
+     - passed: trial tree 3.078 ns (r04), routed tree 3.281 ns from clk_a and 3.333 ns
+       from clk_b with 0.359 ns of skew at ss (r14)
    * - R9
      - Chains stitched by location from the north-edge scan pins began or
        ended in the register block, whose scan_clk arrives about 2.8 ns
@@ -144,7 +144,7 @@ and the test or run that covers it, with the result of its last run.
        script measures utilization without it, and the README gives both
        figures.
      - the floorplan check script (make check-floorplan), in CI
-     - passed (46.1% over the core less the keep-out, 43.9% over the whole core)
+     - passed (45.5% over the core less the keep-out, 43.3% over the whole core, r14)
    * - S1
      - The per-cycle twiddle used FREQ's bin truncated. A signal at 40.9 bins
        then sits 0.9 bin from the centre of bin 40, in the prototype's
@@ -167,7 +167,7 @@ and the test or run that covers it, with the result of its last run.
        which res_clk carries out.
      - bench run switch, whose stream monitor runs on res_clk and compares every word
        across the switch; port timing against res_clk at its pin (P4)
-     - passed: bench run switch, and the res_* port timing in sign-off (r11)
+     - passed: bench run switch, and the res_* port timing in sign-off (r14)
    * - S3
      - At the start of a run the history SRAMs still hold samples from
        before it, so the first seven frames mix in old data, and the tracker
@@ -188,9 +188,9 @@ and the test or run that covers it, with the result of its last run.
        and no exceptions between the register port and the core, closed on
        the same database. The register tree arrives about 0.8 ns before the
        core tree in test mode, and the hold paths across them (for example
-       xfer_we into cb_we) meet by 0.96 ns at ss.
+       xfer_we into cb_we) meet by 0.96 ns at ss (r10).
      - sign-off's timing checks in mode capture
-     - passed: setup +9.500 ns at ss, hold +0.117 ns at ff worst (r11)
+     - passed: setup +9.487 ns at ss, hold +0.112 ns at ff worst (r14)
    * - P1
      - The tree met the 0.6 ns skew limit by 0.01 ns with sign-off's
        parasitics, and missed it with the hand-off SPEF (0.608 ns). The
@@ -202,8 +202,8 @@ and the test or run that covers it, with the result of its last run.
        before the latest, in two ECO rounds on the routed layout.
      - make routed-latency (sign-off's parasitics) and make
        routed-latency-layout (the layout tool's extraction)
-     - passed: 0.358 ns with sign-off's parasitics, 0.405 ns with the
-       layout tool's, at ss (r09, r11)
+     - passed: 0.359 ns with sign-off's parasitics, 0.423 ns with the
+       layout tool's, at ss (r14)
    * - P2
      - CI proved only the synthesized netlist, while the last netlist of the
        CI flow is the placed one, with scan chains, port and repair buffers
@@ -233,5 +233,5 @@ and the test or run that covers it, with the result of its last run.
        on its port, so that they count from that pin, and report res_clk's
        arrival there against the registers' mean.
      - sign-off's timing checks in func_a and func_b; make routed-latency
-     - passed: res_clk at its pin 0.186 ns after the registers' mean at ss
-       (r11)
+     - passed: res_clk at its pin 0.179 ns after the registers' mean at ss
+       (r14)

@@ -208,7 +208,7 @@ arcs in its model, so the shift model times only scan_in among the data inputs.
 Clock figures
 =============
 
-Measured on the routed layout with the sign-off run's parasitics (run r11). Insertion delay
+Measured on the routed layout with the sign-off run's parasitics (run r14). Insertion delay
 counts from the clock pin to the latest sink, mux included, and skew takes in the SRAM clock
 pins.
 
@@ -223,27 +223,27 @@ pins.
      - res_clk at its pin, after the registers' mean
    * - func_a
      - ss_100C_1v60
-     - 3.276 ns from clk_a
-     - 0.358 ns
-     - 0.186 ns
+     - 3.281 ns from clk_a
+     - 0.359 ns
+     - 0.179 ns
    * - func_a
      - ff_n40C_1v95
-     - 1.299 ns from clk_a
-     - 0.142 ns
-     - 0.074 ns
+     - 1.297 ns from clk_a
+     - 0.143 ns
+     - 0.071 ns
    * - func_b
      - ss_100C_1v60
-     - 3.328 ns from clk_b
-     - 0.358 ns
-     - 0.186 ns
+     - 3.333 ns from clk_b
+     - 0.359 ns
+     - 0.179 ns
    * - func_b
      - ff_n40C_1v95
-     - 1.322 ns from clk_b
+     - 1.320 ns from clk_b
      - 0.143 ns
-     - 0.074 ns
+     - 0.071 ns
    * - shift, capture
      - ss_100C_1v60
-     - 3.883 ns mean arrival from scan_clk
+     - 3.891 ns mean arrival from scan_clk
      - .
      - .
 
@@ -251,20 +251,21 @@ In the test modes scan_clk runs from its pin at the north-west corner to the mux
 1,400 um, and the register tree arrives about 0.8 ns before the core tree (r10). The test modes are
 not held to the 3.5 ns limit.
 
-At the east edge the result data, valid and last change 0.13 ns (ff) to 2.09 ns (ss) after
-res_clk's rising edge at its pin, so a receiver on res_clk that samples on the next rising
-edge has the rest of the period, less its own setup time, and 0.13 ns of hold at its pins
-before the chip top's own routing.
+At the east edge the result data, valid and last change 0.12 ns (ff) to 2.09 ns (ss) after
+res_clk's rising edge at its pin, in either functional mode (run r14), so a receiver on
+res_clk that samples on the next rising edge has the rest of the period, less its own setup
+time, and 0.12 ns of hold at its pins before the chip top's own routing.
 
 
 Power and IR drop
 =================
 
 The workload run of the testbench (one spectrum per channel at 75 MHz) draws 112.9 mW at
-typical, of which 80.0 mW are the nine SRAMs at the specification's 6 mW each and 11.7 mW the
-clock network (run r11). The static drop on the block's grid is 10.6 mV (0.59%) on VPWR
-and VGND, fed at the met5 strap ends. The chip top's own drop up to those strap ends comes
-on top and must fit the chip's share of the limit.
+typical, of which 11.8 mW is the clock network and 80.0 mW the nine SRAMs (run r14). The
+SRAM share is a high estimate: sign-off adds the specification's 6 mW for each SRAM (54 mW)
+to the 26.0 mW that their typical Liberty view gives at the workload's activity. In the same run the static drop on the block's grid, fed at the met5
+strap ends, is 10.6 mV (0.59%) on VPWR and 10.3 mV (0.57%) on VGND. The chip top's own drop
+up to those strap ends comes on top and must fit the chip's share of the limit.
 
 The SRAMs have a typical Liberty view only. Every path into or out of an SRAM, the
 timing models' SRAM arcs and the SRAMs' share of power are estimates, derated by 10% in

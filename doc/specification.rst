@@ -10,8 +10,8 @@ every 32,768 cycles, which the host reads as magnitudes and the four strongest
 delay peaks from a 32-bit result stream. The host configures the block over a
 request/acknowledge register port.
 
-The block is one flat sky130hd macro named ``ratnagiri_csr``, with about
-47,600 placed cells and nine 256x32 SRAMs. It runs at 75 MHz (mode A) or
+The block is one flat sky130hd macro named ``ratnagiri_csr``, with 43,558
+placed cells (run r14) and nine 256x32 SRAMs. It runs at 75 MHz (mode A) or
 64 MHz (mode B), and moves between the two between sweeps, while it stays
 configured, so that clock harmonics and ADC spurs stay out of the band being
 swept.
@@ -813,7 +813,9 @@ aspect ratio moves, to 1.36. The core is 2,614.6 x 1,923.0 um, and with a
 Sign-off's utilization figure divides by the whole core, keep-out included,
 so it reads 42.9% for the same floorplan. After global placement and repair
 the placer counts 44.4%. The outline is fixed at RTL freeze from the measured
-cell area.
+cell area. In run r14 the floorplan check reads 45.5% over the core less the
+keep-out (43.3% over the whole core) on the placed layout, and sign-off reads
+44.2% on the routed one.
 
 Placement
 ---------

@@ -20,6 +20,8 @@ r09   ECO rounds, routed (clock skew)        3         .                  .     
 r10   whole sign-off, four modes, GDS        3         +0.841 / +3.064    0 / 0       +0.127  0         0      457,021 um2 of cells            ``r10_capture_signoff.rst``
 r11   whole sign-off, four modes, GDS        3         +0.898 / +3.121    0 / 0       +0.117  0         0      456,837 um2 of cells            ``r11_signoff_pass.rst``
 r12   release: clean checkout, make signoff  3         +0.898 / +3.121    0 / 0       +0.117  0         0      456,837 um2 of cells            ``r12_release.rst``
+r13   whole sign-off, port hold from edge    3         +0.880 / +3.103    0 / 0       +0.112  0         0      457,531 um2 of cells            ``r13_port_hold.rst``
+r14   release: clean checkout, make signoff  3         +0.880 / +3.103    0 / 0       +0.112  0         0      457,531 um2 of cells            ``r14_release.rst``
 ====  =====================================  ========  =================  ==========  ======  ========  =====  ==============================  ==============================
 
 A dot means the run did not reach the stage that gives that figure.
