@@ -1,7 +1,15 @@
 // Ratnagiri-CSR chirp sounding receiver core, NUM_CHANNELS tracked channels
+// The four-channel derivative is this module under its own name, so that its views cannot
+// be taken for the three-channel block's.
+`ifdef CSR_FOUR_CHANNELS
+module ratnagiri_csr4 #(
+  parameter int NUM_CHANNELS = 4
+) (
+`else
 module ratnagiri_csr #(
   parameter int NUM_CHANNELS = 3
 ) (
+`endif
   input  logic        clk_a,
   input  logic        clk_b,
   input  logic        core_rst_n,
