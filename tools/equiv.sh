@@ -1,7 +1,8 @@
 #!/bin/sh
 # Equivalence of a netlist and the RTL
-#   tools/equiv.sh NETLIST WORK_DIR NUM_CHANNELS                   synthesized netlist
-#   tools/equiv.sh --placed STAGES NETLIST WORK_DIR NUM_CHANNELS   placed netlist, scan stitched
+#   tools/equiv.sh NETLIST WORK_DIR NUM_CHANNELS                   synthesized netlist of ratnagiri_csr
+#   tools/equiv.sh NETLIST WORK_DIR TOP DEFINE...                  of a configuration chosen by define
+#   tools/equiv.sh --placed STAGES NETLIST WORK_DIR ...            placed netlist, scan stitched
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so it
 # runs in the real folder of WORK_DIR with its inputs copied into WORK_DIR/in.
 set -eu
@@ -12,13 +13,37 @@ if [ "${1:-}" = --placed ]; then
     stages=${2:-}
     shift 2
 fi
-if [ $# -ne 3 ]; then
-    echo "usage: tools/equiv.sh [--placed STAGES] NETLIST WORK_DIR NUM_CHANNELS" >&2
+usage="usage: tools/equiv.sh [--placed STAGES] NETLIST WORK_DIR NUM_CHANNELS | TOP DEFINE..."
+if [ $# -lt 3 ]; then
+    echo "$usage" >&2
     exit 1
 fi
 netlist=$1
-channels=$3
+work_dir=$2
+shift 2
 stages=${stages:-$(dirname "$netlist")/stages}
+
+# The reference is read as synthesis read the netlist: the block at its channel count, a
+# configuration chosen by define by its top and defines.
+top=ratnagiri_csr
+case $1 in
+    *[!0-9]*)
+        top=$1
+        shift
+        design_options=
+        for define in "$@"; do
+            design_options="$design_options -D $define"
+        done
+        ;;
+    *)
+        if [ $# -ne 1 ]; then
+            echo "$usage" >&2
+            exit 1
+        fi
+        design_options="-G NUM_CHANNELS=$1"
+        ;;
+esac
+
 kit=$PDK_ROOT/sky130A/libs.ref
 cell_lib=$kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 sram_lib=$kit/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
@@ -28,9 +53,9 @@ if [ ! -f "$netlist" ] || [ ! -d "$stages" ]; then
     exit 1
 fi
 
-rm -rf "$2/in"
-mkdir -p "$2/in"
-work=$(realpath "$2")
+rm -rf "$work_dir/in"
+mkdir -p "$work_dir/in"
+work=$(realpath "$work_dir")
 
 # Scan in the placed netlist
 # The stitched chains drive scan_out, which the RTL ties low, so the port leaves both sides.
@@ -42,8 +67,9 @@ if [ $placed = 1 ]; then
     remove_port="--remove-port scan_out"
 fi
 
-# Reference from the RTL, at the channel count of the netlist
-gatesyn ref --top ratnagiri_csr -G NUM_CHANNELS="$channels" --lib "$cell_lib" --lib "$sram_lib" \
+# Reference from the RTL
+# shellcheck disable=SC2086
+gatesyn ref --top "$top" $design_options --lib "$cell_lib" --lib "$sram_lib" \
     $remove_port --findings "$work/in/findings.txt" -o "$work/in/ref.v" rtl/*.sv
 
 if [ $placed = 1 ]; then
@@ -77,8 +103,8 @@ cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'ratnagiri_csr'
-verilog_design2_top: 'ratnagiri_csr'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: ['$cell_lib', '$sram_lib']
 mode: replace
 golden_x: dont_care

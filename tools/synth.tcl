@@ -1,7 +1,24 @@
-# Synthesis of ratnagiri_csr; run from the repository root as
-#   gatesyn tools/synth.tcl OUT_DIR [NUM_CHANNELS]
+# Synthesis of one configuration; run from the repository root as
+#   gatesyn tools/synth.tcl OUT_DIR [NUM_CHANNELS]    ratnagiri_csr, as released
+#   gatesyn tools/synth.tcl OUT_DIR TOP DEFINE...     a configuration chosen by define
 set out [lindex $argv 0]
-set channels [expr {[llength $argv] > 1 ? [lindex $argv 1] : 3}]
+
+# The block keeps the call that it was released with, the channel count given as the
+# parameter at its default of 3. A configuration chosen by define is read as sign-off reads
+# it, by its top and its defines, with no parameter.
+set words [lrange $argv 1 end]
+set top ratnagiri_csr
+set rtl_options {}
+if {[llength $words] <= 1 && [string is integer $words]} {
+    set channels [expr {[llength $words] ? $words : 3}]
+    lappend rtl_options -parameter NUM_CHANNELS=$channels
+} else {
+    set top [lindex $words 0]
+    foreach define [lrange $words 1 end] {
+        lappend rtl_options -define $define
+    }
+}
+
 set kit $env(PDK_ROOT)/sky130A/libs.ref
 set platform $env(FLOW_HOME)/platforms/sky130hd
 file mkdir $out
@@ -29,7 +46,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top ratnagiri_csr -parameter NUM_CHANNELS=$channels {*}[lsort [glob rtl/*.sv]]
+read_rtl -top $top {*}$rtl_options {*}[lsort [glob rtl/*.sv]]
 link_design
 
 # Kit cells placed by hand in the clock muxes, gates and buffers, some of them held open
@@ -43,5 +60,5 @@ report_results
 report_results > $out/results.txt
 report_estimate > $out/estimate.txt
 report_cell_usage > $out/cells.txt
-write_netlist $out/ratnagiri_csr.v
+write_netlist $out/$top.v
 write_register_record $out/registers.txt
