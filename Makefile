@@ -3,8 +3,28 @@
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/ratnagiri_csr.toml
 BUILD := build
+
+# Configurations: the released three-channel block, or with DESIGN=ratnagiri_csr4 on the
+# command line the four-channel derivative. The block's folders are the defaults in the
+# includes, and the derivative's are named here.
+DESIGNS := ratnagiri_csr ratnagiri_csr4
+DESIGN := ratnagiri_csr
+ifeq ($(DESIGN),ratnagiri_csr)
+CONFIG := signoff/ratnagiri_csr.toml
+PIN_ORDER := doc/pin_order.rst
+else ifeq ($(DESIGN),ratnagiri_csr4)
+CONFIG := signoff/ratnagiri_csr4.toml
+PIN_ORDER := doc/pin_order_csr4.rst
+FLOW_DIR := build/flow4
+HANDOFF_DIR := build/handoff4
+SWITCH_DIR := build/switch4
+RESET_DIR := build/reset4
+DESIGN_SETTINGS := flow/settings_csr4.tcl
+RTL_DEFINES := CSR_FOUR_CHANNELS
+else
+$(error DESIGN is one of $(DESIGNS), not $(DESIGN))
+endif
 
 include tools/tools.mk
 include flow/flow.mk
@@ -54,4 +74,4 @@ picture: $(PICTURE_DEF)
 
 # The chip top's pin order, from the final layout
 pin-order: $(FINISH_DEF)
-	$(PYTHON) scripts/pin_order.py $(FINISH_DEF) doc/pin_order.rst
+	$(PYTHON) scripts/pin_order.py $(FINISH_DEF) $(PIN_ORDER)

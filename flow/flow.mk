@@ -1,13 +1,28 @@
 # Synthesis and the layout through placement. The programs come from tools/tools.mk.
 FLOW_DIR ?= build/flow
-# The channel count is the top's default, so the netlist and the RTL agree unless a run overrides it
-NUM_CHANNELS ?= $(shell sed -n 's/^ *parameter int NUM_CHANNELS = \([0-9]*\).*/\1/p' rtl/ratnagiri_csr.sv)
+# The channel count is the default of the configuration's top, so the netlist and the RTL
+# agree unless a run overrides it
+NUM_CHANNELS ?= $(shell sed -n '/^module $(DESIGN) /,/NUM_CHANNELS =/s/^ *parameter int NUM_CHANNELS = \([0-9]*\).*/\1/p' rtl/ratnagiri_csr.sv)
 PYTHON ?= python3
-DESIGN := ratnagiri_csr
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
+# The stages find their configuration's settings and folders from these.
+export FLOW_DESIGN := $(DESIGN)
 export FLOW_BUILD_DIR := $(FLOW_DIR)
+
+# Synthesis and the equivalence checker take the block by its channel count, as it was
+# released, and a configuration chosen by define by its top and defines.
+ifeq ($(RTL_DEFINES),)
+RTL_CONFIG = $(NUM_CHANNELS)
+RTL_STAMP = NUM_CHANNELS=$(NUM_CHANNELS)
+else
+RTL_CONFIG = $(DESIGN) $(RTL_DEFINES)
+RTL_STAMP = TOP=$(DESIGN) DEFINES=$(RTL_DEFINES)
+endif
+
+# Simulator defines with the configuration's own, which also pick the benches' top
+sim_defines = $(strip $(1) $(RTL_DEFINES))
 
 FLOW_NETLIST := $(FLOW_DIR)/synth/$(DESIGN).v
 FLOW_VIEWS := $(FLOW_DIR)/views/$(SRAM).lef $(FLOW_DIR)/views/$(SRAM).lib
@@ -18,6 +33,7 @@ PLACE_DB := $(FLOW_DIR)/place/$(DESIGN).odb
 PLACE_DEF := $(FLOW_DIR)/place/$(DESIGN).def
 EQUIV_PASS := $(FLOW_DIR)/equiv/passed
 FLOW_SETTINGS := flow/settings.tcl flow/load.tcl flow/rc.tcl
+FLOW_SETTINGS += $(DESIGN_SETTINGS)
 FLOW_SDC := $(wildcard constraints/*.sdc)
 FLOW_RTL := $(wildcard rtl/*.sv)
 GUARDS := scripts/layout_guards.tcl
@@ -44,7 +60,7 @@ SYNTH_VARS := $(STAMP_DIR)/synth.vars
 
 $(STAMP_DIR)/synth.stamp: FORCE
 	mkdir -p $(@D)
-	echo 'NUM_CHANNELS=$(NUM_CHANNELS)' > $(SYNTH_VARS).new
+	echo '$(RTL_STAMP)' > $(SYNTH_VARS).new
 	if cmp -s $(SYNTH_VARS).new $(SYNTH_VARS); then rm $(SYNTH_VARS).new; else mv $(SYNTH_VARS).new $(SYNTH_VARS); fi
 	$(STAMP) $@ $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_VARS)
 
@@ -64,7 +80,7 @@ FORCE:
 $(FLOW_NETLIST): $(STAMP_DIR)/synth.stamp
 	mkdir -p $(@D)
 	rm -rf $(@D)/stages
-	$(call logged,$(SYNTH) $(@D) $(NUM_CHANNELS),$(@D)/synth.log)
+	$(call logged,$(SYNTH) $(@D) $(RTL_CONFIG),$(@D)/synth.log)
 	grep -E '^(cells|registers|area|worst slack)' $(@D)/results.txt
 
 # Run-time SRAM views: antenna gate areas on the inputs, and no address slew limit in the
@@ -156,7 +172,7 @@ check-floorplan-test: $(PLACE_DB)
 $(EQUIV_PASS): $(STAMP_DIR)/equiv.stamp
 	mkdir -p $(@D)
 	rm -f $@
-	$(call logged,$(EQUIV) $(FLOW_NETLIST) $(@D) $(NUM_CHANNELS),$(@D)/equiv.log)
+	$(call logged,$(EQUIV) $(FLOW_NETLIST) $(@D) $(RTL_CONFIG),$(@D)/equiv.log)
 	tail -n 1 $(@D)/equiv.log
 	touch $@
 
@@ -180,7 +196,7 @@ $(STAMP_DIR)/equiv_placed.stamp: FORCE $(PLACED_NETLIST)
 
 $(EQUIV_PLACED_PASS): $(STAMP_DIR)/equiv_placed.stamp
 	rm -f $@
-	$(call logged,$(EQUIV) --placed $(SYNTH_STAGES) $(PLACED_NETLIST) $(@D)/proof $(NUM_CHANNELS),$(@D)/equiv.log)
+	$(call logged,$(EQUIV) --placed $(SYNTH_STAGES) $(PLACED_NETLIST) $(@D)/proof $(RTL_CONFIG),$(@D)/equiv.log)
 	tail -n 1 $(@D)/equiv.log
 	touch $@
 
@@ -193,7 +209,7 @@ EQUIV_TEST_DIR := $(EQUIV_PLACED_DIR)/test
 equiv-test: $(EQUIV_PLACED_PASS)
 	mkdir -p $(EQUIV_TEST_DIR)
 	$(PYTHON) scripts/netlist_fault.py $(PLACED_NETLIST) $(EQUIV_TEST_DIR)/fault.v --register '$(EQUIV_FAULT_REGISTER)'
-	$(EQUIV) --placed $(SYNTH_STAGES) $(EQUIV_TEST_DIR)/fault.v $(EQUIV_TEST_DIR)/proof $(NUM_CHANNELS) \
+	$(EQUIV) --placed $(SYNTH_STAGES) $(EQUIV_TEST_DIR)/fault.v $(EQUIV_TEST_DIR)/proof $(RTL_CONFIG) \
 	    > $(EQUIV_TEST_DIR)/equiv.log 2>&1; \
 	    status=$$?; echo "faulty netlist: exit $$status"; tail -n 1 $(EQUIV_TEST_DIR)/equiv.log; \
 	    test $$status -ne 0
@@ -264,7 +280,7 @@ KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v 
 
 bench-sim:
 	mkdir -p $(BENCH_DIR)
-	$(call logged,$(SIMULATE) ratnagiri_csr_tb $(BENCH_SEED) 'FUNCTIONAL UNIT_DELAY=' $(KIT_MODELS) $(FLOW_RTL) \
+	$(call logged,$(SIMULATE) ratnagiri_csr_tb $(BENCH_SEED) '$(call sim_defines,FUNCTIONAL UNIT_DELAY=)' $(KIT_MODELS) $(FLOW_RTL) \
 	    tb/ratnagiri_csr_tb.sv +test=$(BENCH_TEST),$(BENCH_DIR)/$(BENCH_TEST).log)
 	grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$(BENCH_TEST).log
 	grep -q '^BENCH PASS' $(BENCH_DIR)/$(BENCH_TEST).log

@@ -154,7 +154,9 @@ SIGNOFF_CHECKS := check-floorplan check-floorplan-test cts-latency routed-latenc
 # Named through a variable, so that make -n only prints this recipe instead of running it
 check_make = $(MAKE) --no-print-directory
 
-# The tree's stage is its database: the cts target also judges the latency, which is one of the checks.
+# With DESIGN on the command line, sign-off of that configuration alone. The tree's stage is
+# its database: the cts target also judges the latency, which is one of the checks.
+ifeq ($(origin DESIGN),command line)
 signoff: synth floorplan place $(CTS_DB) route finish gds
 	mkdir -p $(SIGNOFF_CHECK_DIR)
 	passed=0; failed=0; failures=; \
@@ -176,3 +178,32 @@ signoff: synth floorplan place $(CTS_DB) route finish gds
 	word=$$(echo "$$verdict" | cut -d ' ' -f 2); \
 	echo "signoff: $$passed passed, $$failed failed, sign-off $${word:-without a verdict}$${failures:+; failed:$$failures}"; \
 	test $$failed -eq 0
+
+else
+# Otherwise every configuration in turn, each with its whole sign-off run and its checks, and
+# one count over all. A configuration whose layout stages stop gets no sign-off run and no
+# checks, which all count as failed. make -n runs the sub-makes too, and they only print their
+# commands, so their output is logged only in a real run.
+SIGNOFF_LOG_DIR := $(BUILD)/signoff
+signoff_log = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),,| tee $(SIGNOFF_LOG_DIR)/$(1).log)
+
+signoff:
+	mkdir -p $(SIGNOFF_LOG_DIR)
+	-$(MAKE) --no-print-directory DESIGN=ratnagiri_csr signoff 2>&1 $(call signoff_log,ratnagiri_csr)
+	-$(MAKE) --no-print-directory DESIGN=ratnagiri_csr4 signoff 2>&1 $(call signoff_log,ratnagiri_csr4)
+	passed=0; failed=0; verdicts=; \
+	for design in $(DESIGNS); do \
+	    count=$$(grep '^signoff: [0-9]* passed, [0-9]* failed' $(SIGNOFF_LOG_DIR)/$$design.log | tail -n 1); \
+	    if [ -n "$$count" ]; then \
+	        passed=$$((passed + $$(echo "$$count" | sed 's/^signoff: \([0-9]*\) passed.*/\1/'))); \
+	        failed=$$((failed + $$(echo "$$count" | sed 's/^signoff: [0-9]* passed, \([0-9]*\) failed.*/\1/'))); \
+	        word=$$(echo "$$count" | sed -n 's/.* failed, sign-off \([^;]*\).*/\1/p'); \
+	    else \
+	        failed=$$((failed + $(words signoff $(SIGNOFF_CHECKS)))); word="not run"; \
+	        echo "$$design: stopped before sign-off ($(SIGNOFF_LOG_DIR)/$$design.log)"; \
+	    fi; \
+	    verdicts="$$verdicts$${verdicts:+, }$$design $$word"; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed over $(words $(DESIGNS)) configurations; sign-off $$verdicts"; \
+	test $$failed -eq 0
+endif

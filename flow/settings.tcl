@@ -171,3 +171,11 @@ set TAP_WINDOW 0.35
 
 # ECO on the routed layout: hold repair on sign-off's extraction, with a small margin
 set ECO_HOLD_MARGIN 0.05
+
+# The four-channel derivative's own values over these, when make names it
+if {[info exists ::env(FLOW_DESIGN)] && $::env(FLOW_DESIGN) ne $DESIGN_NAME} {
+    if {$::env(FLOW_DESIGN) ne "ratnagiri_csr4"} {
+        error "settings: no settings for $::env(FLOW_DESIGN)"
+    }
+    source flow/settings_csr4.tcl
+}

@@ -394,14 +394,30 @@ def check(def_path, settings_path, channels):
     if not low <= utilization <= high:
         problems.append(f"utilization {utilization:.1f}% outside {low:g} to {high:g}%")
 
-    # Macros
+    # Outline: the core size once it is frozen
+    core_width, core_height = (core[2] - core[0]) / dbu, (core[3] - core[1]) / dbu
+    frozen = [float(value) for value in tcl_list(settings["CORE_SIZE"])]
+    if frozen:
+        print(f"core {core_width:.2f} x {core_height:.2f} um, frozen at {frozen[0]:.2f} x {frozen[1]:.2f} um")
+        if abs(core_width - frozen[0]) > 0.005 or abs(core_height - frozen[1]) > 0.005:
+            problems.append(f"core {core_width:.2f} x {core_height:.2f} um, frozen at {frozen[0]:.2f} x {frozen[1]:.2f} um")
+    else:
+        print(f"core {core_width:.2f} x {core_height:.2f} um, outline not frozen")
+
+    # Macros: each in its slot, and each slot filled once
+    filled = [[] for _ in plan]
     for name, orient in sorted(macros.items()):
         plain = name.replace("\\", "")
-        slots = [entry for entry in plan if re.search(entry[0], plain)]
+        slots = [index for index, entry in enumerate(plan) if re.search(entry[0], plain)]
         if not slots:
             problems.append(f"{name} has no planned slot")
-        elif orient != slots[0][3]:
-            problems.append(f"{name} is {orient}, planned {slots[0][3]}")
+            continue
+        filled[slots[0]].append(name)
+        if orient != plan[slots[0]][3]:
+            problems.append(f"{name} is {orient}, planned {plan[slots[0]][3]}")
+    for entry, names in zip(plan, filled):
+        if len(names) != 1:
+            problems.append(f"the slot in {entry[1]} row {entry[2]} ({entry[0]}) holds {len(names)} SRAMs")
     # Six filter-bank SRAMs and one dechirp buffer per channel
     expected = 6 + channels
     if len(macros) != expected:

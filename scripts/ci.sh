@@ -5,20 +5,26 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
+# Model and generated sources once, then the steps of each configuration. A step is a make
+# target, with DESIGN for the derivative.
 steps=(
     "model-check"
     "generated-check"
     "function"
     "flow-ci"
     "early"
+    "function DESIGN=ratnagiri_csr4"
+    "flow-ci DESIGN=ratnagiri_csr4"
+    "early DESIGN=ratnagiri_csr4"
 )
 
 passed=0
 failed=0
 for step in "${steps[@]}"; do
-    log="build/ci/${step}.log"
+    read -r -a words <<< "$step"
+    log="build/ci/${step// DESIGN=/.}.log"
     start=$(date +%s)
-    if make --no-print-directory "$step" > "$log" 2>&1; then
+    if make --no-print-directory "${words[@]}" > "$log" 2>&1; then
         result=PASS
         passed=$((passed + 1))
     else

@@ -13,11 +13,12 @@ def main() -> int:
     args = parser.parse_args()
 
     text = Path(args.def_file).read_text()
+    design = re.search(r"^DESIGN (\S+) ;", text, re.M)
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
-    if not (units and die and pins):
-        print(f"pin_order.py: {args.def_file} has no units, die area or pins", file=sys.stderr)
+    if not (design and units and die and pins):
+        print(f"pin_order.py: {args.def_file} has no design name, units, die area or pins", file=sys.stderr)
         return 1
     dbu = int(units.group(1))
     x1, y1, x2, y2 = (int(value) for value in die.groups())
@@ -46,7 +47,7 @@ def main() -> int:
         "Pin order",
         "=========",
         "",
-        "Signal pins of ratnagiri_csr by edge, in order along the edge (west and east from",
+        f"Signal pins of {design.group(1)} by edge, in order along the edge (west and east from",
         "south to north, north and south from west to east), with their centres in um from the",
         "die's lower left corner. The supply pins are the grid's met5 strap ends at the west",
         "and east edges.",

@@ -1,7 +1,7 @@
 # Four-state reset check of the RTL and the synthesized netlist (sim/reset/README.rst).
 # Included after flow/flow.mk, whose netlist, RTL list and SRAM names it uses.
 RESET_SIM ?= tools/reset_sim.sh
-RESET_DIR := build/reset
+RESET_DIR ?= build/reset
 RESET_THREADS := 1
 RESET_SEED ?= 1
 RESET_TIMEOUT ?= 10m
@@ -16,7 +16,7 @@ RESET_BENCH := sim/reset/reset_tb.sv
 .PHONY: reset-check reset-check-test
 
 # One run: $(1) design sources, $(2) log
-reset_run = timeout $(RESET_TIMEOUT) $(RESET_SIM) reset_tb $(RESET_SEED) $(RESET_THREADS) 'FUNCTIONAL UNIT_DELAY=' \
+reset_run = timeout $(RESET_TIMEOUT) $(RESET_SIM) reset_tb $(RESET_SEED) $(RESET_THREADS) '$(call sim_defines,FUNCTIONAL UNIT_DELAY=)' \
     $(RESET_CELL_MODELS) $(RESET_SRAM_MODEL) $(1) $(RESET_BENCH) > $(2) 2>&1
 
 # Both runs must exit 0 and print the closing PASS line; a run cut short prints none.

@@ -17,10 +17,13 @@ SCAN_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primiti
 
 .PHONY: scan-sim scan-sim-test
 
-# One run: $(1) netlist, $(2) log, $(3) plusargs. Flops take one unit from clock to output, so
-# that zero-delay clock gates and buffers cannot race the data. Each chain's length comes from
-# the report, and a length given in $(3) comes first and wins.
-scan_run = timeout $(SCAN_TIMEOUT) $(SCAN_SIM) scan_tb $(SCAN_SEED) $(SCAN_THREADS) 'FUNCTIONAL UNIT_DELAY=\#1' \
+# Flops take one unit from clock to output, so that zero-delay clock gates and buffers cannot
+# race the data.
+SCAN_DEFINES := FUNCTIONAL UNIT_DELAY=\#1
+
+# One run: $(1) netlist, $(2) log, $(3) plusargs. Each chain's length comes from the report,
+# and a length given in $(3) comes first and wins.
+scan_run = timeout $(SCAN_TIMEOUT) $(SCAN_SIM) scan_tb $(SCAN_SEED) $(SCAN_THREADS) '$(call sim_defines,$(SCAN_DEFINES))' \
     $(SCAN_CELL_MODELS) $(SCAN_SRAM_MODEL) $(1) sim/scan/scan_tb.sv $(3) \
     $$(awk '$$1 == "chain" {printf " +length%s=%s", $$2, $$4}' $(SCAN_REPORT)) > $(2) 2>&1
 

@@ -33,7 +33,11 @@ module scan_tb;
 
   // Resets stay high: the synchronizers' own flops clear from the reset pins directly and
   // would cut their chains.
+`ifdef CSR_FOUR_CHANNELS
+  ratnagiri_csr4 dut (
+`else
   ratnagiri_csr dut (
+`endif
     .clk_a      (clk_a),
     .clk_b      (clk_b),
     .core_rst_n (core_rst_n),

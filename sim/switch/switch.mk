@@ -1,7 +1,7 @@
 # Clock-switch simulation of the synthesized netlist with cell delays (sim/switch/README.rst).
 # Included after flow/flow.mk, whose netlist, SRAM names and layout program it uses.
 SWITCH_SIM ?= tools/switch_sim.sh
-SWITCH_DIR := build/switch
+SWITCH_DIR ?= build/switch
 SWITCH_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SWITCH_THREADS := 4
 SWITCH_SEED ?= 1
@@ -26,7 +26,7 @@ SWITCH_SDF_INPUTS := sim/switch/sdf.tcl constraints/func_a.sdc constraints/commo
 
 # One run: $(1) netlist, $(2) SDF, $(3) corner, $(4) defines, $(5) plusargs, $(6) log.
 # The kit's cell models are read without FUNCTIONAL, so that their specify blocks take the SDF.
-switch_run = timeout $(SWITCH_TIMEOUT) $(SWITCH_SIM) switch_tb $(SWITCH_SEED) $(SWITCH_THREADS) '$(4)' \
+switch_run = timeout $(SWITCH_TIMEOUT) $(SWITCH_SIM) switch_tb $(SWITCH_SEED) $(SWITCH_THREADS) '$(call sim_defines,$(4))' \
     $(SWITCH_CELL_MODELS) $(SWITCH_SRAM_MODEL) $(1) $(SWITCH_BENCH) \
     +sdf=$(2) +corner=$(3) +seed=$(SWITCH_SEED) $(5) > $(6) 2>&1
 

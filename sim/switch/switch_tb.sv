@@ -55,7 +55,11 @@ module switch_tb;
   wire  [31:0] reg_rdata;
   wire  [7:0]  scan_out;
 
+`ifdef CSR_FOUR_CHANNELS
+  ratnagiri_csr4 dut (
+`else
   ratnagiri_csr dut (
+`endif
     .clk_a      (clk_a),
     .clk_b      (clk_b),
     .core_rst_n (core_rst_n),
