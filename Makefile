@@ -37,8 +37,9 @@ include flow/handoff.mk
 
 all: model-check function check-floorplan handoff
 
-# Generated sources: the ROM and the bench's cases. The committed copies must equal what
-# the generators write, which generated-check holds them to.
+# Generated sources: the ROM and the bench's cases, the four-channel ones included. The
+# committed copies must equal what the generators write, which generated-check holds them to.
+# A case file that the generator writes and git does not track fails it too.
 rom:
 	$(PYTHON) model/gen_rom.py
 
@@ -47,6 +48,7 @@ cases:
 
 generated-check: rom cases
 	git diff --exit-code --stat rtl/csr_sincos_rom.sv tests/cases
+	! git ls-files --others --exclude-standard tests/cases | grep .
 
 model-check:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the testbench's case files into tests/cases/<case>/."""
+"""Write the testbench's case files into tests/cases/<case>/ and tests/cases/four_channels/<case>/."""
 
 import sys
 from dataclasses import dataclass, field
@@ -14,13 +14,23 @@ from model import csr_model, prototype  # noqa: E402
 from model.csr_model import Channel, Run  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
-NUM_CHANNELS = 3
 FRAME = 256
 FRACTION = 1 << 24
 GROUP_DELAY = (prototype.TAPS - 1) / 2.0
 
 # Leaves the testbench time for reset, setup and the 1024 coefficient writes
 RUN_START = 512 * FRAME
+
+
+@dataclass(frozen=True)
+class Build:
+    channels: int
+    folder: Path
+
+
+# The block, and the four-channel derivative with its cases in a folder of their own
+BLOCK = Build(3, CASES)
+DERIVATIVE = Build(4, CASES / "four_channels")
 
 
 @dataclass
@@ -69,8 +79,8 @@ def write_lines(path, values, digits):
             handle.write(f"{value & mask:0{digits}x}\n")
 
 
-def write_case(case):
-    folder = CASES / case.name
+def write_case(case, build):
+    folder = build.folder / case.name
     folder.mkdir(parents=True, exist_ok=True)
     params = [
         case.run_start,
@@ -90,12 +100,12 @@ def write_case(case):
     write_lines(folder / "setup.hex", [address << 32 | data for address, data in case.setup], 10)
     write_lines(folder / "expected_stream.hex", [int(last) << 32 | word for last, word in case.stream], 9)
     write_lines(folder / "expected_regs.hex", [address << 32 | data for address, data in case.reads], 10)
-    print(f"{case.name}: {len(case.stimulus)} samples, {len(case.stream)} stream words, "
+    print(f"{case.name}, {build.channels} channels: {len(case.stimulus)} samples, {len(case.stream)} stream words, "
           f"{len(case.reads)} register reads")
 
 
-def local_reads(mode):
-    config = NUM_CHANNELS | csr_model.VERSION << 8
+def local_reads(mode, channels):
+    config = channels | csr_model.VERSION << 8
     clock_status = 2 if mode else 1
     return [
         (csr_model.REG_ID, csr_model.ID_VALUE),
@@ -111,11 +121,13 @@ def to_stimulus(signal, overrange):
     return data, [int(word) for word in words]
 
 
-def run_case(name, signal, overrange, channels, stop_frame, track, out_shift,
+def run_case(build, name, signal, overrange, channels, stop_frame, track, out_shift,
              start_mode=0, switch_sample=0, ready_pattern=0):
+    if len(channels) < build.channels:
+        raise SystemExit(f"{name}: {len(channels)} channels set up, {build.channels} built")
     coefficients = prototype.design()
     samples, stimulus = to_stimulus(signal, overrange)
-    channels = channels[:NUM_CHANNELS]
+    channels = channels[:build.channels]
     run = Run(coefficients, samples, overrange, stop_frame, channels, track, out_shift)
 
     # the stop frame must not decide a flag, wherever the stop lands in it
@@ -139,7 +151,7 @@ def run_case(name, signal, overrange, channels, stop_frame, track, out_shift,
         name=name,
         coefficients=coefficients,
         setup=setup,
-        reads=local_reads(final_mode) + result.registers,
+        reads=local_reads(final_mode, build.channels) + result.registers,
         stimulus=stimulus,
         stream=result.stream,
         run_start=RUN_START,
@@ -149,7 +161,7 @@ def run_case(name, signal, overrange, channels, stop_frame, track, out_shift,
         switch_sample=switch_sample,
         ready_pattern=ready_pattern,
     )
-    write_case(case)
+    write_case(case, build)
     print(f"  largest frame sample {peak}, flags {result.flags:#x}, swaps after frames {result.swap_frames}")
     return result
 
@@ -163,7 +175,7 @@ def sounding_signal(chirp, echoes, count, noise, seed):
     return signal + generator.normal(0.0, noise, count)
 
 
-def workload():
+def workload(build):
     # Up-chirp of 1/16 bin a frame: a delay of 32 samples is one delay bin
     chirp = Chirp(start=30.2, rate=1.0 / 16.0, amplitude=900.0, phase=0.4)
     echoes = [(656.0, 0.4, 1.1), (1440.0, 0.25, 2.3)]
@@ -183,16 +195,17 @@ def workload():
         Channel(freq=chirp.tuned(offset_bins=0.08), sweep=round(0.9 * sweep), kf=3, ks=7,
                 enable=True, target=-1024),
         Channel(freq=chirp.tuned(delay=656.0), sweep=sweep, kf=5, ks=10, enable=False, target=0),
-        Channel(freq=round(38.5 * FRACTION), sweep=0, kf=2, ks=6, enable=False, target=512),
+        Channel(freq=chirp.tuned(delay=1440.0), sweep=round(1.05 * sweep), kf=4, ks=8, enable=True,
+                target=512),
     ]
-    result = run_case("workload", signal, overrange, channels, stop_frame, True, 7)
+    result = run_case(build, "workload", signal, overrange, channels, stop_frame, True, 7)
     first, second = result.swap_frames[:2]
     interval = (second - first) * FRAME
     print(f"  spectrum interval {interval} cycles")
     return result
 
 
-def mode_b():
+def mode_b(build):
     chirp = Chirp(start=72.6, rate=-1.0 / 16.0, amplitude=850.0, phase=1.7)
     echoes = [(400.0, 0.35, 0.5), (1008.0, 0.3, 1.9)]
     stop_frame = 128 + 60
@@ -204,13 +217,14 @@ def mode_b():
         Channel(freq=chirp.tuned(offset_bins=-0.05), sweep=round(1.1 * sweep), kf=3, ks=7,
                 enable=True, target=0),
         Channel(freq=chirp.tuned(delay=400.0), sweep=sweep, kf=4, ks=9, enable=False, target=0),
-        Channel(freq=round(66.25 * FRACTION), sweep=sweep // 2, kf=0, ks=0, enable=False, target=0),
+        Channel(freq=chirp.tuned(delay=1008.0), sweep=round(0.95 * sweep), kf=4, ks=8, enable=True,
+                target=-256),
     ]
-    return run_case("mode_b", signal, np.zeros(count, dtype=bool), channels, stop_frame, True, 7,
+    return run_case(build, "mode_b", signal, np.zeros(count, dtype=bool), channels, stop_frame, True, 7,
                     start_mode=1, ready_pattern=0x5EED1234)
 
 
-def switch():
+def switch(build):
     chirp = Chirp(start=110.4, rate=1.0 / 16.0, amplitude=900.0, phase=2.9)
     echoes = [(528.0, 0.4, 0.2), (2000.0, 0.2, 1.3)]
     stop_frame = 128 + 60
@@ -221,13 +235,14 @@ def switch():
         Channel(freq=chirp.tuned(), sweep=sweep, kf=4, ks=9, enable=True, target=0),
         Channel(freq=chirp.tuned(offset_bins=0.05), sweep=sweep, kf=3, ks=8, enable=True, target=256),
         Channel(freq=chirp.tuned(delay=528.0), sweep=sweep, kf=4, ks=9, enable=False, target=0),
-        Channel(freq=round(115.0 * FRACTION), sweep=0, kf=4, ks=9, enable=False, target=0),
+        Channel(freq=chirp.tuned(delay=2000.0), sweep=round(1.05 * sweep), kf=5, ks=9, enable=True,
+                target=384),
     ]
-    return run_case("switch", signal, np.zeros(count, dtype=bool), channels, stop_frame, True, 7,
+    return run_case(build, "switch", signal, np.zeros(count, dtype=bool), channels, stop_frame, True, 7,
                     switch_sample=RUN_START + 70 * FRAME + 37)
 
 
-def offbin():
+def offbin(build):
     # Tone 1.25 bins above bin 40: channel 40 must reject it, channel 41 pass it
     stop_frame = 128 + 60
     count = FRAME * (stop_frame + 1)
@@ -240,14 +255,14 @@ def offbin():
         Channel(freq=round(41.25 * FRACTION)),
         Channel(freq=42 * FRACTION),
     ]
-    return run_case("offbin", signal, np.zeros(count, dtype=bool), channels, stop_frame, False, 7)
+    return run_case(build, "offbin", signal, np.zeros(count, dtype=bool), channels, stop_frame, False, 7)
 
 
 # Coefficient indices read back after the load, in groups after a COEF_ADDR write
 COEF_READS = ((0, 8), (252, 8), (508, 8), (764, 8), (1020, 6))
 
 
-def coef():
+def coef(build):
     generator = np.random.default_rng(5005)
     values = [int(value) for value in generator.integers(-8192, 8192, 1024)]
     values[0] = 8191
@@ -260,15 +275,16 @@ def coef():
         for offset in range(length):
             reads.append((csr_model.REG_COEF_DATA, values[(start + offset) % 1024] & 0xFFFFFFFF))
     case = Case(name="coef", coefficients=values, setup=[(csr_model.REG_COEF_ADDR, 0)], reads=reads)
-    write_case(case)
+    write_case(case, build)
 
 
 def main():
-    workload()
-    mode_b()
-    switch()
-    offbin()
-    coef()
+    for build in (BLOCK, DERIVATIVE):
+        workload(build)
+        mode_b(build)
+        switch(build)
+        offbin(build)
+        coef(build)
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-// Self-checking top-level testbench of ratnagiri_csr
+// Self-checking top-level testbench of ratnagiri_csr, and of ratnagiri_csr4 with CSR_FOUR_CHANNELS
 `timescale 1ns/1ps
 
 module ratnagiri_csr_tb;
@@ -62,6 +62,13 @@ module ratnagiri_csr_tb;
 
   localparam real PI = 3.141592653589793;
 
+  // case files of the configuration under test
+`ifdef CSR_FOUR_CHANNELS
+  localparam string CASE_FOLDER = "tests/cases/four_channels/";
+`else
+  localparam string CASE_FOLDER = "tests/cases/";
+`endif
+
   // sample sources
   localparam int SOURCE_ZERO = 0;
   localparam int SOURCE_CASE = 1;
@@ -98,7 +105,11 @@ module ratnagiri_csr_tb;
   wire  [31:0] reg_rdata;
   wire  [7:0]  scan_out;
 
+`ifdef CSR_FOUR_CHANNELS
+  ratnagiri_csr4 dut (
+`else
   ratnagiri_csr dut (
+`endif
     .clk_a      (clk_a),
     .clk_b      (clk_b),
     .core_rst_n (core_rst_n),
@@ -691,7 +702,7 @@ module ratnagiri_csr_tb;
   // case files
   task automatic read_case(input string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    folder = {CASE_FOLDER, name, "/"};
     foreach (params[i])
       params[i] = 32'hFFFF_FFFF;
     $readmemh({folder, "params.hex"}, params);
