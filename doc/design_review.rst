@@ -5,9 +5,13 @@ Ratnagiri-CSR design review findings
 The plan was reviewed twice before design work, by reviewers who had no part
 in it and worked from the requirements and the plan alone. Findings R1 to R11
 come from the first review and S1 to S4 from the second. P1 to P4 were found
-afterwards, in the reports of the first whole sign-off runs. Each row gives the
-case that fails, the fix now in the specification (or the reason for none),
-and the test or run that covers it, with the result of its last run.
+afterwards, in the reports of the first whole sign-off runs. D1 to D12 come
+from the review of the four-channel derivative's plan (the specification's
+section Four-channel derivative), made the same way from the requirements and
+that section alone, before the derivative's layout. Each row gives the case
+that fails, the fix now in the specification (or the reason for none), and the
+test or run that covers it, with the result of its last run. Where that run
+has not been made yet, the row names the run that will cover it.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +239,138 @@ and the test or run that covers it, with the result of its last run.
      - sign-off's timing checks in func_a and func_b; make routed-latency
      - passed: res_clk at its pin 0.179 ns after the registers' mean at ss
        (r14)
+   * - D1
+     - The 3.3 ns trial gate keeps 0.200 ns below the 3.5 ns limit, less than
+       the block's own growth from trial to routed tree (0.212 ns from
+       clk_b). A trial at 3.29 ns passes and routes to about 3.50 ns.
+     - medium
+     - The derivative's trial gate is 3.25 ns, on the trial and the built
+       tree. The routed checks at 3.5 ns stay as the second stop.
+     - the trial tree's judge at 3.25 ns (make trial-cts with
+       DESIGN=ratnagiri_csr4), make cts-latency, make routed-latency
+     - not yet run; the derivative's first trial tree will show it
+   * - D2
+     - The tap counts broke the plan's limit of 32 sinks a tap (393 tracker
+       sinks on 12 taps, 1,165 dechirp sinks on 36), and the block's counts
+       did too.
+     - medium
+     - State the trunk script's rule. Each tree's sinks are shared among
+       round(N / 32) taps of 32 or 33, and a tap that spreads over 450 um is
+       split in two.
+     - the trunk script's report of sinks and taps for each tree, in the
+       derivative's trial tree
+     - not yet run; the derivative's first trial tree
+   * - D3
+     - The growth of the insertion delay was too low. At the plan's own
+       1.9 ps/fF a region driver's 7.5 fF costs 14 ps, not 1.5 ps, the cost
+       per millimetre did not match the stated wire, and the added taps were
+       left off the group drivers' loads.
+     - medium
+     - Charge each whole net on the latest path and each added input, with
+       the block's measured 0.17 fF/um of trunk wire. The spine halves are
+       separate nets, so the east half's driver sees only its own 94 um. The
+       estimate grows by 0.10 ns (3.22 ns trial, 3.43 ns routed, from clk_b),
+       and by 0.20 ns if a dechirp group driver carries an eighth tap, so the
+       derivative takes smaller dechirp groups from its first trial.
+     - the trial tree's judge at 3.25 ns; make routed-latency and make
+       routed-latency-layout at 3.5 ns, on the derivative
+     - not yet run; the derivative's first trial tree, then its routed
+       layout
+   * - D4
+     - The limits table left out four targets that sign-off does not
+       measure: skew within 0.6 ns with the SRAM clock pins, insertion delay
+       within 3.5 ns, the switch simulation's 6.5 ns pulse and the 45%
+       starting utilization.
+     - medium
+     - A table of those targets, each with the project's check that
+       measures it.
+     - make routed-latency, make routed-latency-layout, make switch-sim, make
+       switch-sim-routed and make check-floorplan, each with
+       DESIGN=ratnagiri_csr4
+     - not yet run; make signoff at four channels, with make switch-sim on
+       its own
+   * - D5
+     - The outline followed the derivative's synthesis and joined the limits
+       only at the first placement, though the requirements fix it at RTL
+       freeze and the derivative's RTL is frozen.
+     - medium
+     - The outline is fixed now, a core of 2,803.24 x 2,004.64 um (die
+       5,721,500 um2), set for the derivative's first floorplan and
+       placement and then added to its sign-off configuration as a die-area
+       goal. A synthesis that would move it is an architecture change,
+       reviewed again.
+     - make check-floorplan with DESIGN=ratnagiri_csr4 (core size), in CI;
+       sign-off's die-area goal
+     - not yet run; the derivative's first floorplan and placement with the
+       fixed core
+   * - D6
+     - The switch simulation was named only on the routed netlist, without
+       switches in both directions or the read-back of registers and
+       coefficients.
+     - medium
+     - State both runs as the project makes them, on the synthesized netlist
+       and on the routed one with sign-off's parasitics, each at ss, tt and ff
+       with 1,000 MODE writes alternating between clk_b and clk_a at random
+       phase, and MODE, every written register and all 1,024 coefficients
+       read back.
+     - make switch-sim and make switch-sim-routed, with
+       DESIGN=ratnagiri_csr4
+     - not yet run at four channels
+   * - D7
+     - The limits said signals up to met4 and supply on met5, while the grid
+       has met4 straps too.
+     - medium
+     - Signals on met1 to met4, supply on met4 and met5.
+     - make check-floorplan with DESIGN=ratnagiri_csr4 (routing layers), in
+       CI; sign-off's routing check
+     - not yet run at four channels
+   * - D8
+     - The block's 8.8 mV was said to come from the same formula, which at
+       the measured 63 mA gives 10.5 mV. 8.8 mV belongs to the planned 53 mA,
+       and the block's south straps then drop 27.7 mV, not 23 mV.
+     - low
+     - Give the block's 10.5 mV beside the 10.6 mV measured, and 27.7 mV for
+       its south straps. The derivative's 12.5 and 34 mV stand.
+     - sign-off's static IR check in make signoff with
+       DESIGN=ratnagiri_csr4
+     - not yet run at four channels
+   * - D9
+     - The register port's window was said to lie above the middle band, but
+       its centre (x 1,411.74) is 18.4 um west of it, over pfb_east.
+     - low
+     - Correct the sentence. The window stays centred on the edge, as in the
+       block, and covers the whole middle band and most of pfb_east.
+     - the derivative's pin order, written from its own layout (make
+       pin-order with DESIGN=ratnagiri_csr4)
+     - not yet run at four channels
+   * - D10
+     - About 51,700 placed cells was said to follow from the block's 6,799
+       added cells, but 43,594 + 6,799 = 50,393.
+     - low
+     - Say that it is scaled by the block's ratio of placed to synthesized
+       cells (43,432 / 36,633 = 1.186).
+     - sign-off's cell count on the derivative's placement
+     - not yet run at four channels
+   * - D11
+     - The longest hold of res_ready (31,961 cycles) could not be
+       recomputed, since 32,768 - 811 = 31,957, the cut rule and the span of
+       a late stream were not stated, and no hold at the limit and one cycle
+       past it was simulated.
+     - low
+     - None for the figure, which is dropped. The section gives the 811
+       cycles that the stream needs with res_ready high and points to the
+       interface document's rule for a cut (section Overrun).
+     - bench run backpressure at four channels (sign-off's bench check, make
+       function with DESIGN=ratnagiri_csr4), in CI
+     - no limit is claimed; the backpressure run is not yet recorded at four
+       channels
+   * - D12
+     - "Without the define its RTL text is unchanged" is not true, because
+       preprocessor lines were added to the top module.
+     - low
+     - Say that the preprocessed design is unchanged, and show the
+       three-channel build unchanged by the checksums of its synthesized
+       netlist, DEF and GDS against the 1.0.1 release run.
+     - checksums of the three-channel netlist, DEF and GDS against those of
+       the 1.0.1 release run
+     - not yet run; the 1.0.1 release run

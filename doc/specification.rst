@@ -82,8 +82,9 @@ The parameter ``NUM_CHANNELS`` sets the number of rotators, the tracker's
 channel state and the dechirp buffers together. The requirements plan four
 channels and accept three to four. The top's default is 3, because three
 channels come nearest the planned 40,000 placed cells, as the section Cell
-count shows. The design still builds with four, and every figure in these
-documents is for three channels unless it says otherwise.
+count shows. The design still builds with four, as the derivative described in
+the section Four-channel derivative, and every other figure in these documents
+is for three channels unless it says otherwise.
 
 
 Sample numbering and runs
@@ -1100,8 +1101,908 @@ out. Cell area counts every flop at the size of its scan twin.
 Placement and repair add about 10,900 cells to the three-channel netlist and
 12,100 to the four-channel one. Three channels come nearest 40,000, so the
 top's default is 3. The difference is one rotator, the tracker's state for
-one channel and one dechirp buffer. With four channels the same rules give a
-core of 2,803.2 x 2,004.6 um.
+one channel and one dechirp buffer. The four-channel row is that of the first
+placement (r01), with the flow of that time. The four-channel build is given
+in the section Four-channel derivative.
+
+
+Four-channel derivative
+=======================
+
+The derivative ``ratnagiri_csr4`` is the block's frozen RTL with
+``NUM_CHANNELS`` = 4, which the define ``CSR_FOUR_CHANNELS`` selects. The
+define also renames the top module, so that the derivative's netlist, LEF,
+Liberty and GDS cannot be taken for the block's. The requirements plan four
+channels and ten SRAMs, and this is that size. It is built, closed and handed
+off as a second configuration with an outline of its own.
+
+The three-channel block stays as released. The define adds only preprocessor
+lines to the top module, so without it the preprocessed design is the
+block's, and the block's settings (with its frozen outline), limits, bench
+cases and pin order are not touched. The three-channel build is shown to be
+unchanged by the checksums of its synthesized netlist, DEF and GDS, which must
+equal those of the 1.0.1 release run.
+
+Figures for the block are from the release (r11 and r12) unless a record is
+named. Figures for the derivative come from one synthesis at four channels,
+from the floorplan rules applied to it by hand, and from a simulation of the
+dechirp unit's RTL. The four-channel runs on record (r01 and r02) used the
+flow of their time, so every clock, power and IR figure below is an estimate
+until the derivative's own runs replace it.
+
+What the fourth channel adds
+----------------------------
+
+``NUM_CHANNELS`` sets the rotators, the tracker's channel state and the dechirp
+buffers together. Apart from CONFIG's channel field and the read-data OR over
+the rotators, nothing else in the RTL depends on it, so the result stream and
+the register port's own logic are the same. The dechirp unit's channel
+index is two bits wide, so four is the largest count that the RTL supports.
+
+.. list-table:: Registers by unit, from synthesis
+   :header-rows: 1
+   :widths: 34 40 13 13
+
+   * - Unit
+     - What four channels add
+     - Block
+     - Derivative
+   * - Channel rotators
+     - ``g_rot[3].u_rot``, with its NCO and register block
+     - 2,091
+     - 2,787
+   * - Filter bank
+     - a fourth copy register of the 18-bit branch output
+     - 1,364
+     - 1,382
+   * - Tracker
+     - channel 3's kept frame sample, step pulse and correction pulse
+     - 359
+     - 393
+   * - Dechirp transform unit
+     - ``g_buf[3].u_buf`` (the tenth SRAM) with its port 0 and port 1
+       registers and capture register
+     - 1,291
+     - 1,373
+   * - Register port, clock control, result stream
+     - nothing
+     - 307
+     - 307
+   * - Total
+     -
+     - 5,412
+     - 6,242
+
+The counts are synthesis's own. The fourth rotator adds 696 registers, about
+one rotator's share of the block's 2,091. The tracker adds 34 for channel 3
+(its 32-bit kept frame sample and its step and correction pulses). The dechirp
+unit adds 82 for the tenth SRAM, which are 41 bits of select, address and data
+registers on port 0, 9 bits of select and address registers on port 1, and the
+32-bit capture register. Port 0's registers run on the ungated fill path and
+the others behind the dechirp gate, which gives the sink counts of the
+section Clock plan.
+
+The frame samples are ready 46 cycles after a frame's last sample, and the
+tracker then serves the channels in turn, 24 cycles each (section Tracker),
+so at four channels it is busy from cycle 47 to cycle 142. Channel 3 reads its
+TRK_CFG and TRK_TARGET in cycle 142, and its correction is added to FREQ and
+SWEEP at the end of cycle 143. That is 113 cycles inside the 256-cycle limit,
+and 120 cycles before branch 255 of the next frame enters the rotator, so a
+correction still never meets the ramp.
+
+Synthesis' own estimate of the layout meets the 13.333 ns period with 0.14 ns
+to spare (0.11 ns in the block). Its latest path now runs in the tracker,
+from the channel counter through the choice of the kept sample among four
+channels into the multiplier, where the block's ran through a rotator's mix
+multiplier. The first placement at four channels (r01, with the RTL and flow of
+that time) met setup by +0.882 ns in func_a.
+
+The budgets in the sections SRAM read path and NCO additions carry over
+unchanged, because neither path depends on the channel count. Every SRAM's
+read data is still captured beside its dout pins under the same 0.6 ns skew
+limit, and each rotator's one-cycle additions are the block's.
+
+Registers
+---------
+
+CONFIG reads 0x0000_0104. Its channel field is bits 3:0 (interface document,
+section Register map), which holds the 4, and the version is 0x01. Channel 3's
+registers sit at 0x10 + 8 x 3, with the same fields and reset values as those
+of the other channels. In the block these addresses read as 0 and ignore
+writes. In the derivative 0x2F and every address from 0x30 up still do.
+
+.. list-table:: Channel 3 registers
+   :header-rows: 1
+   :widths: 14 20 12 54
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x28
+     - FREQ
+     - RW
+     - [31:24] bin, [23:0] fraction of a bin
+   * - 0x29
+     - SWEEP
+     - RW
+     - sweep rate in 2^-24 bin a frame
+   * - 0x2A
+     - TRK_CFG
+     - RW
+     - [4:0] K_F, [12:8] K_S, [16] EN
+   * - 0x2B
+     - TRK_TARGET
+     - RW
+     - [15:0] target phase step
+   * - 0x2C
+     - TRK_STEP
+     - RO
+     - last measured phase step, sign-extended
+   * - 0x2D
+     - FPHASE
+     - RO
+     - [23:0] frame phase
+   * - 0x2E
+     - SAMPLE
+     - RO
+     - [31:16] I, [15:0] Q of the last frame sample
+
+Result stream
+-------------
+
+The butterfly engine transforms channels 0 to 3 in turn after each swap, and
+the packets follow in the same order. Channel 3's header carries c = 3 in bits
+17:16. A spectrum is 4 x 133 = 532 words. The transforms take 28 stages of
+139 cycles (section Transform) and 144 cycles of fill pauses, 4,036 cycles
+(3,030 in the block). With res_ready high the first header is on the port
+4,040 cycles after the swap, each packet takes 203 cycles, and the last word of
+channel 3 is taken 4,851 cycles after the swap. These counts come from a
+simulation of the dechirp unit and the result stream at four channels, which
+gives the block's 3,034 and 3,642 cycles at three.
+
+Every channel's packet therefore ends within its spectrum interval, at 14.8%
+of the 32,768 cycles, which leaves the receiver 27,917 cycles of slack for
+backpressure before the next swap. The transforms run while res_ready is low,
+and taking the spectrum needs about 811 cycles with res_ready high from the
+first header. Whatever has not been taken when the next swap comes is cut by
+the rule of the interface document (section Overrun). Up to three words that
+have already left the transform unit are still sent, an abort word closes a
+cut packet, and the rest of the spectrum is dropped. We give no exact limit on
+how long res_ready may be held low, because no simulation has held it to a
+limit and one cycle past it. The bench's backpressure run covers the
+handshake at four channels.
+
+In the section Pipeline latencies, the four-channel events are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 14
+
+   * - Event (cycle 0 holds the frame's last sample)
+     - Cycle
+   * - Tracker busy
+     - 47 to 142
+   * - Last correction (channel 3), limit 256
+     - end of 143
+   * - After a swap: transforms of four channels
+     - 48 to 4,083
+   * - After a swap: header of channel 0 on the result port
+     - 4,086
+   * - After a swap: last word of channel 3 taken, res_ready high
+     - 4,897
+
+Testbench cases
+---------------
+
+The bench reads the channel count from CONFIG and loops over it in the regs,
+reset and tracking runs, so those need no new files. The case files do depend
+on it, because they hold every expected stream word and register read. With
+``NUM_CHANNELS`` = 4 the model must write the cases workload, mode_b, switch
+and offbin, whose channel lists already hold a fourth channel (38.5, 66.25,
+115.0 and 42 bins). Each then expects four packets a spectrum, the reads of
+channel 3's registers and CONFIG = 0x0000_0104. The backpressure run uses the
+workload case. The coef case reads only coefficients and is the same at both
+counts. The four-channel set is written beside the block's, in a folder of its
+own under ``tests/cases/``, so that the block's files stay as they are. The
+bench instantiates the top by name, so under the define it must instantiate
+``ratnagiri_csr4``. The workload run gives the spectrum interval, which must
+read 32,768 cycles as in the block.
+
+Outline and utilization
+-----------------------
+
+The outline is sized as the floorplan script sizes it, from 45% utilization
+over the core less the keep-out, with taps counted at 1.7% of the rows outside
+the SRAMs. Every flop counts at the size of its scan twin, because the swap
+to scan flops comes after the floorplan.
+
+Synthesis at four channels gives 43,594 standard cells (6,242 registers) and
+the ten SRAMs. The cells take 415,821 um2 as mapped and 454,898 um2 as scan
+twins. The ten SRAMs take 10 x 479.78 x 397.5 = 1,907,125 um2. The die margin
+of 10 um, rounded up to whole sites and rows, is 10.12 um at the sides and
+10.88 um at the top and bottom, so the keep-out covers
+K = (500 - 10.12) x (500 - 10.88) = 239,610 um2 of the core. With C the core
+area, the script solves 0.45 (C - K) = cells + SRAMs + 0.017 (C - K - SRAMs):
+
+.. math::
+
+   C - K = \frac{454{,}898 + 0.983 \times 1{,}907{,}125}{0.45 - 0.017}
+         = 5{,}380{,}143\ \mathrm{um^2}, \qquad C = 5{,}619{,}753\ \mathrm{um^2}
+
+At 1.4:1 the height is the square root of C / 1.4, 2,003.5 um, which rounds
+to 737 rows of 2.72 um. The width is C over that height, 2,803.4 um, which
+rounds to 6,094 sites of 0.46 um. The filter-bank columns need 1,923.02 um of
+core height (500 - 10.88 + 3 x 397.5 + 2 x 60 + 2 x 40 + 6 x 6.9), and the
+core is 81.6 um taller than that. The block's core had to be raised to the
+columns' height, at an aspect ratio of 1.36, but the derivative keeps its
+1.4:1 rectangle.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Block (frozen)
+     - Derivative
+   * - Cell area (scan twins)
+     - 385,934 um2
+     - 454,898 um2
+   * - SRAMs
+     - 9, 1,716,413 um2
+     - 10, 1,907,125 um2
+   * - Core
+     - 2,615.56 x 1,923.04 um
+     - 2,803.24 x 2,004.64 um
+   * - Aspect ratio
+     - 1.36
+     - 1.40
+   * - Die
+     - 2,635.80 x 1,944.80 um
+     - 2,823.48 x 2,026.40 um
+   * - Die area
+     - 5,126,104 um2
+     - 5,721,500 um2
+   * - Utilization, core less keep-out (whole core)
+     - 45.0% at freeze
+     - 45.0% (43.1%)
+
+The requirements fix the outline at RTL freeze. The derivative's RTL is the
+block's frozen RTL with the define, so the outline above is fixed now, a core
+of 2,803.24 x 2,004.64 um in a die of 2,823.48 x 2,026.40 um (5,721,500 um2).
+The derivative's layout settings take the design name ``ratnagiri_csr4`` and
+this core size (``CORE_SIZE``) for its first floorplan and placement and for
+every run after them. Once those two stages are built with it, the die area
+joins the derivative's sign-off configuration as a die-area goal, as the
+block's did at freeze. A later synthesis that would move the outline is an
+architecture change, and it is reviewed again. The floorplan and scan check
+runs with four channels, so that it expects ten SRAMs, and it holds the placed
+core to the fixed size.
+
+Macro placement
+---------------
+
+The slot rules of the floorplan script are unchanged. The filter-bank columns
+keep their x positions (the west band and the multiply-accumulate channel are
+measured from the west edge) and are centred again in the taller height above
+the keep-out. The dechirp columns are measured from the east edge, so they
+move east by 187.68 um with it. Row 0 of the dechirp columns has its bottom
+40 um above the core's south edge and row 1 its top 40 um below the north
+edge, each snapped to the row grid (top edges at 0.8 um plus a multiple of
+6.9 um, up for row 0 and for the filter bank, down for row 1). Positions are
+the lower-left corners in die coordinates.
+
+.. list-table:: SRAM slots
+   :header-rows: 1
+   :widths: 28 16 6 8 21 21
+
+   * - Instance
+     - Column
+     - Row
+     - Orient
+     - Lower left (um)
+     - Top edge (um)
+   * - ``u_pfb.u_hist[0]``
+     - pfb_west
+     - 0
+     - N
+     - 150.42, 603.80
+     - 1,001.3 (145)
+   * - ``u_pfb.u_proto[0]``
+     - pfb_west
+     - 1
+     - N
+     - 150.42, 1,066.10
+     - 1,463.6 (212)
+   * - ``u_pfb.u_hist[1]``
+     - pfb_west
+     - 2
+     - N
+     - 150.42, 1,528.40
+     - 1,925.9 (279)
+   * - ``u_pfb.u_hist[2]``
+     - pfb_east
+     - 0
+     - FN
+     - 950.36, 603.80
+     - 1,001.3 (145)
+   * - ``u_pfb.u_proto[1]``
+     - pfb_east
+     - 1
+     - FN
+     - 950.36, 1,066.10
+     - 1,463.6 (212)
+   * - ``u_pfb.u_hist[3]``
+     - pfb_east
+     - 2
+     - FN
+     - 950.36, 1,528.40
+     - 1,925.9 (279)
+   * - ``u_dechirp.g_buf[0].u_buf``
+     - dechirp_west
+     - 0
+     - FS
+     - 1,753.52, 51.80
+     - 449.3 (65)
+   * - ``u_dechirp.g_buf[1].u_buf``
+     - dechirp_east
+     - 0
+     - S
+     - 2,293.56, 51.80
+     - 449.3 (65)
+   * - ``u_dechirp.g_buf[2].u_buf``
+     - dechirp_west
+     - 1
+     - N
+     - 1,753.52, 1,576.70
+     - 1,974.2 (286)
+   * - ``u_dechirp.g_buf[3].u_buf``
+     - dechirp_east
+     - 1
+     - FN
+     - 2,293.56, 1,576.70
+     - 1,974.2 (286)
+
+The number in brackets is the multiple of 6.9 um. The x positions follow from
+the core's west edge at 10.12 um and east edge at 2,813.36 um. pfb_west is
+10.12 + 140 snapped up to a site, pfb_east is 479.78 + 320 further, snapped
+up. dechirp_east is 2,813.36 - 40 - 479.78 snapped down, and dechirp_west is
+60 + 479.78 west of it, snapped down. The filter-bank stack of 1,312.5 um is
+centred between 540 um (the keep-out's top plus the halo) and 1,975.52 um
+(the core's top less the halo) before snapping.
+
+Channel 3's buffer takes the north-east slot above channel 1's, as channel 2's
+sits above channel 0's. Port 0 of every dechirp SRAM, with clk0, faces the
+butterfly engine between the rows, and port 1, with clk1 and its read data,
+faces the south or north edge of the core.
+
+.. list-table:: Clearances and channels (um)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Space
+     - Block
+     - Derivative
+   * - West band, core edge to pfb_west
+     - 140.30
+     - 140.30
+   * - Multiply-accumulate channel, between the filter-bank columns
+     - 320.16
+     - 320.16
+   * - Middle band, pfb_east to dechirp_west (rotators and tracker)
+     - 135.70
+     - 323.38
+   * - Between the dechirp columns
+     - 60.26
+     - 60.26
+   * - dechirp_east to the east core edge
+     - 40.02
+     - 40.02
+   * - Between filter-bank rows
+     - 64.80
+     - 64.80
+   * - Lowest filter-bank SRAM above the keep-out
+     - 62.40
+     - 103.80
+   * - Highest filter-bank SRAM to the north core edge
+     - 49.42
+     - 89.62
+   * - Dechirp row 0 to the south core edge
+     - 40.92
+     - 40.92
+   * - Dechirp row 1 to the north core edge
+     - 42.52
+     - 41.32
+   * - Between the dechirp rows (butterfly engine, stream)
+     - 1,044.60
+     - 1,127.40
+
+Every SRAM keeps its 40 um halo and at least 60 um to the next macro. The
+middle band widens from 136 to 323 um and takes the fourth rotator, so the
+branch output's fan-out to the rotators stays in one band beside the filter
+bank's output registers. The soft blockages on the halos, with the gaps
+beside each edge's pins, are made by the same script as in the block.
+
+Pin placement
+-------------
+
+The edges are as in the block. The pins placed from the keep-out or from the
+west end of the north edge keep their positions, and those centred on an edge
+move with the larger die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 25 25
+
+   * - Pins
+     - Edge
+     - Block (um)
+     - Derivative (um)
+   * - clk_a, clk_b (met3)
+     - west
+     - y 512.38, 519.18
+     - y 512.38, 519.18
+   * - core_rst_n, adc_data, adc_ovr
+     - west
+     - y 560 to 860
+     - y 560 to 860
+   * - res_data, res_valid, res_last, res_ready, res_clk
+     - east
+     - y 722.4 to 1,222.4
+     - y 763.2 to 1,263.2
+   * - Register port (reg_clk to reg_rdata)
+     - north
+     - x 917.9 to 1,717.9
+     - x 1,011.74 to 1,811.74
+   * - scan_clk (met2)
+     - north
+     - x 30.13
+     - x 30.13
+   * - test_mode, scan_en, scan_in, scan_out
+     - north
+     - x 40.13 to 330.13
+     - x 40.13 to 330.13
+   * - VPWR, VGND (met5 strap ends)
+     - west, east
+     - west above the keep-out, east
+     - west above the keep-out, east
+
+The result stream's window stays between the dechirp rows (449.3 to
+1,576.7 um), next to the stream logic at the east edge. The register port's
+window is centred on the north edge (x 1,411.74), as in the block. Its centre
+lies over pfb_east, 18.4 um west of the middle band (1,430.14 to 1,753.52 um),
+and its 800 um cover the whole middle band, where the rotators' registers are,
+and most of pfb_east, which holds ``u_pfb.u_proto[1]``. scan_clk's route from
+the north edge to the mux grows by the 81.6 um of extra height (it is about
+1,400 um in the block), which only shift sees.
+
+The port budgets do not change. As in the block (section Port budgets), the
+ADC and register port delays count from the clock's mean arrival at the port
+registers, and the result stream's from res_clk at its pin, so the longer tree
+does not enter them. The derivative gets its own pin order, made from its own
+layout.
+
+Clock plan
+----------
+
+This is the main risk. The block's tree meets 3.5 ns of insertion delay with
+0.172 ns to spare (3.328 ns from clk_b) and the 6.5 ns minimum pulse with
+0.089 ns (6.589 ns), and the derivative's outline moves the farthest sinks
+further from the mux. The mux stays beside the keep-out, and the north-east
+corner of the core moves from about 4.0 to about 4.3 mm away from it in
+Manhattan distance (269 um further). The tree must also reach 20 SRAM clock
+pins instead of 18.
+
+The trunk is built by the same script. A clkinv_16 at the mux's NAND drives
+the feed to the middle of an east-west spine at the taps' median height. There
+two clkinv_16 on the feed's end each drive one half of the spine, and each
+half is a net of its own. Seven spine drivers (clkbuf_16) stand on the spine,
+one for each region of ungated taps, and each drives the wire to its region's
+centre, where its region drivers (clkbuf_16) stand. The tracker's and dechirp
+unit's clock gates take the place of spine drivers. Each stands at the centre
+of its own taps on a stub of the spine, with its region drivers beside it.
+Every region driver drives the wire to a group driver (clkinv_16) at the
+centre of its group, and the group driver drives the group's taps (clkinv_16),
+which drive the sinks. Every sink sees the same six stages after the NAND.
+
+The script forms the taps and groups as follows. The sinks of each tree (the
+ungated one and the one behind each gate) are shared among round(N / 32) taps
+of nearly equal count (``TAP_SINKS``, ``GATED_TAP_SINKS``), so a tap carries
+32 or 33 sinks before any split, and 32 is a target rather than a limit. Every
+tap whose sinks spread over more than 450 um (``TAP_SPREAD``, width plus
+height) is then split in two until none does. The ungated taps are shared
+among seven regions (``TRUNK_REGIONS``). A spine driver with T taps gets
+round(T / 5) region drivers (``TAPS_PER_DRIVER``), a gate round(T / 7)
+(``GATED_TAPS_PER_DRIVER``), and the taps are shared nearly equally among
+their groups. In the block, 359 tracker sinks gave 11 taps and 1,124 dechirp
+sinks gave 35, with no split, and 3,849 ungated sinks gave 120 taps before the
+splits and 162 after. At four channels the tracker's 393 sinks give 12 taps
+and the dechirp unit's 1,165 give 36 before any split. The 4,606 ungated sinks
+give 144 taps before the splits, and about 194 after if the splits grow in the
+block's proportion. The figures for the derivative below are scaled in this
+way from the block's own tree (the trunk script's report on the released
+layout) and from the register counts above, at the block's settings.
+
+.. list-table:: Trunk
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Block
+     - Derivative at the block's settings (estimate)
+   * - Feed, root to the spine's middle
+     - 1,658 um
+     - about 1,790 um
+   * - Spine
+     - y 940, x 431 to 2,109 (1,678 um)
+     - y about 980, x 431 to about 2,297 (1,866 um)
+   * - Sinks on the ungated tree
+     - 3,849
+     - 4,606
+   * - Sinks behind the tracker's gate
+     - 359
+     - 393
+   * - Sinks behind the dechirp gate
+     - 1,124
+     - 1,165
+   * - SRAM clock pins (all on the ungated tree)
+     - 18
+     - 20
+   * - Taps (ungated, tracker, dechirp)
+     - 208 (162, 11, 35)
+     - about 242 (194, 12, 36)
+   * - Region drivers (ungated, tracker, dechirp)
+     - 42 (35, 2, 5)
+     - about 47 (40, 2, 5)
+   * - Most taps on one group driver (ungated, tracker, dechirp)
+     - 5, 6, 7
+     - 6, 6, 8
+   * - Stages after the NAND
+     - 6
+     - 6
+
+The spine's east end is the east-most centre of a region or gate, so it moves
+east with the dechirp columns (187.68 um), and the spine's middle and the feed
+move half as far. Each half of the spine grows by 94 um. The spine rises with
+the centred filter-bank columns by about half of the extra height. With about
+28 ungated taps a region instead of 23 or 24, five of the seven spine drivers
+get a sixth region driver, and the two regions of 27 taps have groups of six.
+
+Insertion delay estimate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's latest sinks on the routed tree are behind the dechirp gate (r09),
+so we estimate how much later that path arrives in the derivative. Every net
+on it costs its driver in proportion to the capacitance that the net gains,
+wire and inputs together. We take 1.9 ps per fF for every clkbuf_16 and
+clkinv_16, from the two figures in the section Clock distribution (a clkbuf_16
+takes 0.26 ns driving 40 fF and 0.42 ns driving 125 fF). The kit's tables give
+0.7 to 1.0 ps per fF for a clkbuf_16 and about 0.7 ps per fF for a clkinv_16
+at 0.1 ns of input slew, so the figures below lean high. Sign-off's extraction
+of the block's routed trunk gives 0.16 to 0.18 fF per um at double width
+(269 fF on the feed's 1,725 um of wire, and 166 and 205 fF on the spine
+halves' 944 and 1,207 um). We take 0.17 fF per um, so 100 um added to a net
+costs its driver about 0.03 ns. A tap's input is 38.3 fF and a clkbuf_16's
+7.5 fF, both from the kit's ss tables.
+
+.. list-table:: Growth of the latest path, dechirp gate, block's settings
+   :header-rows: 1
+   :widths: 26 18 34 11 11
+
+   * - Net
+     - Driver
+     - Change
+     - Load
+     - Delay
+   * - Feed, root to the spine's middle
+     - clkinv_16
+     - 134 um longer (40 um of rise, 94 um east)
+     - +23 fF
+     - 0.043 ns
+   * - East half of the spine
+     - clkinv_16
+     - 94 um longer
+     - +16 fF
+     - 0.030 ns
+   * - Gate to its region drivers
+     - sdlclkp_4
+     - none, five region drivers as in the block
+     - 0
+     - 0
+   * - Region wire to a group driver
+     - clkbuf_16
+     - about 43 um longer, since the dechirp rows stand 83 um further apart
+     - +7 fF
+     - 0.014 ns
+   * - Group driver to its taps
+     - clkinv_16
+     - none at seven taps, one tap more in the group of eight
+     - 0 or +50 fF
+     - 0 or 0.095 ns
+   * - Tap to its sinks
+     - clkinv_16
+     - none, 32 or 33 sinks as in the block
+     - 0
+     - 0
+   * - Total, with 5 ps for the wires' own delay and the 5% late derate
+     -
+     -
+     -
+     - 0.10 or 0.20 ns
+
+An eighth tap adds its input and about 12 fF of wire, since the block's
+dechirp groups hold 61 to 97 fF of wire for seven taps. At the block's
+``GATED_TAPS_PER_DRIVER`` of 7, the dechirp unit's 36 taps form groups of 7,
+7, 7, 7 and 8, so one group driver carries that eighth tap. We therefore take
+smaller groups behind the dechirp gate from the derivative's first trial, so
+that no group driver there carries more than the block's seven taps. At 6 the
+36 taps form six groups of six, and the gate's sixth region driver adds
+7.5 fF to its output, about 0.03 ns at the gate's 4.4 ps per fF, against
+about 0.1 ns that a group driver saves for each tap less. Each further region
+driver on the gate costs as much again and widens its rise/fall difference.
+The ungated tree has the same effect, with groups of six in two regions
+(0.10 ns on their taps) and a sixth region driver on five spine drivers
+(0.014 ns), but its taps were not the latest in the block (r09).
+
+.. list-table:: Insertion delay at ss, 5% late derate
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Block
+     - Derivative (estimate)
+   * - Trial tree at the floorplan, from clk_a / clk_b
+     - 3.078 / 3.116 ns (r04), limit 3.3 ns
+     - 3.18 / 3.22 ns, limit 3.25 ns
+   * - Routed tree, from clk_a / clk_b
+     - 3.276 / 3.328 ns (r11), limit 3.5 ns
+     - 3.38 / 3.43 ns, limit 3.5 ns
+
+The derivative's figures assume that no dechirp group driver carries more
+than seven taps. With an eighth tap on the latest path both would read
+0.10 ns more, 3.32 and 3.53 ns from clk_b, over both limits.
+
+The block's routed tree read 0.212 ns more than its trial from clk_b (3.328
+against 3.116 ns) and 0.198 ns more from clk_a. A 3.3 ns trial gate keeps only
+0.200 ns below the 3.5 ns limit, so a trial at 3.29 ns could pass and route to
+about 3.50 ns. The derivative's trial gate is therefore 3.25 ns, which keeps
+the block's 0.212 ns and a margin. The block's trial (r04) predates the tap
+split and the clkbuf_16 spine drivers, so its growth to the routed tree is the
+best figure we have, not the current trunk's own. At 3.22 ns from clk_b the
+estimated trial is 0.03 ns under its gate, which is inside the estimate's
+error, so the trial decides.
+
+The trial tree is built and measured on the derivative's floorplan before
+placement goes on, at ss with the 5% late derate, from both pins to every
+core_clk sink with the mux and the SRAM clock pins included. Its judge
+(``make trial-cts``) and the check of the built tree (``make cts-latency``)
+take the derivative's budget of 3.25 ns (``CLOCK_LATENCY_BUDGET``), and the
+routed checks at 3.5 ns (``make routed-latency`` and
+``make routed-latency-layout``) stay as the second stop. If the trial reads
+over 3.25 ns from either pin, the flow stops there, the run record keeps the
+reading, and the trunk or floorplan is changed before routing. Since 100 um
+of path costs about 0.03 ns, a miss of more than about 0.05 ns comes from a
+stage's load rather than from wire, and we read the latest path stage by stage
+against the block's. The changes are tried in this order, each as a setting of
+the derivative alone, so that the block's build does not move:
+
+1. Smaller groups (``TAPS_PER_DRIVER``, ``GATED_TAPS_PER_DRIVER``) wherever a
+   group driver carries more taps than in the block.
+2. An eighth spine region (``TRUNK_REGIONS``), if a spine driver drives more
+   region drivers than the block's five.
+3. For a miss from wire, the far sinks pulled in by lowering the north dechirp
+   row toward the spine, which gains about 0.03 ns per 100 um. The floorplan
+   script has no setting for that row's height yet, so this needs one. The
+   aspect ratio is not a remedy, since even a square core of the same area
+   would bring the far corner only about 70 um nearer.
+
+Skew and pulse width
+~~~~~~~~~~~~~~~~~~~~
+
+Skew must stay within 0.6 ns, and we aim at 0.5 ns, over every core_clk sink
+with the SRAM clock pins included, in func_a and func_b at ss and ff, with
+sign-off's extraction and with the layout tool's own. Every sink hangs on the
+one tree after the NAND, so the skew is the same in both modes. The two ECO
+rounds on the routed layout put a clkbuf_16 ahead of every tap that is more
+than 0.35 ns before the latest one. The buffer adds about 0.3 ns, less than
+the 0.35 ns window, so a tap that takes one still arrives before the latest,
+and the latest taps themselves are left alone, so the insertion delay does not
+grow. In the block the sinks of one tap spread by 0.02 ns at most and the two
+extractions differed by 0.05 ns (r09). The derivative's skew at ss is
+therefore expected under 0.35 + 0.02 + 0.05 = 0.42 ns with either extraction
+(the block read 0.358 and 0.405 ns, and 0.142 ns at ff). This needs every tap
+to start within 0.35 + 2 x 0.3 = 0.95 ns of the latest, because each round
+adds at most one buffer. The block's taps spread over 0.6 ns before the rounds
+(r09). About 195 taps are expected to take a buffer, against 167 in the block.
+
+The shortest core_clk pulse is mode A's half period less the difference
+between falling and rising delay to the sink, 6.667 - 0.078 = 6.589 ns in the
+block, at an SRAM clock pin at ss. The plan keeps that difference within its
+0.1 ns budget on the trial and the routed tree, which holds the pulse at
+6.567 ns or more from a source with an even duty cycle. As in the block
+(section Pulse width), the remaining 0.067 ns is left for the source's own
+duty cycle. The longer spine halves give their drivers slower edges, which is
+where the difference can grow, and the trial tree's report of fall less rise
+is read against 0.1 ns with the insertion delay.
+
+The clock switch simulation runs as in the block, on two netlists.
+``make switch-sim`` takes the synthesized netlist with the kit's cell delays,
+and ``make switch-sim-routed`` the routed netlist with sign-off's parasitics,
+each at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The testbench loads all
+1,024 coefficients and the writable registers of every channel, channel 3's
+included. It then writes MODE 1,000 times, alternating between clk_b and
+clk_a, each write after a random wait of up to 1.2 us with the clocks at
+random offsets, so that the switches in both directions meet every phase. One
+switch gets a 50 ns core reset. After the last switch MODE, every written core
+register and all 1,024 coefficients must read back unchanged. A high or low
+pulse under 6.5 ns at core_clk, res_clk or any of the 20 SRAM clock pins fails
+the run.
+
+Power and IR
+------------
+
+The block measured 112.9 mW in the workload at typical (r11). Of that,
+sign-off's power report books 80.0 mW to the nine SRAMs and 11.7 mW to the
+clock network (integration notes, section Power and IR drop). A tenth SRAM at
+the same share adds 8.9 mW, and the other 32.9 mW scaled by the cell area
+(454,898 / 385,934 = 1.18) become 38.8 mW, about 128 mW in all. Counting the
+SRAMs at 6 mW each instead (54 mW, which leaves 58.9 mW for the cells) gives
+60 + 69 = 129 mW. We take 130 mW, which is 72 mA at 1.80 V. IR drop is judged
+at the typical corner, at 1.80 V, as in the block (section Power and IR drop),
+so the limit of 3% on each of VPWR and VGND is 54 mV. Taken at ss's 1.60 V it
+would be 48 mV, which the figures below also meet.
+
+The grid keeps the block's straps (met4 1.6 um at 54.28 um, met5 1.6 um at
+54.4 um) and is fed only at the west and east ends of the met5 straps. The
+met4 pitch is set by the 60 um row pieces between the dechirp columns, which
+do not change. We count one met5 strap of each net in every whole pitch of the
+core height, N = 36 over 2,004.64 um (35 over the block's 1,923.04 um). With
+the formula of the section Power and IR drop,
+
+.. math::
+
+   V = \frac{I}{N} \cdot \frac{R_s L}{8 w}
+     = \frac{0.072}{36} \cdot \frac{0.0285 \times 2803}{8 \times 1.6}
+     = 12.5\ \mathrm{mV}
+
+which is 0.69%. The same formula with the block's measured 63 mA gives
+10.5 mV, against the 10.6 mV (0.59%) that sign-off measured, so it describes
+this grid well. The section Power and IR drop gives about 9 mV because it uses
+the planned 53 mA. About nine straps of each net lie below the keep-out's top
+edge and are fed from the east only, over 2,313 um. A strap fed at one end
+drops I R / 2 at its far end, which for the same load per micrometre is
+4 x (2,313 / 2,803)^2 = 2.72 times the drop of a strap fed at both ends, about
+34 mV. The block's south straps give 27.7 mV by the same rule
+(4 x (2,126 / 2,616)^2 x 10.5 mV). That is the drop those straps would see
+without met4 tying them to the straps above, and it is still under 54 mV. The
+block's 3% is its own share, and the chip top's drop to the strap ends adds to
+it, as the integration notes state for the block.
+
+.. list-table:: IR budget
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Block
+     - Derivative (estimate)
+   * - Power at typical, workload
+     - 112.9 mW measured
+     - 130 mW
+   * - Current at 1.80 V
+     - 63 mA
+     - 72 mA
+   * - met5 straps of each net, strap length
+     - 35, 2,615 um
+     - 36, 2,803 um
+   * - Drop along met5, both ends fed
+     - 10.5 mV (10.6 mV measured)
+     - 12.5 mV
+   * - Straps south of the keep-out, east end only
+     - about 27.7 mV
+     - about 34 mV
+   * - Limit (3% of 1.80 V)
+     - 54 mV
+     - 54 mV
+
+Sign-off
+--------
+
+The derivative is judged as its own level, ``ratnagiri_csr4``, by a sign-off
+configuration of its own that includes the locked limits
+``signoff/ratnagiri_csr4.limits.toml``. Its design description names the top
+``ratnagiri_csr4``, sets ``CSR_FOUR_CHANNELS`` and gives the bench the
+four-channel cases. Everything else that the block's configuration holds
+carries over: the four modes and their SDCs, res_clk's clocks, the inserted
+scan ports, the lockup latches, the planted fault, the crossings, and the
+SRAM address and mask pin exception with its written reason, which must also
+list ``u_dechirp.g_buf[3].u_buf.u_macro``. The derivative builds in its own
+folder, so the block's build is not touched.
+
+.. list-table:: Limits of the level ratnagiri_csr4
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Limit
+     - Value
+   * - Corners
+     - ss_100C_1v60 (slow, max RC), tt_025C_1v80 (typical, nominal RC),
+       ff_n40C_1v95 (fast, min RC)
+   * - Modes
+     - func_a, func_b, shift, capture, on one routed database
+   * - Clocks (period, hold and setup uncertainty)
+     - clk_a 13.333 ns, 0.05 and 0.4 ns. clk_b 15.625 ns, 0.05 and 0.469 ns.
+       reg_clk 40 ns, 0.05 and 1.2 ns. scan_clk 50 ns, 0.05 and 1.5 ns.
+       core_clk as its source in each mode
+   * - ADC input, func_a and func_b
+     - 1.0 ns min and 6.0 ns max input delay
+   * - Result stream, func_a and func_b
+     - 5.3 ns output delay, 5.3 ns ready input delay
+   * - Register port, func_a and func_b
+     - 18 ns input and output delay
+   * - Scan data, shift, and every timed port in capture
+     - 18 ns input and output delay
+   * - Port drive and load
+     - sky130_fd_sc_hd__buf_4, 20 fF
+   * - Static IR drop
+     - 3% on VPWR and VGND
+   * - Routing layers
+     - signals on met1 to met4, supply on met4 and met5
+   * - SRAM power
+     - 6 mW for each sky130_sram_1kbyte_1rw1r_32x256_8
+   * - Throughput goal
+     - bench_spectrum_interval_cycles at most 32,768
+   * - Placed cells
+     - at most 80,000
+   * - Die area goal, from the first floorplan and placement on
+     - 5,721,500 um2 (core 2,803.24 x 2,004.64 um)
+
+These are the block's limits, with the derivative's own outline in place of
+the block's. The die-area goal joins the configuration once the first
+floorplan and placement have been built with the fixed core (section Outline
+and utilization).
+
+Sign-off does not measure every target of the requirements. The project's own
+checks measure the rest, each run with ``DESIGN=ratnagiri_csr4``.
+
+.. list-table:: Targets held by the project's own checks
+   :header-rows: 1
+   :widths: 38 24 38
+
+   * - Target
+     - Limit
+     - Check
+   * - Insertion delay from the clk_a or clk_b pin to any core_clk sink, mux
+       included
+     - 3.5 ns routed, 3.25 ns on the trial and built tree
+     - ``make routed-latency`` and ``make routed-latency-layout``,
+       ``make trial-cts`` and ``make cts-latency``
+   * - core_clk skew over every sink, SRAM clock pins included, in func_a
+       and func_b at ss and ff
+     - 0.6 ns
+     - the same four checks
+   * - Falling less rising delay from the clock pin to a sink
+     - 0.1 ns
+     - the same four checks
+   * - Shortest core_clk high or low pulse over 1,000 switches, with
+       registers and coefficients reading back unchanged
+     - 6.5 ns
+     - ``make switch-sim`` (synthesized netlist) and
+       ``make switch-sim-routed``
+   * - Utilization over the core less the keep-out
+     - 45% at the floorplan, 40 to 55% placed
+     - ``make check-floorplan``, in CI
+   * - Outline
+     - core 2,803.24 x 2,004.64 um
+     - ``make check-floorplan``, and sign-off's die-area goal
+
+``make signoff`` runs every check of this table but ``make switch-sim`` and
+``make trial-cts``, which run on their own at the netlist and the floorplan.
+
+Placement and repair took the block from 36,633 synthesized cells to 43,432
+placed (r11), a ratio of 1.186. Scaled by the same ratio, the derivative's
+43,594 cells should place as about 51,700, under the 80,000 bar and about 29%
+over the requirements' estimate of 40,000. That figure is a scaling, not a
+count, and the first placement replaces it.
 
 
 RTL freeze
