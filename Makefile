@@ -22,6 +22,10 @@ SWITCH_DIR := build/switch4
 RESET_DIR := build/reset4
 DESIGN_SETTINGS := flow/settings_csr4.tcl
 RTL_DEFINES := CSR_FOUR_CHANNELS
+# The derivative's trial tree is held to 3.25 ns, below the block's 3.3 ns, because the
+# block's tree grew 0.21 ns from the trial to the routed layout (specification, section
+# Four-channel derivative).
+CLOCK_LATENCY_BUDGET := 3.25
 else
 $(error DESIGN is one of $(DESIGNS), not $(DESIGN))
 endif

@@ -81,6 +81,16 @@ proc free_point {x y boxes} {
 proc clear_corner {from to boxes} {
     lassign $from x1 y1
     lassign $to x2 y2
+
+    # An end that lies within an obstacle's clearance cannot keep clear of it, so that
+    # obstacle is left out. The mux's NAND can stand 2 um above the keep-out.
+    set kept {}
+    foreach box $boxes {
+        if {![inside $x1 $y1 [list $box]] && ![inside $x2 $y2 [list $box]]} {
+            lappend kept $box
+        }
+    }
+    set boxes $kept
     foreach corner [list [list $x2 $y1] [list $x1 $y2]] {
         lassign $corner cx cy
         set legs [list [list [expr {min($x1, $cx)}] [expr {min($y1, $cy)}] [expr {max($x1, $cx)}] [expr {max($y1, $cy)}]] \
@@ -183,11 +193,24 @@ proc tap_list {indices} {
 }
 
 # From point, one region driver for each group of about taps_per_driver taps, driving the
-# wire to the group's centre, where a group driver drives the taps
+# wire to the group's centre, where a group driver drives the taps. A group whose taps spread
+# further than GROUP_SPREAD is split in two, as taps are.
 proc branch {net point taps taps_per_driver} {
     lassign $::TRUNK_LEVEL_CELLS - region_master group_master tap_master
     lassign $point x y
-    foreach group [partition $taps [expr {max(1, round([llength $taps] / double($taps_per_driver)))}]] {
+    set queue [partition $taps [expr {max(1, round([llength $taps] / double($taps_per_driver)))}]]
+    set groups {}
+    while {[llength $queue]} {
+        set group [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set points [tap_list [lindex $group 1]]
+        if {$::GROUP_SPREAD ne "" && [llength $points] >= 2 && [spread $points] > $::GROUP_SPREAD} {
+            lappend queue {*}[partition $points 2]
+        } else {
+            lappend groups $group
+        }
+    }
+    foreach group $groups {
         lassign $group centre members
         set region_net [add_cell clock_branch_[incr ::branch_count] $region_master $x $y $net]
         lassign [free_point {*}$centre $::cell_boxes] group_x group_y
@@ -353,15 +376,49 @@ proc spine_net_at {x} {
     lindex $::spine_nets [expr {$x >= $::middle_x}]
 }
 
-# Ungated regions: a spine driver each, driving the wire to the region's centre
+# A spine driver's place: the free point on the spine nearest x, or where a macro stands
+# between that point and target, the nearest free point along the spine from which a wire
+# can run straight across to the height of target and along to it, 5 um at a time
+proc spine_driver_point {x target} {
+    lassign $target target_x target_y
+    for {set step 0} {$step < 400} {incr step} {
+        foreach sign {1 -1} {
+            set along [expr {$x + $sign * $step * 5.0}]
+            if {$step == 0 && $sign < 0 || $step && ($along < $::spine_x1 || $along > $::spine_x2)} {
+                continue
+            }
+            set point [free_point $along $::spine_y $::cell_boxes]
+            lassign $point point_x point_y
+            set legs [list [list $point_x [expr {min($point_y, $target_y)}] $point_x [expr {max($point_y, $target_y)}]] \
+                [list [expr {min($point_x, $target_x)}] $target_y [expr {max($point_x, $target_x)}] $target_y]]
+            set clear 1
+            foreach leg $legs {
+                foreach box $::wire_boxes {
+                    if {[overlaps $leg $box]} {
+                        set clear 0
+                    }
+                }
+            }
+            if {$clear} {
+                return $point
+            }
+        }
+    }
+    return [free_point $x $::spine_y $::cell_boxes]
+}
+
+# Ungated regions: a spine driver each, driving the wire to the region's centre. Where a
+# macro stands between the spine and the centre, the driver moves along the spine until its
+# wire can pass beside the macro, since the wire would otherwise go round it.
 set branch_count 0
 set tap_count 0
 foreach region $regions {
     lassign $region centre members
-    lassign [free_point [expr {min(max([lindex $centre 0], $spine_x1), $spine_x2)}] $spine_y $cell_boxes] x y
+    set point [free_point {*}$centre $cell_boxes]
+    lassign [spine_driver_point [expr {min(max([lindex $centre 0], $spine_x1), $spine_x2)}] $point] x y
     set region_net [add_cell clock_branch_[incr branch_count] [lindex $TRUNK_LEVEL_CELLS 0] $x $y [spine_net_at $x]]
     lappend trunk_nets $region_net
-    branch $region_net [free_point {*}$centre $cell_boxes] [tap_list $members] $TAPS_PER_DRIVER
+    branch $region_net $point [tap_list $members] $TAPS_PER_DRIVER
 }
 
 # A clock gate takes the place of a spine driver, so that gated and ungated sinks pass the

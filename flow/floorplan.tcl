@@ -124,8 +124,8 @@ if {[lindex $pfb_tops end] > $high} {
     error "floorplan: the filter-bank columns reach [lindex $pfb_tops end] um, over $high um"
 }
 set dechirp_tops [list \
-    [sram_top_up [expr {$core_y1 + $MACRO_HALO + $sram_height}]] \
-    [sram_top_down [expr {$core_y2 - $MACRO_HALO}]]]
+    [sram_top_up [expr {$core_y1 + $MACRO_HALO + $DECHIRP_ROW_INSET + $sram_height}]] \
+    [sram_top_down [expr {$core_y2 - $MACRO_HALO - $DECHIRP_ROW_INSET}]]]
 
 set column_x [dict create pfb_west $pfb_west_x pfb_east $pfb_east_x dechirp_west $dechirp_west_x dechirp_east $dechirp_east_x]
 set column_tops [dict create pfb_west $pfb_tops pfb_east $pfb_tops dechirp_west $dechirp_tops dechirp_east $dechirp_tops]

@@ -49,6 +49,9 @@ set MACRO_HALO 40.0
 set MACRO_SPACING 60.0
 set MAC_CHANNEL_WIDTH 320.0
 set WEST_BAND_WIDTH 140.0
+# The dechirp rows stand this much further in from the south and north core edges than their
+# halos need (um).
+set DECHIRP_ROW_INSET 0.0
 # SRAM top edges sit 0.8 um above a multiple of 6.9 um, which routed clean on sky130.
 set SRAM_ROW_GRID 6.9
 set SRAM_ROW_OFFSET 0.8
@@ -153,6 +156,8 @@ set SYNC_CLOCK_BUF sky130_fd_sc_hd__clkbuf_4
 set TAP_SINKS 32
 set GATED_TAP_SINKS 32
 set TAP_SPREAD 450.0
+# Groups of taps are split by spread only where a configuration sets a limit (um).
+set GROUP_SPREAD {}
 # The tree builder makes only the register clock tree.
 set CTS_TREE_BUF sky130_fd_sc_hd__clkbuf_16
 set CTS_SINK_CLUSTERING_SIZE 40

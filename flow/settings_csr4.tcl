@@ -4,12 +4,17 @@
 set DESIGN_NAME ratnagiri_csr4
 set SYNTH_NETLIST $BUILD_DIR/synth/$DESIGN_NAME.v
 
-# Floorplan. The outline is not frozen yet, so the floorplan stage sizes the core from
-# CORE_UTILIZATION over the core less the keep-out, at CORE_WIDTH_OVER_HEIGHT.
-set CORE_SIZE {}
+# Floorplan. Core width and height in um, fixed at the derivative's first floorplan and
+# placement: the outline that 45% utilization gave (454,898 um2 of cells as scan twins, ten
+# SRAMs), at the same keep-out and 1.4:1 aspect.
+set CORE_SIZE {2803.24 2004.64}
 
 # Macros: the block's nine slots and one for the fourth dechirp buffer, at the north end of
-# the east dechirp column
+# the east dechirp column. The dechirp buffers turn their read port (port 1) toward the
+# butterfly engine between the rows, and the rows stand 300 um in from the core's edges.
+# The capture registers behind the dechirp gate gather at those read ports, and at the
+# south and north edges they were the latest sinks of the clock tree.
+set DECHIRP_ROW_INSET 300.0
 set MACRO_PLAN {
     {{^u_pfb\.u_hist\[0\]\.}          pfb_west     0 N}
     {{^u_pfb\.u_proto\[0\]\.}         pfb_west     1 N}
@@ -17,8 +22,19 @@ set MACRO_PLAN {
     {{^u_pfb\.u_hist\[2\]\.}          pfb_east     0 FN}
     {{^u_pfb\.u_proto\[1\]\.}         pfb_east     1 FN}
     {{^u_pfb\.u_hist\[3\]\.}          pfb_east     2 FN}
-    {{^u_dechirp\..*\[0\]\.u_buf\.}   dechirp_west 0 FS}
-    {{^u_dechirp\..*\[1\]\.u_buf\.}   dechirp_east 0 S}
-    {{^u_dechirp\..*\[2\]\.u_buf\.}   dechirp_west 1 N}
-    {{^u_dechirp\..*\[3\]\.u_buf\.}   dechirp_east 1 FN}
+    {{^u_dechirp\..*\[0\]\.u_buf\.}   dechirp_west 0 N}
+    {{^u_dechirp\..*\[1\]\.u_buf\.}   dechirp_east 0 FN}
+    {{^u_dechirp\..*\[2\]\.u_buf\.}   dechirp_west 1 FS}
+    {{^u_dechirp\..*\[3\]\.u_buf\.}   dechirp_east 1 S}
 }
+
+# Clock tree. Taps are clkinv_8, since a group driver with seven clkinv_16 taps (38 fF
+# each) was the slowest stage behind the dechirp gate.
+set TRUNK_LEVEL_CELLS {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
+# The dechirp unit's 1,165 sinks at 32 a tap gave 36 taps, one more than five groups of
+# seven hold. At 34 they give 34 taps, so no group driver carries an eighth and the gate
+# keeps five region drivers. A sixth took the gate's rise/fall difference over 0.1 ns.
+set GATED_TAP_SINKS 34
+# Small taps of SRAM clock pins and port registers scatter round the macros, and a group of
+# them spread over 1,177 um slowed its driver by 0.2 ns.
+set GROUP_SPREAD 800.0
