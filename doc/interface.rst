@@ -240,7 +240,25 @@ Register map
 ------------
 
 Channel registers repeat every 8 addresses from 0x10 for channels
-c = 0 to NUM_CHANNELS - 1. Undefined addresses and channels at or above
+c = 0 to NUM_CHANNELS - 1. NUM_CHANNELS is 3 in the block (ratnagiri_csr) and
+4 in its four-channel derivative (ratnagiri_csr4), which is otherwise the same
+at its ports and registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Configuration
+     - CONFIG reads
+     - Channel register blocks
+   * - ratnagiri_csr
+     - 0x0000_0103
+     - 0x10 to 0x27 (channels 0 to 2)
+   * - ratnagiri_csr4
+     - 0x0000_0104
+     - 0x10 to 0x2F (channels 0 to 3)
+
+Undefined addresses and channels at or above
 NUM_CHANNELS read as 0, ignore writes and are acknowledged. Writes to
 read-only registers are ignored and acknowledged. Fields not listed read as 0.
 MODE and the register port are reset by reg_rst_n, and every other register
@@ -265,7 +283,8 @@ both resets.
      - CONFIG
      - RO
      - 0x0000_0103
-     - [3:0] NUM_CHANNELS (3 as built), [15:8] version, 0x01
+     - [3:0] NUM_CHANNELS (3, or 4 in ratnagiri_csr4, which resets to
+       0x0000_0104), [15:8] version, 0x01
    * - 0x02
      - MODE
      - RW
@@ -391,9 +410,11 @@ Packets
 During a run the dechirp buffers swap every 32,768 cycles (128 frames), and
 each swap starts one spectrum. Each spectrum gives one packet per channel,
 channels in order 0 to NUM_CHANNELS - 1, each of 133 words with res_last on
-word 132, so a spectrum is 399 words. With res_ready high, the first header
-is on the port 3,034 cycles after the swap, a packet takes 203 cycles, and
-the last word of the spectrum is taken 3,642 cycles after the swap.
+word 132, so a spectrum is 399 words (532 in ratnagiri_csr4). With res_ready
+high, the first header is on the port 3,034 cycles after the swap, a packet
+takes 203 cycles, and the last word of the spectrum is taken 3,642 cycles
+after the swap. In ratnagiri_csr4 the four transforms put the first header on
+the port 4,040 cycles after the swap and the last word is taken after 4,851.
 
 .. list-table::
    :header-rows: 1
