@@ -248,7 +248,10 @@ has not been made yet, the row names the run that will cover it.
        tree. The routed checks at 3.5 ns stay as the second stop.
      - the trial tree's judge at 3.25 ns (make trial-cts with
        DESIGN=ratnagiri_csr4), make cts-latency, make routed-latency
-     - not yet run; the derivative's first trial tree will show it
+     - passed: the first trial read 3.504 ns from clk_b and failed the
+       judge (r15). The kept trial read 3.217 ns, the built tree 3.205 ns,
+       and the routed tree 3.328 ns with sign-off's extraction and 3.391 ns
+       with the layout tool's (r16)
    * - D2
      - The tap counts broke the plan's limit of 32 sinks a tap (393 tracker
        sinks on 12 taps, 1,165 dechirp sinks on 36), and the block's counts
@@ -259,7 +262,9 @@ has not been made yet, the row names the run that will cover it.
        split in two.
      - the trunk script's report of sinks and taps for each tree, in the
        derivative's trial tree
-     - not yet run; the derivative's first trial tree
+     - as stated: 393 tracker sinks on 12 taps, 1,165 dechirp sinks on 34
+       taps at 34 a tap, and 4,607 ungated sinks on 173 taps after the
+       splits (r15)
    * - D3
      - The growth of the insertion delay was too low. At the plan's own
        1.9 ps/fF a region driver's 7.5 fF costs 14 ps, not 1.5 ps, the cost
@@ -274,8 +279,10 @@ has not been made yet, the row names the run that will cover it.
        derivative takes smaller dechirp groups from its first trial.
      - the trial tree's judge at 3.25 ns; make routed-latency and make
        routed-latency-layout at 3.5 ns, on the derivative
-     - not yet run; the derivative's first trial tree, then its routed
-       layout
+     - estimate 0.28 ns low: the trial at the block's settings read
+       3.504 ns from clk_b (r15). With the tree changes of r15, 3.217 ns on
+       the trial, 3.328 ns routed with sign-off's extraction and 3.391 ns
+       with the layout tool's (r16)
    * - D4
      - The limits table left out four targets that sign-off does not
        measure: skew within 0.6 ns with the SRAM clock pins, insertion delay
@@ -287,8 +294,9 @@ has not been made yet, the row names the run that will cover it.
      - make routed-latency, make routed-latency-layout, make switch-sim, make
        switch-sim-routed and make check-floorplan, each with
        DESIGN=ratnagiri_csr4
-     - not yet run; make signoff at four channels, with make switch-sim on
-       its own
+     - passed in r16: routed-latency, routed-latency-layout,
+       switch-sim-routed and check-floorplan. make switch-sim not run at four
+       channels
    * - D5
      - The outline followed the derivative's synthesis and joined the limits
        only at the first placement, though the requirements fix it at RTL
@@ -301,8 +309,9 @@ has not been made yet, the row names the run that will cover it.
        reviewed again.
      - make check-floorplan with DESIGN=ratnagiri_csr4 (core size), in CI;
        sign-off's die-area goal
-     - not yet run; the derivative's first floorplan and placement with the
-       fixed core
+     - passed: the placed core is 2,803.24 x 2,004.64 um (check-floorplan,
+       in CI and r16), and the die area of 5,721,500 um2 meets sign-off's
+       goal (r16)
    * - D6
      - The switch simulation was named only on the routed netlist, without
        switches in both directions or the read-back of registers and
@@ -315,7 +324,9 @@ has not been made yet, the row names the run that will cover it.
        read back.
      - make switch-sim and make switch-sim-routed, with
        DESIGN=ratnagiri_csr4
-     - not yet run at four channels
+     - make switch-sim-routed passed at ss, tt and ff, shortest pulse
+       6.586 ns, every register and coefficient read back (r16). make
+       switch-sim not run at four channels
    * - D7
      - The limits said signals up to met4 and supply on met5, while the grid
        has met4 straps too.
@@ -323,7 +334,8 @@ has not been made yet, the row names the run that will cover it.
      - Signals on met1 to met4, supply on met4 and met5.
      - make check-floorplan with DESIGN=ratnagiri_csr4 (routing layers), in
        CI; sign-off's routing check
-     - not yet run at four channels
+     - passed: check-floorplan (r16), and sign-off's routing check with no
+       net above met4 and no supply above met5 (r16)
    * - D8
      - The block's 8.8 mV was said to come from the same formula, which at
        the measured 63 mA gives 10.5 mV. 8.8 mV belongs to the planned 53 mA,
@@ -333,7 +345,8 @@ has not been made yet, the row names the run that will cover it.
        its south straps. The derivative's 12.5 and 34 mV stand.
      - sign-off's static IR check in make signoff with
        DESIGN=ratnagiri_csr4
-     - not yet run at four channels
+     - passed: 11.9 mV (0.66%) on VPWR and 11.4 mV (0.63%) on VGND,
+       against the 12.5 mV estimate (r16)
    * - D9
      - The register port's window was said to lie above the middle band, but
        its centre (x 1,411.74) is 18.4 um west of it, over pfb_east.
@@ -342,7 +355,9 @@ has not been made yet, the row names the run that will cover it.
        block, and covers the whole middle band and most of pfb_east.
      - the derivative's pin order, written from its own layout (make
        pin-order with DESIGN=ratnagiri_csr4)
-     - not yet run at four channels
+     - written from the layout of r16 (doc/pin_order_csr4.rst). The register
+       port's pins lie from x 1,011.77 to 1,768.47 um, inside the centred
+       window
    * - D10
      - About 51,700 placed cells was said to follow from the block's 6,799
        added cells, but 43,594 + 6,799 = 50,393.
@@ -350,7 +365,8 @@ has not been made yet, the row names the run that will cover it.
      - Say that it is scaled by the block's ratio of placed to synthesized
        cells (43,432 / 36,633 = 1.186).
      - sign-off's cell count on the derivative's placement
-     - not yet run at four channels
+     - measured: 54,530 placed cells (r16), 5% over the scaled figure and
+       under the 80,000 limit
    * - D11
      - The longest hold of res_ready (31,961 cycles) could not be
        recomputed, since 32,768 - 811 = 31,957, the cut rule and the span of
@@ -362,8 +378,8 @@ has not been made yet, the row names the run that will cover it.
        interface document's rule for a cut (section Overrun).
      - bench run backpressure at four channels (sign-off's bench check, make
        function with DESIGN=ratnagiri_csr4), in CI
-     - no limit is claimed; the backpressure run is not yet recorded at four
-       channels
+     - no limit is claimed. The backpressure run passed at four channels on
+       the RTL and on the synthesized and routed netlists (r16), and in CI
    * - D12
      - "Without the define its RTL text is unchanged" is not true, because
        preprocessor lines were added to the top module.
@@ -373,4 +389,5 @@ has not been made yet, the row names the run that will cover it.
        netlist, DEF and GDS against the 1.0.1 release run.
      - checksums of the three-channel netlist, DEF and GDS against those of
        the 1.0.1 release run
-     - not yet run; the 1.0.1 release run
+     - passed: built from the derivative's sources, the block's synthesized
+       netlist, DEF, GDS and routed netlist have the sha256 sums of r14

@@ -7,6 +7,10 @@ chip between the ADC of the front end and the host processor. These notes are
 for the chip top. The ports, registers and protocols are specified in the
 interface document (Ratnagiri-CSR interface).
 
+The block also comes as a four-channel derivative, ``ratnagiri_csr4``, and the
+chip carries one of the two. Everything below holds for both, except what the
+section Four-channel derivative gives for the derivative.
+
 
 Pins
 ====
@@ -289,3 +293,139 @@ What the chip top provides
 * test_mode and scan_en tied or driven to 0 outside test.
 * The register map for the host software, which is given in the interface
   document, section Register port.
+
+
+Four-channel derivative
+=======================
+
+``ratnagiri_csr4`` is the block built with four channels and ten SRAMs
+(specification, section Four-channel derivative). Every one of its views
+carries that name, from the top module to the netlist, LEF, Liberty, GDS,
+DEF, SPEF and SDC files, so its views cannot be mixed with the block's. It is
+not yet signed off. Its whole sign-off run (r16) passed every timing, power,
+IR, DRC and LVS check and every check of the project's own, but failed on
+clock slew (196.6 ps at typical on the worst clock pin against sign-off's
+150 ps, and 0.554 ns at ss at the end of the clock feed against the SDC's
+0.5 ns) and on its record check, which found no recorded figures for the
+derivative.
+
+Ports and pins
+--------------
+
+The derivative has the block's ports, with the same names, widths, timing and
+protocols. Its pins sit on the same edges, in the same groups and on the same
+layers. The groups placed from the keep-out or from the west end of the north
+edge keep the block's positions, and the register port and the result stream,
+which are centred on their edges, move with the larger die. The positions
+below are measured from the die's lower-left corner on the routed layout of
+r16, and ``doc/pin_order_csr4.rst`` (``make DESIGN=ratnagiri_csr4 pin-order``)
+lists every pin. The derivative's LEF comes with its hand-off, which has not
+been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 36
+
+   * - Group
+     - Edge
+     - Position (um)
+   * - clk_a, clk_b
+     - west
+     - y 512.38, 519.18
+   * - core_rst_n, adc_data[11:0], adc_ovr
+     - west
+     - y 561.34 to 859.18
+   * - scan_clk
+     - north
+     - x 30.13
+   * - test_mode, scan_en, scan_in[7:0], scan_out[7:0]
+     - north
+     - x 41.17 to 328.67
+   * - reg_clk, reg_rst_n, reg_req, reg_we, reg_addr[7:0], reg_wdata[31:0],
+       reg_ack, reg_rdata[31:0]
+     - north
+     - x 1,011.77 to 1,768.47
+   * - res_data[31:0], res_valid, res_last, res_ready, res_clk
+     - east
+     - y 1,030.54 to 1,134.58
+
+Outline and registers
+---------------------
+
+The die is 2,823.48 x 2,026.40 um, with a core of 2,803.24 x 2,004.64 um,
+where the block's die is 2,635.80 x 1,944.80 um. The PLL keep-out is the same
+500 x 500 um at the south-west corner, with no cells, routing or grid, and
+clk_a and clk_b enter just north of it as in the block.
+
+CONFIG reads 0x0000_0104, channel 3's registers take addresses 0x28 to 0x2E,
+and each spectrum is four packets of 133 words (interface document, sections
+Register map and Packets). With res_ready high the last word of a spectrum is
+taken 4,851 cycles after the swap. Host software that reads the channel count
+from CONFIG serves both configurations.
+
+Hand-off
+--------
+
+``make DESIGN=ratnagiri_csr4 handoff`` writes the block's view set (section
+Hand-off views) into ``build/handoff4/``, with ratnagiri_csr4 in every file
+name, for example ``ratnagiri_csr4.lef`` and
+``lib/ratnagiri_csr4.func_a.ss_100C_1v60.lib``. It takes the views only from a
+sign-off run whose verdict is PASS or OPEN, so no hand-off has been made from
+r16.
+
+Clock figures
+-------------
+
+Measured on the routed layout with the sign-off run's parasitics (run r16), as
+for the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - Mode
+     - Corner
+     - Insertion delay
+     - Skew
+     - res_clk at its pin, after the registers' mean
+   * - func_a
+     - ss_100C_1v60
+     - 3.267 ns from clk_a
+     - 0.346 ns
+     - 0.147 ns
+   * - func_a
+     - ff_n40C_1v95
+     - 1.316 ns from clk_a
+     - 0.143 ns
+     - 0.051 ns
+   * - func_b
+     - ss_100C_1v60
+     - 3.328 ns from clk_b
+     - 0.346 ns
+     - 0.147 ns
+   * - func_b
+     - ff_n40C_1v95
+     - 1.341 ns from clk_b
+     - 0.143 ns
+     - 0.052 ns
+   * - shift, capture
+     - ss_100C_1v60
+     - 4.163 ns mean arrival from scan_clk
+     - .
+     - .
+
+The layout tool's own extraction reads 3.391 ns from clk_b and 0.390 ns of
+skew at ss (r16). The clock switch simulation of the routed netlist passed at
+ss, tt and ff, with a shortest pulse of 6.586 ns (an SRAM clock low at ss) and
+every register and coefficient read back unchanged (r16).
+
+Power and IR drop
+-----------------
+
+The workload run draws 123.9 mW at typical, of which 9.6 mW is the clock
+network and 88.9 mW the ten SRAMs (r16). As in the block, the SRAM share is a
+high estimate, because sign-off adds the specification's 6 mW for each SRAM
+(60 mW) to the 28.9 mW that their typical Liberty view gives. The static drop
+on the derivative's grid, fed at the met5 strap ends, is 11.9 mV (0.66%) on
+VPWR and 11.4 mV (0.63%) on VGND (r16), and the chip top's own drop up to the
+strap ends comes on top.

@@ -1113,22 +1113,22 @@ The derivative ``ratnagiri_csr4`` is the block's frozen RTL with
 ``NUM_CHANNELS`` = 4, which the define ``CSR_FOUR_CHANNELS`` selects. The
 define also renames the top module, so that the derivative's netlist, LEF,
 Liberty and GDS cannot be taken for the block's. The requirements plan four
-channels and ten SRAMs, and this is that size. It is built, closed and handed
-off as a second configuration with an outline of its own.
+channels and ten SRAMs, and this is that size. It is built and judged as a
+second configuration, with an outline and build folders of its own.
 
 The three-channel block stays as released. The define adds only preprocessor
 lines to the top module, so without it the preprocessed design is the
 block's, and the block's settings (with its frozen outline), limits, bench
-cases and pin order are not touched. The three-channel build is shown to be
-unchanged by the checksums of its synthesized netlist, DEF and GDS, which must
-equal those of the 1.0.1 release run.
+cases and pin order are not touched. Built from the same sources as the
+derivative, the block's synthesized netlist, routed netlist, DEF and GDS have
+the sha256 sums of the 1.0.1 release run (r14).
 
 Figures for the block are from the release (r11 and r12) unless a record is
-named. Figures for the derivative come from one synthesis at four channels,
-from the floorplan rules applied to it by hand, and from a simulation of the
-dechirp unit's RTL. The four-channel runs on record (r01 and r02) used the
-flow of their time, so every clock, power and IR figure below is an estimate
-until the derivative's own runs replace it.
+named. Figures for the derivative come from its trial clock trees and first
+layout (r15) and from its whole sign-off run on that layout (r16). Where the
+plan's estimate decided something, it is kept beside the measurement. As in
+the block, figures that rest on the SRAMs' typical-only model, such as their
+share of power, are estimates.
 
 What the fourth channel adds
 ----------------------------
@@ -1190,12 +1190,11 @@ SWEEP at the end of cycle 143. That is 113 cycles inside the 256-cycle limit,
 and 120 cycles before branch 255 of the next frame enters the rotator, so a
 correction still never meets the ramp.
 
-Synthesis' own estimate of the layout meets the 13.333 ns period with 0.14 ns
-to spare (0.11 ns in the block). Its latest path now runs in the tracker,
-from the channel counter through the choice of the kept sample among four
-channels into the multiplier, where the block's ran through a rotator's mix
-multiplier. The first placement at four channels (r01, with the RTL and flow of
-that time) met setup by +0.882 ns in func_a.
+On the routed layout, setup at ss closes with +0.741 ns in func_a and
++2.964 ns in func_b (r16). The worst path now runs inside the butterfly engine,
+from ``u_dechirp.u_butterfly.operand_c1[10]`` to ``partial_high1[22]``, where
+the block's runs from the filter bank's branch counter into a rotator's
+frequency register (r14).
 
 The budgets in the sections SRAM read path and NCO additions carry over
 unchanged, because neither path depends on the channel count. Every SRAM's
@@ -1271,7 +1270,8 @@ have already left the transform unit are still sent, an abort word closes a
 cut packet, and the rest of the spectrum is dropped. We give no exact limit on
 how long res_ready may be held low, because no simulation has held it to a
 limit and one cycle past it. The bench's backpressure run covers the
-handshake at four channels.
+handshake at four channels, and passes on the RTL and on the synthesized and
+routed netlists (r16).
 
 In the section Pipeline latencies, the four-channel events are:
 
@@ -1296,18 +1296,17 @@ Testbench cases
 ---------------
 
 The bench reads the channel count from CONFIG and loops over it in the regs,
-reset and tracking runs, so those need no new files. The case files do depend
-on it, because they hold every expected stream word and register read. With
-``NUM_CHANNELS`` = 4 the model must write the cases workload, mode_b, switch
-and offbin, whose channel lists already hold a fourth channel (38.5, 66.25,
-115.0 and 42 bins). Each then expects four packets a spectrum, the reads of
-channel 3's registers and CONFIG = 0x0000_0104. The backpressure run uses the
-workload case. The coef case reads only coefficients and is the same at both
-counts. The four-channel set is written beside the block's, in a folder of its
-own under ``tests/cases/``, so that the block's files stay as they are. The
-bench instantiates the top by name, so under the define it must instantiate
-``ratnagiri_csr4``. The workload run gives the spectrum interval, which must
-read 32,768 cycles as in the block.
+reset and tracking runs, so those need no new files. The case files hold every
+expected stream word and register read, so the model writes the cases
+workload, mode_b, switch and offbin again at four channels, with the fourth
+channel that their channel lists already hold (38.5, 66.25, 115.0 and 42
+bins). Each then expects four packets a spectrum, the reads of channel 3's
+registers and CONFIG = 0x0000_0104. They stand in ``tests/cases/four_channels/``,
+so that the block's files stay as they are. The backpressure run uses the
+workload case, and the coef case is the same at both counts. Under the define
+the bench instantiates ``ratnagiri_csr4``. Every bench run passes at four
+channels, and the workload run reads a spectrum interval of 32,768 cycles, as
+in the block (r16).
 
 Outline and utilization
 -----------------------
@@ -1365,19 +1364,17 @@ columns' height, at an aspect ratio of 1.36, but the derivative keeps its
      - 5,721,500 um2
    * - Utilization, core less keep-out (whole core)
      - 45.0% at freeze
-     - 45.0% (43.1%)
+     - 45.0% (43.1%) at the floorplan, 46.3% (44.3%) placed (r16)
 
-The requirements fix the outline at RTL freeze. The derivative's RTL is the
-block's frozen RTL with the define, so the outline above is fixed now, a core
-of 2,803.24 x 2,004.64 um in a die of 2,823.48 x 2,026.40 um (5,721,500 um2).
-The derivative's layout settings take the design name ``ratnagiri_csr4`` and
-this core size (``CORE_SIZE``) for its first floorplan and placement and for
-every run after them. Once those two stages are built with it, the die area
-joins the derivative's sign-off configuration as a die-area goal, as the
-block's did at freeze. A later synthesis that would move the outline is an
-architecture change, and it is reviewed again. The floorplan and scan check
-runs with four channels, so that it expects ten SRAMs, and it holds the placed
-core to the fixed size.
+The requirements fix the outline at RTL freeze, and the derivative's RTL is
+the block's frozen RTL with the define, so its outline is fixed as well, a
+core of 2,803.24 x 2,004.64 um in a die of 2,823.48 x 2,026.40 um
+(5,721,500 um2). The core size is ``CORE_SIZE`` in
+``flow/settings_csr4.tcl``, and the die area is a goal of the derivative's
+sign-off configuration (``signoff/ratnagiri_csr4.toml``), which r16 meets. The
+floorplan and scan check runs with four channels, so that it expects ten
+SRAMs, and holds the placed core to the fixed size. A synthesis that would
+move the outline is an architecture change, and it is reviewed again.
 
 Macro placement
 ---------------
@@ -1386,11 +1383,12 @@ The slot rules of the floorplan script are unchanged. The filter-bank columns
 keep their x positions (the west band and the multiply-accumulate channel are
 measured from the west edge) and are centred again in the taller height above
 the keep-out. The dechirp columns are measured from the east edge, so they
-move east by 187.68 um with it. Row 0 of the dechirp columns has its bottom
-40 um above the core's south edge and row 1 its top 40 um below the north
-edge, each snapped to the row grid (top edges at 0.8 um plus a multiple of
-6.9 um, up for row 0 and for the filter bank, down for row 1). Positions are
-the lower-left corners in die coordinates.
+move east by 187.68 um with it. The dechirp rows stand 300 um further in
+than their halos need (``DECHIRP_ROW_INSET``), so row 0 has its bottom 340 um
+above the core's south edge and row 1 its top 340 um below the north edge,
+each snapped to the row grid (top edges at 0.8 um plus a multiple of 6.9 um,
+up for row 0 and for the filter bank, down for row 1). Positions are the
+lower-left corners in die coordinates, as the floorplan stage reports them.
 
 .. list-table:: SRAM slots
    :header-rows: 1
@@ -1441,27 +1439,27 @@ the lower-left corners in die coordinates.
    * - ``u_dechirp.g_buf[0].u_buf``
      - dechirp_west
      - 0
-     - FS
-     - 1,753.52, 51.80
-     - 449.3 (65)
+     - N
+     - 1,753.52, 355.40
+     - 752.9 (109)
    * - ``u_dechirp.g_buf[1].u_buf``
      - dechirp_east
      - 0
-     - S
-     - 2,293.56, 51.80
-     - 449.3 (65)
+     - FN
+     - 2,293.56, 355.40
+     - 752.9 (109)
    * - ``u_dechirp.g_buf[2].u_buf``
      - dechirp_west
      - 1
-     - N
-     - 1,753.52, 1,576.70
-     - 1,974.2 (286)
+     - FS
+     - 1,753.52, 1,273.10
+     - 1,670.6 (242)
    * - ``u_dechirp.g_buf[3].u_buf``
      - dechirp_east
      - 1
-     - FN
-     - 2,293.56, 1,576.70
-     - 1,974.2 (286)
+     - S
+     - 2,293.56, 1,273.10
+     - 1,670.6 (242)
 
 The number in brackets is the multiple of 6.9 um. The x positions follow from
 the core's west edge at 10.12 um and east edge at 2,813.36 um. pfb_west is
@@ -1472,9 +1470,16 @@ centred between 540 um (the keep-out's top plus the halo) and 1,975.52 um
 (the core's top less the halo) before snapping.
 
 Channel 3's buffer takes the north-east slot above channel 1's, as channel 2's
-sits above channel 0's. Port 0 of every dechirp SRAM, with clk0, faces the
-butterfly engine between the rows, and port 1, with clk1 and its read data,
-faces the south or north edge of the core.
+sits above channel 0's. The dechirp rows are turned the other way up from the
+block's (N and FN in row 0, FS and S in row 1), so port 1 of every dechirp
+SRAM, with clk1 and its read data, faces the butterfly engine between the
+rows, and port 0 faces the south or north edge of the core.
+
+Both changes serve the clock tree. The capture registers behind the dechirp
+gate sit beside the read ports, and with the block's orientations they lay at
+the core's edges, 750 to 970 um from the gate, where they were the tree's
+latest sinks (r15). Rows 250 um in passed the trial tree but routed to
+3.461 ns from clk_b, so we took 300 um (r15).
 
 .. list-table:: Clearances and channels (um)
    :header-rows: 1
@@ -1509,13 +1514,13 @@ faces the south or north edge of the core.
      - 89.62
    * - Dechirp row 0 to the south core edge
      - 40.92
-     - 40.92
+     - 344.52
    * - Dechirp row 1 to the north core edge
      - 42.52
-     - 41.32
+     - 344.92
    * - Between the dechirp rows (butterfly engine, stream)
      - 1,044.60
-     - 1,127.40
+     - 520.20
 
 Every SRAM keeps its 40 um halo and at least 60 um to the next macro. The
 middle band widens from 136 to 323 um and takes the fourth rotator, so the
@@ -1528,7 +1533,8 @@ Pin placement
 
 The edges are as in the block. The pins placed from the keep-out or from the
 west end of the north edge keep their positions, and those centred on an edge
-move with the larger die.
+move with the larger die. The table gives each group's window, within which
+the pin placer orders the bits.
 
 .. list-table::
    :header-rows: 1
@@ -1536,8 +1542,8 @@ move with the larger die.
 
    * - Pins
      - Edge
-     - Block (um)
-     - Derivative (um)
+     - Block window (um)
+     - Derivative window (um)
    * - clk_a, clk_b (met3)
      - west
      - y 512.38, 519.18
@@ -1567,297 +1573,230 @@ move with the larger die.
      - west above the keep-out, east
      - west above the keep-out, east
 
-The result stream's window stays between the dechirp rows (449.3 to
-1,576.7 um), next to the stream logic at the east edge. The register port's
-window is centred on the north edge (x 1,411.74), as in the block. Its centre
-lies over pfb_east, 18.4 um west of the middle band (1,430.14 to 1,753.52 um),
-and its 800 um cover the whole middle band, where the rotators' registers are,
-and most of pfb_east, which holds ``u_pfb.u_proto[1]``. scan_clk's route from
-the north edge to the mux grows by the 81.6 um of extra height (it is about
-1,400 um in the block), which only shift sees.
+The result stream's window stays between the dechirp rows (752.9 to
+1,273.1 um), with about 10 um to spare at each end, next to the stream logic
+at the east edge. The register port's window is centred on the north edge
+(x 1,411.74), as in the block. Its centre lies over pfb_east, 18.4 um west of
+the middle band (1,430.14 to 1,753.52 um), and its 800 um cover the whole
+middle band, where the rotators' registers are, and most of pfb_east, which
+holds ``u_pfb.u_proto[1]``. scan_clk's route from the north edge to the mux
+grows by the 81.6 um of extra height (it is about 1,400 um in the block),
+which only shift sees.
 
 The port budgets do not change. As in the block (section Port budgets), the
 ADC and register port delays count from the clock's mean arrival at the port
 registers, and the result stream's from res_clk at its pin, so the longer tree
-does not enter them. The derivative gets its own pin order, made from its own
-layout.
+does not enter them. The derivative has its own pin order,
+``doc/pin_order_csr4.rst``, written from its routed layout by
+``make DESIGN=ratnagiri_csr4 pin-order``. On the layout of r16 the result
+stream's pins lie from y 1,030.54 (res_clk) to 1,134.58 um and the register
+port's from x 1,011.77 to 1,768.47 um.
 
 Clock plan
 ----------
 
-This is the main risk. The block's tree meets 3.5 ns of insertion delay with
-0.172 ns to spare (3.328 ns from clk_b) and the 6.5 ns minimum pulse with
-0.089 ns (6.589 ns), and the derivative's outline moves the farthest sinks
-further from the mux. The mux stays beside the keep-out, and the north-east
-corner of the core moves from about 4.0 to about 4.3 mm away from it in
-Manhattan distance (269 um further). The tree must also reach 20 SRAM clock
-pins instead of 18.
+The clock tree was the derivative's main risk. The block's tree meets 3.5 ns of
+insertion delay with 0.172 ns to spare (3.328 ns from clk_b) and the 6.5 ns
+minimum pulse with 0.089 ns (6.589 ns). The derivative's outline puts the
+north-east corner of the core about 4.3 mm from the mux in Manhattan distance
+(4.0 mm in the block), and the tree must reach 20 SRAM clock pins instead of 18.
 
-The trunk is built by the same script. A clkinv_16 at the mux's NAND drives
-the feed to the middle of an east-west spine at the taps' median height. There
-two clkinv_16 on the feed's end each drive one half of the spine, and each
-half is a net of its own. Seven spine drivers (clkbuf_16) stand on the spine,
-one for each region of ungated taps, and each drives the wire to its region's
-centre, where its region drivers (clkbuf_16) stand. The tracker's and dechirp
-unit's clock gates take the place of spine drivers. Each stands at the centre
-of its own taps on a stub of the spine, with its region drivers beside it.
-Every region driver drives the wire to a group driver (clkinv_16) at the
-centre of its group, and the group driver drives the group's taps (clkinv_16),
-which drive the sinks. Every sink sees the same six stages after the NAND.
+The trunk is built by the same script as in the block. A clkinv_16 at the
+mux's NAND drives the feed to the middle of an east-west spine at the taps'
+median height, where two clkinv_16 each drive one half of the spine. Seven
+spine drivers (clkbuf_16) stand on the spine, one for each region of ungated
+taps, and the tracker's and dechirp unit's clock gates take the place of spine
+drivers for their own taps. Below each of them a region driver (clkbuf_16)
+drives the wire to a group driver (clkinv_16) at the centre of its group of
+taps, and the taps drive the sinks. Every sink sees the same six stages after
+the NAND.
 
-The script forms the taps and groups as follows. The sinks of each tree (the
-ungated one and the one behind each gate) are shared among round(N / 32) taps
-of nearly equal count (``TAP_SINKS``, ``GATED_TAP_SINKS``), so a tap carries
-32 or 33 sinks before any split, and 32 is a target rather than a limit. Every
-tap whose sinks spread over more than 450 um (``TAP_SPREAD``, width plus
-height) is then split in two until none does. The ungated taps are shared
-among seven regions (``TRUNK_REGIONS``). A spine driver with T taps gets
-round(T / 5) region drivers (``TAPS_PER_DRIVER``), a gate round(T / 7)
-(``GATED_TAPS_PER_DRIVER``), and the taps are shared nearly equally among
-their groups. In the block, 359 tracker sinks gave 11 taps and 1,124 dechirp
-sinks gave 35, with no split, and 3,849 ungated sinks gave 120 taps before the
-splits and 162 after. At four channels the tracker's 393 sinks give 12 taps
-and the dechirp unit's 1,165 give 36 before any split. The 4,606 ungated sinks
-give 144 taps before the splits, and about 194 after if the splits grow in the
-block's proportion. The figures for the derivative below are scaled in this
-way from the block's own tree (the trunk script's report on the released
-layout) and from the register counts above, at the block's settings.
+The derivative's own settings (``flow/settings_csr4.tcl``) change the tree in
+four ways, each of which the block's settings leave off:
 
-.. list-table:: Trunk
+* The taps are clkinv_8. A group driver with seven clkinv_16 taps (38 fF
+  each) was the slowest stage behind the dechirp gate.
+* A gated tap takes 34 sinks (``GATED_TAP_SINKS``). The dechirp unit's 1,165
+  sinks then form 34 taps, five groups of seven at most, and the gate keeps
+  five region drivers. At 32 sinks they form 36 taps, one more than five
+  groups hold, and a sixth region driver took the gate's rise/fall difference
+  over 0.1 ns.
+* A group of taps that spreads over more than 800 um (``GROUP_SPREAD``, width
+  plus height) is split in two, as a tap is at 450 um. Small taps of SRAM
+  clock pins and port registers scatter round the macros, and one group of
+  them spread over 1,177 um slowed its driver by 0.2 ns.
+* A spine driver whose region lies beyond a macro moves along the spine until
+  its wire can pass beside the macro, so that the wire does not go round it.
+
+With the dechirp rows of the section Macro placement, these are the changes
+that the trials of r15 kept.
+
+.. list-table:: Trunk, from the trunk script's report
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - Block
-     - Derivative at the block's settings (estimate)
+     - Derivative (r15 layout)
    * - Feed, root to the spine's middle
      - 1,658 um
-     - about 1,790 um
+     - 1,965 um
    * - Spine
      - y 940, x 431 to 2,109 (1,678 um)
-     - y about 980, x 431 to about 2,297 (1,866 um)
-   * - Sinks on the ungated tree
+     - y 1,044.5, x 563 to 2,395 (1,831 um)
+   * - Sinks on the ungated tree, SRAM clock pins included
      - 3,849
-     - 4,606
+     - 4,607
    * - Sinks behind the tracker's gate
      - 359
      - 393
    * - Sinks behind the dechirp gate
      - 1,124
      - 1,165
-   * - SRAM clock pins (all on the ungated tree)
-     - 18
-     - 20
    * - Taps (ungated, tracker, dechirp)
-     - 208 (162, 11, 35)
-     - about 242 (194, 12, 36)
-   * - Region drivers (ungated, tracker, dechirp)
-     - 42 (35, 2, 5)
-     - about 47 (40, 2, 5)
-   * - Most taps on one group driver (ungated, tracker, dechirp)
-     - 5, 6, 7
-     - 6, 6, 8
+     - 208 (162, 11, 35), clkinv_16
+     - 219 (173, 12, 34), clkinv_8
+   * - Region drivers
+     - 42
+     - 46
    * - Stages after the NAND
      - 6
      - 6
 
-The spine's east end is the east-most centre of a region or gate, so it moves
-east with the dechirp columns (187.68 um), and the spine's middle and the feed
-move half as far. Each half of the spine grows by 94 um. The spine rises with
-the centred filter-bank columns by about half of the extra height. With about
-28 ungated taps a region instead of 23 or 24, five of the seven spine drivers
-get a sixth region driver, and the two regions of 27 taps have groups of six.
+Insertion delay
+~~~~~~~~~~~~~~~
 
-Insertion delay estimate
-~~~~~~~~~~~~~~~~~~~~~~~~
+The derivative's trial tree is held to 3.25 ns from the clk_a or clk_b pin
+at ss, where the block's was held to 3.3 ns. The block's routed tree read
+0.212 ns more than its trial from clk_b (3.328 against 3.116 ns), so a 3.3 ns
+gate, which keeps 0.200 ns below the 3.5 ns limit, could pass a trial that
+routes to about 3.50 ns. The trial's judge (``make trial-cts``) and the check
+of the built tree (``make cts-latency``) take the derivative's 3.25 ns
+(``CLOCK_LATENCY_BUDGET``), and the routed checks at 3.5 ns
+(``make routed-latency`` and ``make routed-latency-layout``) stay as the
+second stop.
 
-The block's latest sinks on the routed tree are behind the dechirp gate (r09),
-so we estimate how much later that path arrives in the derivative. Every net
-on it costs its driver in proportion to the capacitance that the net gains,
-wire and inputs together. We take 1.9 ps per fF for every clkbuf_16 and
-clkinv_16, from the two figures in the section Clock distribution (a clkbuf_16
-takes 0.26 ns driving 40 fF and 0.42 ns driving 125 fF). The kit's tables give
-0.7 to 1.0 ps per fF for a clkbuf_16 and about 0.7 ps per fF for a clkinv_16
-at 0.1 ns of input slew, so the figures below lean high. Sign-off's extraction
-of the block's routed trunk gives 0.16 to 0.18 fF per um at double width
-(269 fF on the feed's 1,725 um of wire, and 166 and 205 fF on the spine
-halves' 944 and 1,207 um). We take 0.17 fF per um, so 100 um added to a net
-costs its driver about 0.03 ns. A tap's input is 38.3 fF and a clkbuf_16's
-7.5 fF, both from the kit's ss tables.
+The plan estimated the trial at 3.18 ns from clk_a and 3.22 ns from clk_b with
+the block's settings, by charging each net on the latest path for the
+capacitance that the larger outline adds. The first trial read 3.458 and
+3.504 ns (r15), 0.28 ns more. Part of that is the base, since the block's own
+trial with the current flow reads 3.194 ns from clk_b, not the 3.116 ns of
+r04 from which the plan started. Against the block, the latest path grew
+0.36 ns where the plan allowed 0.10 ns, most of it (0.20 ns) in the dechirp
+gate's group drivers and taps, because the capture registers behind the gate
+gathered at read ports that faced the core's edges. The changes above, tried
+on the trial tree, brought it to 3.167 and 3.217 ns (r15).
 
-.. list-table:: Growth of the latest path, dechirp gate, block's settings
+.. list-table:: Insertion delay, skew and rise/fall difference over every
+   core_clk sink, SRAM clock pins included
    :header-rows: 1
-   :widths: 26 18 34 11 11
+   :widths: 34 20 16 14 16
 
-   * - Net
-     - Driver
-     - Change
-     - Load
-     - Delay
-   * - Feed, root to the spine's middle
-     - clkinv_16
-     - 134 um longer (40 um of rise, 94 um east)
-     - +23 fF
-     - 0.043 ns
-   * - East half of the spine
-     - clkinv_16
-     - 94 um longer
-     - +16 fF
-     - 0.030 ns
-   * - Gate to its region drivers
-     - sdlclkp_4
-     - none, five region drivers as in the block
-     - 0
-     - 0
-   * - Region wire to a group driver
-     - clkbuf_16
-     - about 43 um longer, since the dechirp rows stand 83 um further apart
-     - +7 fF
-     - 0.014 ns
-   * - Group driver to its taps
-     - clkinv_16
-     - none at seven taps, one tap more in the group of eight
-     - 0 or +50 fF
-     - 0 or 0.095 ns
-   * - Tap to its sinks
-     - clkinv_16
-     - none, 32 or 33 sinks as in the block
-     - 0
-     - 0
-   * - Total, with 5 ps for the wires' own delay and the 5% late derate
+   * - Tree
+     - clk_a / clk_b (ns)
+     - Skew ss / ff (ns)
+     - Fall less rise (ns)
+     - Run
+   * - Trial, the block's settings
+     - 3.458 / 3.504
+     - 0.634 / 0.244
+     - -0.109
+     - r15
+   * - Trial, the settings kept
+     - 3.167 / 3.217
+     - 0.456 / 0.190
+     - -0.091
+     - r15
+   * - Built tree, placed
+     - 3.147 / 3.205
+     - 0.562 / 0.227
+     - -0.088
+     - r16
+   * - Routed, sign-off's extraction
+     - 3.267 / 3.328
+     - 0.346 / 0.143
+     - -0.078
+     - r16
+   * - Routed, the layout tool's extraction
+     - 3.329 / 3.391
+     - 0.390 / 0.126
+     - -0.082
+     - r16
+   * - Limit
+     - 3.25 trial and built, 3.5 routed
+     - 0.6
+     - 0.1
      -
-     -
-     -
-     - 0.10 or 0.20 ns
 
-An eighth tap adds its input and about 12 fF of wire, since the block's
-dechirp groups hold 61 to 97 fF of wire for seven taps. At the block's
-``GATED_TAPS_PER_DRIVER`` of 7, the dechirp unit's 36 taps form groups of 7,
-7, 7, 7 and 8, so one group driver carries that eighth tap. We therefore take
-smaller groups behind the dechirp gate from the derivative's first trial, so
-that no group driver there carries more than the block's seven taps. At 6 the
-36 taps form six groups of six, and the gate's sixth region driver adds
-7.5 fF to its output, about 0.03 ns at the gate's 4.4 ps per fF, against
-about 0.1 ns that a group driver saves for each tap less. Each further region
-driver on the gate costs as much again and widens its rise/fall difference.
-The ungated tree has the same effect, with groups of six in two regions
-(0.10 ns on their taps) and a sixth region driver on five spine drivers
-(0.014 ns), but its taps were not the latest in the block (r09).
-
-.. list-table:: Insertion delay at ss, 5% late derate
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - Block
-     - Derivative (estimate)
-   * - Trial tree at the floorplan, from clk_a / clk_b
-     - 3.078 / 3.116 ns (r04), limit 3.3 ns
-     - 3.18 / 3.22 ns, limit 3.25 ns
-   * - Routed tree, from clk_a / clk_b
-     - 3.276 / 3.328 ns (r11), limit 3.5 ns
-     - 3.38 / 3.43 ns, limit 3.5 ns
-
-The derivative's figures assume that no dechirp group driver carries more
-than seven taps. With an eighth tap on the latest path both would read
-0.10 ns more, 3.32 and 3.53 ns from clk_b, over both limits.
-
-The block's routed tree read 0.212 ns more than its trial from clk_b (3.328
-against 3.116 ns) and 0.198 ns more from clk_a. A 3.3 ns trial gate keeps only
-0.200 ns below the 3.5 ns limit, so a trial at 3.29 ns could pass and route to
-about 3.50 ns. The derivative's trial gate is therefore 3.25 ns, which keeps
-the block's 0.212 ns and a margin. The block's trial (r04) predates the tap
-split and the clkbuf_16 spine drivers, so its growth to the routed tree is the
-best figure we have, not the current trunk's own. At 3.22 ns from clk_b the
-estimated trial is 0.03 ns under its gate, which is inside the estimate's
-error, so the trial decides.
-
-The trial tree is built and measured on the derivative's floorplan before
-placement goes on, at ss with the 5% late derate, from both pins to every
-core_clk sink with the mux and the SRAM clock pins included. Its judge
-(``make trial-cts``) and the check of the built tree (``make cts-latency``)
-take the derivative's budget of 3.25 ns (``CLOCK_LATENCY_BUDGET``), and the
-routed checks at 3.5 ns (``make routed-latency`` and
-``make routed-latency-layout``) stay as the second stop. If the trial reads
-over 3.25 ns from either pin, the flow stops there, the run record keeps the
-reading, and the trunk or floorplan is changed before routing. Since 100 um
-of path costs about 0.03 ns, a miss of more than about 0.05 ns comes from a
-stage's load rather than from wire, and we read the latest path stage by stage
-against the block's. The changes are tried in this order, each as a setting of
-the derivative alone, so that the block's build does not move:
-
-1. Smaller groups (``TAPS_PER_DRIVER``, ``GATED_TAPS_PER_DRIVER``) wherever a
-   group driver carries more taps than in the block.
-2. An eighth spine region (``TRUNK_REGIONS``), if a spine driver drives more
-   region drivers than the block's five.
-3. For a miss from wire, the far sinks pulled in by lowering the north dechirp
-   row toward the spine, which gains about 0.03 ns per 100 um. The floorplan
-   script has no setting for that row's height yet, so this needs one. The
-   aspect ratio is not a remedy, since even a square core of the same area
-   would bring the far corner only about 70 um nearer.
+From the kept trial to the routed tree the insertion delay from clk_b grew
+0.111 ns with sign-off's extraction and 0.174 ns with the layout tool's, both
+less than the block's 0.212 ns on which the trial gate rests. The latest
+sinks are still behind the dechirp gate (``u_dechirp.u_butterfly``).
 
 Skew and pulse width
 ~~~~~~~~~~~~~~~~~~~~
 
-Skew must stay within 0.6 ns, and we aim at 0.5 ns, over every core_clk sink
-with the SRAM clock pins included, in func_a and func_b at ss and ff, with
-sign-off's extraction and with the layout tool's own. Every sink hangs on the
-one tree after the NAND, so the skew is the same in both modes. The two ECO
-rounds on the routed layout put a clkbuf_16 ahead of every tap that is more
-than 0.35 ns before the latest one. The buffer adds about 0.3 ns, less than
-the 0.35 ns window, so a tap that takes one still arrives before the latest,
-and the latest taps themselves are left alone, so the insertion delay does not
-grow. In the block the sinks of one tap spread by 0.02 ns at most and the two
-extractions differed by 0.05 ns (r09). The derivative's skew at ss is
-therefore expected under 0.35 + 0.02 + 0.05 = 0.42 ns with either extraction
-(the block read 0.358 and 0.405 ns, and 0.142 ns at ff). This needs every tap
-to start within 0.35 + 2 x 0.3 = 0.95 ns of the latest, because each round
-adds at most one buffer. The block's taps spread over 0.6 ns before the rounds
-(r09). About 195 taps are expected to take a buffer, against 167 in the block.
+As in the block, the two ECO rounds on the routed layout put a clkbuf_16 ahead
+of every tap that arrives more than 0.35 ns before the latest one, and leave
+the latest taps alone. The plan expected the routed skew under
+0.35 + 0.02 + 0.05 = 0.42 ns (the window, the spread within one tap and the
+difference between the two extractions in the block) and about 195 tap
+delays. The rounds added 36 and 2 (r15), and the routed skew reads 0.346 ns
+with sign-off's extraction and 0.390 ns with the layout tool's at ss (r16).
+The ADC and result registers lie within 0.16 ns of the mean register arrival,
+and res_clk reaches its pin 0.147 ns after that mean at ss (r16).
 
 The shortest core_clk pulse is mode A's half period less the difference
-between falling and rising delay to the sink, 6.667 - 0.078 = 6.589 ns in the
-block, at an SRAM clock pin at ss. The plan keeps that difference within its
-0.1 ns budget on the trial and the routed tree, which holds the pulse at
-6.567 ns or more from a source with an even duty cycle. As in the block
-(section Pulse width), the remaining 0.067 ns is left for the source's own
-duty cycle. The longer spine halves give their drivers slower edges, which is
-where the difference can grow, and the trial tree's report of fall less rise
-is read against 0.1 ns with the insertion delay.
+between falling and rising delay to the sink. The plan holds that difference
+within 0.1 ns, which keeps the pulse at 6.567 ns or more from a source with an
+even duty cycle. The clock switch simulation runs as in the block, on two
+netlists. ``make switch-sim`` takes the synthesized netlist with the kit's
+cell delays, and ``make switch-sim-routed`` the routed netlist with
+sign-off's parasitics, each at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
+The testbench loads all 1,024 coefficients and the writable registers of
+every channel, channel 3's included. It then writes MODE 1,000 times,
+alternating between clk_b and clk_a, each write after a random wait of up to
+1.2 us with the clocks at random offsets, so that the switches in both
+directions meet every phase. One switch gets a 50 ns core reset. After the
+last switch MODE, every written core register and all 1,024 coefficients must
+read back unchanged. A high or low pulse under 6.5 ns at core_clk, res_clk or
+any of the 20 SRAM clock pins fails the run.
 
-The clock switch simulation runs as in the block, on two netlists.
-``make switch-sim`` takes the synthesized netlist with the kit's cell delays,
-and ``make switch-sim-routed`` the routed netlist with sign-off's parasitics,
-each at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The testbench loads all
-1,024 coefficients and the writable registers of every channel, channel 3's
-included. It then writes MODE 1,000 times, alternating between clk_b and
-clk_a, each write after a random wait of up to 1.2 us with the clocks at
-random offsets, so that the switches in both directions meet every phase. One
-switch gets a 50 ns core reset. After the last switch MODE, every written core
-register and all 1,024 coefficients must read back unchanged. A high or low
-pulse under 6.5 ns at core_clk, res_clk or any of the 20 SRAM clock pins fails
-the run.
+.. list-table:: Clock switch simulation of the routed netlist (r16)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Shortest pulse (ns)
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - core_clk, high / low
+     - 6.690 / 6.643
+     - 6.671 / 6.662
+     - 6.664 / 6.669
+   * - res_clk, high / low
+     - 6.744 / 6.589
+     - 6.692 / 6.641
+     - 6.677 / 6.656
+   * - SRAM clock pins, high / low
+     - 6.708 / 6.586
+     - 6.673 / 6.638
+     - 6.662 / 6.655
+
+Each corner made 500 switches in each direction with no error, and every
+register and all 1,024 coefficients read back unchanged. The shortest pulse,
+6.586 ns, is a low pulse at clk1 of ``u_dechirp.g_buf[2]``. The run on the
+synthesized netlist (``make switch-sim``) has not been made at four channels.
 
 Power and IR
 ------------
 
-The block measured 112.9 mW in the workload at typical (r11). Of that,
-sign-off's power report books 80.0 mW to the nine SRAMs and 11.7 mW to the
-clock network (integration notes, section Power and IR drop). A tenth SRAM at
-the same share adds 8.9 mW, and the other 32.9 mW scaled by the cell area
-(454,898 / 385,934 = 1.18) become 38.8 mW, about 128 mW in all. Counting the
-SRAMs at 6 mW each instead (54 mW, which leaves 58.9 mW for the cells) gives
-60 + 69 = 129 mW. We take 130 mW, which is 72 mA at 1.80 V. IR drop is judged
-at the typical corner, at 1.80 V, as in the block (section Power and IR drop),
-so the limit of 3% on each of VPWR and VGND is 54 mV. Taken at ss's 1.60 V it
-would be 48 mV, which the figures below also meet.
-
-The grid keeps the block's straps (met4 1.6 um at 54.28 um, met5 1.6 um at
-54.4 um) and is fed only at the west and east ends of the met5 straps. The
-met4 pitch is set by the 60 um row pieces between the dechirp columns, which
-do not change. We count one met5 strap of each net in every whole pitch of the
-core height, N = 36 over 2,004.64 um (35 over the block's 1,923.04 um). With
-the formula of the section Power and IR drop,
+The plan estimated 130 mW in the workload at typical, scaled from the block's
+112.9 mW (r11) by a tenth SRAM and by the cell area, which is 72 mA at 1.80 V.
+With the block's grid (met4 1.6 um at 54.28 um, met5 1.6 um at 54.4 um, fed
+only at the west and east ends of the met5 straps) and the formula of the
+section Power and IR drop, the N = 36 met5 straps of each net over the
+2,004.64 um core height drop
 
 .. math::
 
@@ -1865,58 +1804,62 @@ the formula of the section Power and IR drop,
      = \frac{0.072}{36} \cdot \frac{0.0285 \times 2803}{8 \times 1.6}
      = 12.5\ \mathrm{mV}
 
-which is 0.69%. The same formula with the block's measured 63 mA gives
-10.5 mV, against the 10.6 mV (0.59%) that sign-off measured, so it describes
-this grid well. The section Power and IR drop gives about 9 mV because it uses
-the planned 53 mA. About nine straps of each net lie below the keep-out's top
-edge and are fed from the east only, over 2,313 um. A strap fed at one end
-drops I R / 2 at its far end, which for the same load per micrometre is
-4 x (2,313 / 2,803)^2 = 2.72 times the drop of a strap fed at both ends, about
-34 mV. The block's south straps give 27.7 mV by the same rule
-(4 x (2,126 / 2,616)^2 x 10.5 mV). That is the drop those straps would see
-without met4 tying them to the straps above, and it is still under 54 mV. The
-block's 3% is its own share, and the chip top's drop to the strap ends adds to
-it, as the integration notes state for the block.
+which is 0.69% of 1.80 V, so the derivative keeps the block's grid. The same
+formula with the block's measured 63 mA gives 10.5 mV, against the 10.6 mV
+(0.59%) that sign-off measured. The straps below the keep-out's top edge are
+fed from the east only, over 2,313 um, and by the same rule would drop about
+34 mV (27.7 mV in the block) without met4 tying them to the straps above,
+still under the 54 mV limit.
 
-.. list-table:: IR budget
+.. list-table:: Power and IR drop at typical, workload
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Figure
-     - Block
-     - Derivative (estimate)
-   * - Power at typical, workload
-     - 112.9 mW measured
+     - Block (r14)
+     - Derivative, estimate
+     - Derivative (r16)
+   * - Power
+     - 112.9 mW
      - 130 mW
-   * - Current at 1.80 V
-     - 63 mA
-     - 72 mA
-   * - met5 straps of each net, strap length
-     - 35, 2,615 um
-     - 36, 2,803 um
-   * - Drop along met5, both ends fed
-     - 10.5 mV (10.6 mV measured)
+     - 123.9 mW
+   * - Of that, SRAMs (6 mW each included)
+     - 80.0 mW
+     - .
+     - 88.9 mW
+   * - Of that, clock network
+     - 11.8 mW
+     - .
+     - 9.6 mW
+   * - Static drop, VPWR
+     - 10.6 mV (0.59%)
      - 12.5 mV
-   * - Straps south of the keep-out, east end only
-     - about 27.7 mV
-     - about 34 mV
+     - 11.9 mV (0.66%)
+   * - Static drop, VGND
+     - 10.3 mV (0.57%)
+     - 12.5 mV
+     - 11.4 mV (0.63%)
    * - Limit (3% of 1.80 V)
      - 54 mV
      - 54 mV
+     - 54 mV
+
+In r16 the worst drop on both nets is at ``u_pfb.u_proto[1]``. As in the
+block, the 3% is the block's own share, and the chip top's drop to the strap
+ends adds to it.
 
 Sign-off
 --------
 
 The derivative is judged as its own level, ``ratnagiri_csr4``, by a sign-off
-configuration of its own that includes the locked limits
-``signoff/ratnagiri_csr4.limits.toml``. Its design description names the top
-``ratnagiri_csr4``, sets ``CSR_FOUR_CHANNELS`` and gives the bench the
-four-channel cases. Everything else that the block's configuration holds
-carries over: the four modes and their SDCs, res_clk's clocks, the inserted
-scan ports, the lockup latches, the planted fault, the crossings, and the
-SRAM address and mask pin exception with its written reason, which must also
-list ``u_dechirp.g_buf[3].u_buf.u_macro``. The derivative builds in its own
-folder, so the block's build is not touched.
+configuration of its own (``signoff/ratnagiri_csr4.toml``) that includes the
+locked limits ``signoff/ratnagiri_csr4.limits.toml``. Its design description
+names the top ``ratnagiri_csr4``, sets ``CSR_FOUR_CHANNELS`` and gives the
+bench the four-channel cases. Everything else that the block's configuration
+holds carries over: the four modes and their SDCs, res_clk's clocks, the
+inserted scan ports, the lockup latches, the planted fault, the crossings,
+and the SRAM address and mask pin exception with its written reason, which
+also lists ``u_dechirp.g_buf[3].u_buf.u_macro``.
 
 .. list-table:: Limits of the level ratnagiri_csr4
    :header-rows: 1
@@ -1953,56 +1896,77 @@ folder, so the block's build is not touched.
      - bench_spectrum_interval_cycles at most 32,768
    * - Placed cells
      - at most 80,000
-   * - Die area goal, from the first floorplan and placement on
+   * - Die area goal
      - 5,721,500 um2 (core 2,803.24 x 2,004.64 um)
 
 These are the block's limits, with the derivative's own outline in place of
-the block's. The die-area goal joins the configuration once the first
-floorplan and placement have been built with the fixed core (section Outline
-and utilization).
-
-Sign-off does not measure every target of the requirements. The project's own
-checks measure the rest, each run with ``DESIGN=ratnagiri_csr4``.
+the block's. Sign-off does not measure every target of the requirements, and
+the project's own checks measure the rest, each run with
+``DESIGN=ratnagiri_csr4``.
 
 .. list-table:: Targets held by the project's own checks
    :header-rows: 1
-   :widths: 38 24 38
+   :widths: 30 20 28 22
 
    * - Target
      - Limit
      - Check
+     - Result
    * - Insertion delay from the clk_a or clk_b pin to any core_clk sink, mux
        included
      - 3.5 ns routed, 3.25 ns on the trial and built tree
      - ``make routed-latency`` and ``make routed-latency-layout``,
        ``make trial-cts`` and ``make cts-latency``
+     - 3.391 ns routed, 3.217 ns on the kept trial, 3.205 ns built (r15,
+       r16)
    * - core_clk skew over every sink, SRAM clock pins included, in func_a
        and func_b at ss and ff
      - 0.6 ns
      - the same four checks
+     - 0.390 ns routed, 0.562 ns built (r16)
    * - Falling less rising delay from the clock pin to a sink
      - 0.1 ns
      - the same four checks
+     - 0.091 ns on the kept trial, 0.082 ns routed (r15, r16)
    * - Shortest core_clk high or low pulse over 1,000 switches, with
        registers and coefficients reading back unchanged
      - 6.5 ns
      - ``make switch-sim`` (synthesized netlist) and
        ``make switch-sim-routed``
+     - 6.586 ns routed (r16), synthesized netlist not run
    * - Utilization over the core less the keep-out
      - 45% at the floorplan, 40 to 55% placed
      - ``make check-floorplan``, in CI
+     - 46.3% placed (r16)
    * - Outline
      - core 2,803.24 x 2,004.64 um
      - ``make check-floorplan``, and sign-off's die-area goal
+     - as fixed, 5,721,500 um2 (r16)
 
 ``make signoff`` runs every check of this table but ``make switch-sim`` and
 ``make trial-cts``, which run on their own at the netlist and the floorplan.
+The results are the worst of each check's readings.
 
-Placement and repair took the block from 36,633 synthesized cells to 43,432
-placed (r11), a ratio of 1.186. Scaled by the same ratio, the derivative's
-43,594 cells should place as about 51,700, under the 80,000 bar and about 29%
-over the requirements' estimate of 40,000. That figure is a scaling, not a
-count, and the first placement replaces it.
+The derivative's first whole sign-off run, r16, reads SIGNOFF FAIL, with 28
+checks passing and these three failing:
+
+* clocks: the clock-pin slew at typical reaches 196.6 ps against 150 ps, at
+  ``u_dechirp.u_fill.port0_select[3]``, with 1,624 of 6,250 clock pins over,
+  in every mode.
+* electrical: at the end of the 1,965 um feed, the slew at ss at the inputs of
+  the two spine-half drivers (``clock_trunk_1`` and ``clock_trunk_east``) is
+  0.554 ns against the SDC's 0.5 ns, in every mode.
+* record: ``runs/signoff.csv`` has no row for ``ratnagiri_csr4`` yet.
+
+All eight of the project's own checks in ``make signoff`` pass. The
+derivative is therefore not signed off. The block's taps are clkinv_16 and its
+worst clock-pin slew at typical is 138.4 ps (r14).
+
+The routed layout holds 54,530 placed cells (r16). The plan's figure of about
+51,700 scaled the derivative's 43,594 synthesized cells by the block's ratio
+of placed to synthesized cells (43,432 / 36,633 = 1.186). Both lie under the
+80,000 limit, and the count is about 36% over the requirements' estimate of
+40,000.
 
 
 RTL freeze
