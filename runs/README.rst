@@ -23,6 +23,8 @@ r12   release: clean checkout, make signoff  3         +0.898 / +3.121    0 / 0 
 r13   whole sign-off, port hold from edge    3         +0.880 / +3.103    0 / 0       +0.112  0         0      457,531 um2 of cells            ``r13_port_hold.rst``
 r14   release: clean checkout, make signoff  3         +0.880 / +3.103    0 / 0       +0.112  0         0      457,531 um2 of cells            ``r14_release.rst``
 r15   clock tree, routed (derivative)        4         +0.576 / +2.799    0 / 0       +0.103  0         0      .                               ``r15_derivative_clock_tree.rst``
+r16   whole sign-off (derivative), failed    4         +0.741 / +2.964    0 / 0       +0.116  0         0      541,180 um2 of cells            ``r16_derivative_signoff.rst``
+r17   ECO rounds, routed (derivative)        4         .                  .           .       0         0      .                               ``r17_derivative_slew.rst``
 ====  =====================================  ========  =================  ==========  ======  ========  =====  ==============================  ==============================
 
 A dot means the run did not reach the stage that gives that figure.
