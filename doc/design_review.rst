@@ -304,8 +304,8 @@ has not been made yet, the row names the run that will cover it.
      - medium
      - The outline is fixed now, a core of 2,803.24 x 2,004.64 um (die
        5,721,500 um2), set for the derivative's first floorplan and
-       placement and then added to its sign-off configuration as a die-area
-       goal. A synthesis that would move it is an architecture change,
+       placement; the die-area goal stands in the specification's limits
+       for the derivative. A synthesis that would move it is an architecture change,
        reviewed again.
      - make check-floorplan with DESIGN=ratnagiri_csr4 (core size), in CI;
        sign-off's die-area goal

@@ -1370,8 +1370,9 @@ The requirements fix the outline at RTL freeze, and the derivative's RTL is
 the block's frozen RTL with the define, so its outline is fixed as well, a
 core of 2,803.24 x 2,004.64 um in a die of 2,823.48 x 2,026.40 um
 (5,721,500 um2). The core size is ``CORE_SIZE`` in
-``flow/settings_csr4.tcl``, and the die area is a goal of the derivative's
-sign-off configuration (``signoff/ratnagiri_csr4.toml``), which r16 meets. The
+``flow/settings_csr4.tcl``, and the die area is a goal in the specification's
+limits for the derivative (``signoff/ratnagiri_csr4.limits.toml``), which r16
+meets. The
 floorplan and scan check runs with four channels, so that it expects ten
 SRAMs, and holds the placed core to the fixed size. A synthesis that would
 move the outline is an architecture change, and it is reviewed again.

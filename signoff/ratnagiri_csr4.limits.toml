@@ -161,3 +161,9 @@ macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 6.0
 [[goal]]
 figure = "bench_spectrum_interval_cycles"
 max = 32768
+
+# The derivative's outline, fixed at its first floorplan and placement: a core of
+# 2803.24 x 2004.64 um in a die of 2823.48 x 2026.40 um (5,721,500 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 5721600

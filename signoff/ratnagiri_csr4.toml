@@ -141,9 +141,3 @@ scheme = "qualified"
 from = ["u_regs.u_core.xfer_rdata"]
 to = ["u_regs.u_host.reg_rdata"]
 reason = "read data of a transfer, held by the core until the request falls and taken by the register port after its synchronized acknowledge"
-
-# The derivative's outline, fixed at its first floorplan and placement: a core of
-# 2803.24 x 2004.64 um in a die of 2823.48 x 2026.40 um (5,721,500 um2), from 45% utilization.
-[[goal]]
-figure = "die_area_um2"
-max = 5721600
