@@ -14,8 +14,11 @@ if {$corner eq "slow"} {
     set libs $SLOW_LIB_FILES
 } elseif {$corner eq "fast"} {
     set libs $FAST_LIB_FILES
+} elseif {$corner eq "typical"} {
+    # Sign-off reads the clock pins' slew at the typical corner
+    set libs [list $KIT_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $BUILD_DIR/views/$SRAM_MASTER.lib]
 } else {
-    error "clock latency: CORNER is slow or fast, not $corner"
+    error "clock latency: CORNER is slow, typical or fast, not $corner"
 }
 foreach lib $libs {
     read_liberty $lib
@@ -55,6 +58,12 @@ if {$root_inst eq "NULL"} {
     error "clock latency: no instance [lindex $CLOCK_ROOT 0]"
 }
 set sinks {}
+set stages {}
+foreach iterm [$root_inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend stages $iterm
+    }
+}
 set nets [list [[$root_inst findITerm [lindex $CLOCK_ROOT 1]] getNet]]
 while {[llength $nets]} {
     set net [lindex $nets 0]
@@ -71,6 +80,7 @@ while {[llength $nets]} {
             lappend sinks [list gate $iterm]
             lappend nets [output_net $inst]
         } elseif {[is_repeater $master]} {
+            lappend stages $iterm
             if {[output_net $inst] ne "NULL"} {
                 lappend nets [output_net $inst]
             }
@@ -148,9 +158,18 @@ with_output_to_variable text {report_arrival -digits 4 [get_ports $clock]}
 if {![regexp "\\($clock v\\) r \[-:\]+ f (\[-0-9.\]+):" $text -> fall_edge]} {
     error "clock latency: no falling edge of $clock at its pin"
 }
+# The larger of the rising and falling transition at a pin, in ns
+proc pin_slew {pin} {
+    set slew [get_property [get_pins $pin] slew_max]
+    if {![string is double -strict $slew]} {
+        error "clock latency: no slew at $pin"
+    }
+    format %.4f $slew
+}
+
 set table [open $::env(TABLE) w]
-puts $table "# mode $mode corner $corner clock $clock sinks [llength $sinks] sram_pins $sram_pins"
-foreach sink $sinks {
+puts $table "# mode $mode corner $corner clock $clock sinks [llength $sinks] sram_pins $sram_pins stages [llength $stages]"
+foreach sink [concat $sinks [lmap iterm $stages {list stage $iterm}]] {
     lassign $sink kind iterm
     set inst [$iterm getInst]
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -168,8 +187,8 @@ foreach sink $sinks {
     }
     lassign [$iterm getAvgXY] found x y
     set group [expr {[dict exists $port_group [$inst getName]] ? [dict get $port_group [$inst getName]] : "-"}]
-    puts $table [format "%s\t%s\t%s\t%.1f\t%.1f\t%s\t%s\t%s\t%s" $kind $group [string map {\\ {}} $pin] \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $early $late $fall_early $fall_late]
+    puts $table [format "%s\t%s\t%s\t%.1f\t%.1f\t%s\t%s\t%s\t%s\t%s" $kind $group [string map {\\ {}} $pin] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $early $late $fall_early $fall_late [pin_slew $pin]]
 }
 
 # The forwarded clock at its own pin, against which the result stream's budgets count. The
@@ -180,8 +199,9 @@ if {![regexp "\\(res_clk \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late
     error "clock latency: no edge of res_clk at its pin"
 }
 set box [[lindex [[$block findBTerm res_clk] getBPins] 0] getBBox]
-puts $table [format "forwarded\t-\tres_clk\t%.1f\t%.1f\t%s\t%s\t%.4f\t%.4f" \
+puts $table [format "forwarded\t-\tres_clk\t%.1f\t%.1f\t%s\t%s\t%.4f\t%.4f\t%s" \
     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
-    $early $late [expr {$fall_early - $fall_edge}] [expr {$fall_late - $fall_edge}]]
+    $early $late [expr {$fall_early - $fall_edge}] [expr {$fall_late - $fall_edge}] \
+    [format %.4f [get_property [get_ports res_clk] slew_max]]]
 close $table
-puts "clock latency: $mode $corner, [llength $sinks] sinks written to $::env(TABLE)"
+puts "clock latency: $mode $corner, [llength $sinks] sinks and [llength $stages] stage inputs written to $::env(TABLE)"

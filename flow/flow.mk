@@ -100,14 +100,23 @@ $(FLOORPLAN_DB) $(FLOORPLAN_DEF) &: $(STAMP_DIR)/floorplan.stamp
 # Trial clock tree on the floorplan, judged against the floorplan's insertion-delay budget.
 # One table of sink arrivals is written for each mode and corner (MODE.CORNER.tsv).
 TRIAL_CTS_DIR := $(FLOW_DIR)/trial_cts
-TRIAL_CTS_TABLES := $(foreach mode,func_a func_b,$(foreach corner,slow fast,$(TRIAL_CTS_DIR)/$(mode).$(corner).tsv))
+TRIAL_CTS_TABLES := $(foreach mode,func_a func_b,$(foreach corner,slow typical fast,$(TRIAL_CTS_DIR)/$(mode).$(corner).tsv))
 CLOCK_LATENCY_BUDGET ?= 3.3
+# Slew limits of the trial: sign-off's 150 ps at the clock pins (typical) and the SDC's 0.5 ns
+# on the clock nets (ss), unless a configuration asks for margin against the routed wires
+TRIAL_PIN_SLEW ?= 0.150
+TRIAL_TRANSITION ?= 0.5
+# The built tree's slews, on placement estimates, where a configuration judges them ('none'
+# reports them only); the routed tree is always held to sign-off's and the SDC's limits.
+CTS_PIN_SLEW ?= 0.150
+CTS_TRANSITION ?= 0.5
 OPENROAD ?= openroad
 
 .PHONY: trial-cts-test
 
 trial-cts: $(TRIAL_CTS_TABLES) $(TRIAL_CTS_DIR)/clock_tree.png
 	$(PYTHON) scripts/clock_latency.py --budget $(CLOCK_LATENCY_BUDGET) --skew 0.6 --port-offset 0.5 --rise-fall 0.1 \
+	    --pin-slew $(TRIAL_PIN_SLEW) --transition $(TRIAL_TRANSITION) \
 	    --report $(TRIAL_CTS_DIR)/clock_latency.rpt $(TRIAL_CTS_TABLES)
 
 $(TRIAL_CTS_DB): $(FLOORPLAN_DB) $(FLOW_SETTINGS) flow/trial_cts.tcl flow/clock_trunk.tcl flow/report_clocks.tcl
@@ -124,20 +133,26 @@ $(TRIAL_CTS_DIR)/clock_tree.png: $(TRIAL_CTS_DB) flow/clock_picture.tcl
 	$(call logged,QT_QPA_PLATFORM=offscreen STAGE_DEF=$(TRIAL_CTS_DIR)/$(DESIGN).def PICTURE=$@ $(OPENROAD) -exit -no_init flow/clock_picture.tcl,$(TRIAL_CTS_DIR)/picture.log)
 	test -s $@
 
-# The judge must fail a tree held to a budget that no tree meets, a missing table, a table
-# with a sink whose falling edge was not found and one without res_clk's row.
+# The judge must fail a tree held to a budget that no tree meets, clock pins held to a slew
+# that no tree meets, clock nets held to a transition that none meets, a missing table, a set
+# without a typical table, and a table with a sink whose falling edge was not found, one
+# without slews and one without res_clk's row. Each broken table stands in for the slow one.
+TRIAL_OTHER_TABLES := $(filter-out $(TRIAL_CTS_DIR)/func_a.slow.tsv,$(TRIAL_CTS_TABLES))
+judge_fails = $(PYTHON) scripts/clock_latency.py --budget $(CLOCK_LATENCY_BUDGET) $(1) > $(TRIAL_CTS_DIR)/judge_test.log 2>&1; \
+    status=$$?; cat $(TRIAL_CTS_DIR)/judge_test.log; test $$status -eq $(2) && grep -q '$(3)' $(TRIAL_CTS_DIR)/judge_test.log
+
 trial-cts-test: $(TRIAL_CTS_TABLES)
-	$(PYTHON) scripts/clock_latency.py --budget 1.0 $(TRIAL_CTS_TABLES) > $(TRIAL_CTS_DIR)/budget_test.log; \
-	    status=$$?; cat $(TRIAL_CTS_DIR)/budget_test.log; \
-	    test $$status -eq 1 && grep -q 'OVER, budget 1.000' $(TRIAL_CTS_DIR)/budget_test.log
-	$(PYTHON) scripts/clock_latency.py --budget $(CLOCK_LATENCY_BUDGET) $(TRIAL_CTS_DIR)/missing.tsv; \
-	    test $$? -eq 2
-	sed '2s/[^\t]*$$/-/' $(TRIAL_CTS_DIR)/func_a.slow.tsv > $(TRIAL_CTS_DIR)/no_fall.tsv
-	$(PYTHON) scripts/clock_latency.py --budget $(CLOCK_LATENCY_BUDGET) $(TRIAL_CTS_DIR)/no_fall.tsv; \
-	    test $$? -eq 2
+	$(call judge_fails,$(TRIAL_CTS_TABLES) --budget 1.0,1,OVER. budget 1.000)
+	$(call judge_fails,$(TRIAL_CTS_TABLES) --pin-slew 0.010,1,clock-pin slew .* (OVER. limit 10.0))
+	$(call judge_fails,$(TRIAL_CTS_TABLES) --transition 0.010,1,largest transition .* (OVER. limit 0.010))
+	$(call judge_fails,$(TRIAL_CTS_DIR)/missing.tsv $(TRIAL_OTHER_TABLES),2,missing.tsv: no such table)
+	$(call judge_fails,$(filter-out %.typical.tsv,$(TRIAL_CTS_TABLES)),2,no table of the typical corner)
+	sed '2s/[^\t]*\t\([^\t]*\)$$/-\t\1/' $(TRIAL_CTS_DIR)/func_a.slow.tsv > $(TRIAL_CTS_DIR)/no_fall.tsv
+	$(call judge_fails,$(TRIAL_CTS_DIR)/no_fall.tsv $(TRIAL_OTHER_TABLES),2,lacks an edge)
+	sed 's/\t[^\t]*$$//' $(TRIAL_CTS_DIR)/func_a.slow.tsv > $(TRIAL_CTS_DIR)/no_slew.tsv
+	$(call judge_fails,$(TRIAL_CTS_DIR)/no_slew.tsv $(TRIAL_OTHER_TABLES),2,expected 10 fields)
 	sed '/^forwarded/d' $(TRIAL_CTS_DIR)/func_a.slow.tsv > $(TRIAL_CTS_DIR)/no_res_clk.tsv
-	$(PYTHON) scripts/clock_latency.py --budget $(CLOCK_LATENCY_BUDGET) $(TRIAL_CTS_DIR)/no_res_clk.tsv; \
-	    test $$? -eq 2
+	$(call judge_fails,$(TRIAL_CTS_DIR)/no_res_clk.tsv $(TRIAL_OTHER_TABLES),2,rows for the forwarded clock)
 
 # The placement stage fails on an illegal macro, an unconnected supply, an SDC query that
 # finds nothing or an unconstrained endpoint in any mode (scripts/layout_guards.tcl).
@@ -301,7 +316,7 @@ ROUTE_DB := $(ROUTE_DIR)/$(DESIGN).odb
 FINISH_DB := $(FINISH_DIR)/$(DESIGN).odb
 FINISH_DEF := $(FINISH_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINISH_DIR)/$(DESIGN).gds
-CTS_TABLES := $(foreach mode,func_a func_b,$(foreach corner,slow fast,$(CTS_DIR)/$(mode).$(corner).tsv))
+CTS_TABLES := $(foreach mode,func_a func_b,$(foreach corner,slow typical fast,$(CTS_DIR)/$(mode).$(corner).tsv))
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 KIT_CELLS_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -334,6 +349,7 @@ $(CTS_DIR)/%.tsv: $(CTS_DB) flow/clock_latency.tcl
 
 cts-latency: $(CTS_TABLES)
 	$(PYTHON) scripts/clock_latency.py --budget $(CLOCK_LATENCY_BUDGET) --skew 0.6 --port-offset 0.5 --rise-fall 0.1 \
+	    --pin-slew $(CTS_PIN_SLEW) --transition $(CTS_TRANSITION) \
 	    --report $(CTS_DIR)/clock_latency.rpt $(CTS_TABLES)
 
 # Global routing stops on overflow, and the router's leftover violations are counted in the log.
@@ -375,17 +391,20 @@ $(FINAL_GDS): $(FINISH_DEF) flow/gds.py $(FLOW_DIR)/views/$(SRAM).lef
 	grep '^gds: wrote' $(FINISH_DIR)/gds.log
 
 # The routed tree measured on extracted wires and held to the specification's limits: 3.5 ns
-# of insertion delay, 0.6 ns of skew, and the plan's 0.1 ns rise/fall. routed-latency takes
+# of insertion delay, 0.6 ns of skew, and the plan's 0.1 ns rise/fall, with sign-off's 150 ps
+# at the clock pins (typical) and the SDC's 0.5 ns transition on the clock nets (ss). routed-latency takes
 # the whole sign-off run's parasitics, so it follows that run. routed-latency-layout takes
 # the layout tool's own extraction of the same layout, with the same rules and via
 # resistances, as a second reading that the skew must also meet.
 ROUTED_LATENCY_DIR := $(FLOW_DIR)/routed_latency
 LAYOUT_RC_DIR := $(FINISH_DIR)/layout_rc
 ROUTED_SPEF_signoff_slow := build/signoff/$(DESIGN)/parasitics/ss_100C_1v60.spef
+ROUTED_SPEF_signoff_typical := build/signoff/$(DESIGN)/parasitics/tt_025C_1v80.spef
 ROUTED_SPEF_signoff_fast := build/signoff/$(DESIGN)/parasitics/ff_n40C_1v95.spef
 ROUTED_SPEF_layout_slow := $(LAYOUT_RC_DIR)/ss_100C_1v60.spef
+ROUTED_SPEF_layout_typical := $(LAYOUT_RC_DIR)/tt_025C_1v80.spef
 ROUTED_SPEF_layout_fast := $(LAYOUT_RC_DIR)/ff_n40C_1v95.spef
-routed_tables = $(foreach mode,func_a func_b,$(foreach corner,slow fast,$(ROUTED_LATENCY_DIR)/$(1)/$(mode).$(corner).tsv))
+routed_tables = $(foreach mode,func_a func_b,$(foreach corner,slow typical fast,$(ROUTED_LATENCY_DIR)/$(1)/$(mode).$(corner).tsv))
 
 .PHONY: routed-latency routed-latency-layout
 
@@ -395,7 +414,7 @@ $(LAYOUT_RC_DIR)/%.spef: $(FINISH_DEF) flow/extract.tcl
 
 # One table: $(1) the extraction (signoff or layout)
 define routed_table
-$(ROUTED_LATENCY_DIR)/$(1)/%.tsv: $(FINISH_DB) $(ROUTED_SPEF_$(1)_slow) $(ROUTED_SPEF_$(1)_fast) flow/clock_latency.tcl
+$(ROUTED_LATENCY_DIR)/$(1)/%.tsv: $(FINISH_DB) $(ROUTED_SPEF_$(1)_slow) $(ROUTED_SPEF_$(1)_typical) $(ROUTED_SPEF_$(1)_fast) flow/clock_latency.tcl
 	mkdir -p $$(@D)
 	$$(call logged,STAGE_DB=$(FINISH_DB) MODE=$$(basename $$*) CORNER=$$(subst .,,$$(suffix $$*)) TABLE=$$@ \
 	    SPEF=$$(ROUTED_SPEF_$(1)_$$(subst .,,$$(suffix $$*))) $$(LAYOUT) flow/clock_latency.tcl,$$(@D)/$$*.log)
@@ -405,8 +424,8 @@ $(eval $(call routed_table,layout))
 
 routed-latency: $(call routed_tables,signoff)
 	$(PYTHON) scripts/clock_latency.py --budget 3.5 --skew 0.6 --port-offset 0.5 --rise-fall 0.1 \
-	    --report $(ROUTED_LATENCY_DIR)/signoff.rpt $^
+	    --pin-slew 0.150 --transition 0.5 --report $(ROUTED_LATENCY_DIR)/signoff.rpt $^
 
 routed-latency-layout: $(call routed_tables,layout)
 	$(PYTHON) scripts/clock_latency.py --budget 3.5 --skew 0.6 --port-offset 0.5 --rise-fall 0.1 \
-	    --report $(ROUTED_LATENCY_DIR)/layout.rpt $^
+	    --pin-slew 0.150 --transition 0.5 --report $(ROUTED_LATENCY_DIR)/layout.rpt $^
