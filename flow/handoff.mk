@@ -92,8 +92,8 @@ $(HANDOFF_DIR)/timing/%.rpt: $(SIGNOFF_RUN)/timing/%.rpt $(SIGNOFF_LAYOUT) $(SIG
 
 # The switch simulation of the routed netlist, which make switch-sim-routed runs. A log of
 # another netlist, or one that did not pass, is not handed off.
-$(HANDOFF_DIR)/switch/%.log: $(SWITCH_DIR)/%.log $(HANDOFF_DIR)/$(DESIGN).v
-	cmp -s $(SWITCH_NETLIST) $(HANDOFF_DIR)/$(DESIGN).v || { echo "handoff: $< is of another netlist than $(HANDOFF_DIR)/$(DESIGN).v"; exit 1; }
+$(HANDOFF_DIR)/switch/%.log: $(SWITCH_ROUTED_DIR)/%.log $(HANDOFF_DIR)/$(DESIGN).v
+	cmp -s $(SWITCH_ROUTED_DIR)/netlist/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).v || { echo "handoff: $< is of another netlist than $(HANDOFF_DIR)/$(DESIGN).v"; exit 1; }
 	grep '^SWITCH PASS ' $< || { echo "handoff: $< did not pass"; exit 1; }
 	mkdir -p $(@D)
 	cp $< $@
@@ -149,7 +149,7 @@ $(HANDOFF_DIR)/model_arcs.rpt: $(foreach case,$(HANDOFF_MODEL_CASES),$(HANDOFF_D
 # checks. The checks all run, whatever fails first. A sign-off verdict of OPEN counts as passed
 # here, because each of its failures is listed in signoff/pending.
 SIGNOFF_CHECK_DIR := $(HANDOFF_DIR)/signoff
-SIGNOFF_CHECKS := check-floorplan check-floorplan-test cts-latency routed-latency routed-latency-layout switch-sim-routed scan-sim reset-check
+SIGNOFF_CHECKS := check-floorplan check-floorplan-test cts-latency routed-latency routed-latency-layout switch-sim-routed scan-sim scan-sim-routed reset-check reset-check-routed
 
 # Named through a variable, so that make -n only prints this recipe instead of running it
 check_make = $(MAKE) --no-print-directory

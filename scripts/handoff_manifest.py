@@ -114,7 +114,20 @@ def manifest(args) -> int:
               + f"here and the SDC of every mode ({', '.join(modes)}).")
 
     lines = [f"{args.design} hand-off", "=" * (len(args.design) + 9), ""]
-    lines += textwrap.wrap(origin, 90) + ["", "Worst slack at sign-off, in ns:", ""]
+    lines += textwrap.wrap(origin, 90) + [""]
+    if run.get("verdict") != "PASS":
+        # Not signed off: the open items stand on the pending list, and the hand-off says so.
+        open_items = [f"{check}: {item['name']}: {item.get('text', '')}"
+                      for check, result in run.get("checks", {}).items()
+                      for item in result.get("items", []) if item.get("status") not in ("pass", "n/a")]
+        if not open_items:
+            print(f"handoff: verdict {run.get('verdict')} without an item that is not passed", file=sys.stderr)
+            return 1
+        lines += textwrap.wrap(f"NOT SIGNED OFF. Sign-off's verdict is {run.get('verdict')}: every item that did not "
+                               "pass stands on the project's pending list (signoff/pending) with its reason. "
+                               "These items are open:", 90) + [""]
+        lines += [f"  {line}" for line in open_items] + [""]
+    lines += ["Worst slack at sign-off, in ns:", ""]
     figures = run.get("figures", {})
     table = [("mode", "corner", "setup", "hold")]
     for mode in modes:

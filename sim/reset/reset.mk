@@ -28,6 +28,22 @@ reset-check: $(RESET_NETLIST) $(RESET_SRAM_MODEL)
 	grep '^RESET ' $(RESET_DIR)/netlist.log
 	grep -q '^RESET PASS' $(RESET_DIR)/netlist.log
 
+# The netlist run again on the routed netlist, whose clock tree holds cells that synthesis
+# did not write, such as the derivative's copies of its clock gates. Its scan chains end on
+# registers without a reset (chain 0 on one), so scan_out counts as data here.
+RESET_ROUTED_NETLIST := $(RESET_DIR)/routed/$(DESIGN).v
+
+.PHONY: reset-check-routed
+
+reset-check-routed: $(RESET_ROUTED_NETLIST) $(RESET_SRAM_MODEL)
+	$(call reset_run,$(RESET_ROUTED_NETLIST) +scan_out_data,$(RESET_DIR)/routed/netlist.log) || { tail -n 30 $(RESET_DIR)/routed/netlist.log; exit 1; }
+	grep '^RESET ' $(RESET_DIR)/routed/netlist.log
+	grep -q '^RESET PASS' $(RESET_DIR)/routed/netlist.log
+
+$(RESET_ROUTED_NETLIST): $(FINISH_DIR)/$(DESIGN).v
+	mkdir -p $(@D)
+	cp $< $@
+
 # The netlist is copied, so that a synthesis run that starts meanwhile changes nothing here.
 $(RESET_NETLIST): $(RESET_SOURCE_NETLIST)
 	mkdir -p $(@D)

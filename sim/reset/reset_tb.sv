@@ -191,9 +191,13 @@ module reset_tb;
     end
   end
 
+  // Once scan is inserted, scan_out shows the last register of each chain, which in
+  // operation is data: +scan_out_data leaves it out of the control outputs.
+  bit scan_out_data = $test$plusargs("scan_out_data");
+
   // scan outputs, at any time
   always @(scan_out) begin
-    if (core_checking && $isunknown(scan_out)) begin
+    if (core_checking && !scan_out_data && $isunknown(scan_out)) begin
       report($sformatf("scan_out changed to %b", scan_out));
     end
   end
@@ -251,7 +255,7 @@ module reset_tb;
     #(CORE_RESET_NS - 1.0);
     core_rst_n = 1'b1;
     core_checking = 1'b1;
-    if ($isunknown({res_clk, res_valid, res_last, scan_out})) begin
+    if ($isunknown({res_clk, res_valid, res_last}) || !scan_out_data && $isunknown(scan_out)) begin
       report($sformatf("at the core release res_clk is %b, res_valid %b, res_last %b, scan_out %b",
                        res_clk, res_valid, res_last, scan_out));
     end

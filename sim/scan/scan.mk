@@ -1,4 +1,4 @@
-# Scan shift simulation of the placed netlist.
+# Scan shift simulation of the placed netlist, and of the routed one.
 # Included after flow/flow.mk, whose placement database, SRAM names and layout program it uses.
 SCAN_SIM ?= tools/scan_sim.sh
 SCAN_DIR := $(FLOW_DIR)/scan_sim
@@ -36,6 +36,23 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_SRAM_MODEL)
 $(SCAN_NETLIST): $(PLACE_DB) sim/scan/netlist.tcl
 	mkdir -p $(@D)
 	$(call logged,STAGE_DB=$(PLACE_DB) NETLIST=$@ $(LAYOUT) sim/scan/netlist.tcl,$(SCAN_DIR)/netlist.log)
+	test -s $@
+
+# The same shift on the routed layout, whose clock tree holds cells that the placed netlist
+# lacks, such as the derivative's copies of its clock gates
+SCAN_ROUTED_NETLIST := $(SCAN_DIR)/routed/$(DESIGN).v
+
+.PHONY: scan-sim-routed
+
+scan-sim-routed: $(SCAN_ROUTED_NETLIST) $(SCAN_SRAM_MODEL)
+	test -s $(SCAN_REPORT)
+	$(call scan_run,$(SCAN_ROUTED_NETLIST),$(SCAN_DIR)/routed/scan.log,) || { tail -n 20 $(SCAN_DIR)/routed/scan.log; exit 1; }
+	grep '^SCAN ' $(SCAN_DIR)/routed/scan.log
+	grep -q '^SCAN PASS' $(SCAN_DIR)/routed/scan.log
+
+$(SCAN_ROUTED_NETLIST): $(FINISH_DB) sim/scan/netlist.tcl
+	mkdir -p $(@D)
+	$(call logged,STAGE_DB=$(FINISH_DB) NETLIST=$@ $(LAYOUT) sim/scan/netlist.tcl,$(SCAN_DIR)/routed/netlist.log)
 	test -s $@
 
 # Run-time copy of the kit's SRAM model that does not print every access

@@ -82,8 +82,10 @@ switch-sim-test: $(SWITCH_TEST_DIR)/or2.ss_100C_1v60.sdf $(SWITCH_DIR)/tt_025C_1
 	    test $$status -ne 0 && grep -q '^SWITCH FAIL' $(SWITCH_TEST_DIR)/bound.log && grep -q '^ERROR: a pulse at core_clk is under 6.700 ns' $(SWITCH_TEST_DIR)/bound.log
 
 # The same run on the routed netlist with each corner's parasitics from the whole sign-off
-# run, so that the SRAM clock pins are measured behind their wires.
+# run, so that the SRAM clock pins are measured behind their wires. It works in a folder of
+# its own: with one folder, the copy of whichever netlist was newer served both runs.
 SIGNOFF_SPEF_DIR := build/signoff/$(DESIGN)/parasitics
+SWITCH_ROUTED_DIR := $(SWITCH_DIR)/routed
 
 switch-sim-routed: $(FINISH_DIR)/$(DESIGN).v $(foreach corner,$(SWITCH_CORNERS),$(SIGNOFF_SPEF_DIR)/$(corner).spef)
-	$(MAKE) switch-sim SWITCH_SOURCE_NETLIST=$(FINISH_DIR)/$(DESIGN).v SWITCH_SPEF_DIR=$(SIGNOFF_SPEF_DIR)
+	$(MAKE) switch-sim SWITCH_DIR=$(SWITCH_ROUTED_DIR) SWITCH_SOURCE_NETLIST=$(FINISH_DIR)/$(DESIGN).v SWITCH_SPEF_DIR=$(SIGNOFF_SPEF_DIR)
