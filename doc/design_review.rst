@@ -8,7 +8,10 @@ come from the first review and S1 to S4 from the second. P1 to P4 were found
 afterwards, in the reports of the first whole sign-off runs. D1 to D12 come
 from the review of the four-channel derivative's plan (the specification's
 section Four-channel derivative), made the same way from the requirements and
-that section alone, before the derivative's layout. Each row gives the case
+that section alone, before the derivative's layout. C1 to C4 come from the
+review of the derivative's redesigned clock tree for release 1.1 (the section
+Four-channel derivative, Clock plan), made by one reviewer from the
+requirements and that plan alone, before the tree was laid out. Each row gives the case
 that fails, the fix now in the specification (or the reason for none), and the
 test or run that covers it, with the result of its last run. Where that run
 has not been made yet, the row names the run that will cover it.
@@ -391,3 +394,67 @@ has not been made yet, the row names the run that will cover it.
        the 1.0.1 release run
      - passed: built from the derivative's sources, the block's synthesized
        netlist, DEF, GDS and routed netlist have the sha256 sums of r14
+   * - C1
+     - The plan said six stages and an even count of inversions, but read
+       along one path the feed's new pair gives three feed inverters and an
+       odd count, so the sinks would take the falling edge of clk_a and
+       clk_b (result stream about -3.1 ns in mode A). Read as two inverters
+       in series, the pair adds a stage of about 0.27 ns.
+     - high
+     - The pair is two inverters in series, so the feed has four and the
+       count stays even. The plan now lists the cells of both kinds of path
+       (eight after the NAND) and the pair's cost as the trials measured it
+       (about 0.1 ns, trials t41 and t42). The trial's judge already fails a
+       sink whose rising edge does not follow the clock pin's rising edge,
+       since the table then has no rising edge for it.
+     - make trial-cts (every sink's rising edge from the pin's), sign-off's
+       slack check in both functional modes
+     - passed: every sink's rising edge follows the pin's on the trial and
+       built trees (r18, r19), and sign-off's slack check passed in all four
+       modes on the routed tree (r19)
+   * - C2
+     - The copies of the clock gates exist only in the layout's netlist. The
+       synthesized-netlist simulations and the equivalence proof of the
+       placed netlist never see them, and an equivalence check of the final
+       netlist must map each copy's latch.
+     - medium
+     - The copies stay in the layout, so that the block's RTL and build do
+       not change. The routed netlist is checked as well: the reset check
+       and the scan shift run on it (new targets reset-check-routed and
+       scan-sim-routed, in the project's checks), the switch simulation
+       already did, and sign-off's equivalence and RTL checks compare it
+       with the synthesized netlist and the RTL.
+     - make reset-check-routed, scan-sim-routed, switch-sim-routed;
+       sign-off's equiv and rtl checks
+     - passed: sign-off proved 6,247 of 6,247 registers' next states equal to
+       the synthesized netlist and passed its RTL check, and the routed
+       reset check, scan shift (8 chains) and switch simulation passed
+       (r19). The routed reset check counts scan_out as data, since chain 0
+       ends on a register without a reset
+   * - C3
+     - At 75 MHz only 0.167 ns lies between the half period and the 6.5 ns
+       pulse. With 0.1 ns to the tree and 0.075 ns of fall-less-rise in the
+       mux's NAND the pulse could be 6.49 ns at ss.
+     - medium
+     - None to the budget. The 0.1 ns rise/fall limit is measured from the
+       clk_a or clk_b pin, so the mux and its NAND are inside it, and the
+       pulses are measured at core_clk, res_clk and every SRAM clock pin by
+       the switch simulations of both netlists at ss, tt and ff.
+     - make trial-cts and the routed checks (fall less rise from the pin);
+       make switch-sim and switch-sim-routed
+     - passed: shortest pulse 6.633 ns on the synthesized netlist and
+       6.585 ns on the routed one (res_clk low, ss), and fall less rise
+       within -0.062 to +0.049 ns from the pin with sign-off's extraction
+       (r19)
+   * - C4
+     - The feed stages carry more than the stated 0.21 to 0.25 pF (0.313 pF
+       for the first stage by the plan's own 0.42 pF), which would put about
+       0.36 ns at the pair, near the trial's 0.40 ns.
+     - low
+     - The plan now gives the stage loads measured on the built tree:
+       0.216 pF on the first stage and 0.282 pF on the second half, with
+       0.24 and 0.30 ns at ss. The split stays at half the feed, where the
+       two stages are nearly equal.
+     - make trial-cts (largest transition at ss)
+     - measured: 0.216 and 0.282 pF, 0.24 and 0.30 ns at ss on the built
+       tree, 0.365 ns routed with sign-off's extraction (r19)

@@ -1602,35 +1602,83 @@ minimum pulse with 0.089 ns (6.589 ns). The derivative's outline puts the
 north-east corner of the core about 4.3 mm from the mux in Manhattan distance
 (4.0 mm in the block), and the tree must reach 20 SRAM clock pins instead of 18.
 
-The trunk is built by the same script as in the block. A clkinv_16 at the
-mux's NAND drives the feed to the middle of an east-west spine at the taps'
-median height, where two clkinv_16 each drive one half of the spine. Seven
-spine drivers (clkbuf_16) stand on the spine, one for each region of ungated
-taps, and the tracker's and dechirp unit's clock gates take the place of spine
-drivers for their own taps. Below each of them a region driver (clkbuf_16)
-drives the wire to a group driver (clkinv_16) at the centre of its group of
-taps, and the taps drive the sinks. Every sink sees the same six stages after
-the NAND.
+The trunk is built by the same script as in the block, from the mux's NAND
+to an east-west spine at the taps' median height, spine drivers for regions of
+ungated taps, the clock gates in place of spine drivers for their own taps,
+and below each a region driver, a group driver and the taps. The derivative's
+first tree (r15) kept the block's stage sizes and counts, and its sign-off
+(r16) missed two slew limits: 196.6 ps at typical on 1,624 of 6,250 register
+and SRAM clock pins against sign-off's 150 ps, and 0.554 ns at ss at the far
+end of the feed against the SDC's 0.5 ns. Two more attempts (r16, r17) each
+cured one of them by a stronger cell and lost 0.2 ns or more of insertion
+delay.
 
-The derivative's own settings (``flow/settings_csr4.tcl``) change the tree in
-four ways, each of which the block's settings leave off:
+The runs point to one cause. The stages were sized by count, and every stage
+after the NAND drove close to the transition limit (0.37 to 0.57 ns at ss in
+r15). The dechirp gate (sdlclkp_4) could drive only five region drivers
+before its rising edge took the rise/fall difference over 0.1 ns, which fixed
+its taps at 34 sinks. At that size a clkinv_8 tap misses 150 ps at typical,
+and a clkinv_16 tap's 38 fF input makes the group driver the slowest stage.
+The feed was one clkinv_16 driving 1,943 um (0.425 pF), and r17 showed that
+wider wire only made it slower, since its edge is set by the capacitance.
 
-* The taps are clkinv_8. A group driver with seven clkinv_16 taps (38 fF
-  each) was the slowest stage behind the dechirp gate.
-* A gated tap takes 34 sinks (``GATED_TAP_SINKS``). The dechirp unit's 1,165
-  sinks then form 34 taps, five groups of seven at most, and the gate keeps
-  five region drivers. At 32 sinks they form 36 taps, one more than five
-  groups hold, and a sixth region driver took the gate's rise/fall difference
-  over 0.1 ns.
-* A group of taps that spreads over more than 800 um (``GROUP_SPREAD``, width
-  plus height) is split in two, as a tap is at 450 um. Small taps of SRAM
-  clock pins and port registers scatter round the macros, and one group of
-  them spread over 1,177 um slowed its driver by 0.2 ns.
-* A spine driver whose region lies beyond a macro moves along the spine until
-  its wire can pass beside the macro, so that the wire does not go round it.
+The tree was therefore redesigned by stage load, and judged on the trial tree
+before routing (r18). The trial's judge now reads the clock pins' slew at
+typical and the largest transition on the clock nets at ss as well as the
+insertion delay, and fails on any of them. The derivative's trial is held to
+120 ps and 0.40 ns, with margin for the routed wires, and the routed tree to
+sign-off's 150 ps and the SDC's 0.5 ns. The clock pins are those of registers,
+latches and SRAMs, which sign-off reads; a clock gate's input is a stage, held
+to the transition limit. Every change below is a setting of
+``flow/settings_csr4.tcl`` that the block's settings leave off, and the
+block's netlist, DEF and GDS are unchanged by it (r20).
 
-With the dechirp rows of the section Macro placement, these are the changes
-that the trials of r15 kept.
+* Root. On the trial tree the mux's gate, inverter and NAND (nand3_4) reach
+  the NAND's output 0.709 ns after the clk_a pin at ss. The NAND drives the
+  first feed inverter (38 fF) and 4.5 fF of wire with a 0.285 ns edge. It is
+  the strongest three-input NAND of the library and the first feed cell stands
+  beside it, so the root stays as the block has it. A clkinv_8 as the first
+  feed cell would save about 0.08 ns at the NAND and lose more driving half of
+  the feed. The mux cells are instantiated in the RTL that the block shares.
+* Feed. A clkinv_16 at the NAND drives the first half of the feed, a pair of
+  clkinv_16 there drives the second half, and the two spine-half inverters end
+  it. On the built tree of r19 the first stage drives 0.216 pF and the pair's
+  second inverter 0.282 pF, with 0.24 and 0.30 ns at ss at their far ends
+  (0.465 ns with one stage on the trial), and routed the far end reads
+  0.365 ns with sign-off's extraction. The pair cost about 0.1 ns (trials t41
+  and t42 of r18), which the gate copies below pay back.
+* Spine. The spine's middle stands at 56% of its length from the west end, so
+  that the east half, which carries the clock gates' copies, and the west half
+  take about equal loads. Eight regions of ungated taps (seven before) keep
+  each spine driver's wire under 0.4 ns of transition.
+* Clock gates. The tracker's and the dechirp unit's gates are each copied for
+  every region driver behind them, with the same clock, enable and test
+  inputs. All copies of a gate stand at the centre of its taps beside their
+  region drivers, so each drives one clkbuf_16 input and a short wire, and no
+  gate's load sets the number or size of the taps. The copies are made by the
+  trunk script in the layout (``GATE_CLONES``), not in the RTL, so that the
+  block's build does not change. They are named ``clock_gate_clone_N``: eight
+  of the dechirp gate and two of the tracker's in the layout of r20. The
+  placed netlist, on which the equivalence proof runs, has none; sign-off's
+  equivalence and RTL checks, the routed switch simulation and the routed
+  scan and reset checks see them.
+* Groups. Four taps to a group driver, gated or not. A group driver whose net
+  carries more than 200 fF (about 0.22 ns of transition at ss) once the taps
+  are sized is split in two, the new half on a driver of its own. At 250 fF a
+  group of four taps at the far end of a long region wire in the south-west
+  held the built tree at 3.283 ns from clk_b (r18).
+* Taps. Taps gather about 32 sinks, gated or not, and are then sized from
+  their loads on the placement estimates with the clocks propagated (ideal
+  clocks read two thirds of the load). A tap over 120 fF is split in two, and
+  then a tap up to 70 fF is a clkinv_8 and a heavier one a clkinv_16. From the
+  kit's Liberty at typical, with a 0.2 ns input edge, a clkinv_8 reaches
+  120 ps at about 85 fF and a clkinv_16 at about 150 fF, which leaves room for
+  the wires beyond the estimate.
+
+A sink now sees eight cells after the NAND: four feed inverters, a spine
+driver or a gate copy, a region driver, a group driver and a tap. Both kinds
+of path have an even number of inversions, and the trial's judge fails a sink
+whose rising edge does not follow the clock pin's.
 
 .. list-table:: Trunk, from the trunk script's report
    :header-rows: 1
@@ -1638,13 +1686,10 @@ that the trials of r15 kept.
 
    * - Figure
      - Block
-     - Derivative (r15 layout)
+     - Derivative (release run r20)
    * - Feed, root to the spine's middle
      - 1,658 um
-     - 1,965 um
-   * - Spine
-     - y 940, x 431 to 2,109 (1,678 um)
-     - y 1,044.5, x 563 to 2,395 (1,831 um)
+     - 2,109 um
    * - Sinks on the ungated tree, SRAM clock pins included
      - 3,849
      - 4,607
@@ -1654,15 +1699,15 @@ that the trials of r15 kept.
    * - Sinks behind the dechirp gate
      - 1,124
      - 1,165
-   * - Taps (ungated, tracker, dechirp)
-     - 208 (162, 11, 35), clkinv_16
-     - 219 (173, 12, 34), clkinv_8
-   * - Region drivers
-     - 42
-     - 46
-   * - Stages after the NAND
+   * - Taps
+     - 208, clkinv_16
+     - 339 (224 clkinv_8, 115 clkinv_16)
+   * - Copies of the clock gates
+     - none
+     - 10 (8 of the dechirp gate, 2 of the tracker's)
+   * - Cells after the NAND
      - 6
-     - 6
+     - 8
 
 Insertion delay
 ~~~~~~~~~~~~~~~

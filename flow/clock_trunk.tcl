@@ -192,10 +192,42 @@ proc tap_list {indices} {
     lmap index $indices {list {*}[lindex $::tap_points $index] $index}
 }
 
+# A copy of a clock gate at {x y}, on the same clock, enable and test inputs, and the new net
+# that it drives
+proc clone_gate {gate x y} {
+    set name clock_gate_clone_[incr ::clone_count]
+    set inst [odb::dbInst_create $::block [$gate getMaster] $name]
+    if {$inst eq "NULL"} {
+        error "clock trunk: cannot make $name"
+    }
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    set output {}
+    foreach iterm [$gate getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set copy [$inst findITerm [[$iterm getMTerm] getName]]
+        if {[$iterm isOutputSignal]} {
+            set output $copy
+        } elseif {[$iterm getNet] ne "NULL"} {
+            $copy connect [$iterm getNet]
+        }
+    }
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    $output connect $net
+    lappend ::trunk_insts $inst
+    puts [format "clock trunk: %s copies %s at %.1f %.1f" $name [$gate getName] $x $y]
+    return $net
+}
+
 # From point, one region driver for each group of about taps_per_driver taps, driving the
 # wire to the group's centre, where a group driver drives the taps. A group whose taps spread
-# further than GROUP_SPREAD is split in two, as taps are.
-proc branch {net point taps taps_per_driver} {
+# further than GROUP_SPREAD is split in two, as taps are. Behind a clock gate with
+# GATE_CLONES set, each region driver after the first gets a copy of the gate of its own, so
+# that the gate drives one region driver and no gate's load grows with the taps.
+proc branch {net point taps taps_per_driver {gate ""}} {
     lassign $::TRUNK_LEVEL_CELLS - region_master group_master tap_master
     lassign $point x y
     set queue [partition $taps [expr {max(1, round([llength $taps] / double($taps_per_driver)))}]]
@@ -210,15 +242,23 @@ proc branch {net point taps taps_per_driver} {
             lappend groups $group
         }
     }
+    set input $net
+    set count 0
     foreach group $groups {
         lassign $group centre members
-        set region_net [add_cell clock_branch_[incr ::branch_count] $region_master $x $y $net]
+        if {$gate ne "" && $::GATE_CLONES && [incr count] > 1} {
+            set input [clone_gate $gate $x $y]
+            lappend ::trunk_nets $input
+        }
+        set region_net [add_cell clock_branch_[incr ::branch_count] $region_master $x $y $input]
         lassign [free_point {*}$centre $::cell_boxes] group_x group_y
         set group_net [add_cell clock_branch_[incr ::branch_count] $group_master $group_x $group_y $region_net]
+        lappend ::group_insts [lindex $::trunk_insts end]
         lappend ::trunk_nets $region_net $group_net
         foreach index $members {
             lassign [lindex $::tap_points $index] tap_x tap_y
             set tap_net [add_cell clock_tap_$index $tap_master $tap_x $tap_y $group_net]
+            lappend ::tap_insts [lindex $::trunk_insts end]
             foreach iterm [lindex $::tap_members $index] {
                 move_sink $iterm $tap_net
             }
@@ -226,6 +266,18 @@ proc branch {net point taps taps_per_driver} {
         }
     }
 }
+
+# Settings that only some configurations give: copies of the clock gates, the feed cells'
+# places as shares of the feed's length, the spine's middle as a share of its length, and tap
+# and group-driver sizes chosen from their loads
+foreach {name value} {GATE_CLONES 0 TRUNK_FEED_AT {} SPINE_MIDDLE_SHARE {} TAP_SIZES {} GROUP_SIZES {}} {
+    if {![info exists $name]} {
+        set $name $value
+    }
+}
+set clone_count 0
+set tap_insts {}
+set group_insts {}
 
 set trunk_insts {}
 set wire_boxes [obstacles $TRUNK_WIRE_CLEARANCE]
@@ -330,7 +382,11 @@ set spine_y [lindex $heights [expr {[llength $heights] / 2}]]
 set spine_x1 [tcl::mathfunc::min {*}[lmap centre $centres {lindex $centre 0}]]
 set spine_x2 [tcl::mathfunc::max {*}[lmap centre $centres {lindex $centre 0}]]
 set spine_start [free_point $spine_x1 $spine_y $cell_boxes]
-set spine_middle [free_point [expr {($spine_x1 + $spine_x2) / 2.0}] $spine_y $cell_boxes]
+if {$SPINE_MIDDLE_SHARE eq ""} {
+    set spine_middle [free_point [expr {($spine_x1 + $spine_x2) / 2.0}] $spine_y $cell_boxes]
+} else {
+    set spine_middle [free_point [expr {$spine_x1 + $SPINE_MIDDLE_SHARE * ($spine_x2 - $spine_x1)}] $spine_y $cell_boxes]
+}
 
 # Feed from the root to the west end of the spine and along it to the middle, its cells
 # evenly spaced over the way
@@ -344,7 +400,11 @@ set net $core_net
 set trunk_nets [list $core_net]
 set index 0
 foreach master $TRUNK_FEED {
-    set along [expr {[llength $TRUNK_FEED] > 1 ? $index * $path_length / ([llength $TRUNK_FEED] - 1) : 0}]
+    if {[llength $TRUNK_FEED_AT]} {
+        set along [expr {[lindex $TRUNK_FEED_AT $index] * $path_length}]
+    } else {
+        set along [expr {[llength $TRUNK_FEED] > 1 ? $index * $path_length / ([llength $TRUNK_FEED] - 1) : 0}]
+    }
     foreach from [lrange $feed_points 0 end-1] to [lrange $feed_points 1 end] {
         set leg [manhattan $from $to]
         if {$along <= $leg || $to eq [lindex $feed_points end]} {
@@ -432,7 +492,7 @@ foreach gate $gates centre [lrange $centres [llength $regions] end] {
     $inst setPlacementStatus PLACED
     lappend trunk_insts $inst
     move_sink $clock_pin [spine_net_at $x]
-    branch $gated_net [list $x $y] [dict get $group_taps [$inst getName]] $GATED_TAPS_PER_DRIVER
+    branch $gated_net [list $x $y] [dict get $group_taps [$inst getName]] $GATED_TAPS_PER_DRIVER $inst
 }
 puts "clock trunk: $branch_count branch drivers, $tap_count taps"
 
@@ -471,6 +531,95 @@ foreach port $SAMPLE_CLOCK_PORTS {
     }
     lappend trunk_insts $inst
     puts "clock trunk: $port synchronizers, [llength $loads] registers on ${port}_sync_buf"
+}
+
+# Taps and group drivers sized from their loads on placement estimates: each takes the first
+# master of TAP_SIZES or GROUP_SIZES ({master pF ...}) whose load limit its net's capacitance
+# keeps, or the last. A tap's own size does not change its load, so one pass serves.
+proc size_from_load {insts sizes} {
+    set counts {}
+    foreach inst $insts {
+        set net ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq ""} {
+            error "clock trunk: [$inst getName] drives nothing"
+        }
+        set load [get_property [get_nets [$net getName]] capacitance]
+        if {![string is double -strict $load]} {
+            error "clock trunk: no load for [$net getName]"
+        }
+        set chosen [lindex $sizes end-1]
+        foreach {master limit} $sizes {
+            if {$load <= $limit} {
+                set chosen $master
+                break
+            }
+        }
+        if {[[$inst getMaster] getName] ne $chosen} {
+            $inst swapMaster [[ord::get_db] findMaster $chosen]
+        }
+        dict incr counts $chosen
+    }
+    return $counts
+}
+if {[llength $TAP_SIZES] || [llength $GROUP_SIZES]} {
+    # Clock nets are estimated as clock wires only once the clocks are propagated: ideal,
+    # a tap's net read about two thirds of its propagated load.
+    set_propagated_clock [all_clocks]
+}
+# A driver whose load exceeds a limit in pF is split in two along its loads' longer spread:
+# a copy on the same input net, at the centre of its half, takes that half. Taps are split
+# before they are sized (TAP_SPLIT_LOAD), and group drivers once the taps are sized
+# (GROUP_SPLIT_LOAD), since a split tap adds a load to its group.
+proc split_heavy {insts limit} {
+    set added {}
+    foreach inst $insts {
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {[get_property [get_nets [$net getName]] capacitance] <= $limit} {
+            continue
+        }
+        set points {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend points [list {*}[iterm_xy $iterm] $iterm]
+            }
+        }
+        lassign [partition $points 2] first second
+        lassign [free_point {*}[lindex $second 0] $::cell_boxes] x y
+        set new_net [add_cell [$inst getName]_split [[$inst getMaster] getName] $x $y [[$inst findITerm A] getNet]]
+        lappend ::trunk_nets $new_net
+        foreach iterm [lindex $second 1] {
+            move_sink $iterm $new_net
+        }
+        lappend added [lindex $::trunk_insts end]
+    }
+    return $added
+}
+if {[llength $TAP_SIZES]} {
+    estimate_parasitics -placement
+    if {[info exists TAP_SPLIT_LOAD]} {
+        set added [split_heavy $tap_insts $TAP_SPLIT_LOAD]
+        lappend tap_insts {*}$added
+        puts "clock trunk: [llength $added] taps over $TAP_SPLIT_LOAD pF split"
+        estimate_parasitics -placement
+    }
+    puts "clock trunk: taps sized from load, [size_from_load $tap_insts $TAP_SIZES]"
+}
+if {[info exists GROUP_SPLIT_LOAD]} {
+    estimate_parasitics -placement
+    set added [split_heavy $group_insts $GROUP_SPLIT_LOAD]
+    lappend group_insts {*}$added
+    puts "clock trunk: [llength $added] group drivers over $GROUP_SPLIT_LOAD pF split"
+}
+if {[llength $GROUP_SIZES]} {
+    # After the taps, whose input loads the group drivers
+    estimate_parasitics -placement
+    puts "clock trunk: group drivers sized from load, [size_from_load $group_insts $GROUP_SIZES]"
 }
 
 # Legal sites for the new cells, then held there
