@@ -115,6 +115,13 @@ Both resets are active low and asynchronous, and either may be released first.
 A rate switch is a write to MODE.SEL_B, made between sweeps, and it is
 complete when CLKSTAT shows only the new side on.
 
+Each scan_out shows the last register of its chain, in operation as well. The
+last register of chain 0 has no reset, so scan_out[0] is unknown after a reset
+until the logic first loads that register. The chip top should not use
+scan_out outside test mode, and a four-state simulation of the top will see an
+unknown there. The four-state reset check runs on the routed netlist with
+scan_out counted as data for this reason.
+
 
 Constraints
 ===========
