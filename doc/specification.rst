@@ -1626,8 +1626,10 @@ The tree was therefore redesigned by stage load, and judged on the trial tree
 before routing (r18). The trial's judge now reads the clock pins' slew at
 typical and the largest transition on the clock nets at ss as well as the
 insertion delay, and fails on any of them. The derivative's trial is held to
-120 ps and 0.40 ns, with margin for the routed wires, and the routed tree to
-sign-off's 150 ps and the SDC's 0.5 ns. The clock pins are those of registers,
+120 ps and 0.40 ns, with margin for the routed wires, and the built tree to
+sign-off's 150 ps and the SDC's 0.5 ns. On the routed tree sign-off's clock
+and electrical checks judge both, and the project's routed checks only report
+them. The clock pins are those of registers,
 latches and SRAMs, which sign-off reads; a clock gate's input is a stage, held
 to the transition limit. Every change below is a setting of
 ``flow/settings_csr4.tcl`` that the block's settings leave off, and the

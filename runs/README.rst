@@ -25,6 +25,8 @@ r14   release: clean checkout, make signoff  3         +0.880 / +3.103    0 / 0 
 r15   clock tree, routed (derivative)        4         +0.576 / +2.799    0 / 0       +0.103  0         0      .                               ``r15_derivative_clock_tree.rst``
 r16   whole sign-off (derivative), failed    4         +0.741 / +2.964    0 / 0       +0.116  0         0      541,180 um2 of cells            ``r16_derivative_signoff.rst``
 r17   ECO rounds, routed (derivative)        4         .                  .           .       0         0      .                               ``r17_derivative_slew.rst``
+r18   trial clock trees (derivative)         4         .                  .           .       .         .      .                               ``r18_derivative_tree_redesign.rst``
+r19   whole sign-off (derivative)            4         +0.623 / +2.846    0 / 0       +0.098  0         0      538,806 um2 of cells            ``r19_derivative_signoff_tree.rst``
 ====  =====================================  ========  =================  ==========  ======  ========  =====  ==============================  ==============================
 
 A dot means the run did not reach the stage that gives that figure.

@@ -16,8 +16,8 @@ slew and a row for the input of every tree cell, a typical-corner table joins th
 ones, and ``scripts/clock_latency.py`` fails on the clock pins' slew at typical and on the
 largest transition on the clock nets at ss. The clock pins are those of registers, latches and
 SRAMs, the pins that sign-off's clock check reads. The derivative's trial is held to 120 ps and
-0.40 ns, its built and routed trees to 150 ps and 0.5 ns. On the r15/r16 tree (t40 below) the
-judge now fails::
+0.40 ns, its built tree to 150 ps and 0.5 ns. The routed tree's slews are sign-off's to judge,
+and the routed checks report them only. On the r15/r16 tree (t40 below) the judge now fails::
 
     largest transition 0.466 ns at clock_trunk_1/A, 3 of 6491 pins over (OVER, limit 0.400)
     clock-pin slew 242.2 ps at u_dechirp.g_buf[2].u_buf.u_macro/clk1, 5112 of 6160 pins over (OVER, limit 120.0)
