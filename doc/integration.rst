@@ -309,12 +309,12 @@ Four-channel derivative
 (specification, section Four-channel derivative). Every one of its views
 carries that name, from the top module to the netlist, LEF, Liberty, GDS,
 DEF, SPEF and SDC files, so its views cannot be mixed with the block's. It is
-not yet signed off. Its whole sign-off run (r16) passed every timing, power,
-IR, DRC and LVS check and every check of the project's own, but failed on
-clock slew (196.6 ps at typical on the worst clock pin against sign-off's
-150 ps, and 0.554 ns at ss at the end of the clock feed against the SDC's
-0.5 ns) and on its record check, which found no recorded figures for the
-derivative.
+signed off in release 1.1 (run r20): its whole sign-off run read SIGNOFF PASS
+in func_a, func_b, shift and capture, and every check of the project's own
+passed. Its clock tree differs from the block's in stage sizes and counts and
+holds ten copies of the tracker's and the dechirp unit's clock gates
+(``clock_gate_clone_1`` to ``_10``), which the routed netlist and the GDS
+contain and the synthesized netlist does not.
 
 Ports and pins
 --------------
@@ -325,9 +325,9 @@ layers. The groups placed from the keep-out or from the west end of the north
 edge keep the block's positions, and the register port and the result stream,
 which are centred on their edges, move with the larger die. The positions
 below are measured from the die's lower-left corner on the routed layout of
-r16, and ``doc/pin_order_csr4.rst`` (``make DESIGN=ratnagiri_csr4 pin-order``)
-lists every pin. The derivative's LEF comes with its hand-off, which has not
-been made yet.
+r20 (the same as r16's), and ``doc/pin_order_csr4.rst`` (``make
+DESIGN=ratnagiri_csr4 pin-order``) lists every pin. The derivative's LEF comes
+with its hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -376,14 +376,14 @@ Hand-off
 ``make DESIGN=ratnagiri_csr4 handoff`` writes the block's view set (section
 Hand-off views) into ``build/handoff4/``, with ratnagiri_csr4 in every file
 name, for example ``ratnagiri_csr4.lef`` and
-``lib/ratnagiri_csr4.func_a.ss_100C_1v60.lib``. It takes the views only from a
-sign-off run whose verdict is PASS or OPEN, so no hand-off has been made from
-r16.
+``lib/ratnagiri_csr4.func_a.ss_100C_1v60.lib``, from the sign-off run of r20.
+Its manifest states the sign-off verdict; an OPEN verdict would be named there
+with every open item.
 
 Clock figures
 -------------
 
-Measured on the routed layout with the sign-off run's parasitics (run r16), as
+Measured on the routed layout with the sign-off run's parasitics (run r20), as
 for the block.
 
 .. list-table::
@@ -397,42 +397,42 @@ for the block.
      - res_clk at its pin, after the registers' mean
    * - func_a
      - ss_100C_1v60
-     - 3.267 ns from clk_a
-     - 0.346 ns
-     - 0.147 ns
+     - 3.305 ns from clk_a
+     - 0.313 ns
+     - 0.375 ns
    * - func_a
      - ff_n40C_1v95
-     - 1.316 ns from clk_a
-     - 0.143 ns
-     - 0.051 ns
+     - 1.319 ns from clk_a
+     - 0.151 ns
+     - 0.150 ns
    * - func_b
      - ss_100C_1v60
-     - 3.328 ns from clk_b
-     - 0.346 ns
-     - 0.147 ns
+     - 3.366 ns from clk_b
+     - 0.313 ns
+     - 0.375 ns
    * - func_b
      - ff_n40C_1v95
-     - 1.341 ns from clk_b
-     - 0.143 ns
-     - 0.052 ns
+     - 1.345 ns from clk_b
+     - 0.151 ns
+     - 0.150 ns
    * - shift, capture
      - ss_100C_1v60
-     - 4.163 ns mean arrival from scan_clk
+     - 3.989 ns mean arrival from scan_clk
      - .
      - .
 
-The layout tool's own extraction reads 3.391 ns from clk_b and 0.390 ns of
-skew at ss (r16). The clock switch simulation of the routed netlist passed at
-ss, tt and ff, with a shortest pulse of 6.586 ns (an SRAM clock low at ss) and
-every register and coefficient read back unchanged (r16).
+The layout tool's own extraction reads 3.477 ns from clk_b and 0.360 ns of
+skew at ss (r20). The clock switch simulation of the routed netlist passed at
+ss, tt and ff, with a shortest pulse of 6.585 ns (res_clk low at ss) and every
+register and coefficient read back unchanged (r20).
 
 Power and IR drop
 -----------------
 
-The workload run draws 123.9 mW at typical, of which 9.6 mW is the clock
-network and 88.9 mW the ten SRAMs (r16). As in the block, the SRAM share is a
+The workload run draws 125.4 mW at typical, of which 11.3 mW is the clock
+network and 88.9 mW the ten SRAMs (r20). As in the block, the SRAM share is a
 high estimate, because sign-off adds the specification's 6 mW for each SRAM
 (60 mW) to the 28.9 mW that their typical Liberty view gives. The static drop
-on the derivative's grid, fed at the met5 strap ends, is 11.9 mV (0.66%) on
-VPWR and 11.4 mV (0.63%) on VGND (r16), and the chip top's own drop up to the
+on the derivative's grid, fed at the met5 strap ends, is 12.1 mV (0.67%) on
+VPWR and 11.6 mV (0.64%) on VGND (r20), and the chip top's own drop up to the
 strap ends comes on top.

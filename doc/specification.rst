@@ -1725,15 +1725,10 @@ of the built tree (``make cts-latency``) take the derivative's 3.25 ns
 second stop.
 
 The plan estimated the trial at 3.18 ns from clk_a and 3.22 ns from clk_b with
-the block's settings, by charging each net on the latest path for the
-capacitance that the larger outline adds. The first trial read 3.458 and
-3.504 ns (r15), 0.28 ns more. Part of that is the base, since the block's own
-trial with the current flow reads 3.194 ns from clk_b, not the 3.116 ns of
-r04 from which the plan started. Against the block, the latest path grew
-0.36 ns where the plan allowed 0.10 ns, most of it (0.20 ns) in the dechirp
-gate's group drivers and taps, because the capture registers behind the gate
-gathered at read ports that faced the core's edges. The changes above, tried
-on the trial tree, brought it to 3.167 and 3.217 ns (r15).
+the block's settings. The first trial read 3.458 and 3.504 ns (r15), most of
+the difference in the dechirp gate's group drivers and taps, and the changes of
+r15 brought it to 3.167 and 3.217 ns. That tree missed both slews at sign-off
+(r16). The redesign above reads 3.184 and 3.234 ns on the trial (r18, t64).
 
 .. list-table:: Insertion delay, skew and rise/fall difference over every
    core_clk sink, SRAM clock pins included
@@ -1750,36 +1745,45 @@ on the trial tree, brought it to 3.167 and 3.217 ns (r15).
      - 0.634 / 0.244
      - -0.109
      - r15
-   * - Trial, the settings kept
+   * - Trial, the first tree
      - 3.167 / 3.217
      - 0.456 / 0.190
      - -0.091
      - r15
-   * - Built tree, placed
-     - 3.147 / 3.205
-     - 0.562 / 0.227
-     - -0.088
-     - r16
-   * - Routed, sign-off's extraction
+   * - Routed, the first tree, sign-off's extraction
      - 3.267 / 3.328
      - 0.346 / 0.143
      - -0.078
      - r16
+   * - Trial, the redesigned tree
+     - 3.184 / 3.234
+     - 0.326 / 0.160
+     - -0.071
+     - r18
+   * - Built tree, placed
+     - 3.182 / 3.240
+     - 0.286 / 0.158
+     - -0.078
+     - r20
+   * - Routed, sign-off's extraction
+     - 3.305 / 3.366
+     - 0.313 / 0.151
+     - -0.066
+     - r20
    * - Routed, the layout tool's extraction
-     - 3.329 / 3.391
-     - 0.390 / 0.126
-     - -0.082
-     - r16
+     - 3.415 / 3.477
+     - 0.360 / 0.153
+     - -0.074
+     - r20
    * - Limit
      - 3.25 trial and built, 3.5 routed
      - 0.6
      - 0.1
      -
 
-From the kept trial to the routed tree the insertion delay from clk_b grew
-0.111 ns with sign-off's extraction and 0.174 ns with the layout tool's, both
-less than the block's 0.212 ns on which the trial gate rests. The latest
-sinks are still behind the dechirp gate (``u_dechirp.u_butterfly``).
+The redesigned tree grows 0.132 ns from clk_b between the trial and the
+routed tree with sign-off's extraction, within the 0.25 ns that the trial gate
+allows. The latest sinks are the dechirp unit's fill registers (``u_dechirp.u_fill``), at 3.366 ns from clk_b.
 
 Skew and pulse width
 ~~~~~~~~~~~~~~~~~~~~
@@ -1789,10 +1793,12 @@ of every tap that arrives more than 0.35 ns before the latest one, and leave
 the latest taps alone. The plan expected the routed skew under
 0.35 + 0.02 + 0.05 = 0.42 ns (the window, the spread within one tap and the
 difference between the two extractions in the block) and about 195 tap
-delays. The rounds added 36 and 2 (r15), and the routed skew reads 0.346 ns
-with sign-off's extraction and 0.390 ns with the layout tool's at ss (r16).
-The ADC and result registers lie within 0.16 ns of the mean register arrival,
-and res_clk reaches its pin 0.147 ns after that mean at ss (r16).
+delays. On the first tree the rounds added 36 and 2 (r15). On the redesigned
+tree no tap arrives that early, so the rounds add none (r20), and the routed
+skew reads 0.313 ns with sign-off's extraction and 0.360 ns with the layout
+tool's at ss. The ADC and result registers lie within 0.15 ns of the mean
+register arrival, and res_clk reaches its pin 0.375 ns after that mean at ss
+(r20).
 
 The shortest core_clk pulse is mode A's half period less the difference
 between falling and rising delay to the sink. The plan holds that difference
@@ -1834,7 +1840,8 @@ any of the 20 SRAM clock pins fails the run.
 Each corner made 500 switches in each direction with no error, and every
 register and all 1,024 coefficients read back unchanged. The shortest pulse,
 6.586 ns, is a low pulse at clk1 of ``u_dechirp.g_buf[2]``. The run on the
-synthesized netlist (``make switch-sim``) has not been made at four channels.
+synthesized netlist (``make switch-sim``) passed at ss, tt and ff with a
+shortest pulse of 6.633 ns, a core_clk high pulse at ss (r19).
 
 Power and IR
 ------------

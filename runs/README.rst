@@ -27,6 +27,7 @@ r16   whole sign-off (derivative), failed    4         +0.741 / +2.964    0 / 0 
 r17   ECO rounds, routed (derivative)        4         .                  .           .       0         0      .                               ``r17_derivative_slew.rst``
 r18   trial clock trees (derivative)         4         .                  .           .       .         .      .                               ``r18_derivative_tree_redesign.rst``
 r19   whole sign-off (derivative)            4         +0.623 / +2.846    0 / 0       +0.098  0         0      538,806 um2 of cells            ``r19_derivative_signoff_tree.rst``
+r20   release: clean checkout, make signoff  3 and 4    +0.738 / +2.961    0 / 0       +0.113  0         0      539,559 um2 of cells (4)        ``r20_release.rst``
 ====  =====================================  ========  =================  ==========  ======  ========  =====  ==============================  ==============================
 
 A dot means the run did not reach the stage that gives that figure.

@@ -31,7 +31,7 @@ edge, without slews or without res_clk's row. Each fails as it should (exit 1 fo
 The released block keeps its tree. Its own trial now reads 160.8 ps at one SRAM clock pin
 (``u_pfb.u_proto[0]``) and 0.502 ns at six pins behind ``clock_tap_147``, so ``make trial-cts``
 fails for the block. Its built tree reads 158.2 ps, which ``make cts-latency`` reports for the
-block without judging, and its routed tree passes sign-off at 139.5 ps (r14). The block is
+block without judging, and its routed tree passes sign-off at 138.4 ps (r14). The block is
 frozen, so these trial figures are listed here and not mended.
 
 Trials
