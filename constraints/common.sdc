@@ -28,6 +28,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# The SRAM view limits address and mask slew to 0.04 ns, which no cell can drive. The
-# design is held to 0.5 ns instead, the limit that the view gives its other inputs.
-set_max_transition 0.5 [current_design]
+# Slew. Data nets are held to 1.0 ns at every corner, against the library's own 1.5 ns
+# (specification, section Constraints, Slew limit): at ss a 1.0 ns edge costs a receiving
+# gate about 0.1 ns more than a 0.5 ns edge, and it stays a third under the library's limit
+# and well inside its tables. The SRAM address and mask pins get 0.5 ns from the run-time
+# copy of their view. Clock paths keep the clock plan's 0.5 ns, set in each mode once all
+# of its clocks exist.
+set_max_transition 1.0 [current_design]

@@ -18,6 +18,9 @@ create_generated_clock -name res_clk -source [get_ports clk_a] -divide_by 1 [get
 set_clock_uncertainty -setup 0.400 [get_clocks res_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks res_clk]
 
+# Clock paths, scan_clk and res_clk included
+set_max_transition -clock_path 0.5 [all_clocks]
+
 source /opt/signoff/sdc.tcl
 
 # ADC input

@@ -17,6 +17,9 @@ set_case_analysis 0 [get_pins {u_clk_ctrl.u_gate_a.u_cell/GCLK u_clk_ctrl.u_gate
 # Forwarded core clock
 create_generated_clock -name res_clk -source [get_ports scan_clk] -divide_by 1 [get_ports res_clk]
 
+# Clock paths, scan_clk and res_clk included
+set_max_transition -clock_path 0.5 [all_clocks]
+
 source /opt/signoff/sdc.tcl
 
 # Scan data. The 18 ns budget bounds setup. Hold is timed with the tester's side changing at

@@ -147,7 +147,16 @@ Each mode has its own SDC, and all four close on one routed database.
        one clock
 
 constraints/common.sdc holds the clocks, derates, drive and load that all four
-share. Each mode also creates res_clk as a generated clock on its port. These
+share, and the slew limits: 1.0 ns of transition on every data net at every
+corner, 0.5 ns on clock paths, and 0.5 ns at the SRAM address and mask pins,
+which the run-time copy of the SRAM view gives them in place of the kit's
+0.04 ns. The 1.0 ns stays a third under the standard-cell library's own
+1.5 ns and inside its characterized tables, costs a receiving gate about 0.1 ns
+at ss over a 0.5 ns edge, and keeps the delay shift from crosstalk, which
+sign-off does not judge, to about a tenth of a nanosecond for a 10% noise
+bump (specification, section Constraints, Slew limit). A chip top that times
+the block from its Liberty models, or re-times it flat, should hold the same
+limits. Each mode also creates res_clk as a generated clock on its port. These
 SDCs use sign-off's helper for the mean clock arrival, which the chip top does
 not have. ``make handoff`` writes stand-alone copies, one for each mode and
 corner, in which each port delay names the register whose arrival is nearest

@@ -784,6 +784,94 @@ north-west corner, about 1,400 um away, and its insertion delay in the test
 modes is not held to that limit.
 
 
+Constraints
+===========
+
+The four modes' SDCs share one file of clocks, derates, port drive and load,
+and slew limits. This section gives the reasons for the slew limits.
+
+Slew limit
+----------
+
+Data nets are held to 1.0 ns of transition at every corner
+(``set_max_transition 1.0`` on the design), clock nets to 0.5 ns
+(``set_max_transition -clock_path 0.5`` on every clock), and the SRAMs'
+address and mask pins to 0.5 ns by their own view.
+
+The library's own limit is 1.5 ns on nearly every output pin
+(default_max_transition 1.5 ns at ss_100C_1v60). Its ss tables index the input
+transition at 0.01, 0.028, 0.079, 0.224, 0.630, 1.775 and 5.0 ns, and the
+timer interpolates between the last two points inside the library's limit,
+0.630 and 1.775 ns. A 1.0 ns limit stays a third under the library's 1.5 ns,
+0.775 ns under the last index point that the library's limit reaches, and a
+fifth of the way to the tables' last index of 5.0 ns, so no delay or power
+figure in the design rests on extrapolation past a table. The costs of a
+slower edge at ss, read from the tables (``scripts/slew_cost.py`` on the ss
+library, loads of 5 fF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Cell
+     - delay at 0.5 / 1.0 / 1.5 ns of input slew
+     - internal energy at 0.5 / 1.0 / 1.5 ns
+     - load that its edge takes to 0.5 / 1.0 / 1.5 ns
+   * - inv_1
+     - 0.241 / 0.344 / 0.432 ns
+     - 2.3 / 2.4 / 2.5 fJ
+     - 40 / 81 / 123 fF
+   * - nand2_1
+     - 0.275 / 0.390 / 0.488 ns
+     - 2.1 / 2.1 / 2.2 fJ
+     - 31 / 63 / 95 fF
+   * - a21oi_1
+     - 0.366 / 0.505 / 0.627 ns
+     - 4.5 / 4.4 / 4.4 fJ
+     - 14 / 30 / 46 fF
+   * - buf_2
+     - 0.400 / 0.558 / 0.696 ns
+     - 10.6 / 10.6 / 10.7 fJ
+     - 64 / 131 / 198 fF
+
+Delay. Each further 0.5 ns of slew at a gate's input costs that gate about
+0.1 to 0.15 ns at ss, on top of the slow driver's own delay. Only long nets
+from weak drivers come near the limit, and setup repair sees the cost on the
+paths that have no slack for it.
+
+Short-circuit current. The tables' internal energy per transition, which
+holds the short-circuit part, moves by under 5% from 0.5 to 1.5 ns of input
+slew for these cells (inv_2 by 17% at 1.5 ns), so the limit is not set by
+power.
+
+Crosstalk. Sign-off does not judge crosstalk. A coupled aggressor shifts a
+victim's edge by about the noise voltage over the supply times the victim's
+transition time, so the exposure grows with the limit: at 1.0 ns, a 10% noise
+bump moves an edge by about 0.1 ns, within the 0.4 ns of setup uncertainty
+that the sample clocks carry; at 1.5 ns it would be 0.15 ns on the nets that
+are both long and weakly driven, which are also the ones with the most
+coupling. Glitches on nets into set and reset pins and into the SRAMs are what
+a slow edge endangers most; the repair buffers such nets where its estimate
+shows a neighbour could flip them, and the SRAM inputs keep 0.5 ns.
+
+Cost of the old limit. The SDC held every net to 0.5 ns until release 1.1,
+because the SRAM view asks 0.04 ns on its address and mask pins, which no
+cell of the kit drives, and an SDC gives no narrower object for a limit than
+the design (run record r08). Twice the load per driver halves the buffers that
+long nets need: of 38,798 nets in the block's first placement 2,848 were over
+0.5 ns and 534 over 1.0 ns (run record r21).
+
+The SRAM pins. The flow's run-time copy of the SRAM view gives addr0, addr1
+and wmask0 the 0.5 ns that the view gives its other inputs
+(default_max_transition), in place of the 0.04 ns; the repair then holds those
+pins, and only those, to 0.5 ns, and sign-off reads the same copy and judges
+them against it. The view's tables index input slew only to 0.04 ns, so the
+SRAM's setup and hold at any real slew are extrapolated, which the 10% derate
+on the typical-only view covers as an estimate.
+
+The hand-off's stand-alone SDCs carry the same limits.
+
+
 Floorplan
 =========
 

@@ -83,15 +83,21 @@ $(FLOW_NETLIST): $(STAMP_DIR)/synth.stamp
 	$(call logged,$(SYNTH) $(@D) $(RTL_CONFIG),$(@D)/synth.log)
 	grep -E '^(cells|registers|area|worst slack)' $(@D)/results.txt
 
-# Run-time SRAM views: antenna gate areas on the inputs, and no address slew limit in the
-# Liberty, since no cell meets it and the SDC holds those pins instead
+# Run-time SRAM views: antenna gate areas on the inputs in the LEF. In the Liberty, the
+# address and mask buses (addr0, addr1, wmask0) ask 0.04 ns of slew, which no cell of the
+# kit drives; the copy gives them 0.5 ns, the view's own default_max_transition on its other
+# inputs, so the repair holds those pins, and only those, to 0.5 ns. Sign-off reads this
+# copy too. The recipe fails unless it changed exactly those three limits.
 $(FLOW_DIR)/views/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef
 	mkdir -p $(@D)
 	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
 $(FLOW_DIR)/views/$(SRAM).lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
 	mkdir -p $(@D)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+	grep -q 'default_max_transition *: *0.5 *;' $<
+	test "$$(grep -c 'max_transition *: *0.04 *;' $<)" -eq 3
+	sed 's/max_transition *: *0.04 *;/max_transition : 0.5 ;/' $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" -eq 3
 
 $(FLOORPLAN_DB) $(FLOORPLAN_DEF) &: $(STAMP_DIR)/floorplan.stamp
 	mkdir -p $(@D)

@@ -11,7 +11,7 @@ set TECH_LEF $PLATFORM_DIR/lef/sky130_fd_sc_hd.tlef
 set SC_LEF $PLATFORM_DIR/lef/sky130_fd_sc_hd_merged.lef
 set SRAM_MASTER sky130_sram_1kbyte_1rw1r_32x256_8
 # Run-time copies of the SRAM views: the LEF with antenna gate areas on the inputs, the
-# Liberty without the address slew limit that no cell meets (the SDC holds those pins).
+# Liberty with 0.5 ns in place of the 0.04 ns address and mask slew limit that no cell meets.
 set ADDITIONAL_LEFS [list $BUILD_DIR/views/$SRAM_MASTER.lef]
 set SLOW_LIB_FILES [list $KIT_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $BUILD_DIR/views/$SRAM_MASTER.lib]
 set FAST_LIB_FILES [list $KIT_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $BUILD_DIR/views/$SRAM_MASTER.lib]

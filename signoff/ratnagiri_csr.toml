@@ -41,10 +41,14 @@ modes = ["func_b"]
 period_ns = 15.625
 uncertainty_ns = [0.05, 0.469]
 
-# The run-time LEF gives the SRAM inputs an antenna gate area, which the kit's lacks.
+# The run-time views that the layout was made with: the LEF gives the SRAM inputs an antenna
+# gate area, which the kit's lacks, and the Liberty, the kit's typical view, gives the address
+# and mask pins 0.5 ns of slew, the view's own limit on its other inputs, in place of the
+# 0.04 ns that no cell of the kit drives. Those pins are judged against that 0.5 ns.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib"
 
 # Scan is stitched after placement; the RTL carries the ports with the outputs tied low.
 [[inserted]]
@@ -52,40 +56,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
-
-# SRAM address and mask inputs: the view asks 0.04 ns of slew, which no cell of the kit
-# drives; the SDC holds them to 0.5 ns, the view's limit on its other inputs.
-[[timing.macro_pin]]
-name = [
-    "u_pfb.u_hist[0].u_macro/addr0",
-    "u_pfb.u_hist[0].u_macro/addr1",
-    "u_pfb.u_hist[0].u_macro/wmask0",
-    "u_pfb.u_hist[1].u_macro/addr0",
-    "u_pfb.u_hist[1].u_macro/addr1",
-    "u_pfb.u_hist[1].u_macro/wmask0",
-    "u_pfb.u_hist[2].u_macro/addr0",
-    "u_pfb.u_hist[2].u_macro/addr1",
-    "u_pfb.u_hist[2].u_macro/wmask0",
-    "u_pfb.u_hist[3].u_macro/addr0",
-    "u_pfb.u_hist[3].u_macro/addr1",
-    "u_pfb.u_hist[3].u_macro/wmask0",
-    "u_pfb.u_proto[0].u_macro/addr0",
-    "u_pfb.u_proto[0].u_macro/addr1",
-    "u_pfb.u_proto[0].u_macro/wmask0",
-    "u_pfb.u_proto[1].u_macro/addr0",
-    "u_pfb.u_proto[1].u_macro/addr1",
-    "u_pfb.u_proto[1].u_macro/wmask0",
-    "u_dechirp.g_buf[0].u_buf.u_macro/addr0",
-    "u_dechirp.g_buf[0].u_buf.u_macro/addr1",
-    "u_dechirp.g_buf[0].u_buf.u_macro/wmask0",
-    "u_dechirp.g_buf[1].u_buf.u_macro/addr0",
-    "u_dechirp.g_buf[1].u_buf.u_macro/addr1",
-    "u_dechirp.g_buf[1].u_buf.u_macro/wmask0",
-    "u_dechirp.g_buf[2].u_buf.u_macro/addr0",
-    "u_dechirp.g_buf[2].u_buf.u_macro/addr1",
-    "u_dechirp.g_buf[2].u_buf.u_macro/wmask0",
-]
-reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is met by no cell; held to the SDC's 0.5 ns"
 
 # Lockup latches that the stitching adds where a chain passes between the core and
 # register clock trees
