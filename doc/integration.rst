@@ -297,7 +297,16 @@ What the chip top provides
 
 * The 500 x 500 um keep-out at the block's south-west corner holds the
   sample-clock PLL and its loop filter. The block puts no cells, routing or
-  power grid there.
+  power grid there, nor within a halo of 2.0 um around its north and east
+  edges, on any layer from li1 to met5. The halo is at least the widest
+  spacing rule of each layer in the technology LEF (li1 0.17 um, met1 and met2
+  0.28 um, met3 and met4 0.4 um, met5 1.6 um), so the PLL's own metal may
+  reach the keep-out's edge on every layer. Signal wires keep their layer's
+  spacing from the halo's edge, and the grid (the met1 rails and the met4
+  straps that end on them) stands 2.5 um or more from the keep-out. The abstract LEF leaves the keep-out and the halo open
+  (its obstructions start at 502 um), and the block's database holds a
+  placement blockage and a routing obstruction on every layer over the same
+  502 x 502 um.
 * clk_a and clk_b from the PLL, entering just north of the keep-out, and
   reg_clk, reg_rst_n and the register port from the chip controller on the
   north edge.

@@ -881,7 +881,14 @@ Outline
 The outline is a rectangle of about 1.4:1, long east-west, with a 500 x 500 um
 keep-out at the south-west corner for the sample-clock PLL and its loop
 filter. The keep-out takes no cells, no routing on any layer and no power
-grid. Utilization is counted as the area of cells, taps and macros over the
+grid, and neither does a halo of 2.0 um around it, at least the widest spacing
+rule of every layer (met5's 1.6 um), so that the PLL's own metal may reach the
+keep-out's edge. The rows stand a further 0.52 um off, so that their met1
+rails and the met4 straps that end on them keep met1's and met4's widest
+spacing from the halo's edge. Until release 1.1 the grid ended at the
+keep-out's edge, and the router's check of the finished layout found 19
+spacing faults there on met1, met3 and met4, against the keep-out's
+obstruction; sign-off's DRC, which does not draw the obstruction, passed. Utilization is counted as the area of cells, taps and macros over the
 core less the keep-out, and starts at 45%.
 
 The nine SRAMs take 9 x 479.78 x 397.5 um = 1.716 mm2. The synthesized cells

@@ -82,25 +82,31 @@ set core_y1 [expr {[$core yMin] / double($dbu)}]
 set core_x2 [expr {[$core xMax] / double($dbu)}]
 set core_y2 [expr {[$core yMax] / double($dbu)}]
 
-# PLL keep-out: no rows, no cells, no wires on any layer
+# PLL keep-out: no rows, no cells, no wires on any layer, within the keep-out grown by its
+# halo. Rows stand further off by their rails' clearance, so that the rails, and the met4
+# straps that end on them, keep met1's and met4's widest spacing from that edge too.
+set fence_x2 [expr {$keep_x2 + $KEEPOUT_HALO}]
+set fence_y2 [expr {$keep_y2 + $KEEPOUT_HALO}]
+set fence [list $keep_x1 $keep_y1 $fence_x2 $fence_y2]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= $keep_y2 * $dbu} {
+    if {[$box yMin] >= ($fence_y2 + $KEEPOUT_RAIL_CLEARANCE) * $dbu} {
         continue
     }
     set name [$row getName]
     set origin_y [$box yMin]
     set orient [$row getOrient]
-    set start [expr {int(ceil(($keep_x2 - $core_x1) / $site_width))}]
+    set start [expr {int(ceil(($fence_x2 + $KEEPOUT_RAIL_CLEARANCE - $core_x1) / $site_width))}]
     set sites [expr {[$row getSiteCount] - $start}]
     set origin_x [expr {round(($core_x1 + $start * $site_width) * $dbu)}]
     odb::dbRow_destroy $row
     odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites [$site getWidth]
 }
-create_blockage -region $KEEPOUT
+create_blockage -region $fence
 foreach layer {li1 met1 met2 met3 met4 met5} {
-    create_obstruction -region $KEEPOUT -layer $layer
+    create_obstruction -region $fence -layer $layer
 }
+puts "floorplan: keep-out $KEEPOUT held clear by $KEEPOUT_HALO um on every layer, rows from [format %.2f [expr {$fence_y2 + $KEEPOUT_RAIL_CLEARANCE}]] um up and [format %.2f [expr {$fence_x2 + $KEEPOUT_RAIL_CLEARANCE}]] um east"
 
 # SRAMs
 set sram [$db findMaster $SRAM_MASTER]

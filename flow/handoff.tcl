@@ -66,8 +66,9 @@ if {$view eq "abstract"} {
         error "handoff: no OBS section in $raw"
     }
 
-    # Cells and signal routing: met1 to met4 (li1 too) over the whole die but the keep-out,
-    # which is left open for the PLL. This takes the keep-out to be at the south-west corner.
+    # Cells and signal routing: met1 to met4 (li1 too) over the whole die but the keep-out
+    # and its halo, which hold no shape of the block and are left open for the PLL. This
+    # takes the keep-out to be at the south-west corner.
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
@@ -77,7 +78,9 @@ if {$view eq "abstract"} {
     if {$keepout_x0 != 0 || $keepout_y0 != 0} {
         error "handoff: the keep-out $KEEPOUT is not at the south-west corner"
     }
-    set core_rects [list "$keepout_x1 0 $width $keepout_y1" "0 $keepout_y1 $width $height"]
+    set open_x [expr {$keepout_x1 + $KEEPOUT_HALO}]
+    set open_y [expr {$keepout_y1 + $KEEPOUT_HALO}]
+    set core_rects [list "$open_x 0 $width $open_y" "0 $open_y $width $height"]
     set obstructions "  OBS\n"
     foreach layer {li1 met1 met2 met3 met4} {
         append obstructions "    LAYER $layer ;\n"

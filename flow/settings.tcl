@@ -37,6 +37,14 @@ set CORE_MARGIN 10.0
 set CORE_SIZE {2615.56 1923.04}
 # The PLL keep-out at the south-west corner of the die: no cells, routes or grid
 set KEEPOUT {0 0 500 500}
+# Nothing of the block, grid included, stands within KEEPOUT_HALO um of the keep-out: at least
+# the widest spacing rule of each layer in the technology LEF (li1 0.17, met1 and met2 0.28,
+# met3 and met4 0.4, met5 1.6 um), so that the PLL's own metal may reach the keep-out's edge.
+# The placement blockage and every layer's obstruction cover the keep-out and its halo. Rows
+# stand a further KEEPOUT_RAIL_CLEARANCE off: half the 0.48 um met1 rail, which reaches past a
+# row's ends, plus met1's widest spacing of 0.28 um; the met4 straps end on those rails.
+set KEEPOUT_HALO 2.0
+set KEEPOUT_RAIL_CLEARANCE 0.52
 # Taps cover about 1.7% of the rows (one 1.25 um2 cell every 28 um of a 2.72 um row);
 # used only to size the core before tapcell runs.
 set TAP_ROW_SHARE 0.017

@@ -329,6 +329,9 @@ def check(def_path, settings_path, channels):
     die = points(re.search(r"DIEAREA(.*?);", text).group(1).replace("(", " ( ").replace(")", " ) ").split())
     die = (die[0][0], die[0][1], die[1][0], die[1][1])
     keepout = tuple(round(float(value) * dbu) for value in tcl_list(settings["KEEPOUT"]))
+    # Nothing may stand within the keep-out's halo either: the fence is the keep-out grown by it
+    halo = round(float(settings["KEEPOUT_HALO"]) * dbu)
+    fence = (keepout[0], keepout[1], keepout[2] + halo, keepout[3] + halo)
 
     lefs = [settings["TECH_LEF"], settings["SC_LEF"], *tcl_list(settings["ADDITIONAL_LEFS"])]
     sizes = lef_sizes(lefs)
@@ -375,8 +378,8 @@ def check(def_path, settings_path, channels):
         if orient in ("W", "E", "FW", "FE"):
             width, height = height, width
         box = (x, y, x + round(width * dbu), y + round(height * dbu))
-        if overlaps(box, keepout):
-            problems.append(f"{name} ({master}) lies in the keep-out")
+        if overlaps(box, fence):
+            problems.append(f"{name} ({master}) lies in the keep-out or its halo")
         if re.match(r"sky130_fd_sc_hd__df", master) and not fnmatch.fnmatchcase(name.replace("\\", ""), exclude):
             plain_flops.append(name)
 
@@ -426,19 +429,19 @@ def check(def_path, settings_path, channels):
     # Keep-out: blockages in place, no wire or grid shape inside
     blockages = list(statements(section(text, "BLOCKAGES")))
     hard = [points(item) for item in blockages if "PLACEMENT" in item and "SOFT" not in item and "+" not in item[item.index("PLACEMENT") + 1:item.index("PLACEMENT") + 2]]
-    if not any(covers((box[0][0], box[0][1], box[1][0], box[1][1]), keepout) for box in hard if len(box) == 2):
-        problems.append("no hard placement blockage covers the keep-out")
+    if not any(covers((box[0][0], box[0][1], box[1][0], box[1][1]), fence) for box in hard if len(box) == 2):
+        problems.append("no hard placement blockage covers the keep-out and its halo")
     for layer in ROUTING_LAYERS:
         shapes = [points(item) for item in blockages if "LAYER" in item and item[item.index("LAYER") + 1] == layer]
-        if not any(covers((box[0][0], box[0][1], box[1][0], box[1][1]), keepout) for box in shapes if len(box) == 2):
-            problems.append(f"no routing blockage on {layer} covers the keep-out")
+        if not any(covers((box[0][0], box[0][1], box[1][0], box[1][1]), fence) for box in shapes if len(box) == 2):
+            problems.append(f"no routing blockage on {layer} covers the keep-out and its halo")
     for kind in ("SPECIALNETS", "NETS"):
         for statement in statements(section(text, kind)):
             if statement[0] != "-":
                 continue
             for layer, box in wire_boxes(statement):
-                if overlaps(box, keepout):
-                    problems.append(f"{kind.lower()} {statement[1]} has a {layer} shape in the keep-out")
+                if overlaps(box, fence):
+                    problems.append(f"{kind.lower()} {statement[1]} has a {layer} shape in the keep-out or its halo")
                     break
                 if kind == "NETS" and LAYER_ORDER.index(layer) > LAYER_ORDER.index(SIGNAL_TOP):
                     problems.append(f"net {statement[1]} is routed on {layer}, above {SIGNAL_TOP}")
@@ -475,8 +478,8 @@ def check(def_path, settings_path, channels):
                 problems.append(f"pin {name} has no planned edge")
             elif side != planned[0]:
                 problems.append(f"pin {name} is on the {side} edge, planned {planned[0]}")
-            if overlaps((x - 1, y - 1, x + 1, y + 1), keepout):
-                problems.append(f"pin {name} lies in the keep-out")
+            if overlaps((x - 1, y - 1, x + 1, y + 1), fence):
+                problems.append(f"pin {name} lies in the keep-out or its halo")
 
     # Routing layers in the settings
     for key in ("MAX_ROUTING_LAYER", "MAX_CLK_ROUTING_LAYER"):
