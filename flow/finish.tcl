@@ -27,3 +27,8 @@ close $report
 set antennas [check_antennas -report_file $BUILD_DIR/finish/antenna.rpt]
 puts "finish: $violations router check violations, $antennas antenna violations"
 report_design_area
+# The router's check must find nothing: the stage fails on any violation, and make then
+# deletes the finished database, DEF and netlist, keeping the report.
+if {$violations > 0} {
+    error "finish: $violations router check violations, listed in $BUILD_DIR/finish/drc.rpt"
+}

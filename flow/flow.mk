@@ -390,6 +390,21 @@ $(FINISH_DB) $(FINISH_DEF) $(FINISH_DIR)/$(DESIGN).v &: $(STAMP_DIR)/finish.stam
 	$(call logged,FINISH_FROM=$(lastword $(ECO_ROUNDS)) $(LAYOUT) flow/finish.tcl,$(@D)/finish.log)
 	grep '^finish: ' $(@D)/finish.log
 
+# The finish stage must fail on a router check violation: it runs on a copy of the last ECO
+# round's database with a met4 obstruction planted 0.1 um beside a grid strap.
+FINISH_TEST_DIR := $(FLOW_DIR)/finish_test
+.PHONY: finish-test
+finish-test: $(ECO_DB)
+	rm -rf $(FINISH_TEST_DIR)
+	mkdir -p $(FINISH_TEST_DIR)/$(lastword $(ECO_ROUNDS))
+	cp -r $(FLOW_DIR)/views $(FINISH_TEST_DIR)/
+	FAULT=grid_spacing FAULT_IN=$(ECO_DB) FAULT_OUT=$(FINISH_TEST_DIR)/$(lastword $(ECO_ROUNDS))/$(DESIGN).odb \
+	    $(LAYOUT) scripts/plant_fault.tcl > $(FINISH_TEST_DIR)/plant.log 2>&1 || { tail -n 30 $(FINISH_TEST_DIR)/plant.log; exit 1; }
+	grep '^fault: ' $(FINISH_TEST_DIR)/plant.log
+	FLOW_BUILD_DIR=$(FINISH_TEST_DIR) FINISH_FROM=$(lastword $(ECO_ROUNDS)) $(LAYOUT) flow/finish.tcl > $(FINISH_TEST_DIR)/finish.log 2>&1; \
+	    status=$$?; echo "finish on the planted fault: exit $$status"; grep '^finish: ' $(FINISH_TEST_DIR)/finish.log; \
+	    test $$status -ne 0 && grep -q 'finish: [1-9][0-9]* router check violations, listed' $(FINISH_TEST_DIR)/finish.log
+
 $(FINAL_GDS): $(FINISH_DEF) flow/gds.py $(FLOW_DIR)/views/$(SRAM).lef
 	$(call logged,$(KLAYOUT_PYTHON) flow/gds.py $< $@ --lyt $(PLATFORM_DIR)/sky130hd.lyt \
 	    --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_DIR)/views/$(SRAM).lef \

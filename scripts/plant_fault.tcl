@@ -1,5 +1,5 @@
-# A copy of a floorplan with one planted fault, for the guard tests.
-# FAULT is macro_overlap or supply_open; FAULT_IN and FAULT_OUT name the databases.
+# A copy of a database with one planted fault, for the guard and finish tests.
+# FAULT is macro_overlap, supply_open or grid_spacing; FAULT_IN and FAULT_OUT name the databases.
 source flow/load.tcl
 read_db $::env(FAULT_IN)
 set block [ord::get_db_block]
@@ -35,6 +35,25 @@ switch $::env(FAULT) {
         set y [expr {1200 * $dbu}]
         odb::dbSBox_create $wire $met3 $x $y [expr {$x + $dbu}] [expr {$y + $dbu}] STRIPE
         puts "fault: [$inst getName]/VPWR on VPWR_island, and a stray met3 piece on VPWR"
+    }
+    grid_spacing {
+        # A met4 obstruction 0.1 um beside a VGND strap, where met4 asks 0.4 um between wide
+        # shapes: the fault that the grid once made at the PLL keep-out's edge.
+        set met4 [[[ord::get_db] getTech] findLayer met4]
+        set strap {}
+        foreach swire [[$block findNet VGND] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [$box getTechLayer] eq $met4 && [$box getDY] > 200 * $dbu} {
+                    set strap $box
+                    break
+                }
+            }
+            if {$strap ne ""} break
+        }
+        set x [expr {[$strap xMax] + $dbu / 10}]
+        set y [expr {([$strap yMin] + [$strap yMax]) / 2}]
+        odb::dbObstruction_create $block $met4 $x $y [expr {$x + 5 * $dbu}] [expr {$y + 20 * $dbu}]
+        puts "fault: met4 obstruction 0.1 um east of the VGND strap at x [expr {[$strap xMax] / double($dbu)}] um"
     }
     default {
         error "plant_fault: unknown fault $::env(FAULT)"
