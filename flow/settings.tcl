@@ -119,10 +119,11 @@ set PLACE_SEED 1
 # free on each side at every legalisation.
 set PADDED_MASTERS {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set SETUP_SLACK_MARGIN 0.0
-# Setup repair runs only where the worst slack is under this figure. On a design that meets
-# with room, it resizes cells and rebuilds logic for slack that no limit asks for: 3,900
-# inverters at placement and 900 buffers after the tree (run r08).
-set SETUP_REPAIR_BELOW 0.1
+# Setup repair runs only where a path misses. On a design that meets, it resizes cells and
+# rebuilds logic for slack that no limit asks for: 3,900 inverters at placement and 900
+# buffers after the tree (run r08), and at +0.073 ns after the block's tree, 5,058 cells
+# sized up (r21). The global routes' repair then mends the paths that really miss.
+set SETUP_REPAIR_BELOW 0.0
 
 # Clock tree. A feed takes the core clock from the mux's NAND to a spine that runs east-west
 # across the sinks. Spine drivers hang on it, one for each region of taps, and below them
