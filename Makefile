@@ -13,11 +13,6 @@ DESIGN := ratnagiri_csr
 ifeq ($(DESIGN),ratnagiri_csr)
 CONFIG := signoff/ratnagiri_csr.toml
 PIN_ORDER := doc/pin_order.rst
-# The released block's built tree reads up to 158 ps at an SRAM clock pin on placement
-# estimates, where its routed tree reads 139.5 ps at worst (run r14): its built tree's slews
-# are reported, and its routed tree is judged. Its trial misses both slew limits (run r18).
-CTS_PIN_SLEW := none
-CTS_TRANSITION := none
 else ifeq ($(DESIGN),ratnagiri_csr4)
 CONFIG := signoff/ratnagiri_csr4.toml
 PIN_ORDER := doc/pin_order_csr4.rst
@@ -27,15 +22,6 @@ SWITCH_DIR := build/switch4
 RESET_DIR := build/reset4
 DESIGN_SETTINGS := flow/settings_csr4.tcl
 RTL_DEFINES := CSR_FOUR_CHANNELS
-# The derivative's trial tree is held to 3.25 ns, below the block's 3.3 ns, because the
-# block's tree grew 0.21 ns from the trial to the routed layout (specification, section
-# Four-channel derivative).
-CLOCK_LATENCY_BUDGET := 3.25
-# Its trial tree is sized for 120 ps at the clock pins at typical and held under 0.4 ns of
-# transition at ss, with margin for the routed wires under sign-off's 150 ps and the SDC's
-# 0.5 ns (specification, section Four-channel derivative).
-TRIAL_PIN_SLEW := 0.120
-TRIAL_TRANSITION := 0.40
 else
 $(error DESIGN is one of $(DESIGNS), not $(DESIGN))
 endif

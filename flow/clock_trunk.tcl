@@ -1,5 +1,6 @@
 # Core clock trunk: a feed from the mux to a spine across the sinks, and three levels of
 # drivers from the spine to taps that each drive about TAP_SINKS sinks
+source flow/trunk.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -267,10 +268,8 @@ proc branch {net point taps taps_per_driver {gate ""}} {
     }
 }
 
-# Settings that only some configurations give: copies of the clock gates, the feed cells'
-# places as shares of the feed's length, the spine's middle as a share of its length, and tap
-# and group-driver sizes chosen from their loads
-foreach {name value} {GATE_CLONES 0 TRUNK_FEED_AT {} SPINE_MIDDLE_SHARE {} TAP_SIZES {} GROUP_SIZES {}} {
+# Defaults of the optional settings, which leave the tree as it was before they came in
+foreach {name value} {GATE_CLONES 0 TRUNK_FEED_AT {} SPINE_MIDDLE_SHARE {} TAP_SIZES {} GROUP_SIZES {} REGION_POINT_SHARE 0.0 TRUNK_NDR_WIDTH 2} {
     if {![info exists $name]} {
         set $name $value
     }
@@ -474,7 +473,8 @@ set branch_count 0
 set tap_count 0
 foreach region $regions {
     lassign $region centre members
-    set point [free_point {*}$centre $cell_boxes]
+    lassign $centre centre_x centre_y
+    set point [free_point $centre_x [expr {$centre_y + $REGION_POINT_SHARE * ($spine_y - $centre_y)}] $cell_boxes]
     lassign [spine_driver_point [expr {min(max([lindex $centre 0], $spine_x1), $spine_x2)}] $point] x y
     set region_net [add_cell clock_branch_[incr branch_count] [lindex $TRUNK_LEVEL_CELLS 0] $x $y [spine_net_at $x]]
     lappend trunk_nets $region_net
@@ -628,8 +628,8 @@ foreach inst $trunk_insts {
     $inst setPlacementStatus FIRM
 }
 
-# Trunk and branch nets at double width and spacing
-create_ndr -name clock_trunk -width [list $TRUNK_NDR_LAYERS *2] -spacing [list $TRUNK_NDR_LAYERS *2]
+# Trunk and branch nets at double spacing
+create_ndr -name clock_trunk -width [list $TRUNK_NDR_LAYERS *$TRUNK_NDR_WIDTH] -spacing [list $TRUNK_NDR_LAYERS *2]
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }

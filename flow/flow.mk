@@ -37,6 +37,8 @@ FLOW_SETTINGS += $(DESIGN_SETTINGS)
 FLOW_SDC := $(wildcard constraints/*.sdc)
 FLOW_RTL := $(wildcard rtl/*.sv)
 GUARDS := scripts/layout_guards.tcl
+# The clock trunk's settings, which only the trunk script reads
+TRUNK_SETTINGS := flow/trunk.tcl
 
 # Run a step with its log; on failure show the end of the log and stop.
 logged = $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
@@ -107,11 +109,18 @@ $(FLOORPLAN_DB) $(FLOORPLAN_DEF) &: $(STAMP_DIR)/floorplan.stamp
 # One table of sink arrivals is written for each mode and corner (MODE.CORNER.tsv).
 TRIAL_CTS_DIR := $(FLOW_DIR)/trial_cts
 TRIAL_CTS_TABLES := $(foreach mode,func_a func_b,$(foreach corner,slow typical fast,$(TRIAL_CTS_DIR)/$(mode).$(corner).tsv))
-CLOCK_LATENCY_BUDGET ?= 3.3
-# Slew limits of the trial: sign-off's 150 ps at the clock pins (typical) and the SDC's 0.5 ns
-# on the clock nets (ss), unless a configuration asks for margin against the routed wires
-TRIAL_PIN_SLEW ?= 0.150
-TRIAL_TRANSITION ?= 0.5
+# Insertion-delay gates of the trial and the built tree, for both configurations: the 3.5 ns
+# limit less the most that the routed tree has grown over each, under either extraction
+# (0.252 ns over the derivative's trial and 0.138 ns over its built tree, run record r21;
+# specification, section Clock distribution).
+CLOCK_LATENCY_BUDGET ?= 3.24
+CTS_LATENCY_BUDGET ?= 3.36
+# Slew limits of the trial tree, for both configurations: 120 ps at the clock pins at typical
+# and 0.4 ns of transition on the clock nets at ss, with margin for the routed wires under
+# sign-off's 150 ps and the SDC's 0.5 ns on clock paths (specification, section Clock
+# distribution).
+TRIAL_PIN_SLEW ?= 0.120
+TRIAL_TRANSITION ?= 0.40
 # The built tree's slews, on placement estimates, where a configuration judges them ('none'
 # reports them only); the routed tree is always held to sign-off's and the SDC's limits.
 CTS_PIN_SLEW ?= 0.150
@@ -125,7 +134,7 @@ trial-cts: $(TRIAL_CTS_TABLES) $(TRIAL_CTS_DIR)/clock_tree.png
 	    --pin-slew $(TRIAL_PIN_SLEW) --transition $(TRIAL_TRANSITION) \
 	    --report $(TRIAL_CTS_DIR)/clock_latency.rpt $(TRIAL_CTS_TABLES)
 
-$(TRIAL_CTS_DB): $(FLOORPLAN_DB) $(FLOW_SETTINGS) flow/trial_cts.tcl flow/clock_trunk.tcl flow/report_clocks.tcl
+$(TRIAL_CTS_DB): $(FLOORPLAN_DB) $(FLOW_SETTINGS) flow/trial_cts.tcl flow/clock_trunk.tcl flow/report_clocks.tcl $(TRUNK_SETTINGS)
 	mkdir -p $(@D)
 	$(call logged,$(LAYOUT) flow/trial_cts.tcl,$(@D)/trial_cts.log)
 	for mode in func_a func_b; do \
@@ -336,7 +345,7 @@ finish: $(FINISH_DB)
 gds: $(FINAL_GDS)
 
 $(STAMP_DIR)/cts.stamp: FORCE $(PLACE_DB)
-	$(STAMP) $@ $(PLACE_DB) $(FLOW_VIEWS) $(FLOW_SETTINGS) $(FLOW_SDC) flow/scenes.tcl flow/cts.tcl flow/clock_trunk.tcl flow/balance_taps.tcl
+	$(STAMP) $@ $(PLACE_DB) $(FLOW_VIEWS) $(FLOW_SETTINGS) $(FLOW_SDC) flow/scenes.tcl flow/cts.tcl flow/clock_trunk.tcl flow/balance_taps.tcl $(TRUNK_SETTINGS)
 
 $(STAMP_DIR)/route.stamp: FORCE $(CTS_DB)
 	$(STAMP) $@ $(CTS_DB) $(FLOW_VIEWS) $(FLOW_SETTINGS) $(FLOW_SDC) flow/scenes.tcl flow/route.tcl
@@ -349,12 +358,12 @@ $(CTS_DB) $(CTS_DIR)/$(DESIGN).def &: $(STAMP_DIR)/cts.stamp
 	$(call logged,$(LAYOUT) flow/cts.tcl,$(@D)/cts.log)
 	grep '^cts: ' $(@D)/cts.log
 
-# Insertion delay, skew and port registers of the built tree, by the trial tree's limits
+# Insertion delay, skew and port registers of the built tree, against its own gate
 $(CTS_DIR)/%.tsv: $(CTS_DB) flow/clock_latency.tcl
 	$(call logged,STAGE_DB=$< MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) TABLE=$@ $(LAYOUT) flow/clock_latency.tcl,$(CTS_DIR)/$*.log)
 
 cts-latency: $(CTS_TABLES)
-	$(PYTHON) scripts/clock_latency.py --budget $(CLOCK_LATENCY_BUDGET) --skew 0.6 --port-offset 0.5 --rise-fall 0.1 \
+	$(PYTHON) scripts/clock_latency.py --budget $(CTS_LATENCY_BUDGET) --skew 0.6 --port-offset 0.5 --rise-fall 0.1 \
 	    --pin-slew $(CTS_PIN_SLEW) --transition $(CTS_TRANSITION) \
 	    --report $(CTS_DIR)/clock_latency.rpt $(CTS_TABLES)
 
@@ -414,7 +423,7 @@ $(FINAL_GDS): $(FINISH_DEF) flow/gds.py $(FLOW_DIR)/views/$(SRAM).lef
 # The routed tree measured on extracted wires and held to the specification's limits: 3.5 ns
 # of insertion delay, 0.6 ns of skew, and the plan's 0.1 ns rise/fall. Its slews are reported
 # only, since sign-off's clock and electrical checks judge them on the same layout. This
-# timer reads them higher than sign-off does (160.1 against at most 139.5 ps on the block's
+# timer reads them higher than sign-off does (160.1 against at most 138.4 ps on the block's
 # SRAM clock pins, r20), so the trial and built trees' limits err on the safe side. routed-latency takes
 # the whole sign-off run's parasitics, so it follows that run. routed-latency-layout takes
 # the layout tool's own extraction of the same layout, with the same rules and via

@@ -132,41 +132,8 @@ set SETUP_REPAIR_BELOW 0.0
 set CLOCK_ROOT {u_clk_ctrl.u_core_nand.u_cell Y}
 set REGISTER_CLOCK_ROOT {u_clk_ctrl.u_reg_nand.u_cell Y}
 set CLOCK_GATE_PATTERN sky130_fd_sc_hd__sdlclkp_*
-# A clkinv_16 pair carries the feed in about half the time of two clkbuf_16. The feed runs
-# on to the middle of the spine, where the last cell and a copy of it drive a half each:
-# one clkinv_16 for the whole 1,330 um spine left its loads at 0.55 ns of slew at ss.
-set TRUNK_FEED {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
-# Spine, region and group drivers, and the taps. Group drivers and taps are inverters, which
-# are faster than buffers at these loads. Region and group drivers delay the rising edge
-# about 0.06 ns more than the falling one at ss, and a clkbuf_16 spine driver delays the
-# falling edge about as much more, so the spine drivers are clkbuf_16 to keep the ungated
-# sinks within the rise/fall budget.
-set TRUNK_LEVEL_CELLS {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
-set TRUNK_REGIONS 7
-set TAPS_PER_DRIVER 5
-# A clock gate drives its region drivers itself, and sdlclkp_4 delays the rising edge more
-# than the falling one as they add up (0.08 ns at nine), so gated groups are larger.
-set GATED_TAPS_PER_DRIVER 7
-set TRUNK_NDR_LAYERS met3:met4
-# Clearances from macros and the keep-out: repeaters may stand in a macro's halo, and
-# trunk wires run in the channels between macros.
-set TRUNK_CELL_CLEARANCE 10.0
-set TRUNK_WIRE_CLEARANCE 5.0
-# The sample clocks' own synchronizers in the mux get one buffer each, beside the mux gates.
-set SAMPLE_CLOCK_PORTS {clk_a clk_b}
-set MUX_GATE_PATTERN sky130_fd_sc_hd__dlclkp_*
-set SYNC_CLOCK_BUF sky130_fd_sc_hd__clkbuf_4
-# Sinks per tap, behind a clock gate or not. Taps of 48 behind the dechirp gate, and taps
-# whose sinks spread over several hundred um around a macro, gave 215 ps of clock slew at
-# typical, so a tap whose sinks spread further than TAP_SPREAD (width plus height, um) is
-# split in two. Small taps were once left whole because they run early, but those that hold
-# an SRAM's clock pins and its address registers spread up to 1,200 um and reached 151 ps
-# at typical (run r10); the ECO rounds now delay early taps.
-set TAP_SINKS 32
-set GATED_TAP_SINKS 32
-set TAP_SPREAD 450.0
-# Groups of taps are split by spread only where a configuration sets a limit (um).
-set GROUP_SPREAD {}
+# The core clock trunk's own settings (feed, spine, regions, groups and taps) are in
+# flow/trunk.tcl, which only the trunk script reads.
 # The tree builder makes only the register clock tree.
 set CTS_TREE_BUF sky130_fd_sc_hd__clkbuf_16
 set CTS_SINK_CLUSTERING_SIZE 40
