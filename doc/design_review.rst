@@ -11,7 +11,11 @@ section Four-channel derivative), made the same way from the requirements and
 that section alone, before the derivative's layout. C1 to C4 come from the
 review of the derivative's redesigned clock tree for release 1.1 (the section
 Four-channel derivative, Clock plan), made by one reviewer from the
-requirements and that plan alone, before the tree was laid out. Each row gives the case
+requirements and that plan alone, before the tree was laid out. B1 to B3 come
+from the review of the block's change to the same tree for release 1.2 (the
+sections Clock distribution and Four-channel derivative, Clock plan), made by
+one reviewer from the requirements and the changed plan, after the trial trees
+and before the block's layout. Each row gives the case
 that fails, the fix now in the specification (or the reason for none), and the
 test or run that covers it, with the result of its last run. Where that run
 has not been made yet, the row names the run that will cover it.
@@ -298,8 +302,8 @@ has not been made yet, the row names the run that will cover it.
        switch-sim-routed and make check-floorplan, each with
        DESIGN=ratnagiri_csr4
      - passed in r16: routed-latency, routed-latency-layout,
-       switch-sim-routed and check-floorplan. make switch-sim not run at four
-       channels
+       switch-sim-routed and check-floorplan. make switch-sim passed at four
+       channels in r19 (shortest pulse 6.633 ns, res_clk low at ss)
    * - D5
      - The outline followed the derivative's synthesis and joined the limits
        only at the first placement, though the requirements fix it at RTL
@@ -329,7 +333,9 @@ has not been made yet, the row names the run that will cover it.
        DESIGN=ratnagiri_csr4
      - make switch-sim-routed passed at ss, tt and ff, shortest pulse
        6.586 ns, every register and coefficient read back (r16). make
-       switch-sim not run at four channels
+       switch-sim passed on the synthesized netlist at ss, tt and ff in r19,
+       shortest pulse 6.633 ns (res_clk low at ss), every register and
+       coefficient read back
    * - D7
      - The limits said signals up to met4 and supply on met5, while the grid
        has met4 straps too.
@@ -458,3 +464,40 @@ has not been made yet, the row names the run that will cover it.
      - make trial-cts (largest transition at ss)
      - measured: 0.216 and 0.282 pF, 0.24 and 0.30 ns at ss on the built
        tree, 0.365 ns routed with sign-off's extraction (r19)
+   * - B1
+     - The block still gated its trial and built tree at 3.3 ns, 0.2 ns under
+       the limit, though the derivative's routed tree had grown 0.243 ns over
+       its trial with the layout tool's extraction (r20). A block trial at
+       3.28 ns would pass and route to about 3.52 ns. The derivative's
+       3.25 ns gate left 7 ps against that growth.
+     - medium
+     - One pair of gates for both configurations, the 3.5 ns limit less the
+       most that the routed tree grew over the trial and over the built tree
+       under either extraction in r21: 3.24 ns on the trial (0.252 ns of
+       growth) and 3.36 ns on the built tree (0.138 ns).
+     - make trial-cts and make cts-latency for both configurations, then
+       make routed-latency and routed-latency-layout
+     - see the release run r23
+   * - B2
+     - The 0.5 ns clock-path limit was set in the shared SDC before scan_clk
+       and res_clk exist, so in shift and capture the 1,400 um scan_clk
+       route from its north-west pin to the mux was held only to the 1.0 ns
+       data limit.
+     - low
+     - Each mode's SDC sets the clock-path limit after all of its clocks are
+       created.
+     - sign-off's electrical check in shift and capture
+     - see the release run r23
+   * - B3
+     - The specification still gave the block's 1.1 tree in several places:
+       the margins at the head of the derivative's clock plan, the trunk
+       table, the reason for the gate copies, the block's taps at sign-off,
+       and an insertion-delay budget of four clkbuf_16 that neither tree has.
+       r21, which the plan cited, did not exist yet.
+     - low
+     - Each place now gives the 1.2 tree or is marked as release 1.1's; the
+       insertion-delay budget is derived again along the latest sink's path of
+       each built tree, and r21 holds the trials.
+     - reading against r21 and the release run
+     - done for the text; the trunk table takes its figures from the release
+       run r23

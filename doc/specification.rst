@@ -973,19 +973,66 @@ the wire adds a few picoseconds, so the delay is spent in buffer stages and
 we use few and strong ones.
 
 The core clock's tree is laid by a script of its own (flow/clock_trunk.tcl)
-rather than by the tree builder. Two clkinv_16 carry core_clk from the mux's
-NAND3 to the middle of a spine that runs east-west at the taps' median height,
-and drive its two halves. Spine drivers (clkbuf_16) stand on the spine, one for
-each of seven regions of taps, and below each of them a path passes a region
-driver, a group driver and a tap, so that every sink sees the same stages
-after the NAND. The tracker's and dechirp unit's clock gates stand in for
-spine drivers. A tap is a clkinv_16 with up to 32 sinks, and a tap whose sinks
-spread over more than 450 um (width plus height) is split, whatever its size,
-because taps that hold an SRAM's clock pins and its address registers would
-otherwise spread up to 1,200 um and give slow clock edges. Trunk and branch
-nets run on met3 and met4 at double width and spacing. The SRAM clock pins
-hang on the same tree as the registers, and the mux's own synchronizers get
-one clock buffer on each sample clock, beside the mux's gates.
+rather than by the tree builder, and from release 1.2 on both configurations
+take the same method, sized by stage load, with the same settings
+(flow/trunk.tcl). The derivative's plan, in section Four-channel derivative,
+Clock plan, gives the reasons stage by stage, and run records r18 and r21 hold
+the trials. The feed is four clkinv_16: one at the mux's NAND3, a pair halfway
+along, and the last at the middle of a spine that runs east-west at the taps'
+median height, 56% of its length from its west end, where that cell and a copy
+of it drive the two halves. Spine drivers (clkbuf_16) stand on the spine, one
+for each of twelve regions of taps, and below each of them a path passes a
+region driver (clkbuf_16), a group driver (clkinv_16) and a tap, so that every
+sink sees the same eight cells after the NAND. The region drivers stand halfway
+from the centre of their region's taps toward the spine. The tracker's and
+dechirp unit's clock gates stand in for spine drivers, and each gate is copied
+once for each region driver behind it, so that a gate drives one region driver
+and no gate's load sets the number or size of the taps. A group holds about
+five taps (four behind a gate), and a group whose taps spread over more than
+800 um is split. A tap holds up to 32 sinks and is split where its sinks
+spread over more than 450 um (width plus height), or where it carries more
+than 120 fF on placement estimates; it is then a clkinv_8 up to 70 fF and a
+clkinv_16 above. A group driver that carries more than 200 fF, about 0.22 ns
+of transition at ss, is split once the taps are sized. Trunk and branch nets
+run on met3 and met4 at twice the usual spacing and at the layers' own width.
+The SRAM clock pins hang on the same tree as the registers, and the mux's own
+synchronizers get one clock buffer on each sample clock, beside the mux's
+gates.
+
+The block's tree until release 1.1 (two feed inverters, seven regions, five
+taps a group and seven behind a gate, every tap a clkinv_16, no copies of the
+gates) met sign-off, but its trial missed the slew limits that the trial now
+holds (160.8 ps at an SRAM clock pin at typical and 0.502 ns at a tap's input
+at ss, r18), and its routed tree reached 138.4 ps against sign-off's 150 ps.
+The trial of r21 changed three of the derivative's 1.1 settings for both
+configurations, each for a cause that its paths showed:
+
+* Twelve regions, not eight. With eight, the block's regions north of the
+  spine ran about 460 um from the spine to their centres, where the region
+  drivers stood, so groups near the spine were fed out to the centre and back
+  (two clkbuf_16 stages of 0.48 and 0.50 ns). The block's trial read 3.322 ns
+  from clk_b with eight and 3.199 ns with twelve, the derivative's 3.249 and
+  3.227 ns.
+* Region drivers halfway toward the spine. On the derivative's placement the
+  same detour came back in a region 700 um south of the spine: its built tree
+  read 3.476 ns from clk_b with the drivers at the centre and 3.341 ns halfway.
+  Lighter splits of groups and taps gained under 0.01 ns.
+* The trunk rule at single width. At double width and spacing, as in release
+  1.1, the derivative's routed tree read 3.526 ns from clk_b with the layout
+  tool's extraction, and 3.378 ns at single width and double spacing on the
+  same placement. The stages are load-limited, so the wider wire only added
+  capacitance (r17 had seen the same). Sign-off's extraction read 3.463 and
+  3.479 ns. The clock nets carry under 0.1 mA, far under the layers' current
+  limits at either width.
+
+Each trial tree is held to 120 ps at the clock pins at typical and 0.4 ns of
+transition at ss, for margin under sign-off's 150 ps and the SDC's 0.5 ns on
+clock paths once routed. Its insertion delay is held to 3.24 ns, and the built
+tree's to 3.36 ns: the 3.5 ns limit less the most that the routed tree has
+grown over each under either extraction (0.252 ns over the derivative's trial
+and 0.138 ns over its built tree with sign-off's extraction, r21). The block's
+tree grew less: from 3.199 ns on the trial and 3.271 ns built to 3.297 ns
+routed with sign-off's extraction and 3.223 ns with the layout tool's.
 
 The stages balance the tree only by their cells, and the wires above the taps
 leave some taps early. On the routed layout, two ECO rounds read each tap's
@@ -1024,33 +1071,40 @@ The limit is 3.5 ns from the clk_a or clk_b pin to any sink, mux included, and
 skew 0.6 ns over every core_clk sink, SRAM clock pins included, in both
 functional modes.
 
+The tree of release 1.2 spends it in three parts, read along the latest sink's
+path of each configuration's built tree at ss with the 5% late derate (r21):
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 50 18
+   :widths: 14 46 20 20
 
    * - Stage
      - Cells
-     - Budget at ss
+     - Block
+     - Derivative
    * - Root
-     - port buffer, clock gate, inverter, NAND3
-     - 0.85 ns
-   * - Trunk
-     - four clkbuf_16 over 4.0 mm, 0.42 ns each
-     - 1.75 ns
-   * - Leaves
-     - two buffer levels to about 5,400 registers and 18 SRAM pins
-     - 0.60 ns
+     - clock gate, inverter and NAND3 of the mux, from the pin
+     - 0.81 ns
+     - 0.80 ns
+   * - Feed
+     - four clkinv_16 from the NAND to the spine's halves
+     - 1.10 ns
+     - 1.17 ns
+   * - Levels
+     - spine and region drivers (clkbuf_16), group driver (clkinv_16), tap
+     - 1.36 ns
+     - 1.37 ns
    * - Total
-     - 3.20 ns with a 5% late derate
-     - 3.40 ns
+     - built tree, placement estimates
+     - 3.27 ns
+     - 3.34 ns
 
-That leaves 0.1 ns. A trial tree is therefore built and measured at the
-floorplan, before the rest of the flow depends on it, and if it reads over
-3.3 ns the floorplan is changed (sinks pulled in from the far corners) before
-routing. The first plan, with a four-cell root and repeaters every 400 um,
-came to 3.8 to 4.4 ns. The first trial tree, which the tree builder made on
-its own, read well over 3.3 ns (design review, R8), and the scripted trunk
-described under Clock distribution is the response.
+Routing adds up to 0.14 ns (r21), so the built tree is held to 3.36 ns and its
+trial to 3.24 ns, as Clock distribution derives. The first plan, with a
+four-cell root and repeaters every 400 um, came to 3.8 to 4.4 ns. The first
+trial tree, which the tree builder made on its own, read well over 3.3 ns
+(design review, R8), and the scripted trunk described under Clock distribution
+is the response.
 
 Skew
 ----
@@ -1691,9 +1745,9 @@ port's from x 1,011.77 to 1,768.47 um.
 Clock plan
 ----------
 
-The clock tree was the derivative's main risk. The block's tree meets 3.5 ns of
-insertion delay with 0.172 ns to spare (3.328 ns from clk_b) and the 6.5 ns
-minimum pulse with 0.089 ns (6.589 ns). The derivative's outline puts the
+The clock tree was the derivative's main risk. The block's tree of release 1.1
+met 3.5 ns of insertion delay with 0.172 ns to spare (3.328 ns from clk_b) and
+the 6.5 ns minimum pulse with 0.089 ns (6.589 ns). The derivative's outline puts the
 north-east corner of the core about 4.3 mm from the mux in Manhattan distance
 (4.0 mm in the block), and the tree must reach 20 SRAM clock pins instead of 18.
 
@@ -1726,9 +1780,11 @@ sign-off's 150 ps and the SDC's 0.5 ns. On the routed tree sign-off's clock
 and electrical checks judge both, and the project's routed checks only report
 them. The clock pins are those of registers,
 latches and SRAMs, which sign-off reads; a clock gate's input is a stage, held
-to the transition limit. Every change below is a setting of
-``flow/settings_csr4.tcl`` that the block's settings leave off, and the
-block's netlist, DEF and GDS are unchanged by it (r20).
+to the transition limit. Every change below was a setting of the derivative's
+alone in release 1.1 (the block was unchanged, r20). From release 1.2 on both
+configurations take them, with the same values, from ``flow/trunk.tcl``; the
+trials of r21 changed two of them for both (twelve regions, five taps a group),
+as the items below say.
 
 * Root. On the trial tree the mux's gate, inverter and NAND (nand3_4) reach
   the NAND's output 0.709 ns after the clk_a pin at ss. The NAND drives the
@@ -1746,20 +1802,24 @@ block's netlist, DEF and GDS are unchanged by it (r20).
   and t42 of r18), which the gate copies below pay back.
 * Spine. The spine's middle stands at 56% of its length from the west end, so
   that the east half, which carries the clock gates' copies, and the west half
-  take about equal loads. Eight regions of ungated taps (seven before) keep
-  each spine driver's wire under 0.4 ns of transition.
+  take about equal loads. Eight regions of ungated taps (seven before) kept
+  each spine driver's wire under 0.4 ns of transition in release 1.1; from
+  1.2 on there are twelve, which keep each region compact (r21: 3.227 ns
+  from clk_b on the derivative's trial against 3.249 ns with eight).
 * Clock gates. The tracker's and the dechirp unit's gates are each copied for
   every region driver behind them, with the same clock, enable and test
   inputs. All copies of a gate stand at the centre of its taps beside their
   region drivers, so each drives one clkbuf_16 input and a short wire, and no
   gate's load sets the number or size of the taps. The copies are made by the
-  trunk script in the layout (``GATE_CLONES``), not in the RTL, so that the
-  block's build does not change. They are named ``clock_gate_clone_N``: eight
-  of the dechirp gate and two of the tracker's in the layout of r20. The
+  trunk script in the layout (``GATE_CLONES``), not in the RTL, which both
+  configurations share and which is frozen. They are named
+  ``clock_gate_clone_N``: eight of the dechirp gate and two of the tracker's
+  in the derivative's layout of r20; from release 1.2 the block has them too. The
   placed netlist, on which the equivalence proof runs, has none; sign-off's
   equivalence and RTL checks, the routed switch simulation and the routed
   scan and reset checks see them.
-* Groups. Four taps to a group driver, gated or not. A group driver whose net
+* Groups. Four taps to a group driver, gated or not, in release 1.1; from 1.2
+  on five ungated and four gated. A group driver whose net
   carries more than 200 fF (about 0.22 ns of transition at ss) once the taps
   are sized is split in two, the new half on a driver of its own. At 250 fF a
   group of four taps at the far end of a long region wire in the south-west
@@ -1809,14 +1869,14 @@ whose rising edge does not follow the clock pin's.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The derivative's trial tree is held to 3.25 ns from the clk_a or clk_b pin
-at ss, where the block's was held to 3.3 ns. The block's routed tree read
-0.212 ns more than its trial from clk_b (3.328 against 3.116 ns), so a 3.3 ns
-gate, which keeps 0.200 ns below the 3.5 ns limit, could pass a trial that
-routes to about 3.50 ns. The trial's judge (``make trial-cts``) and the check
-of the built tree (``make cts-latency``) take the derivative's 3.25 ns
-(``CLOCK_LATENCY_BUDGET``), and the routed checks at 3.5 ns
-(``make routed-latency`` and ``make routed-latency-layout``) stay as the
+In release 1.1 the derivative's trial tree was held to 3.25 ns from the clk_a
+or clk_b pin at ss, where the block's was held to 3.3 ns, because the block's
+routed tree had read 0.212 ns more than its trial from clk_b (3.328 against
+3.116 ns). From release 1.2 both configurations take the same gates, derived
+from the derivative's own growth (r21): 3.24 ns on the trial
+(``CLOCK_LATENCY_BUDGET``, ``make trial-cts``) and 3.36 ns on the built tree
+(``CTS_LATENCY_BUDGET``, ``make cts-latency``), with the routed checks at
+3.5 ns (``make routed-latency`` and ``make routed-latency-layout``) as the
 second stop.
 
 The plan estimated the trial at 3.18 ns from clk_a and 3.22 ns from clk_b with
@@ -2109,8 +2169,8 @@ checks passing and these three failing:
 * record: ``runs/signoff.csv`` has no row for ``ratnagiri_csr4`` yet.
 
 All eight of the project's own checks in ``make signoff`` pass. The
-derivative is therefore not signed off. The block's taps are clkinv_16 and its
-worst clock-pin slew at typical is 138.4 ps (r14).
+derivative is therefore not signed off. The block's taps were then clkinv_16,
+and its worst clock-pin slew at typical 138.4 ps (r14).
 
 The routed layout holds 54,530 placed cells (r16). The plan's figure of about
 51,700 scaled the derivative's 43,594 synthesized cells by the block's ratio
