@@ -28,7 +28,7 @@ foreach port {reg_clk scan_clk} {
         }
     }
 }
-clock_tree_synthesis -clk_nets $tree_nets -root_buf $CTS_TREE_BUF -tree_buf $CTS_TREE_BUF \
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $CTS_TREE_BUF -tree_buf $CTS_TREE_BUF -buf_list $CTS_BUF_LIST \
     -sink_clustering_size $CTS_SINK_CLUSTERING_SIZE -sink_clustering_max_diameter $CTS_SINK_CLUSTERING_MAX_DIAMETER \
     -distance_between_buffers $CTS_BUF_DISTANCE -max_skew $CTS_MAX_SKEW
 detailed_placement

@@ -136,8 +136,13 @@ set CLOCK_GATE_PATTERN sky130_fd_sc_hd__sdlclkp_*
 # flow/trunk.tcl, which only the trunk script reads.
 # The tree builder makes only the register clock tree.
 set CTS_TREE_BUF sky130_fd_sc_hd__clkbuf_16
-set CTS_SINK_CLUSTERING_SIZE 40
-set CTS_SINK_CLUSTERING_MAX_DIAMETER 400
+# Clock buffers only; left to its own choice the tree builder put a buf_6 at one of the
+# derivative's register-clock leaves (r22).
+set CTS_BUF_LIST {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# Leaves of at most 16 sinks within 150 um: at 40 and 400 um a leaf of the derivative's
+# register clock drove 18 sinks over 250 um, which saw 188.6 ps at typical (r22).
+set CTS_SINK_CLUSTERING_SIZE 16
+set CTS_SINK_CLUSTERING_MAX_DIAMETER 150
 set CTS_BUF_DISTANCE 1500
 set CTS_MAX_SKEW 0.3
 # Tap balancing on the routed layout: a tap whose sinks see the clock more than TAP_WINDOW

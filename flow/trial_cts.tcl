@@ -17,7 +17,7 @@ write_def $BUILD_DIR/trial_cts/trunk.def
 # or three levels (1.1 to 1.3 ns at ss), more than the whole budget left for the leaves, so
 # it builds only the register clock's own small tree near the north edge.
 set register_clock [[[ord::get_db_block] findInst [lindex $REGISTER_CLOCK_ROOT 0]] findITerm [lindex $REGISTER_CLOCK_ROOT 1]]
-clock_tree_synthesis -clk_nets [[$register_clock getNet] getName] -root_buf $CTS_TREE_BUF -tree_buf $CTS_TREE_BUF \
+clock_tree_synthesis -clk_nets [[$register_clock getNet] getName] -root_buf $CTS_TREE_BUF -tree_buf $CTS_TREE_BUF -buf_list $CTS_BUF_LIST \
     -sink_clustering_size $CTS_SINK_CLUSTERING_SIZE -sink_clustering_max_diameter $CTS_SINK_CLUSTERING_MAX_DIAMETER \
     -distance_between_buffers $CTS_BUF_DISTANCE -max_skew $CTS_MAX_SKEW
 
