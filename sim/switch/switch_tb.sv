@@ -236,7 +236,10 @@ module switch_tb;
     finish_run();
   end
 
-  // register port, four-phase on reg_clk
+  // register port, four-phase on reg_clk. Inputs change REG_DRIVE_NS after a rising edge,
+  // and reg_ack and reg_rdata are taken at the next rising edge, as a receiver within the
+  // port's 18 ns output budget takes them. Taken 3 ns after the edge, they raced the
+  // derivative's outputs, which settle 2.8 to 2.9 ns after the pin's edge at tt.
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] rdata);
     int cycles;
@@ -247,27 +250,26 @@ module switch_tb;
     reg_wdata = data;
     reg_req = 1'b1;
     cycles = 0;
-    while (reg_ack !== 1'b1) begin
+    do begin
       @(posedge reg_clk);
-      #(REG_DRIVE_NS);
+      rdata = reg_rdata;
       cycles++;
       if (cycles > REG_TIMEOUT_CYCLES) begin
         report_error($sformatf("no reg_ack within %0d reg_clk cycles, address %02h", REG_TIMEOUT_CYCLES, address));
         finish_run();
       end
-    end
-    rdata = reg_rdata;
+    end while (reg_ack !== 1'b1);
+    #(REG_DRIVE_NS);
     reg_req = 1'b0;
     cycles = 0;
-    while (reg_ack !== 1'b0) begin
+    do begin
       @(posedge reg_clk);
-      #(REG_DRIVE_NS);
       cycles++;
       if (cycles > REG_TIMEOUT_CYCLES) begin
         report_error($sformatf("reg_ack stayed high after reg_req fell, address %02h", address));
         finish_run();
       end
-    end
+    end while (reg_ack !== 1'b0);
   endtask
 
   task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
