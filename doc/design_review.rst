@@ -477,7 +477,10 @@ has not been made yet, the row names the run that will cover it.
        growth) and 3.36 ns on the built tree (0.138 ns).
      - make trial-cts and make cts-latency for both configurations, then
        make routed-latency and routed-latency-layout
-     - see the release run r23
+     - passed (r23): trial 3.163 and 3.197 ns from clk_b (block,
+       derivative), built tree 3.271 and 3.341 ns, routed 3.317 and 3.450 ns
+       with sign-off's extraction and 3.210 and 3.353 ns with the layout
+       tool's
    * - B2
      - The 0.5 ns clock-path limit was set in the shared SDC before scan_clk
        and res_clk exist, so in shift and capture the 1,400 um scan_clk
@@ -487,7 +490,8 @@ has not been made yet, the row names the run that will cover it.
      - Each mode's SDC sets the clock-path limit after all of its clocks are
        created.
      - sign-off's electrical check in shift and capture
-     - see the release run r23
+     - passed in both configurations (r23), with the clock-path limit set in
+       each mode after its last clock
    * - B3
      - The specification still gave the block's 1.1 tree in several places:
        the margins at the head of the derivative's clock plan, the trunk
@@ -499,5 +503,5 @@ has not been made yet, the row names the run that will cover it.
        insertion-delay budget is derived again along the latest sink's path of
        each built tree, and r21 holds the trials.
      - reading against r21 and the release run
-     - done for the text; the trunk table takes its figures from the release
-       run r23
+     - done: the trunk table and the insertion-delay tables take their 1.2
+       figures from the release run r23

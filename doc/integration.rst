@@ -228,7 +228,7 @@ arcs in its model, so the shift model times only scan_in among the data inputs.
 Clock figures
 =============
 
-Measured on the routed layout with the sign-off run's parasitics (run r14). Insertion delay
+Measured on the routed layout with the sign-off run's parasitics (run r23). Insertion delay
 counts from the clock pin to the latest sink, mux included, and skew takes in the SRAM clock
 pins.
 
@@ -243,27 +243,27 @@ pins.
      - res_clk at its pin, after the registers' mean
    * - func_a
      - ss_100C_1v60
-     - 3.281 ns from clk_a
-     - 0.359 ns
-     - 0.179 ns
+     - 3.220 ns from clk_a
+     - 0.347 ns
+     - 0.292 ns
    * - func_a
      - ff_n40C_1v95
-     - 1.297 ns from clk_a
-     - 0.143 ns
-     - 0.071 ns
+     - 1.261 ns from clk_a
+     - 0.146 ns
+     - 0.113 ns
    * - func_b
      - ss_100C_1v60
-     - 3.333 ns from clk_b
-     - 0.359 ns
-     - 0.179 ns
+     - 3.317 ns from clk_b
+     - 0.347 ns
+     - 0.292 ns
    * - func_b
      - ff_n40C_1v95
-     - 1.320 ns from clk_b
-     - 0.143 ns
-     - 0.071 ns
+     - 1.299 ns from clk_b
+     - 0.146 ns
+     - 0.113 ns
    * - shift, capture
      - ss_100C_1v60
-     - 3.891 ns mean arrival from scan_clk
+     - 3.835 ns mean arrival from scan_clk
      - .
      - .
 
@@ -272,7 +272,8 @@ In the test modes scan_clk runs from its pin at the north-west corner to the mux
 not held to the 3.5 ns limit.
 
 At the east edge the result data, valid and last change 0.12 ns (ff) to 2.09 ns (ss) after
-res_clk's rising edge at its pin, in either functional mode (run r14), so a receiver on
+res_clk's rising edge at its pin, in either functional mode (run r14, not measured again on
+the 1.2 layout), so a receiver on
 res_clk that samples on the next rising edge has the rest of the period, less its own setup
 time, and 0.12 ns of hold at its pins before the chip top's own routing.
 
@@ -280,11 +281,11 @@ time, and 0.12 ns of hold at its pins before the chip top's own routing.
 Power and IR drop
 =================
 
-The workload run of the testbench (one spectrum per channel at 75 MHz) draws 112.9 mW at
-typical, of which 11.8 mW is the clock network and 80.0 mW the nine SRAMs (run r14). The
+The workload run of the testbench (one spectrum per channel at 75 MHz) draws 110.3 mW at
+typical, of which 9.8 mW is the clock network and 80.0 mW the nine SRAMs (run r23). The
 SRAM share is a high estimate: sign-off adds the specification's 6 mW for each SRAM (54 mW)
 to the 26.0 mW that their typical Liberty view gives at the workload's activity. In the same run the static drop on the block's grid, fed at the met5
-strap ends, is 10.6 mV (0.59%) on VPWR and 10.3 mV (0.57%) on VGND. The chip top's own drop
+strap ends, is 10.5 mV (0.58%) at worst (run r23). The chip top's own drop
 up to those strap ends comes on top and must fit the chip's share of the limit.
 
 The SRAMs have a typical Liberty view only. Every path into or out of an SRAM, the
@@ -327,11 +328,11 @@ Four-channel derivative
 (specification, section Four-channel derivative). Every one of its views
 carries that name, from the top module to the netlist, LEF, Liberty, GDS,
 DEF, SPEF and SDC files, so its views cannot be mixed with the block's. It is
-signed off in release 1.1 (run r20): its whole sign-off run read SIGNOFF PASS
+signed off in release 1.2 (run r23): its whole sign-off run read SIGNOFF PASS
 in func_a, func_b, shift and capture, and every check of the project's own
-passed. Its clock tree differs from the block's in stage sizes and counts and
-holds ten copies of the tracker's and the dechirp unit's clock gates
-(``clock_gate_clone_1`` to ``_10``), which the routed netlist and the GDS
+passed. Its clock tree takes the block's method and settings, and both hold
+copies of the tracker's and the dechirp unit's clock gates
+(``clock_gate_clone_N``, ten in each), which the routed netlist and the GDS
 contain and the synthesized netlist does not.
 
 Ports and pins
@@ -343,7 +344,8 @@ layers. The groups placed from the keep-out or from the west end of the north
 edge keep the block's positions, and the register port and the result stream,
 which are centred on their edges, move with the larger die. The positions
 below are measured from the die's lower-left corner on the routed layout of
-r20 (the same as r16's), and ``doc/pin_order_csr4.rst`` (``make
+r23, where the pins took a new order within their groups and the register-port
+and result-stream groups moved by up to 49 um, and ``doc/pin_order_csr4.rst`` (``make
 DESIGN=ratnagiri_csr4 pin-order``) lists every pin. The derivative's LEF comes
 with its hand-off.
 
@@ -369,10 +371,10 @@ with its hand-off.
    * - reg_clk, reg_rst_n, reg_req, reg_we, reg_addr[7:0], reg_wdata[31:0],
        reg_ack, reg_rdata[31:0]
      - north
-     - x 1,011.77 to 1,768.47
+     - x 1,034.77 to 1,766.17
    * - res_data[31:0], res_valid, res_last, res_ready, res_clk
      - east
-     - y 1,030.54 to 1,134.58
+     - y 1,018.30 to 1,183.54
 
 Outline and registers
 ---------------------
@@ -394,14 +396,14 @@ Hand-off
 ``make DESIGN=ratnagiri_csr4 handoff`` writes the block's view set (section
 Hand-off views) into ``build/handoff4/``, with ratnagiri_csr4 in every file
 name, for example ``ratnagiri_csr4.lef`` and
-``lib/ratnagiri_csr4.func_a.ss_100C_1v60.lib``, from the sign-off run of r20.
+``lib/ratnagiri_csr4.func_a.ss_100C_1v60.lib``, from the sign-off run of r23.
 Its manifest states the sign-off verdict; an OPEN verdict would be named there
 with every open item.
 
 Clock figures
 -------------
 
-Measured on the routed layout with the sign-off run's parasitics (run r20), as
+Measured on the routed layout with the sign-off run's parasitics (run r23), as
 for the block.
 
 .. list-table::
@@ -415,42 +417,42 @@ for the block.
      - res_clk at its pin, after the registers' mean
    * - func_a
      - ss_100C_1v60
-     - 3.305 ns from clk_a
-     - 0.313 ns
-     - 0.375 ns
+     - 3.425 ns from clk_a
+     - 0.366 ns
+     - 0.324 ns
    * - func_a
      - ff_n40C_1v95
-     - 1.319 ns from clk_a
-     - 0.151 ns
-     - 0.150 ns
+     - 1.327 ns from clk_a
+     - 0.161 ns
+     - 0.124 ns
    * - func_b
      - ss_100C_1v60
-     - 3.366 ns from clk_b
-     - 0.313 ns
-     - 0.375 ns
+     - 3.450 ns from clk_b
+     - 0.366 ns
+     - 0.324 ns
    * - func_b
      - ff_n40C_1v95
-     - 1.345 ns from clk_b
-     - 0.151 ns
-     - 0.150 ns
+     - 1.342 ns from clk_b
+     - 0.161 ns
+     - 0.124 ns
    * - shift, capture
      - ss_100C_1v60
-     - 3.989 ns mean arrival from scan_clk
+     - 4.207 ns mean arrival from scan_clk
      - .
      - .
 
-The layout tool's own extraction reads 3.477 ns from clk_b and 0.360 ns of
-skew at ss (r20). The clock switch simulation of the routed netlist passed at
-ss, tt and ff, with a shortest pulse of 6.585 ns (res_clk low at ss) and every
-register and coefficient read back unchanged (r20).
+The layout tool's own extraction reads 3.353 ns from clk_b and 0.365 ns of
+skew at ss (r23). The clock switch simulation of the routed netlist passed at
+ss, tt and ff, with a shortest pulse of 6.573 ns (res_clk low at ss) and every
+register and coefficient read back unchanged (r23).
 
 Power and IR drop
 -----------------
 
-The workload run draws 125.4 mW at typical, of which 11.3 mW is the clock
-network and 88.9 mW the ten SRAMs (r20). As in the block, the SRAM share is a
+The workload run draws 124.6 mW at typical, of which 11.3 mW is the clock
+network and 88.9 mW the ten SRAMs (r23). As in the block, the SRAM share is a
 high estimate, because sign-off adds the specification's 6 mW for each SRAM
 (60 mW) to the 28.9 mW that their typical Liberty view gives. The static drop
-on the derivative's grid, fed at the met5 strap ends, is 12.1 mV (0.67%) on
-VPWR and 11.6 mV (0.64%) on VGND (r20), and the chip top's own drop up to the
+on the derivative's grid, fed at the met5 strap ends, is 11.9 mV (0.66%) at
+worst (r23), and the chip top's own drop up to the
 strap ends comes on top.

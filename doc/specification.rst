@@ -10,8 +10,8 @@ every 32,768 cycles, which the host reads as magnitudes and the four strongest
 delay peaks from a 32-bit result stream. The host configures the block over a
 request/acknowledge register port.
 
-The block is one flat sky130hd macro named ``ratnagiri_csr``, with 43,558
-placed cells (run r14) and nine 256x32 SRAMs. It runs at 75 MHz (mode A) or
+The block is one flat sky130hd macro named ``ratnagiri_csr``, with 39,668
+placed cells (run r23; 43,558 in release 1.1) and nine 256x32 SRAMs. It runs at 75 MHz (mode A) or
 64 MHz (mode B), and moves between the two between sweeps, while it stays
 configured, so that clock harmonics and ADC spurs stay out of the band being
 swept.
@@ -1030,9 +1030,28 @@ transition at ss, for margin under sign-off's 150 ps and the SDC's 0.5 ns on
 clock paths once routed. Its insertion delay is held to 3.24 ns, and the built
 tree's to 3.36 ns: the 3.5 ns limit less the most that the routed tree has
 grown over each under either extraction (0.252 ns over the derivative's trial
-and 0.138 ns over its built tree with sign-off's extraction, r21). The block's
-tree grew less: from 3.199 ns on the trial and 3.271 ns built to 3.297 ns
-routed with sign-off's extraction and 3.223 ns with the layout tool's.
+and 0.138 ns over its built tree with sign-off's extraction, r21). In the
+release run r23 the trees read, from clk_b at ss:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Tree
+     - Block
+     - Derivative
+   * - Trial (gate 3.24 ns)
+     - 3.163 ns
+     - 3.197 ns
+   * - Built, placement estimates (gate 3.36 ns)
+     - 3.271 ns
+     - 3.341 ns
+   * - Routed, sign-off's extraction (limit 3.5 ns)
+     - 3.317 ns
+     - 3.450 ns
+   * - Routed, the layout tool's extraction
+     - 3.210 ns
+     - 3.353 ns
 
 The stages balance the tree only by their cells, and the wires above the taps
 leave some taps early. On the routed layout, two ECO rounds read each tap's
@@ -1049,7 +1068,11 @@ declares res_clk as a clock generated from the selected source at its port,
 and in the functional modes the result stream's port delays are given against
 it, so they count from res_clk at its pin.
 
-reg_clk is a small local tree near the north edge. scan_clk runs from the west
+reg_clk's tree is the tree builder's, from clock buffers only (clkbuf_4 to
+clkbuf_16) in leaves of at most 16 sinks within 150 um. It reaches the register
+port's host registers wherever placement puts them: near the north edge in the
+block, near the middle of the die in the derivative, where leaves of 40 sinks
+within 400 um gave up to 188.6 ps at typical (run record r22). scan_clk runs from the west
 end of the north edge to the mux as a routed clock net, and only shift
 depends on its length.
 
@@ -1839,31 +1862,47 @@ whose rising edge does not follow the clock pin's.
 
 .. list-table:: Trunk, from the trunk script's report
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - Figure
-     - Block
-     - Derivative (release run r20)
+     - Block 1.1 (r20)
+     - Block 1.2 (r23)
+     - Derivative 1.1 (r20)
+     - Derivative 1.2 (r23)
    * - Feed, root to the spine's middle
      - 1,658 um
+     - 1,893 um
      - 2,109 um
+     - 2,091 um
    * - Sinks on the ungated tree, SRAM clock pins included
      - 3,849
+     - 3,848
      - 4,607
+     - 4,606
    * - Sinks behind the tracker's gate
      - 359
+     - 359
+     - 393
      - 393
    * - Sinks behind the dechirp gate
      - 1,124
+     - 1,124
+     - 1,165
      - 1,165
    * - Taps
      - 208, clkinv_16
+     - 319 (230 clkinv_8, 89 clkinv_16)
      - 339 (224 clkinv_8, 115 clkinv_16)
+     - 323 (194 clkinv_8, 129 clkinv_16)
    * - Copies of the clock gates
      - none
      - 10 (8 of the dechirp gate, 2 of the tracker's)
+     - 10 (8 of the dechirp gate, 2 of the tracker's)
+     - 10 (8 of the dechirp gate, 2 of the tracker's)
    * - Cells after the NAND
      - 6
+     - 8
+     - 8
      - 8
 
 Insertion delay
@@ -1930,15 +1969,39 @@ r15 brought it to 3.167 and 3.217 ns. That tree missed both slews at sign-off
      - 0.360 / 0.153
      - -0.074
      - r20
+   * - Trial, release 1.2 (twelve regions, region drivers halfway)
+     - 3.155 / 3.197
+     - 0.289 / 0.139
+     - -0.054
+     - r23
+   * - Built tree, placed, release 1.2
+     - 3.301 / 3.341
+     - 0.358 / 0.160
+     - -0.078
+     - r23
+   * - Routed, sign-off's extraction, release 1.2
+     - 3.425 / 3.450
+     - 0.366 / 0.161
+     - -0.098
+     - r23
+   * - Routed, the layout tool's extraction, release 1.2
+     - 3.327 / 3.353
+     - 0.365 / 0.150
+     - -0.084
+     - r23
    * - Limit
-     - 3.25 trial and built, 3.5 routed
+     - 3.24 trial, 3.36 built, 3.5 routed
      - 0.6
      - 0.1
      -
 
-The redesigned tree grows 0.132 ns from clk_b between the trial and the
-routed tree with sign-off's extraction, within the 0.25 ns that the trial gate
-allows. The latest sinks are the dechirp unit's fill registers (``u_dechirp.u_fill``), at 3.366 ns from clk_b.
+In release 1.1 the tree grew 0.132 ns from clk_b between the trial and the
+routed tree with sign-off's extraction, and its latest sinks were the dechirp
+unit's fill registers (``u_dechirp.u_fill``), at 3.366 ns. In release 1.2 it
+grows 0.253 ns (3.197 to 3.450 ns), and the latest sinks are the first
+rotator's accumulators (``g_rot[0].u_rot.acc_i``), in a region about 700 um
+south of the spine. The worst fall-less-rise, at one SRAM clock pin
+(``u_dechirp.g_buf[1]``), takes 0.098 ns of the 0.1 ns budget.
 
 Skew and pulse width
 ~~~~~~~~~~~~~~~~~~~~

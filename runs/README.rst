@@ -27,7 +27,10 @@ r16   whole sign-off (derivative), failed    4         +0.741 / +2.964    0 / 0 
 r17   ECO rounds, routed (derivative)        4         .                  .           .       0         0      .                               ``r17_derivative_slew.rst``
 r18   trial clock trees (derivative)         4         .                  .           .       .         .      .                               ``r18_derivative_tree_redesign.rst``
 r19   whole sign-off (derivative)            4         +0.623 / +2.846    0 / 0       +0.098  0         0      538,806 um2 of cells            ``r19_derivative_signoff_tree.rst``
-r20   release: clean checkout, make signoff  3 and 4    +0.738 / +2.961    0 / 0       +0.113  0         0      539,559 um2 of cells (4)        ``r20_release.rst``
+r20   release: clean checkout, make signoff  3 and 4   +0.738 / +2.961    0 / 0       +0.113  0         0      539,559 um2 of cells (4)        ``r20_release.rst``
+r21   trial trees and layouts (both)         3 and 4   +0.691 / . (3)     0 / 0       .       0         0      417,589 um2 of cells (3, R3)    ``r21_slew_and_trees.rst``
+r22   whole sign-off, trial layouts          3 and 4   +0.154 / +2.377    0 / 0       +0.117  0         0      485,078 um2 of cells (4, R8)    ``r22_first_signoff_12.rst``
+r23   release: clean checkout, make signoff  3 and 4   +0.154 / +2.377    0 / 0       +0.109  0         0      414,950 / 485,078 um2 of cells  ``r23_release.rst``
 ====  =====================================  ========  =================  ==========  ======  ========  =====  ==============================  ==============================
 
 A dot means the run did not reach the stage that gives that figure.

@@ -12,7 +12,7 @@ ratnagiri_csr,power_mw,110.3
 ratnagiri_csr,setup_slack_ns,0.75204
 ratnagiri_csr,synth_cells,35304
 ratnagiri_csr,timed_endpoints,53894
-ratnagiri_csr,wire_length_um,2.2386e+06
+ratnagiri_csr,wire_length_um,2.2378e+06
 ratnagiri_csr4,bench_spectrum_interval_cycles,32768
 ratnagiri_csr4,cell_area_um2,4.8508e+05
 ratnagiri_csr4,core_area_um2,5.6195e+06
