@@ -20,6 +20,8 @@ if {[llength $words] <= 1 && [string is integer $words]} {
 }
 
 set kit $env(PDK_ROOT)/sky130A/libs.ref
+# A revision made by ECO reads its patched copy of the RTL (RTL_DIR).
+set rtl_dir [expr {[info exists env(RTL_DIR)] ? $env(RTL_DIR) : "rtl"}]
 set platform $env(FLOW_HOME)/platforms/sky130hd
 file mkdir $out
 
@@ -46,7 +48,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $top {*}$rtl_options {*}[lsort [glob rtl/*.sv]]
+read_rtl -top $top {*}$rtl_options {*}[lsort [glob $rtl_dir/*.sv]]
 link_design
 
 # Kit cells placed by hand in the clock muxes, gates and buffers, some of them held open
