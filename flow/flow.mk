@@ -71,7 +71,7 @@ $(STAMP_DIR)/floorplan.stamp: FORCE $(FLOW_NETLIST) $(FLOW_VIEWS)
 	    flow/floorplan.tcl flow/procs.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 
 $(STAMP_DIR)/place.stamp: FORCE $(FLOORPLAN_DB)
-	$(STAMP) $@ $(FLOORPLAN_DB) $(FLOW_VIEWS) $(FLOW_SETTINGS) $(FLOW_SDC) $(GUARDS) flow/place.tcl flow/scan_stitch.tcl
+	$(STAMP) $@ $(FLOORPLAN_DB) $(FLOW_VIEWS) $(FLOW_SETTINGS) $(FLOW_SDC) $(GUARDS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 $(STAMP_DIR)/equiv.stamp: FORCE $(FLOW_NETLIST)
 	$(STAMP) $@ $(FLOW_NETLIST) $(FLOW_RTL) $(SYNTH_VARS) tools/equiv.sh tools/tools.mk
@@ -185,8 +185,9 @@ place-timing: $(PLACE_DB) flow/report_timing.tcl
 check-floorplan: $(PLACE_DB)
 	$(PYTHON) scripts/check_floorplan.py $(PLACE_DEF) --settings flow/settings.tcl --channels $(NUM_CHANNELS)
 
-# The check must reject a placement with one cell moved into the keep-out, and one with a
-# lockup latch bypassed so that a chain changes clock tree without it.
+# The check must reject a placement with one cell moved into the keep-out, one with a
+# lockup latch bypassed so that a chain changes clock tree without it, one with a spare
+# mux2 taken out of its cluster and one with a spare cluster moved out of reach.
 check-floorplan-test: $(PLACE_DB)
 	mkdir -p $(FLOW_DIR)/check
 	$(PYTHON) scripts/check_floorplan.py $(PLACE_DEF) --settings flow/settings.tcl --channels $(NUM_CHANNELS) --plant-keepout-cell $(FLOW_DIR)/check/keepout_cell.def
@@ -197,6 +198,14 @@ check-floorplan-test: $(PLACE_DB)
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/check/lockup_bypass.def --settings flow/settings.tcl --channels $(NUM_CHANNELS) > $(FLOW_DIR)/check/lockup_bypass.log; \
 	    status=$$?; cat $(FLOW_DIR)/check/lockup_bypass.log; \
 	    test $$status -eq 1 && grep -q 'with no lockup latch' $(FLOW_DIR)/check/lockup_bypass.log
+	$(PYTHON) scripts/check_floorplan.py $(PLACE_DEF) --settings flow/settings.tcl --channels $(NUM_CHANNELS) --plant-spare-missing $(FLOW_DIR)/check/spare_missing.def
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/check/spare_missing.def --settings flow/settings.tcl --channels $(NUM_CHANNELS) > $(FLOW_DIR)/check/spare_missing.log; \
+	    status=$$?; cat $(FLOW_DIR)/check/spare_missing.log; \
+	    test $$status -eq 1 && grep -q 'mux2, planned' $(FLOW_DIR)/check/spare_missing.log
+	$(PYTHON) scripts/check_floorplan.py $(PLACE_DEF) --settings flow/settings.tcl --channels $(NUM_CHANNELS) --plant-spare-far $(FLOW_DIR)/check/spare_far.def
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/check/spare_far.def --settings flow/settings.tcl --channels $(NUM_CHANNELS) > $(FLOW_DIR)/check/spare_far.log; \
+	    status=$$?; cat $(FLOW_DIR)/check/spare_far.log; \
+	    test $$status -eq 1 && grep -q 'from every spare cluster' $(FLOW_DIR)/check/spare_far.log
 
 # Equivalence of the synthesized netlist and the RTL; only a proof passes.
 $(EQUIV_PASS): $(STAMP_DIR)/equiv.stamp

@@ -29,6 +29,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
+source flow/spares.tcl
 write_db $BUILD_DIR/place/repaired.odb
 write_def $BUILD_DIR/place/repaired.def
 

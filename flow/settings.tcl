@@ -125,6 +125,33 @@ set SETUP_SLACK_MARGIN 0.0
 # sized up (r21). The global routes' repair then mends the paths that really miss.
 set SETUP_REPAIR_BELOW 0.0
 
+# Spare cells for metal-only ECOs (specification, section Floorplan, Spare cells). Each
+# cluster holds this mix {kind master count} and one tie cell, whose low output holds every
+# spare input; outputs stay open. Spare flops are scan flops left off the chains.
+set SPARE_PREFIX spare
+set SPARE_MIX {
+    inv    sky130_fd_sc_hd__inv_2     2
+    nand2  sky130_fd_sc_hd__nand2_2   2
+    nor2   sky130_fd_sc_hd__nor2_2    2
+    aoi21  sky130_fd_sc_hd__a21oi_2   1
+    oai21  sky130_fd_sc_hd__o21ai_2   1
+    mux2   sky130_fd_sc_hd__mux2_2    2
+    xor2   sky130_fd_sc_hd__xor2_2    1
+    buf    sky130_fd_sc_hd__buf_4     1
+    flop   sky130_fd_sc_hd__sdfrtp_1  2
+}
+set SPARE_TIE sky130_fd_sc_hd__conb_1
+# Spare cells, ties included, as a share of the placed cells, and the largest Manhattan
+# distance from any register to the centre of its nearest cluster (um)
+set SPARE_SHARE 0.01
+set SPARE_MAX_DISTANCE 350
+# Registers of these blocks get a cluster at their own centre, whatever their share of the
+# logic: the register port's host side and the core register block, where register and
+# interface changes land.
+set SPARE_ANCHORS {u_regs.u_host.* u_regs.u_core.*}
+# Logic is weighed in square bins of this size (um) when the clusters are spread.
+set SPARE_BIN 40
+
 # Clock tree. A feed takes the core clock from the mux's NAND to a spine that runs east-west
 # across the sinks. Spine drivers hang on it, one for each region of taps, and below them
 # each path passes a region driver, a group driver and a tap, so that every sink sees the

@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import itertools
 import json
 import re
 import subprocess
@@ -14,6 +15,9 @@ ROUTING_LAYERS = ["met1", "met2", "met3", "met4", "met5"]
 SIGNAL_TOP = "met4"
 SCAN_FLOP = "sky130_fd_sc_hd__sdf*"
 LOCKUP_LATCH = "sky130_fd_sc_hd__dlxtn_*"
+REGISTER = "sky130_fd_sc_hd__*df*"
+# A spare cluster must stand this near (um) the register centre of each anchor pattern
+ANCHOR_REACH = 100.0
 # Buffers and inverters, input A
 BUFFER_MASTER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkinvlp|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$")
 
@@ -78,9 +82,9 @@ def lef_sizes(paths):
     return sizes
 
 
-def lef_outputs(paths):
-    """Output pins of every LEF macro."""
-    outputs = {}
+def lef_pins(paths):
+    """Class, input pins and output pins of every LEF macro."""
+    classes, inputs, outputs = {}, {}, {}
     macro = pin = None
     for path in paths:
         for line in Path(path).read_text(errors="replace").splitlines():
@@ -89,14 +93,18 @@ def lef_outputs(paths):
                 continue
             if words[0] == "MACRO":
                 macro, pin = words[1], None
-                outputs[macro] = set()
+                inputs[macro], outputs[macro] = set(), set()
+            elif words[0] == "CLASS" and macro and pin is None:
+                classes[macro] = " ".join(word for word in words[1:] if word != ";")
             elif words[0] == "PIN" and macro:
                 pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin and words[1] == "INPUT":
+                inputs[macro].add(pin)
             elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
                 outputs[macro].add(pin)
             elif words[0] == "END" and words[1] == macro:
                 macro = pin = None
-    return outputs
+    return classes, inputs, outputs
 
 
 def statements(section):
@@ -135,6 +143,57 @@ def overlaps(box, other):
 
 def covers(box, other):
     return box[0] <= other[0] and box[1] <= other[1] and box[2] >= other[2] and box[3] >= other[3]
+
+
+def centre(box):
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def manhattan(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def placement(statement, sizes, dbu):
+    """Box and orientation of a placed component, or None if it is not placed."""
+    placed = [at for at, token in enumerate(statement) if token in ("PLACED", "FIXED", "FIRM")]
+    if not placed:
+        return None
+    at = placed[0]
+    x, y = int(statement[at + 2]), int(statement[at + 3])
+    orient = statement[at + 5]
+    width, height = sizes[statement[2]]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (x, y, x + round(width * dbu), y + round(height * dbu)), orient
+
+
+def placed_boxes(text, sizes, dbu):
+    boxes = {}
+    for statement in statements(section(text, "COMPONENTS")):
+        if statement[0] == "-" and statement[2] in sizes:
+            placed = placement(statement, sizes, dbu)
+            if placed:
+                boxes[statement[1]] = placed[0]
+    return boxes
+
+
+def core_box(text, sizes, dbu):
+    """Bounding box of the rows."""
+    row_boxes = []
+    for site, x, y, count, step in re.findall(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M):
+        height = round(sizes[site][1] * dbu)
+        row_boxes.append((int(x), int(y), int(x) + int(count) * int(step), int(y) + height))
+    if not row_boxes:
+        raise Failed("the DEF has no rows")
+    return (min(box[0] for box in row_boxes), min(box[1] for box in row_boxes),
+            max(box[2] for box in row_boxes), max(box[3] for box in row_boxes))
+
+
+def keepout_boxes(settings, dbu):
+    """The keep-out, and the fence that nothing may enter: the keep-out grown by its halo."""
+    keepout = tuple(round(float(value) * dbu) for value in tcl_list(settings["KEEPOUT"]))
+    halo = round(float(settings["KEEPOUT_HALO"]) * dbu)
+    return keepout, (keepout[0], keepout[1], keepout[2] + halo, keepout[3] + halo)
 
 
 def wire_boxes(tokens):
@@ -192,10 +251,10 @@ def connections(text):
     return masters, members, net_of
 
 
-def check_chains(text, settings, outputs):
+def check_chains(text, settings, netlist, outputs, spare_flops):
     """Trace every scan chain from its scan_in port to its scan_out port."""
     problems = []
-    masters, members, net_of = connections(text)
+    masters, members, net_of = netlist
     drivers = {}
     for net, pins in members.items():
         for inst, pin in pins:
@@ -312,13 +371,168 @@ def check_chains(text, settings, outputs):
         if latch is not None:
             problems.append(f"chain {chain} ends on lockup latch {latch}")
 
-    # Coverage and balance
-    missing = [inst for inst, master in masters.items() if fnmatch.fnmatchcase(master, SCAN_FLOP) and inst not in owner]
+    # Coverage and balance. Spare flops stay off the chains until an ECO takes them.
+    missing = [inst for inst, master in masters.items()
+               if fnmatch.fnmatchcase(master, SCAN_FLOP) and inst not in owner and inst not in spare_flops]
     if missing:
         problems.append(f"{len(missing)} scan flops are on no chain, such as {missing[0]}")
     if lengths and max(lengths) - min(lengths) > 1:
         problems.append(f"chain lengths {' '.join(map(str, lengths))} differ by more than one flop")
     return problems
+
+
+def spare_plan(settings):
+    """Planned master and count of each spare kind."""
+    mix = tcl_list(settings["SPARE_MIX"])
+    return {kind: (master, int(count)) for kind, master, count in zip(mix[0::3], mix[1::3], mix[2::3])}
+
+
+def spare_clusters(settings, masters):
+    """Members of each spare cluster by tag, each with its kind, 'tie', or None when unplanned."""
+    plan = spare_plan(settings)
+    member = re.compile(rf"({re.escape(settings['SPARE_PREFIX'])}_\d{{2,}})_(.+)$")
+    clusters = {}
+    for name in masters:
+        found = member.match(name)
+        if not found:
+            continue
+        numbered = re.fullmatch(r"(.+)_([1-9]\d*)", found.group(2))
+        if found.group(2) == "tie":
+            role = "tie"
+        elif numbered and numbered.group(1) in plan and int(numbered.group(2)) <= plan[numbered.group(1)][1]:
+            role = numbered.group(1)
+        else:
+            role = None
+        clusters.setdefault(found.group(1), {})[name] = role
+    return clusters
+
+
+def cluster_centres(clusters, boxes):
+    """Mean of the cell centres of each cluster."""
+    centres = {}
+    for tag, cells in clusters.items():
+        placed = [centre(boxes[name]) for name in cells if name in boxes]
+        if placed:
+            centres[tag] = (sum(x for x, _ in placed) / len(placed), sum(y for _, y in placed) / len(placed))
+    return centres
+
+
+def register_centres(masters, boxes, clusters):
+    """Centre of every placed register that is no spare."""
+    spares = {name for cells in clusters.values() for name in cells}
+    return {name: centre(boxes[name]) for name, master in masters.items()
+            if fnmatch.fnmatchcase(master, REGISTER) and name in boxes and name not in spares}
+
+
+def farthest_register(places, centres):
+    """Distance, name and nearest cluster of the register farthest from every cluster."""
+    worst = (0.0, None, None)
+    for name, place in places.items():
+        distance, tag = min((manhattan(place, spot), tag) for tag, spot in centres.items())
+        worst = max(worst, (distance, name, tag), key=lambda item: item[0])
+    return worst
+
+
+def check_spares(settings, netlist, boxes, classes, inputs, outputs, dbu):
+    """Hold the spare clusters to the plan, and return the problems and the spare flops."""
+    problems = []
+    masters, members, net_of = netlist
+    plan = spare_plan(settings)
+    prefix = settings["SPARE_PREFIX"]
+    tie_master = settings["SPARE_TIE"]
+    clusters = spare_clusters(settings, masters)
+    tags = sorted(clusters, key=lambda tag: int(tag.rsplit("_", 1)[1]))
+    if tags != [f"{prefix}_{index:02d}" for index in range(len(tags))]:
+        problems.append(f"spare cluster tags do not run from {prefix}_00 without a gap: {' '.join(tags[:8])}")
+
+    # Contents and tie nets
+    by_kind = dict.fromkeys(plan, 0)
+    ties = 0
+    spares = set()
+    unwired, stray, driven = [], [], []
+    for tag in tags:
+        cells = clusters[tag]
+        counts = dict.fromkeys(plan, 0)
+        for name, role in sorted(cells.items()):
+            if role is None:
+                problems.append(f"{name} ({masters[name]}) is not a planned cell of spare cluster {tag}")
+            elif role == "tie":
+                ties += 1
+                if masters[name] != tie_master:
+                    problems.append(f"spare tie {name} is a {masters[name]}, planned {tie_master}")
+            else:
+                counts[role] += 1
+                spares.add(name)
+                if masters[name] != plan[role][0]:
+                    problems.append(f"spare {name} is a {masters[name]}, planned {plan[role][0]}")
+                driven.extend((name, pin, net_of[name, pin]) for pin in sorted(outputs.get(masters[name], ())) if (name, pin) in net_of)
+        for kind, (master, count) in plan.items():
+            by_kind[kind] += counts[kind]
+            if counts[kind] != count:
+                problems.append(f"spare cluster {tag} holds {counts[kind]} {kind}, planned {count}")
+        tie = f"{tag}_tie"
+        if tie not in cells:
+            problems.append(f"spare cluster {tag} has no tie cell {tie}")
+        net = f"{tag}_low"
+        if net not in members:
+            problems.append(f"spare cluster {tag} has no tie net {net}")
+            continue
+        wanted = {(tie, "LO")}
+        wanted.update((name, pin) for name in cells if name in spares for pin in inputs.get(masters[name], ()))
+        on_net = set(members[net])
+        unwired.extend(sorted(wanted - on_net))
+        stray.extend((inst, pin, net) for inst, pin in sorted(on_net - wanted))
+    if unwired:
+        inst, pin = unwired[0]
+        where = f" (on {net_of[inst, pin]})" if (inst, pin) in net_of else ""
+        problems.append(f"{len(unwired)} pins are missing from their cluster's tie net, such as {inst} {pin}{where}")
+    if stray:
+        problems.append(f"{len(stray)} pins that are no spare input are on tie nets, such as {stray[0][0]} {stray[0][1]} on {stray[0][2]}")
+    if driven:
+        problems.append(f"{len(driven)} spare outputs are connected, such as {driven[0][0]} {driven[0][1]} on {driven[0][2]}")
+
+    # Share of the other placed CORE cells, taps and fill left out as in flow/spares.tcl
+    clustered = {name for cells in clusters.values() for name in cells}
+    others = sum(1 for name, master in masters.items()
+                 if classes.get(master) == "CORE" and name in boxes and name not in clustered)
+    share = (len(spares) + ties) / others if others else 0.0
+    if share < float(settings["SPARE_SHARE"]):
+        problems.append(f"spare cells and ties are {100 * share:.2f}% of {others:,} cells, "
+                        f"planned at least {100 * float(settings['SPARE_SHARE']):g}%")
+
+    # Reach from the registers
+    centres = cluster_centres(clusters, boxes)
+    places = register_centres(masters, boxes, clusters)
+    limit = float(settings["SPARE_MAX_DISTANCE"])
+    worst = farthest_register(places, centres) if centres else (0.0, None, None)
+    if centres:
+        beyond = [name for name, place in places.items() if min(manhattan(place, spot) for spot in centres.values()) > limit * dbu]
+        if beyond:
+            problems.append(f"{len(beyond)} registers lie over {limit:g} um from every spare cluster, the farthest "
+                            f"{worst[1]} at {worst[0] / dbu:.0f} um from {worst[2]}")
+    else:
+        problems.append("no spare cluster is placed")
+
+    # Anchored clusters
+    for pattern in tcl_list(settings["SPARE_ANCHORS"]):
+        # Tcl escapes a bracket with a backslash and fnmatch with a one-character set
+        glob = re.sub(r"\\(.)", r"[\1]", pattern)
+        matched = [place for name, place in places.items() if fnmatch.fnmatchcase(name.replace("\\", ""), glob)]
+        if not matched:
+            problems.append(f"no register matches spare anchor {pattern}")
+            continue
+        middle = (sum(x for x, _ in matched) / len(matched), sum(y for _, y in matched) / len(matched))
+        distance, tag = min((manhattan(middle, spot), tag) for tag, spot in centres.items()) if centres else (float("inf"), None)
+        if distance > ANCHOR_REACH * dbu:
+            problems.append(f"no spare cluster within {ANCHOR_REACH:g} um of the {len(matched)} registers of {pattern}, "
+                            f"the nearest {tag} at {distance / dbu:.0f} um")
+
+    kinds = ", ".join(f"{kind} {count}" for kind, count in by_kind.items())
+    reach = f"farthest register {worst[0] / dbu:.0f} um from a cluster ({worst[1]})" if worst[1] else "no register reached"
+    print(f"spares: {len(tags)} clusters, {len(spares)} spare cells and {ties} ties ({100 * share:.2f}% of {others:,} cells); "
+          f"by kind: {kinds}; {reach}")
+    flops = {name for name in spares if fnmatch.fnmatchcase(masters[name], SCAN_FLOP)}
+    return problems, flops
 
 
 def check(def_path, settings_path, channels):
@@ -328,29 +542,18 @@ def check(def_path, settings_path, channels):
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = points(re.search(r"DIEAREA(.*?);", text).group(1).replace("(", " ( ").replace(")", " ) ").split())
     die = (die[0][0], die[0][1], die[1][0], die[1][1])
-    keepout = tuple(round(float(value) * dbu) for value in tcl_list(settings["KEEPOUT"]))
-    # Nothing may stand within the keep-out's halo either: the fence is the keep-out grown by it
-    halo = round(float(settings["KEEPOUT_HALO"]) * dbu)
-    fence = (keepout[0], keepout[1], keepout[2] + halo, keepout[3] + halo)
+    keepout, fence = keepout_boxes(settings, dbu)
 
     lefs = [settings["TECH_LEF"], settings["SC_LEF"], *tcl_list(settings["ADDITIONAL_LEFS"])]
     sizes = lef_sizes(lefs)
-
-    # Rows give the core
-    row_boxes = []
-    for site, x, y, count, step in re.findall(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M):
-        height = round(sizes[site][1] * dbu)
-        row_boxes.append((int(x), int(y), int(x) + int(count) * int(step), int(y) + height))
-    if not row_boxes:
-        raise Failed("the DEF has no rows")
-    core = (min(box[0] for box in row_boxes), min(box[1] for box in row_boxes),
-            max(box[2] for box in row_boxes), max(box[3] for box in row_boxes))
+    core = core_box(text, sizes, dbu)
 
     # Cells
     sram = settings["SRAM_MASTER"]
     plan = [tcl_list(entry) for entry in tcl_list(settings["MACRO_PLAN"])]
     cell_area = macro_area = 0.0
     macros = {}
+    boxes = {}
     plain_flops = []
     unplaced = []
     exclude = settings["SCAN_EXCLUDE_PATTERN"]
@@ -366,18 +569,14 @@ def check(def_path, settings_path, channels):
             macro_area += width * height
         else:
             cell_area += width * height
-        placed = [at for at, token in enumerate(statement) if token in ("PLACED", "FIXED", "FIRM")]
+        placed = placement(statement, sizes, dbu)
         if not placed:
             unplaced.append(name)
             continue
-        at = placed[0]
-        x, y = int(statement[at + 2]), int(statement[at + 3])
-        orient = statement[at + 5]
+        box, orient = placed
+        boxes[name] = box
         if master == sram:
             macros[name] = orient
-        if orient in ("W", "E", "FW", "FE"):
-            width, height = height, width
-        box = (x, y, x + round(width * dbu), y + round(height * dbu))
         if overlaps(box, fence):
             problems.append(f"{name} ({master}) lies in the keep-out or its halo")
         if re.match(r"sky130_fd_sc_hd__df", master) and not fnmatch.fnmatchcase(name.replace("\\", ""), exclude):
@@ -486,12 +685,31 @@ def check(def_path, settings_path, channels):
         if LAYER_ORDER.index(settings[key]) > LAYER_ORDER.index(SIGNAL_TOP):
             problems.append(f"{key} is {settings[key]}, above {SIGNAL_TOP}")
 
+    # Spares
+    classes, inputs, outputs = lef_pins(lefs)
+    netlist = connections(text)
+    spare_problems, spare_flops = check_spares(settings, netlist, boxes, classes, inputs, outputs, dbu)
+    problems.extend(spare_problems)
+
     # Scan: every flop but the clock-mux synchronizers is a scan flop
     if plain_flops:
         problems.append(f"{len(plain_flops)} flops are not scan flops, such as {plain_flops[0]}")
-    problems.extend(check_chains(text, settings, lef_outputs(lefs)))
+    problems.extend(check_chains(text, settings, netlist, outputs, spare_flops))
 
     return problems
+
+
+def edit(text, kind, name, change):
+    """Apply change to the statement of one net or component, within its own section."""
+    span = re.search(rf"^{kind} \d+ ;\n.*?^END {kind}$", text, re.S | re.M)
+    found = re.compile(rf"^ *- {re.escape(name)} .*?;\n", re.S | re.M).search(text, span.start(), span.end())
+    if not found:
+        raise Failed(f"cannot find {name} in {kind}")
+    return text[:found.start()] + change(found.group(0)) + text[found.end():]
+
+
+def recount(text, kind, change):
+    return re.sub(rf"^{kind} (\d+) ;", lambda match: f"{kind} {int(match.group(1)) + change} ;", text, count=1, flags=re.M)
 
 
 def plant_keepout_cell(def_path, out_path, settings_path):
@@ -519,14 +737,6 @@ def plant_lockup_bypass(def_path, out_path):
     latch = latches[0]
     loads = [f"( {inst} {pin} )" for inst, pin in members[net_of[latch, "Q"]] if inst != latch]
 
-    def edit(text, kind, name, change):
-        """Apply change to the statement of one net or component, within its own section."""
-        span = re.search(rf"^{kind} \d+ ;\n.*?^END {kind}$", text, re.S | re.M)
-        found = re.compile(rf"^ *- {re.escape(name)} .*?;\n", re.S | re.M).search(text, span.start(), span.end())
-        if not found:
-            raise Failed(f"cannot find {name} in {kind}")
-        return text[:found.start()] + change(found.group(0)) + text[found.end():]
-
     def drop(pin):
         def change(statement):
             if f" ( {latch} {pin} )" not in statement:
@@ -541,9 +751,74 @@ def plant_lockup_bypass(def_path, out_path):
         text = edit(text, "NETS", net_of[latch, "GATE_N"], drop("GATE_N"))
     text = edit(text, "COMPONENTS", latch, lambda statement: "")
     for kind in ("COMPONENTS", "NETS"):
-        text = re.sub(rf"^{kind} (\d+) ;", lambda match: f"{kind} {int(match.group(1)) - 1} ;", text, count=1, flags=re.M)
+        text = recount(text, kind, -1)
     Path(out_path).write_text(text)
     print(f"bypassed {latch}: {data} now feeds {' '.join(loads)}")
+
+
+def plant_spare_missing(def_path, out_path, settings_path):
+    """Copy the DEF with the first spare mux2 taken out of its cluster and its tie net."""
+    settings = load_settings(settings_path)
+    text = Path(def_path).read_text(errors="replace")
+    masters, members, net_of = connections(text)
+    clusters = spare_clusters(settings, masters)
+    muxes = sorted(name for cells in clusters.values() for name, role in cells.items() if role == "mux2")
+    if not muxes:
+        raise Failed("no spare mux2 to take out")
+    cell = muxes[0]
+    for net in sorted({net for (inst, _), net in net_of.items() if inst == cell}):
+        text = edit(text, "NETS", net, lambda statement: re.sub(rf"\s*\( {re.escape(cell)} \S+ \)", "", statement))
+    text = edit(text, "COMPONENTS", cell, lambda statement: "")
+    Path(out_path).write_text(recount(text, "COMPONENTS", -1))
+    print(f"took out {cell}")
+
+
+def plant_spare_far(def_path, out_path, settings_path):
+    """Copy the DEF with one spare cluster moved about 1,000 um, so that a register is out of its reach."""
+    settings = load_settings(settings_path)
+    text = Path(def_path).read_text(errors="replace")
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    lefs = [settings["TECH_LEF"], settings["SC_LEF"], *tcl_list(settings["ADDITIONAL_LEFS"])]
+    sizes = lef_sizes(lefs)
+    core = core_box(text, sizes, dbu)
+    _, fence = keepout_boxes(settings, dbu)
+    boxes = placed_boxes(text, sizes, dbu)
+    masters, _, _ = connections(text)
+    blocked = [fence] + [box for name, box in boxes.items() if masters[name] == settings["SRAM_MASTER"]]
+    clusters = spare_clusters(settings, masters)
+    centres = cluster_centres(clusters, boxes)
+    places = register_centres(masters, boxes, clusters)
+    limit = float(settings["SPARE_MAX_DISTANCE"]) * dbu
+    if not centres or not places:
+        raise Failed("no placed spare cluster or register")
+
+    # Whole sites and rows, so that the moved cells stay on the row grid
+    site, step = re.search(r"^ROW\s+\S+\s+(\S+)\s.*?STEP\s+(\d+)", text, re.M).groups()
+    row = round(sizes[site][1] * dbu)
+    across = round(1000 * dbu / int(step)) * int(step)
+    up = round(1000 * dbu / row) * row
+    moves = [(across, 0), (-across, 0), (0, up), (0, -up), (across, up), (-across, up), (across, -up), (-across, -up)]
+
+    # The cluster nearest the farthest register first, then the others from the nearest. A
+    # move must leave the cluster in the core, clear of the keep-out and the SRAMs, and some
+    # register out of reach of every cluster.
+    _, far, _ = farthest_register(places, centres)
+    order = sorted(centres, key=lambda tag: manhattan(places[far], centres[tag]))
+    for tag, (dx, dy) in itertools.product(order, moves):
+        moved = {name: (box[0] + dx, box[1] + dy, box[2] + dx, box[3] + dy)
+                 for name, box in boxes.items() if name in clusters[tag]}
+        if not all(covers(core, box) and not any(overlaps(box, other) for other in blocked) for box in moved.values()):
+            continue
+        if farthest_register(places, {**centres, **cluster_centres({tag: moved}, moved)})[0] > limit:
+            break
+    else:
+        raise Failed("no spare cluster can be moved out of reach of a register")
+
+    for name, box in moved.items():
+        text = edit(text, "COMPONENTS", name, lambda statement: re.sub(
+            r"\+ (PLACED|FIXED) \( -?\d+ -?\d+ \)", lambda found: f"+ {found.group(1)} ( {box[0]} {box[1]} )", statement, count=1))
+    Path(out_path).write_text(text)
+    print(f"moved {tag} by ( {dx / dbu:.2f} {dy / dbu:.2f} ) um")
 
 
 def main():
@@ -553,6 +828,8 @@ def main():
     parser.add_argument("--channels", type=int, required=True, help="NUM_CHANNELS of the netlist")
     parser.add_argument("--plant-keepout-cell", metavar="OUT_DEF", help="write a copy with one cell in the keep-out, and stop")
     parser.add_argument("--plant-lockup-bypass", metavar="OUT_DEF", help="write a copy with one lockup latch bypassed, and stop")
+    parser.add_argument("--plant-spare-missing", metavar="OUT_DEF", help="write a copy with one spare mux2 taken out, and stop")
+    parser.add_argument("--plant-spare-far", metavar="OUT_DEF", help="write a copy with one spare cluster moved out of reach, and stop")
     args = parser.parse_args()
     try:
         if args.plant_keepout_cell:
@@ -560,6 +837,12 @@ def main():
             return 0
         if args.plant_lockup_bypass:
             plant_lockup_bypass(args.def_file, args.plant_lockup_bypass)
+            return 0
+        if args.plant_spare_missing:
+            plant_spare_missing(args.def_file, args.plant_spare_missing, args.settings)
+            return 0
+        if args.plant_spare_far:
+            plant_spare_far(args.def_file, args.plant_spare_far, args.settings)
             return 0
         problems = check(args.def_file, args.settings, args.channels)
     except (Failed, OSError, ValueError, IndexError, AttributeError, subprocess.TimeoutExpired) as error:

@@ -112,7 +112,8 @@ proc guard_query {command args} {
 
 # Constraints of every mode: each SDC read without error and without a query that finds
 # nothing, then no unconstrained endpoint and no unclocked register in any mode. A clock's
-# own port (the forwarded res_clk) is no endpoint.
+# own port (the forwarded res_clk) is no endpoint, and spare flops have their clock tied low
+# until an ECO takes them.
 proc constraint_faults {sdc_dir modes libraries} {
     set faults {}
     set ::guard_misses {}
@@ -149,7 +150,8 @@ proc constraint_faults {sdc_dir modes libraries} {
         foreach line [split $report \n] {
             if {[string match "Warning:*" $line]} {
                 set heading [string trim [string range $line 8 end]]
-            } elseif {[string match "  *" $line] && [string trim $line] ni $clock_ports} {
+            } elseif {[string match "  *" $line] && [string trim $line] ni $clock_ports
+                      && ![string match "${::SPARE_PREFIX}_*" [string trim $line]]} {
                 incr count
                 if {$count <= 20} {
                     lappend faults "$mode: [string trim $line] ($heading)"
