@@ -8,7 +8,7 @@ BUILD := build
 # Configurations: the released three-channel block, or with DESIGN=ratnagiri_csr4 on the
 # command line the four-channel derivative. The block's folders are the defaults in the
 # includes, and the derivative's are named here.
-DESIGNS := ratnagiri_csr ratnagiri_csr4
+DESIGNS := ratnagiri_csr ratnagiri_csr4 ratnagiri_csr_r2
 DESIGN := ratnagiri_csr
 ifeq ($(DESIGN),ratnagiri_csr)
 CONFIG := signoff/ratnagiri_csr.toml
@@ -22,9 +22,31 @@ SWITCH_DIR := build/switch4
 RESET_DIR := build/reset4
 DESIGN_SETTINGS := flow/settings_csr4.tcl
 RTL_DEFINES := CSR_FOUR_CHANNELS
+else ifeq ($(DESIGN),ratnagiri_csr_r2)
+# Revision 2 of the block: its ECO on the block's finished layout, from a patched copy of the
+# sources (eco/eco.mk)
+CONFIG := signoff/ratnagiri_csr_r2.toml
+PIN_ORDER := doc/pin_order.rst
+DESIGN_TOP := ratnagiri_csr
+FLOW_DIR := build/r2/flow
+HANDOFF_DIR := build/handoff_r2
+SWITCH_DIR := build/switch_r2
+RESET_DIR := build/reset_r2
+ECO_REVISION := revision2
+ECO_SOURCE_DIR := build/r2/src
+ECO_BASE_DIR := build/flow
+FLOW_RTL := $(patsubst rtl/%,$(ECO_SOURCE_DIR)/rtl/%,$(wildcard rtl/*.sv))
+SYNTH_RTL_DIR := $(ECO_SOURCE_DIR)/rtl
+SWITCH_BENCH_DIR := $(ECO_SOURCE_DIR)/sim/switch
+SCAN_PLACE_DIR := $(ECO_BASE_DIR)/place
+SIGNOFF_BUILD := synth finish gds
+SIGNOFF_CHECKS := eco-bench-test routed-latency routed-latency-layout switch-sim-routed scan-sim-routed reset-check \
+    reset-check-routed mask-diff mask-diff-test eco-slack
+HANDOFF_EXTRA = $(HANDOFF_DIR)/masks.rst
 else
 $(error DESIGN is one of $(DESIGNS), not $(DESIGN))
 endif
+DESIGN_TOP ?= $(DESIGN)
 
 include tools/tools.mk
 include flow/flow.mk
@@ -32,6 +54,9 @@ include sim/switch/switch.mk
 include sim/reset/reset.mk
 include sim/scan/scan.mk
 include flow/handoff.mk
+ifdef ECO_REVISION
+include eco/eco.mk
+endif
 
 .PHONY: all model-check cases rom generated-check function early ci picture pin-order
 
@@ -54,8 +79,9 @@ model-check:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # Sign-off's function checks on the RTL and bench, with coverage and mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6
+	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) -j 6
 
 # Constraints and taps of the placed layout, before any routing
 early: $(PLACE_DEF)

@@ -2,13 +2,13 @@
 FLOW_DIR ?= build/flow
 # The channel count is the default of the configuration's top, so the netlist and the RTL
 # agree unless a run overrides it
-NUM_CHANNELS ?= $(shell sed -n '/^module $(DESIGN) /,/NUM_CHANNELS =/s/^ *parameter int NUM_CHANNELS = \([0-9]*\).*/\1/p' rtl/ratnagiri_csr.sv)
+NUM_CHANNELS ?= $(shell sed -n '/^module $(DESIGN_TOP) /,/NUM_CHANNELS =/s/^ *parameter int NUM_CHANNELS = \([0-9]*\).*/\1/p' rtl/ratnagiri_csr.sv)
 PYTHON ?= python3
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 # The stages find their configuration's settings and folders from these.
-export FLOW_DESIGN := $(DESIGN)
+export FLOW_DESIGN := $(DESIGN_TOP)
 export FLOW_BUILD_DIR := $(FLOW_DIR)
 
 # Synthesis and the equivalence checker take the block by its channel count, as it was
@@ -17,25 +17,26 @@ ifeq ($(RTL_DEFINES),)
 RTL_CONFIG = $(NUM_CHANNELS)
 RTL_STAMP = NUM_CHANNELS=$(NUM_CHANNELS)
 else
-RTL_CONFIG = $(DESIGN) $(RTL_DEFINES)
-RTL_STAMP = TOP=$(DESIGN) DEFINES=$(RTL_DEFINES)
+RTL_CONFIG = $(DESIGN_TOP) $(RTL_DEFINES)
+RTL_STAMP = TOP=$(DESIGN_TOP) DEFINES=$(RTL_DEFINES)
 endif
 
 # Simulator defines with the configuration's own, which also pick the benches' top
 sim_defines = $(strip $(1) $(RTL_DEFINES))
 
-FLOW_NETLIST := $(FLOW_DIR)/synth/$(DESIGN).v
+FLOW_NETLIST := $(FLOW_DIR)/synth/$(DESIGN_TOP).v
 FLOW_VIEWS := $(FLOW_DIR)/views/$(SRAM).lef $(FLOW_DIR)/views/$(SRAM).lib
-FLOORPLAN_DB := $(FLOW_DIR)/floorplan/$(DESIGN).odb
-FLOORPLAN_DEF := $(FLOW_DIR)/floorplan/$(DESIGN).def
-TRIAL_CTS_DB := $(FLOW_DIR)/trial_cts/$(DESIGN).odb
-PLACE_DB := $(FLOW_DIR)/place/$(DESIGN).odb
-PLACE_DEF := $(FLOW_DIR)/place/$(DESIGN).def
+FLOORPLAN_DB := $(FLOW_DIR)/floorplan/$(DESIGN_TOP).odb
+FLOORPLAN_DEF := $(FLOW_DIR)/floorplan/$(DESIGN_TOP).def
+TRIAL_CTS_DB := $(FLOW_DIR)/trial_cts/$(DESIGN_TOP).odb
+PLACE_DB := $(FLOW_DIR)/place/$(DESIGN_TOP).odb
+PLACE_DEF := $(FLOW_DIR)/place/$(DESIGN_TOP).def
 EQUIV_PASS := $(FLOW_DIR)/equiv/passed
 FLOW_SETTINGS := flow/settings.tcl flow/load.tcl flow/rc.tcl
 FLOW_SETTINGS += $(DESIGN_SETTINGS)
 FLOW_SDC := $(wildcard constraints/*.sdc)
-FLOW_RTL := $(wildcard rtl/*.sv)
+FLOW_RTL ?= $(wildcard rtl/*.sv)
+SYNTH_RTL_DIR ?= rtl
 GUARDS := scripts/layout_guards.tcl
 # The clock trunk's settings, which only the trunk script reads
 TRUNK_SETTINGS := flow/trunk.tcl
@@ -82,7 +83,7 @@ FORCE:
 $(FLOW_NETLIST): $(STAMP_DIR)/synth.stamp
 	mkdir -p $(@D)
 	rm -rf $(@D)/stages
-	$(call logged,$(SYNTH) $(@D) $(RTL_CONFIG),$(@D)/synth.log)
+	$(call logged,RTL_DIR=$(SYNTH_RTL_DIR) $(SYNTH) $(@D) $(RTL_CONFIG),$(@D)/synth.log)
 	grep -E '^(cells|registers|area|worst slack)' $(@D)/results.txt
 
 # Run-time SRAM views: antenna gate areas on the inputs in the LEF. In the Liberty, the
@@ -145,7 +146,7 @@ $(TRIAL_CTS_DIR)/%.tsv: $(TRIAL_CTS_DB) flow/clock_latency.tcl
 	$(call logged,STAGE_DB=$< MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) TABLE=$@ $(LAYOUT) flow/clock_latency.tcl,$(TRIAL_CTS_DIR)/$*.log)
 
 $(TRIAL_CTS_DIR)/clock_tree.png: $(TRIAL_CTS_DB) flow/clock_picture.tcl
-	$(call logged,QT_QPA_PLATFORM=offscreen STAGE_DEF=$(TRIAL_CTS_DIR)/$(DESIGN).def PICTURE=$@ $(OPENROAD) -exit -no_init flow/clock_picture.tcl,$(TRIAL_CTS_DIR)/picture.log)
+	$(call logged,QT_QPA_PLATFORM=offscreen STAGE_DEF=$(TRIAL_CTS_DIR)/$(DESIGN_TOP).def PICTURE=$@ $(OPENROAD) -exit -no_init flow/clock_picture.tcl,$(TRIAL_CTS_DIR)/picture.log)
 	test -s $@
 
 # The judge must fail a tree held to a budget that no tree meets, clock pins held to a slew
@@ -218,7 +219,7 @@ $(EQUIV_PASS): $(STAMP_DIR)/equiv.stamp
 # Equivalence of the placed netlist and the RTL. Scan chains, port and repair buffers and
 # the placer's rebuilt logic are all in it, and the synthesis stages still guide the search.
 EQUIV_PLACED_DIR ?= $(FLOW_DIR)/equiv_placed
-PLACED_NETLIST := $(EQUIV_PLACED_DIR)/$(DESIGN).v
+PLACED_NETLIST := $(EQUIV_PLACED_DIR)/$(DESIGN_TOP).v
 EQUIV_PLACED_PASS := $(EQUIV_PLACED_DIR)/passed
 SYNTH_STAGES := $(FLOW_DIR)/synth/stages
 
@@ -269,9 +270,9 @@ floorplan-test: $(FLOW_NETLIST) $(FLOW_VIEWS)
 	for case in sram_missing sram_unplanned; do \
 	    mkdir -p $(MACRO_TEST_DIR)/$$case/synth && cp -r $(FLOW_DIR)/views $(MACRO_TEST_DIR)/$$case/ || exit 1; \
 	done
-	$(PYTHON) scripts/plant_sram_fault.py $(FLOW_NETLIST) $(MACRO_TEST_DIR)/sram_missing/synth/$(DESIGN).v \
+	$(PYTHON) scripts/plant_sram_fault.py $(FLOW_NETLIST) $(MACRO_TEST_DIR)/sram_missing/synth/$(DESIGN_TOP).v \
 	    --instance '$(MACRO_TEST_SRAM)' --drop
-	$(PYTHON) scripts/plant_sram_fault.py $(FLOW_NETLIST) $(MACRO_TEST_DIR)/sram_unplanned/synth/$(DESIGN).v \
+	$(PYTHON) scripts/plant_sram_fault.py $(FLOW_NETLIST) $(MACRO_TEST_DIR)/sram_unplanned/synth/$(DESIGN_TOP).v \
 	    --instance '$(MACRO_TEST_SRAM)' --rename u_dechirp.g_spare.u_macro
 	$(call macro_case,sram_missing,holds 0 SRAMs)
 	$(call macro_case,sram_unplanned,u_dechirp.g_spare.u_macro has no slot in MACRO_PLAN)
@@ -299,7 +300,7 @@ guards-test: $(FLOORPLAN_DB) $(FLOW_VIEWS)
 	cp $(FLOORPLAN_DB) $(GUARD_DIR)/sdc_miss/floorplan/
 	cp $(FLOORPLAN_DB) $(GUARD_DIR)/unconstrained/floorplan/
 	for fault in macro_overlap supply_open; do \
-	    FAULT=$$fault FAULT_IN=$(FLOORPLAN_DB) FAULT_OUT=$(GUARD_DIR)/$$fault/floorplan/$(DESIGN).odb \
+	    FAULT=$$fault FAULT_IN=$(FLOORPLAN_DB) FAULT_OUT=$(GUARD_DIR)/$$fault/floorplan/$(DESIGN_TOP).odb \
 	        $(LAYOUT) scripts/plant_fault.tcl > $(GUARD_DIR)/$$fault/plant.log 2>&1 || { tail -n 30 $(GUARD_DIR)/$$fault/plant.log; exit 1; }; \
 	    grep '^fault: ' $(GUARD_DIR)/$$fault/plant.log; \
 	done
@@ -332,14 +333,14 @@ CTS_DIR := $(FLOW_DIR)/cts
 ROUTE_DIR := $(FLOW_DIR)/route
 # ECO rounds on the routed database, each on the extraction of the one before
 ECO_ROUNDS := eco1 eco2
-ECO_DB := $(FLOW_DIR)/$(lastword $(ECO_ROUNDS))/$(DESIGN).odb
+ECO_DB := $(FLOW_DIR)/$(lastword $(ECO_ROUNDS))/$(DESIGN_TOP).odb
 EXTRACT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 FINISH_DIR := $(FLOW_DIR)/finish
-CTS_DB := $(CTS_DIR)/$(DESIGN).odb
-ROUTE_DB := $(ROUTE_DIR)/$(DESIGN).odb
-FINISH_DB := $(FINISH_DIR)/$(DESIGN).odb
-FINISH_DEF := $(FINISH_DIR)/$(DESIGN).def
-FINAL_GDS := $(FINISH_DIR)/$(DESIGN).gds
+CTS_DB := $(CTS_DIR)/$(DESIGN_TOP).odb
+ROUTE_DB := $(ROUTE_DIR)/$(DESIGN_TOP).odb
+FINISH_DB := $(FINISH_DIR)/$(DESIGN_TOP).odb
+FINISH_DEF := $(FINISH_DIR)/$(DESIGN_TOP).def
+FINAL_GDS := $(FINISH_DIR)/$(DESIGN_TOP).gds
 CTS_TABLES := $(foreach mode,func_a func_b,$(foreach corner,slow typical fast,$(CTS_DIR)/$(mode).$(corner).tsv))
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -362,7 +363,7 @@ $(STAMP_DIR)/route.stamp: FORCE $(CTS_DB)
 $(STAMP_DIR)/finish.stamp: FORCE $(ECO_DB)
 	$(STAMP) $@ $(ECO_DB) $(FLOW_VIEWS) $(FLOW_SETTINGS) flow/finish.tcl
 
-$(CTS_DB) $(CTS_DIR)/$(DESIGN).def &: $(STAMP_DIR)/cts.stamp
+$(CTS_DB) $(CTS_DIR)/$(DESIGN_TOP).def &: $(STAMP_DIR)/cts.stamp
 	mkdir -p $(@D)
 	$(call logged,$(LAYOUT) flow/cts.tcl,$(@D)/cts.log)
 	grep '^cts: ' $(@D)/cts.log
@@ -377,25 +378,25 @@ cts-latency: $(CTS_TABLES)
 	    --report $(CTS_DIR)/clock_latency.rpt $(CTS_TABLES)
 
 # Global routing stops on overflow, and the router's leftover violations are counted in the log.
-$(ROUTE_DB) $(ROUTE_DIR)/$(DESIGN).def &: $(STAMP_DIR)/route.stamp
+$(ROUTE_DB) $(ROUTE_DIR)/$(DESIGN_TOP).def &: $(STAMP_DIR)/route.stamp
 	mkdir -p $(@D)
 	$(call logged,$(LAYOUT) flow/route.tcl,$(@D)/route.log)
 	grep -E '^(global|repaired|routed|route): ' $(@D)/route.log
 
 # Sign-off's extraction of a routed stage, one corner a session
 $(FLOW_DIR)/%.spef: flow/extract.tcl
-	$(call logged,DEF=$(@D)/$(DESIGN).def CORNER=$(notdir $*) SPEF=$@ $(OPENROAD) -no_splash -no_init -exit flow/extract.tcl,$(@D)/extract_$(notdir $*).log)
+	$(call logged,DEF=$(@D)/$(DESIGN_TOP).def CORNER=$(notdir $*) SPEF=$@ $(OPENROAD) -no_splash -no_init -exit flow/extract.tcl,$(@D)/extract_$(notdir $*).log)
 
 $(foreach corner,$(EXTRACT_CORNERS),$(ROUTE_DIR)/$(corner).spef): $(ROUTE_DB)
 
 # An ECO round: $(1) the stage it reads, $(2) the round
 define eco_round
-$(foreach corner,$(EXTRACT_CORNERS),$(FLOW_DIR)/$(2)/$(corner).spef): $(FLOW_DIR)/$(2)/$(DESIGN).odb
+$(foreach corner,$(EXTRACT_CORNERS),$(FLOW_DIR)/$(2)/$(corner).spef): $(FLOW_DIR)/$(2)/$(DESIGN_TOP).odb
 
-$(STAMP_DIR)/$(2).stamp: FORCE $(FLOW_DIR)/$(1)/$(DESIGN).odb $(foreach corner,$(EXTRACT_CORNERS),$(FLOW_DIR)/$(1)/$(corner).spef)
+$(STAMP_DIR)/$(2).stamp: FORCE $(FLOW_DIR)/$(1)/$(DESIGN_TOP).odb $(foreach corner,$(EXTRACT_CORNERS),$(FLOW_DIR)/$(1)/$(corner).spef)
 	$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(FLOW_VIEWS) $$(FLOW_SETTINGS) $$(FLOW_SDC) flow/scenes.tcl flow/balance_taps.tcl flow/eco.tcl
 
-$(FLOW_DIR)/$(2)/$(DESIGN).odb $(FLOW_DIR)/$(2)/$(DESIGN).def &: $(STAMP_DIR)/$(2).stamp
+$(FLOW_DIR)/$(2)/$(DESIGN_TOP).odb $(FLOW_DIR)/$(2)/$(DESIGN_TOP).def &: $(STAMP_DIR)/$(2).stamp
 	mkdir -p $$(@D)
 	$$(call logged,ECO_FROM=$(1) ECO_TO=$(2) $$(LAYOUT) flow/eco.tcl,$$(@D)/eco.log)
 	grep -E '^(balance taps|$(2)): ' $$(@D)/eco.log
@@ -403,10 +404,13 @@ endef
 $(eval $(call eco_round,route,eco1))
 $(eval $(call eco_round,eco1,eco2))
 
-$(FINISH_DB) $(FINISH_DEF) $(FINISH_DIR)/$(DESIGN).v &: $(STAMP_DIR)/finish.stamp
+# A revision made by a metal-only ECO has its own finish (eco/eco.mk).
+ifndef ECO_REVISION
+$(FINISH_DB) $(FINISH_DEF) $(FINISH_DIR)/$(DESIGN_TOP).v &: $(STAMP_DIR)/finish.stamp
 	mkdir -p $(@D)
 	$(call logged,FINISH_FROM=$(lastword $(ECO_ROUNDS)) $(LAYOUT) flow/finish.tcl,$(@D)/finish.log)
 	grep '^finish: ' $(@D)/finish.log
+endif
 
 # The finish stage must fail on a router check violation: it runs on a copy of the last ECO
 # round's database with a met4 obstruction planted 0.1 um beside a grid strap.
@@ -416,7 +420,7 @@ finish-test: $(ECO_DB)
 	rm -rf $(FINISH_TEST_DIR)
 	mkdir -p $(FINISH_TEST_DIR)/$(lastword $(ECO_ROUNDS))
 	cp -r $(FLOW_DIR)/views $(FINISH_TEST_DIR)/
-	FAULT=grid_spacing FAULT_IN=$(ECO_DB) FAULT_OUT=$(FINISH_TEST_DIR)/$(lastword $(ECO_ROUNDS))/$(DESIGN).odb \
+	FAULT=grid_spacing FAULT_IN=$(ECO_DB) FAULT_OUT=$(FINISH_TEST_DIR)/$(lastword $(ECO_ROUNDS))/$(DESIGN_TOP).odb \
 	    $(LAYOUT) scripts/plant_fault.tcl > $(FINISH_TEST_DIR)/plant.log 2>&1 || { tail -n 30 $(FINISH_TEST_DIR)/plant.log; exit 1; }
 	grep '^fault: ' $(FINISH_TEST_DIR)/plant.log
 	FLOW_BUILD_DIR=$(FINISH_TEST_DIR) FINISH_FROM=$(lastword $(ECO_ROUNDS)) $(LAYOUT) flow/finish.tcl > $(FINISH_TEST_DIR)/finish.log 2>&1; \

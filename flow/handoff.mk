@@ -23,7 +23,7 @@ HANDOFF_VIEWS := $(foreach suffix,odb def gds lef v,$(HANDOFF_DIR)/$(DESIGN).$(s
     $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/sdc/$(case).sdc) \
     $(foreach case,$(HANDOFF_CASES),$(foreach check,setup hold,$(HANDOFF_DIR)/timing/$(subst .,/,$(case))/$(check).rpt)) \
     $(foreach corner,$(SWITCH_CORNERS),$(HANDOFF_DIR)/switch/$(corner).log) \
-    $(HANDOFF_DIR)/port_slacks.rpt $(HANDOFF_DIR)/port_hold.rpt $(HANDOFF_DIR)/model_arcs.rpt
+    $(HANDOFF_DIR)/port_slacks.rpt $(HANDOFF_DIR)/port_hold.rpt $(HANDOFF_DIR)/model_arcs.rpt $(HANDOFF_EXTRA)
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.rst
 
 # The final layout is taken as it stands: the stamp reads its files without naming them to
@@ -32,7 +32,7 @@ HANDOFF_STAMP := $(HANDOFF_DIR)/stamps/layout.stamp
 HANDOFF_INPUTS := $(HANDOFF_STAMP) $(FLOW_VIEWS) $(FLOW_SETTINGS) flow/handoff.tcl
 
 $(HANDOFF_STAMP): FORCE
-	$(STAMP) $@ $(FINISH_DB) $(FINISH_DEF) $(FINISH_DIR)/$(DESIGN).v $(FINAL_GDS)
+	$(STAMP) $@ $(FINISH_DB) $(FINISH_DEF) $(FINISH_DIR)/$(DESIGN_TOP).v $(FINAL_GDS)
 
 # The sign-off run must have read this DEF and GDS, and the SDC of every mode, byte for byte.
 # Dates can't tell this, since the finish stage may be run again and write the same files.
@@ -69,7 +69,7 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_STAMP) $(SIGNOFF_LAYOUT)
 	cp $(FINAL_GDS) $@
 
 $(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_STAMP)
-	cp $(FINISH_DIR)/$(DESIGN).v $@
+	cp $(FINISH_DIR)/$(DESIGN_TOP).v $@
 
 $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_INPUTS)
 	mkdir -p $(HANDOFF_DIR)/logs
@@ -149,7 +149,7 @@ $(HANDOFF_DIR)/model_arcs.rpt: $(foreach case,$(HANDOFF_MODEL_CASES),$(HANDOFF_D
 # checks. The checks all run, whatever fails first. A sign-off verdict of OPEN counts as passed
 # here, because each of its failures is listed in signoff/pending.
 SIGNOFF_CHECK_DIR := $(HANDOFF_DIR)/signoff
-SIGNOFF_CHECKS := check-floorplan check-floorplan-test finish-test cts-latency routed-latency routed-latency-layout switch-sim-routed scan-sim scan-sim-routed reset-check reset-check-routed
+SIGNOFF_CHECKS ?= check-floorplan check-floorplan-test finish-test cts-latency routed-latency routed-latency-layout switch-sim-routed scan-sim scan-sim-routed reset-check reset-check-routed
 
 # Named through a variable, so that make -n only prints this recipe instead of running it
 check_make = $(MAKE) --no-print-directory
@@ -157,7 +157,8 @@ check_make = $(MAKE) --no-print-directory
 # With DESIGN on the command line, sign-off of that configuration alone. The tree's stage is
 # its database: the cts target also judges the latency, which is one of the checks.
 ifeq ($(origin DESIGN),command line)
-signoff: synth floorplan place $(CTS_DB) route finish gds
+SIGNOFF_BUILD ?= synth floorplan place $(CTS_DB) route finish gds
+signoff: $(SIGNOFF_BUILD)
 	mkdir -p $(SIGNOFF_CHECK_DIR)
 	passed=0; failed=0; failures=; \
 	$(SIGNOFF) run $(CONFIG) -j 6 > $(SIGNOFF_CHECK_DIR)/signoff.log 2>&1; status=$$?; \
@@ -191,6 +192,7 @@ signoff:
 	mkdir -p $(SIGNOFF_LOG_DIR)
 	-$(MAKE) --no-print-directory DESIGN=ratnagiri_csr signoff 2>&1 $(call signoff_log,ratnagiri_csr)
 	-$(MAKE) --no-print-directory DESIGN=ratnagiri_csr4 signoff 2>&1 $(call signoff_log,ratnagiri_csr4)
+	-$(MAKE) --no-print-directory DESIGN=ratnagiri_csr_r2 signoff 2>&1 $(call signoff_log,ratnagiri_csr_r2)
 	passed=0; failed=0; verdicts=; \
 	for design in $(DESIGNS); do \
 	    count=$$(grep '^signoff: [0-9]* passed, [0-9]* failed' $(SIGNOFF_LOG_DIR)/$$design.log | tail -n 1); \

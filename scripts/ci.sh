@@ -16,13 +16,14 @@ steps=(
     "function DESIGN=ratnagiri_csr4"
     "flow-ci DESIGN=ratnagiri_csr4"
     "early DESIGN=ratnagiri_csr4"
+    "function DESIGN=ratnagiri_csr_r2 FUNCTION_CHECKS=lock,design,bench"
 )
 
 passed=0
 failed=0
 for step in "${steps[@]}"; do
     read -r -a words <<< "$step"
-    log="build/ci/${step// DESIGN=/.}.log"
+    log="build/ci/$(echo "$step" | sed 's/ DESIGN=/./; s/ .*//').log"
     start=$(date +%s)
     if make --no-print-directory "${words[@]}" > "$log" 2>&1; then
         result=PASS

@@ -40,7 +40,7 @@ reset-check-routed: $(RESET_ROUTED_NETLIST) $(RESET_SRAM_MODEL)
 	grep '^RESET ' $(RESET_DIR)/routed/netlist.log
 	grep -q '^RESET PASS' $(RESET_DIR)/routed/netlist.log
 
-$(RESET_ROUTED_NETLIST): $(FINISH_DIR)/$(DESIGN).v
+$(RESET_ROUTED_NETLIST): $(FINISH_DIR)/$(DESIGN_TOP).v
 	mkdir -p $(@D)
 	cp $< $@
 

@@ -8,8 +8,9 @@ SCAN_TIMEOUT ?= 30m
 SCAN_CUT_CHAIN ?= 2
 
 # The stitcher writes its report and the chain order beside the placed database.
-SCAN_REPORT := $(FLOW_DIR)/place/scan_chains.rpt
-SCAN_ORDER := $(FLOW_DIR)/place/scan_chains.tsv
+SCAN_PLACE_DIR ?= $(FLOW_DIR)/place
+SCAN_REPORT := $(SCAN_PLACE_DIR)/scan_chains.rpt
+SCAN_ORDER := $(SCAN_PLACE_DIR)/scan_chains.tsv
 SCAN_NETLIST := $(SCAN_DIR)/$(DESIGN).v
 SCAN_SRAM_MODEL := $(SCAN_DIR)/models/$(SRAM).v
 SCAN_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \

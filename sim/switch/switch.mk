@@ -19,7 +19,8 @@ SWITCH_NETLIST := $(SWITCH_DIR)/netlist/$(DESIGN).v
 SWITCH_SRAM_MODEL := $(SWITCH_DIR)/models/$(SRAM).v
 SWITCH_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
     $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
-SWITCH_BENCH := sim/switch/switch_pulse_pkg.sv sim/switch/switch_pulse_meter.sv sim/switch/switch_tb.sv
+SWITCH_BENCH_DIR ?= sim/switch
+SWITCH_BENCH := $(addprefix $(SWITCH_BENCH_DIR)/,switch_pulse_pkg.sv switch_pulse_meter.sv switch_tb.sv)
 SWITCH_SDF_INPUTS := sim/switch/sdf.tcl constraints/func_a.sdc constraints/common.sdc
 
 .PHONY: switch-sim switch-sim-test switch-sim-routed
@@ -87,5 +88,5 @@ switch-sim-test: $(SWITCH_TEST_DIR)/or2.ss_100C_1v60.sdf $(SWITCH_DIR)/tt_025C_1
 SIGNOFF_SPEF_DIR := build/signoff/$(DESIGN)/parasitics
 SWITCH_ROUTED_DIR := $(SWITCH_DIR)/routed
 
-switch-sim-routed: $(FINISH_DIR)/$(DESIGN).v $(foreach corner,$(SWITCH_CORNERS),$(SIGNOFF_SPEF_DIR)/$(corner).spef)
-	$(MAKE) switch-sim SWITCH_DIR=$(SWITCH_ROUTED_DIR) SWITCH_SOURCE_NETLIST=$(FINISH_DIR)/$(DESIGN).v SWITCH_SPEF_DIR=$(SIGNOFF_SPEF_DIR)
+switch-sim-routed: $(FINISH_DIR)/$(DESIGN_TOP).v $(foreach corner,$(SWITCH_CORNERS),$(SIGNOFF_SPEF_DIR)/$(corner).spef)
+	$(MAKE) switch-sim SWITCH_DIR=$(SWITCH_ROUTED_DIR) SWITCH_SOURCE_NETLIST=$(FINISH_DIR)/$(DESIGN_TOP).v SWITCH_SPEF_DIR=$(SIGNOFF_SPEF_DIR)
