@@ -80,7 +80,8 @@ mask-diff-test: $(FINAL_GDS)
 	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(ECO_BASE).gds $(FINAL_GDS) --plant-base-change $(FLOW_DIR)/mask_test/li1.gds
 	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(ECO_BASE).gds $(FLOW_DIR)/mask_test/li1.gds --report $(FLOW_DIR)/mask_test/masks.rst \
 	    --threads 4 > $(FLOW_DIR)/mask_test/mask_diff.log 2>&1; \
-	    status=$$?; tail -n 3 $(FLOW_DIR)/mask_test/mask_diff.log; test $$status -eq 1
+	    status=$$?; tail -n 3 $(FLOW_DIR)/mask_test/mask_diff.log; \
+	    test $$status -eq 1 && grep -q 'base layers differ: .*li1 67/20' $(FLOW_DIR)/mask_test/mask_diff.log
 
 $(HANDOFF_DIR)/masks.rst: $(FINAL_GDS) $(HANDOFF_STAMP)
 	mkdir -p $(@D)
