@@ -156,7 +156,8 @@ set row_height [[$db findMaster $SPARE_TIE] getHeight]
 set row_width [expr {30 * $dbu}]
 set spare_count 0
 set cluster 0
-foreach anchor $anchors {
+proc add_cluster {x y} {
+    global block db dbu SPARE_PREFIX SPARE_TIE SPARE_MIX row_height row_width spare_count cluster
     set tag [format "%s_%02d" $SPARE_PREFIX $cluster]
     set tie [odb::dbInst_create $block [$db findMaster $SPARE_TIE] ${tag}_tie]
     set low [odb::dbNet_create $block ${tag}_low]
@@ -181,7 +182,6 @@ foreach anchor $anchors {
     $tie setDoNotTouch 1
     $low setDoNotTouch 1
 
-    lassign $anchor x y
     set x0 [expr {int($x) - $row_width / 2}]
     set left $x0
     set bottom [expr {int($y)}]
@@ -197,38 +197,55 @@ foreach anchor $anchors {
     }
     incr cluster
 }
+
+foreach anchor $anchors {
+    add_cluster {*}$anchor
+}
 global_connect
 detailed_placement
 
-# Distances after legalising
-set centres {}
-for {set index 0} {$index < $cluster} {incr index} {
-    set sum_x 0.0
-    set sum_y 0.0
-    set members 0
-    foreach inst [$block getInsts] {
-        if {[string match [format "%s_%02d_*" $SPARE_PREFIX $index] [$inst getName]]} {
-            set box [$inst getBBox]
-            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-            incr members
+# Distances after legalising. Moving the clusters onto logic and legalizing them can take
+# up the margin of the reach rule, so it runs again against the full limit, a cluster at a
+# time.
+proc farthest_register {} {
+    global block cluster registers SPARE_PREFIX
+    set centres {}
+    for {set index 0} {$index < $cluster} {incr index} {
+        set sum_x 0.0
+        set sum_y 0.0
+        set members 0
+        foreach inst [$block getInsts] {
+            if {[string match [format "%s_%02d_*" $SPARE_PREFIX $index] [$inst getName]]} {
+                set box [$inst getBBox]
+                set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+                set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+                incr members
+            }
+        }
+        lappend centres [list [expr {$sum_x / $members}] [expr {$sum_y / $members}]]
+    }
+    set worst {0 "" 0 0}
+    foreach register $registers {
+        lassign $register name x y
+        set distance [lindex [nearest $x $y $centres] 1]
+        if {$distance > [lindex $worst 0]} {
+            set worst [list $distance $name $x $y]
         }
     }
-    lappend centres [list [expr {$sum_x / $members}] [expr {$sum_y / $members}]]
+    return $worst
 }
-set worst_distance 0
-set worst_name ""
-foreach register $registers {
-    lassign $register name x y
-    set distance [lindex [nearest $x $y $centres] 1]
-    if {$distance > $worst_distance} {
-        set worst_distance $distance
-        set worst_name $name
+
+set added 0
+while {[lindex [set worst [farthest_register]] 0] > $limit} {
+    if {[incr added] > 10} {
+        error "spares: [lindex $worst 1] still lies [expr {[lindex $worst 0] / $dbu}] um from the nearest cluster after 10 more clusters"
     }
+    lassign $worst distance name x y
+    add_cluster {*}[lrange [lindex $points [lindex [nearest $x $y $points] 0]] 0 1]
+    global_connect
+    detailed_placement
 }
-puts [format "spares: %d clusters, %d spare cells and %d ties over %d cells (%.2f%%), farthest register %.0f um from a cluster (%s)" \
-    $cluster $spare_count $cluster $cell_count [expr {100.0 * ($spare_count + $cluster) / $cell_count}] \
+lassign $worst worst_distance worst_name
+puts [format "spares: %d clusters (%d after legalizing), %d spare cells and %d ties over %d cells (%.2f%%), farthest register %.0f um from a cluster (%s)" \
+    $cluster $added $spare_count $cluster $cell_count [expr {100.0 * ($spare_count + $cluster) / $cell_count}] \
     [expr {$worst_distance / $dbu}] $worst_name]
-if {$worst_distance > $limit} {
-    error "spares: $worst_name lies [expr {$worst_distance / $dbu}] um from the nearest cluster, over $SPARE_MAX_DISTANCE"
-}
