@@ -40,7 +40,7 @@ SYNTH_RTL_DIR := $(ECO_SOURCE_DIR)/rtl
 SWITCH_BENCH_DIR := $(ECO_SOURCE_DIR)/sim/switch
 SCAN_PLACE_DIR := $(ECO_BASE_DIR)/place
 SIGNOFF_BUILD := synth finish gds
-SIGNOFF_CHECKS := eco-bench-test routed-latency routed-latency-layout switch-sim-routed scan-sim-routed reset-check \
+SIGNOFF_CHECKS := eco-bench-test eco-tap-test routed-latency routed-latency-layout switch-sim-routed scan-sim-routed reset-check \
     reset-check-routed mask-diff mask-diff-test eco-slack
 HANDOFF_EXTRA = $(HANDOFF_DIR)/masks.rst
 else

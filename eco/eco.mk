@@ -11,7 +11,7 @@ ECO_DIR := $(FLOW_DIR)/eco
 ECO_TOP_LAYER := met3
 ECO_ENDPOINTS := u_regs.u_core.flags* u_regs.u_core.ctrl?0?* u_regs.u_host.reg_rdata?8?* u_regs.u_host.reg_rdata?9?*
 
-.PHONY: eco-source eco-bench-test mask-diff mask-diff-test eco-slack
+.PHONY: eco-source eco-bench-test eco-tap-test mask-diff mask-diff-test eco-slack
 
 # The patched copy. Its case files come from its own model, and its design description names
 # its own files, since sign-off runs the testbench from the project's root.
@@ -38,7 +38,7 @@ ECO_STAMP := $(STAMP_DIR)/eco.stamp
 $(ECO_STAMP): FORCE $(FLOW_VIEWS)
 	mkdir -p $(@D)
 	test -s $(ECO_BASE).odb || { echo "eco: $(ECO_BASE).odb is missing; the block's layout comes first"; exit 1; }
-	$(STAMP) $@ $(ECO_BASE).odb $(ECO_BASE).def $(FLOW_VIEWS) $(FLOW_SETTINGS) eco/revision2.tcl eco/route.tcl eco/finish.tcl scripts/eco_def.py
+	$(STAMP) $@ $(ECO_BASE).odb $(ECO_BASE).def $(FLOW_VIEWS) $(FLOW_SETTINGS) eco/procs.tcl eco/revision2.tcl eco/route.tcl eco/finish.tcl scripts/eco_def.py
 
 $(FINISH_DB) $(FINISH_DEF) $(FINISH_DIR)/$(DESIGN_TOP).v &: $(ECO_STAMP)
 	mkdir -p $(ECO_DIR) $(FINISH_DIR)
@@ -68,6 +68,12 @@ eco-bench-test: $(ECO_COPY)
 	    grep -q 'FLAGS after a run start: address 06 read 0000000f, expected 00000000' $(ECO_REV1_DIR)/regs.log && \
 	    grep -q 'run start kept ADC_OVR, a W1C of ADC_OVR at the same offset cleared it' $(ECO_REV1_DIR)/regs.log && \
 	    grep -q 'CONFIG read 00000103' $(ECO_REV1_DIR)/regs.log
+
+# The tap rule must refuse legs that their drivers can't carry, on the base's database
+eco-tap-test:
+	mkdir -p $(ECO_DIR)
+	$(call logged,ECO_BASE_DB=$(ECO_BASE).odb $(LAYOUT) eco/tap_test.tcl,$(ECO_DIR)/tap_test.log)
+	grep '^tap test: ' $(ECO_DIR)/tap_test.log
 
 # Masks that change: the base's GDS against revision 2's, layer by layer. The check must also
 # fail on a copy of revision 2 with one li1 shape added.

@@ -7,238 +7,23 @@ set dbu [$block getDbUnitsPerMicron]
 set out_dir $::env(ECO_DIR)
 file mkdir $out_dir
 
-proc plain {name} {
-    string map {\\ ""} $name
-}
+source eco/procs.tcl
 
-proc find_inst {name} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[plain [$inst getName]] eq $name} {
-            return $inst
-        }
-    }
-    error "eco: no instance $name"
-}
-
-proc pin_net {inst pin} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        error "eco: [plain [$inst getName]]/$pin is unconnected"
-    }
-    return $net
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
-}
-
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
-proc is_buffer {inst} {
-    regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]
-}
-
-# The net and every copy of it through buffers
-proc copies {net} {
-    set found [list $net]
-    for {set index 0} {$index < [llength $found]} {incr index} {
-        foreach iterm [[lindex $found $index] getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [is_buffer $inst]} {
-                set output [[$inst findITerm X] getNet]
-                if {$output ne "NULL" && $output ni $found} {
-                    lappend found $output
-                }
-            }
-        }
-    }
-    return $found
-}
-
-# Combinational cells in the fan-in of a net, to a depth, buffers passed through
-proc cone {net depth} {
-    set cells {}
-    set inst [driver $net]
-    if {$inst eq "NULL" || $depth == 0 || [string match "*df*" [[$inst getMaster] getName]]} {
-        return $cells
-    }
-    lappend cells $inst
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend cells {*}[cone [$iterm getNet] [expr {[is_buffer $inst] ? $depth : $depth - 1}]]
-        }
-    }
-    lsort -unique $cells
-}
-
-proc reads {inst nets} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] in $nets} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc sinks {net} {
-    lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
-}
-
-# Connections, with the spare's dont_touch lifted while it is rewired
-set changed {}
-set lost {}
-proc rewire {inst pin net} {
-    set iterm [$inst findITerm $pin]
-    set old [$iterm getNet]
-    $inst setDoNotTouch 0
-    foreach touched [list $old $net] {
-        if {$touched ne "NULL"} {
-            $touched setDoNotTouch 0
-            lappend ::changed $touched
-        }
-    }
-    if {$old ne "NULL"} {
-        $iterm disconnect
-        lappend ::lost $old
-    }
-    $iterm connect $net
-    puts "eco: [plain [$inst getName]]/$pin from [expr {$old eq "NULL" ? "none" : [plain [$old getName]]}] to [plain [$net getName]]"
-}
-
-proc new_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    lappend ::changed $net
-    return $net
-}
-
-# The nearest spare of a kind that no change has taken yet
-set taken {}
-proc take_spare {kind x y function} {
-    set best NULL
-    set best_distance inf
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp "^${::SPARE_PREFIX}_\[0-9\]+_${kind}_\[0-9\]+\$" [$inst getName]] || $inst in $::taken} {
-            continue
-        }
-        lassign [centre $inst] spare_x spare_y
-        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
-    if {$best eq "NULL"} {
-        error "eco: no spare $kind left"
-    }
-    lappend ::taken $best
-    lappend ::assignments [list [$best getName] [[$best getMaster] getName] $function [expr {$best_distance / [[ord::get_db_block] getDbUnitsPerMicron]}]]
-    return $best
-}
-
-# The nets from this one back to its source through buffers and inverters, each with the
-# number of inversions from the first
-proc chain {net} {
-    set nets [list [list $net 0]]
-    set inversions 0
-    while 1 {
-        set inst [driver $net]
-        if {$inst eq "NULL"} {
-            return $nets
-        }
-        if {[is_buffer $inst]} {
-            set net [pin_net $inst A]
-        } elseif {[regexp {__(inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]]} {
-            incr inversions
-            set net [pin_net $inst A]
-        } else {
-            return $nets
-        }
-        lappend nets [list $net $inversions]
-    }
-}
-
-# A net is local if its wires and vias stay on the layers that the ECO may route, so that
-# a branch to it leaves the masks above them alone.
-proc is_local {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return 1
-    }
-    set allowed [lrange {li1 mcon met1 via met2 via2 met3 via3 met4 via4 met5} 0 [lsearch {li1 mcon met1 via met2 via2 met3 via3 met4 via4 met5} $::env(ECO_TOP_LAYER)]]
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            set top [expr {$via ne "NULL" ? [[$via getTopLayer] getName] : [[[$shape getVia] getTopLayer] getName]}]
-        } else {
-            set top [[$shape getTechLayer] getName]
-        }
-        if {$top ni $allowed} {
-            return 0
-        }
-    }
-    return 1
-}
-
-# The first local net of those that carry the same signal as the first of a chain
-proc local_copy {links what} {
-    foreach link $links {
-        lassign $link net inversions
-        if {$inversions % 2 == 0 && [is_local $net]} {
-            return $net
-        }
-    }
-    error "eco: no local net carries $what"
-}
-
-# Run start: an accepted CTRL write (the RUN register's load enable) with write data bit 0
-# high while RUN is low. The RUN register's next-state gate already reads the inverted
-# write data and the inverted enable, from buffers near it; the new gates read those, not
-# the gate's own weak output.
+# Run start: the RUN register's next state high while its output is low, which happens
+# only in the cycle that applies an accepted CTRL write setting RUN while it is 0. The
+# inverter taps the next state, and the NOR2 a copy of RUN, each within what its driver
+# can carry.
 set ctrl [find_inst {u_regs.u_core.ctrl[0]$_DFFE_PP0P_}]
-set load [driver [pin_net $ctrl D]]
-set ctrl_run [local_copy [lmap net [copies [pin_net $ctrl Q]] {list $net 0}] "RUN"]
-set wdata [pin_net [find_inst {u_regs.u_core.cb_wdata[0]$_DFFE_PP0P_}] Q]
-set inputs [lmap iterm [$load getITerms] {expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}}]
-set wdata_low {}
-set write_low {}
-foreach net $inputs {
-    set links [chain $net]
-    lassign [lindex $links end] source inversions
-    if {$source eq $wdata && $inversions == 1} {
-        lappend wdata_low [local_copy $links "the inverted write data"]
-    } elseif {$source in $inputs && $inversions == 1} {
-        lappend write_low [local_copy $links "the inverted CTRL write enable"]
-    }
-}
-if {[llength $wdata_low] != 1 || [llength $write_low] != 1} {
-    error "eco: RUN's next-state gate has [llength $wdata_low] inverted write data and [llength $write_low] inverted enable inputs, expected one each"
-}
-lassign [centre $load] x y
+lassign [centre [driver [pin_net $ctrl D]]] x y
 
-set nor [take_spare nor2 $x $y "run start: write data bit 0 high and RUN low"]
-set data_set [new_net eco2_run_data_set]
-rewire $nor A [lindex $wdata_low 0]
-rewire $nor B $ctrl_run
-rewire $nor Y $data_set
-set inverter [take_spare inv $x $y "run start: the same, inverted"]
-set data_clear [new_net eco2_run_data_clear]
-rewire $inverter A $data_set
-rewire $inverter Y $data_clear
-set nor [take_spare nor2 $x $y "run start: and the CTRL write accepted"]
+set inverter [take_spare inv $x $y "run start: RUN's next state inverted"]
+set next_low [new_net eco2_run_next_low]
+rewire $inverter A [signal_tap [pin_net $ctrl D] 0 $inverter "RUN's next state"]
+rewire $inverter Y $next_low
+set nor [take_spare nor2 $x $y "run start: next state high and RUN low"]
 set start [new_net eco2_run_start_local]
-rewire $nor A $data_clear
-rewire $nor B [lindex $write_low 0]
+rewire $nor A $next_low
+rewire $nor B [signal_tap [pin_net $ctrl Q] 0 $nor "RUN"]
 rewire $nor Y $start
 set buffer [take_spare buf $x $y "run start: drives the four FLAGS muxes"]
 set run_start [new_net eco2_run_start]
@@ -374,6 +159,9 @@ set rerouted 0
 foreach net $changed {
     set wire [$net getWire]
     if {$wire ne "NULL" && $net in $lost} {
+        if {![is_local $net]} {
+            error "eco: [plain [$net getName]] lost a pin and would be routed again in full, but has wires above $::env(ECO_TOP_LAYER)"
+        }
         odb::dbWire_destroy $wire
         incr rerouted
     }
