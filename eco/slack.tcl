@@ -17,6 +17,7 @@ read_db $::env(STAGE_DB)
 set side [dict get {slow max fast min} $corner]
 
 set mode $::env(MODE)
+set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
