@@ -15,7 +15,12 @@ requirements and that plan alone, before the tree was laid out. B1 to B3 come
 from the review of the block's change to the same tree for release 1.2 (the
 sections Clock distribution and Four-channel derivative, Clock plan), made by
 one reviewer from the requirements and the changed plan, after the trial trees
-and before the block's layout. Each row gives the case
+and before the block's layout. E1 to E7 come from the review of the spare
+cells and of the metal-only ECO method for revision 2 (the sections Floorplan,
+Spare cells and Revision 2 by metal-only ECO, and the interface document's
+section on revision 2), made by one reviewer from the requirements and the
+changed plan, after the first ECO trial and before the release run. Each row
+gives the case
 that fails, the fix now in the specification (or the reason for none), and the
 test or run that covers it, with the result of its last run. Where that run
 has not been made yet, the row names the run that will cover it.
@@ -505,3 +510,72 @@ has not been made yet, the row names the run that will cover it.
      - reading against r21 and the release run
      - done: the trunk table and the insertion-delay tables take their 1.2
        figures from the release run r23
+   * - E1
+     - The reach costed both legs of a patch at the spare mux's drive, but the
+       leg out is driven by the tapped gate, which can't be resized. The first
+       trial tapped an o21ai_0 over 175 um: 2.37 ns of slew at ss and 43.8 fF
+       against its 26.6 fF, and drove four muxes from a nor2_2 (110.9 fF
+       against 86 fF).
+     - high
+     - The reach is given for each kind of driver, and the ECO script refuses
+       a tap that its driver can't carry (none behind size 0, 90 um behind
+       size 1, 200 um behind size 2, 300 um behind a register output). Run
+       start now goes through a spare buffer to the muxes, and each flag's
+       mux taps the flag's own output.
+     - make eco-tap-test (a size-0 tap and a far size-1 tap must be refused);
+       sign-off's electrical check of revision 2
+     - tap test passed; electrical to be read in the release run
+   * - E2
+     - A net that loses a pin is routed again in full, which would delete its
+       met4 and via3 (794 of the base's scan hops carry them, so a spare
+       flop's splice would hit one), and the ECO only checked the new wires.
+     - medium
+     - The ECO stops if a net that loses a pin has wires above met3, and a
+       splice must use a hop on met1 to met3. Trimming only the dead branch
+       is not done.
+     - the ECO stage's check, and sign-off's frozen layer items via3 and met4
+     - revision 2 touches no such net; frozen items to be read in the release
+       run
+   * - E3
+     - A leg of 350 um on met3 into one small gate input breaks met3's antenna
+       ratio (about 3,520 against 2,780), and a metal-only change can't add a
+       diode.
+     - medium
+     - A leg into one small input keeps its met3 under about 250 um, and the
+       rest goes on met2.
+     - the antenna check in the ECO's routing and finish steps, and sign-off's
+     - 0 antenna violations in the ECO (the longest leg has 126 um of met3)
+   * - E4
+     - The reach loop stopped at 315 um, but moving the clusters onto logic
+       and legalizing them can add 40 um or more, so a register could end past
+       350 um and stop the placement.
+     - low
+     - The rule runs again on the legalized clusters against 350 um, adding a
+       cluster at a time.
+     - the placement stage and make check-floorplan on both configurations
+     - no cluster added in either configuration; 326 and 344 um
+   * - E5
+     - The interface gave a revision 2 CONFIG value for the derivative, which
+       has no revision 2, and did not mark the register map's CONFIG values
+       as revision 1's.
+     - low
+     - The derivative stays at revision 1 (0x0000_0104), and the map says so.
+     - the patched testbench's CONFIG check; the derivative's own bench
+     - done
+   * - E6
+     - FLAGS after a run start still counts an overrange between the CTRL
+       write and the run's first sample, up to 257 cycles later, which the
+       interface's wording hid.
+     - low
+     - The interface says so.
+     - reading
+     - done
+   * - E7
+     - A taken spare flop is on a chain, which the floorplan check forbids,
+       and a splice into a long chain breaks its balance rule.
+     - low
+     - The floorplan check holds the base's placement only. An ECO layout is
+       judged by its sign-off, scan shift and reset check, and a splice goes
+       into the shortest chain of its tree near the spare.
+     - scan-sim-routed of any ECO that takes a spare flop
+     - no spare flop taken in revision 2

@@ -284,7 +284,9 @@ both resets.
      - RO
      - 0x0000_0103
      - [3:0] NUM_CHANNELS (3, or 4 in ratnagiri_csr4, which resets to
-       0x0000_0104), [15:8] version, 0x01
+       0x0000_0104), [15:8] version, which tells the revisions apart (0x01
+       in revision 1, 0x02 in revision 2). The reset values given are
+       revision 1's
    * - 0x02
      - MODE
      - RW
@@ -379,6 +381,44 @@ whole stored half of the prototype. The value is stored sign-extended from
 The effect of each control register, and the arithmetic that FREQ, SWEEP and
 the tracker registers feed, are given in the specification. The cycles in which
 the block reads them are listed below where they matter.
+
+Revision 2
+----------
+
+Revision 2 is a metal-only change of the three-channel block. It differs from
+revision 1 in FLAGS and CONFIG only, and the ports and every other register
+behave as described above. The derivative ratnagiri_csr4 stays at revision 1,
+and its CONFIG reads 0x0000_0104.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Register
+     - Revision 1
+     - Revision 2
+   * - CONFIG [15:8] version
+     - 0x01
+     - 0x02 (CONFIG reads 0x0000_0203)
+   * - FLAGS at a run start
+     - unchanged
+     - every bit cleared, except a flag set in the same cycle
+
+A run start is an accepted write to CTRL that sets RUN while RUN is 0. In
+revision 2 it clears every FLAGS bit at the end of its core bus cycle t, and a
+flag whose set event falls in cycle t stays set, as with a W1C clear in the same
+cycle. For example, a sample captured with adc_ovr = 1 at the edge that starts
+cycle t sets ADC_OVR at the end of cycle t, so the flag reads 1 after the run
+start, while one captured a cycle earlier is cleared. Writes to CTRL with
+RUN = 0, and with RUN = 1 while a run is on, leave FLAGS unchanged. The host
+therefore no longer needs a W1C of FLAGS before a run, and an overrange that
+arrives between that W1C and the RUN write is cleared by the run start. The
+run's first sample is the next sample of branch 0, up to 257 cycles after the
+write (specification, section Sample numbering and runs), and an overrange in
+that gap still sets ADC_OVR after the clear.
+
+Software tells the revisions apart by CONFIG[15:8], which reads 0x01 in
+revision 1 and 0x02 in revision 2.
 
 
 Result stream

@@ -962,6 +962,142 @@ pins (vccd1 on VPWR, vssd1 on VGND). The block's supply pins are the strap
 ends at its west and east edges, and IR drop is judged with the grid fed only
 there.
 
+Spare cells
+-----------
+
+Spare cells in the base layers let a later change be made in metal alone.
+They stand in clusters, each with the same mix and one tie cell:
+
+.. list-table:: One cluster
+   :header-rows: 1
+   :widths: 20 40 10
+
+   * - Kind
+     - Cell
+     - Count
+   * - inverter
+     - ``sky130_fd_sc_hd__inv_2``
+     - 2
+   * - NAND2
+     - ``sky130_fd_sc_hd__nand2_2``
+     - 2
+   * - NOR2
+     - ``sky130_fd_sc_hd__nor2_2``
+     - 2
+   * - AOI21
+     - ``sky130_fd_sc_hd__a21oi_2``
+     - 1
+   * - OAI21
+     - ``sky130_fd_sc_hd__o21ai_2``
+     - 1
+   * - 2:1 mux
+     - ``sky130_fd_sc_hd__mux2_2``
+     - 2
+   * - XOR2
+     - ``sky130_fd_sc_hd__xor2_2``
+     - 1
+   * - buffer
+     - ``sky130_fd_sc_hd__buf_4``
+     - 1
+   * - flip-flop with reset
+     - ``sky130_fd_sc_hd__sdfrtp_1``
+     - 2
+   * - tie
+     - ``sky130_fd_sc_hd__conb_1``
+     - 1
+
+A cluster is 15 cells and 163 um2. The mix covers a change to the next-state
+logic of a few registers: a condition built from two or three gates, a mux in
+front of each register that it touches, and a register or two where the
+change needs state. Muxes come in pairs because such changes usually reach
+several bits of one register.
+
+**Reach.** A patch joins an existing path. It taps a net of the base and runs
+a leg out to a spare and a leg back, and neither leg's driver can be resized:
+the tapped net's own driver drives the leg out and the spare drives the leg
+back. Two limits bind each leg, the 1.0 ns slew limit with the driver's
+maximum load, and the path's setup slack. At ss with met3's 0.21 fF/um and
+10 fF of other load, a leg keeps 1.0 ns of slew up to about 35 um behind an
+``o21ai_0``, 90 um behind a size-1 gate such as ``a21oi_1``, 200 to 225 um
+behind the size-2 spares (NOR2, AOI21, OAI21, XOR2), 318 um behind a register
+output (``sdfrtp_1``) and 500 um behind ``mux2_2`` or ``buf_4``. A patch
+therefore taps a register output, a buffer or inverter of size 2 or more, or
+a size-1 gate within 90 um, and never a size-0 gate, and a leg back of more
+than 200 um is driven by the cluster's buffer or a mux. The ECO script
+refuses any other tap, and the patch then taps a stronger copy of the signal
+or takes a nearer spare.
+
+For delay, a ``mux2_2`` takes 7.9 ps for each fF of load at ss, so a leg costs
+about 1.1 to 1.7 ps/um on met2 and met3 (0.14 and 0.21 fF/um). We count 2
+ps/um, for the slower edge that the next gate then sees. In the block's
+layout of run r23, 93% of the register inputs have at least 2.0 ns of setup
+slack in func_a at ss (median 5.7 ns). A patch with one spare gate (about
+0.3 ns) and two legs of length d costs 0.3 ns + 2 x d x 2 ps/um, which stays
+inside 2.0 ns up to d = 425 um. The limit is 350 um from every register to
+the centre of its nearest cluster, Manhattan, which leaves 0.3 ns for
+detours. A patch on one of the other 7% of registers needs a nearer cluster
+or a shorter leg, and every ECO reports the slack of its changed paths before
+and after.
+
+A leg into a single small gate input keeps its met3 under about 250 um. A
+longer one breaks met3's antenna ratio (about 2,780 for a driver's diffusion
+against one 0.16 um2 gate), and a metal-only change has no diode to add, so
+the rest of such a leg goes on met2. The ECO's router and sign-off both check
+antennas.
+
+**Count and places.** Clusters are placed after the first global placement
+and the first repair, in three steps. First, the register block of the
+register port's host side and the core register block each get a cluster at
+the centre of their registers, since register and interface changes land
+there. Then the others are spread with the logic: the standard cells are
+summed by area in 40 um bins, and a weighted k-means over the bins puts the
+clusters where the logic is, in proportion to it. Their number is 1% of the
+placed cells. Last, while any register lies farther than 90% of the reach
+limit from every cluster, a cluster is added at that register. Each cluster
+then moves onto the nearest bin's centre of logic, which lies among placed
+cells and never on an SRAM or in the keep-out, and is legalized there with
+the rest. The move and the legalization can take up the margin, so the rule
+runs once more against the full 350 um on the legalized clusters, adding and
+legalizing a cluster at a time. In the block this gives 31 clusters (25 from the share, 6 for
+reach), 465 cells or 1.24% of the 37,375 placed cells, with the farthest
+register 326 um from a cluster. The derivative gets 41 clusters (30 and 11),
+615 cells or 1.40% of 44,051, and 344 um. The share is 1% because that gives
+one cluster for every 1,500 placed cells, so each region of logic has enough
+gates near it for one change of a few registers. A change request that needs
+more than two or three clusters is better served by new masks, and the reach
+rule adds clusters where the logic is sparse.
+
+**Ties and protection.** Every input of a spare is on its cluster's tie net,
+the tie cell's low output, and every output is open. Spare gates and tie
+cells are dont_touch, so no later repair resizes, buffers or removes them.
+The spare flops are not, because the tree builder stops on a dont_touch
+register; nothing else touches them, since they are on no timed path.
+
+**Spare flops.** Each spare flop is a scan flop with every input tied low,
+its clock and reset included, so it sits in reset and is never clocked. It is
+on no scan chain, because a chain through an unclocked flop would not shift.
+An ECO that takes one connects its clock pin to the nearest leaf net of the
+tree that clocks the logic it joins, its RESET_B to that domain's
+synchronized reset, D to the new logic and SCE to scan_en, and splices it
+into the nearest chain of the same tree: SCD from the Q of one chain flop, and
+the next flop's SCD from its Q. All of this is metal. The design then keeps
+full scan, but that chain grows by one flop, so the scan shift simulation and
+the tester's patterns take the new length. The added sink also changes its
+leaf's load by about 2 fF, so the ECO's run measures the routed tree again,
+and its sign-off configuration lists the flop under the frozen clock tree's
+exceptions with that reason. The splice goes into the shortest chain of that
+tree near the spare, and its hop must be a net on met1 to met3 (see the
+section Revision 2 by metal-only ECO, Routing).
+
+The floorplan check counts the spares of every cluster by kind against the
+mix, holds the total to the 1% share and every register to the 350 um reach,
+finds a cluster within 100 um of each of the two register blocks, checks
+that every spare input is on its tie net and no output is connected, and
+that no spare is on a chain or in the keep-out and its halo. It holds the
+base's placement. A layout that an ECO has changed is judged by its own
+sign-off, scan shift simulation and reset check instead, since a taken spare
+flop is on a chain by design.
+
 
 Clock distribution
 ==================
@@ -2251,3 +2387,77 @@ and the routed layout holds 456,503 um2 of cells besides the nine SRAMs. The out
 utilization over the core less the keep-out gave is fixed with it: a core of
 2615.56 x 1923.04 um in a die of 2635.8 x 1944.8 um. From here on an RTL change needs a reason
 from a report, a review or a failing test.
+
+
+Revision 2 by metal-only ECO
+============================
+
+Revision 2 is the block with one change request, made in metal on the
+finished layout of release 1.3, so that it needs new masks only for the
+layers that carry its wires. The request is that a run start clears FLAGS
+(a bit whose set event falls in the same cycle stays set), and that CONFIG's
+version field reads 0x02. The interface document gives the behaviour. The
+derivative is not changed.
+
+The frozen RTL and flow stay as they are, so ``make`` still builds the
+block's base layout. The change to the RTL, the model and the testbench is a
+patch, ``eco/revision2.patch``, which make applies to a copy of the sources
+under ``build/``. The copy is synthesized, and that netlist is what sign-off
+proves the revision's layout equal to. Its testbench runs against the
+patched RTL, with case files from the patched model.
+
+Patch
+-----
+
+The patch is worked out by hand from the RTL change, because no tool
+computes a functional patch, and sign-off's equivalence check then proves it
+against the synthesized copy. The ECO script finds each register by name and
+its next-state logic by connectivity, through buffers, and checks the
+structure it expects before it edits anything. Each new gate is the nearest
+free spare of its kind.
+
+* Run start. An accepted CTRL write with write data bit 0 high while RUN is
+  low. The RUN register's next-state gate already reads the inverted write
+  data and the inverted write enable from buffers beside it, so two spare
+  NOR2s and an inverter form ``wdata[0] & ~run & write`` from those and from
+  RUN, and a spare buffer drives it to the four FLAGS muxes.
+* FLAGS. Each bit's next state is its set event or its held value, and the
+  gate of the held value reads the flag's own output. A spare mux puts that
+  input low on a run start, so the bit takes its set event alone. A set
+  event in the same cycle therefore keeps its bit set.
+* CONFIG version. On a local read, bit 8 of the read data is high at
+  addresses 0x00 and 0x01 and bit 9 only at 0x00. Bit 8's address term is
+  gated with reg_addr[0] low by a spare mux, which takes reg_addr[0] low from
+  an inverter of the read-data logic. Bit 9's term for address 0x00 is shared
+  with other bits of the ID, so it stays, and bit 9 takes bit 8's old address
+  term instead, qualified by the local access condition in a second spare mux.
+
+The muxes and gates read only nets that are local to the register blocks,
+whose wires stay on met1 to met3. A long net, such as a set event's copy
+from the filter bank, would be routed again in full and change met4.
+
+No gate is left dead by this patch. Where a patch makes a gate dead, the gate
+stays in place with its inputs driven.
+
+Routing
+-------
+
+A net that lost a pin loses its wires and is routed again in full, so it must
+already lie on met1 to met3, and the ECO stops otherwise (trimming only the
+dead branch would lift that, and is not done). A net that only gained pins
+keeps its wires, and the router adds the branch, though it may rebuild such
+a net. No other net may move. The router moves the neighbours of
+an ECO net whatever their wire type, so the changed nets are routed in a
+scratch copy of the layout in which every other net is special wiring, which
+the router keeps. Their new wires are then spliced into the base's DEF, the
+router's check runs on the whole result, and a comparison with the base
+counts the nets whose wiring changed. The changed nets keep to met1 to met3,
+and the ECO stops if one of them has wires above met3, so via3, met4, via4
+and met5 are the base's.
+
+Sign-off of the revision has its own configuration, ``ratnagiri_csr_r2``,
+with the block's limits. Its frozen check starts from the base's finished
+DEF and holds the base layers, ports, pins, their order, the outline and the
+clock tree, with goals of no cell added, removed, moved or resized. Masks are
+compared with the base's GDS layer by layer, and no layer of the cells (li1
+and below) may differ.
