@@ -1,6 +1,6 @@
 name,figure,value
 ratnagiri_csr,bench_spectrum_interval_cycles,32768
-ratnagiri_csr,cell_area_um2,4.1495e+05
+ratnagiri_csr,cell_area_um2,414950
 ratnagiri_csr,core_area_um2,5.0298e+06
 ratnagiri_csr,die_area_um2,5.1261e+06
 ratnagiri_csr,excepted_endpoints,511
@@ -14,16 +14,31 @@ ratnagiri_csr,synth_cells,35304
 ratnagiri_csr,timed_endpoints,53894
 ratnagiri_csr,wire_length_um,2.2378e+06
 ratnagiri_csr4,bench_spectrum_interval_cycles,32768
-ratnagiri_csr4,cell_area_um2,4.8508e+05
-ratnagiri_csr4,core_area_um2,5.6195e+06
+ratnagiri_csr4,cell_area_um2,495675
+ratnagiri_csr4,core_area_um2,5.61949e+06
 ratnagiri_csr4,die_area_um2,5.7215e+06
 ratnagiri_csr4,excepted_endpoints,519
 ratnagiri_csr4,exceptions,84
-ratnagiri_csr4,hold_slack_ns,0.117
-ratnagiri_csr4,max_delays_ns,118.96
+ratnagiri_csr4,hold_slack_ns,0.120705
+ratnagiri_csr4,max_delays_ns,118.958
 ratnagiri_csr4,period_ns,13.333
-ratnagiri_csr4,power_mw,124.64
-ratnagiri_csr4,setup_slack_ns,0.15441
+ratnagiri_csr4,power_mw,124.759
+ratnagiri_csr4,setup_slack_ns,0.456276
 ratnagiri_csr4,synth_cells,41811
 ratnagiri_csr4,timed_endpoints,62402
-ratnagiri_csr4,wire_length_um,2.5342e+06
+ratnagiri_csr4,wire_length_um,2.54398e+06
+ratnagiri_csr_r2,bench_spectrum_interval_cycles,32768
+ratnagiri_csr_r2,cell_area_um2,421955
+ratnagiri_csr_r2,core_area_um2,5.02983e+06
+ratnagiri_csr_r2,die_area_um2,5.1261e+06
+ratnagiri_csr_r2,eco_nets_rerouted,23
+ratnagiri_csr_r2,excepted_endpoints,511
+ratnagiri_csr_r2,exceptions,84
+ratnagiri_csr_r2,hold_slack_ns,0.104472
+ratnagiri_csr_r2,max_delays_ns,118.958
+ratnagiri_csr_r2,period_ns,13.333
+ratnagiri_csr_r2,power_mw,110.392
+ratnagiri_csr_r2,setup_slack_ns,0.718986
+ratnagiri_csr_r2,synth_cells,35254
+ratnagiri_csr_r2,timed_endpoints,53894
+ratnagiri_csr_r2,wire_length_um,2.24324e+06
