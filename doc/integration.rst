@@ -9,7 +9,9 @@ interface document (Ratnagiri-CSR interface).
 
 The block also comes as a four-channel derivative, ``ratnagiri_csr4``, and the
 chip carries one of the two. Everything below holds for both, except what the
-section Four-channel derivative gives for the derivative.
+section Four-channel derivative gives for the derivative. The block has a
+revision 2, made in metal on its own base layers, which the section Revision 2
+covers.
 
 
 Pins
@@ -456,3 +458,29 @@ high estimate, because sign-off adds the specification's 6 mW for each SRAM
 on the derivative's grid, fed at the met5 strap ends, is 11.9 mV (0.66%) at
 worst (r23), and the chip top's own drop up to the
 strap ends comes on top.
+
+
+Revision 2
+==========
+
+Revision 2 of the block (sign-off configuration ``ratnagiri_csr_r2``) is the
+block's layout with one change request wired into spare cells: a run start
+clears FLAGS, and CONFIG's version field reads 0x02 (interface document,
+section Revision 2). Software tells the revisions apart by that field. The
+derivative has no revision 2.
+
+Its base layers are those of the block's release layout, cell for cell, and
+the pins, abstract, outline and clock tree are the same, so a chip top built
+around revision 1 takes revision 2 in place. ``make DESIGN=ratnagiri_csr_r2
+handoff`` writes its views to ``build/handoff_r2/`` under the names
+``ratnagiri_csr_r2.*``, with the same contents as the block's hand-off set
+and one more file, ``masks.rst``, which lists every GDS layer with the XOR of
+the two layouts.
+
+Six masks change: mcon (67/44), met1 (68/20), via (68/44), met2 (69/20), via2
+(69/44) and met3 (70/20). via3, met4, via4 and met5 are the base's, and so is
+every layer of the cells, li1 and below. A mask shop builds revision 2 from the
+base's mask set with these six layers replaced. The port budgets are met as
+in revision 1, but a few input paths of the register port drive the new taps,
+so the timing models and SDCs of the hand-off set are written again from
+revision 2's own layout, and the chip top takes those.
