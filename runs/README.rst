@@ -31,6 +31,9 @@ r20   release: clean checkout, make signoff  3 and 4   +0.738 / +2.961    0 / 0 
 r21   trial trees and layouts (both)         3 and 4   +0.691 / . (3)     0 / 0       .       0         0      417,589 um2 of cells (3, R3)    ``r21_slew_and_trees.rst``
 r22   whole sign-off, trial layouts          3 and 4   +0.154 / +2.377    0 / 0       +0.117  0         0      485,078 um2 of cells (4, R8)    ``r22_first_signoff_12.rst``
 r23   release: clean checkout, make signoff  3 and 4   +0.154 / +2.377    0 / 0       +0.109  0         0      414,950 / 485,078 um2 of cells  ``r23_release.rst``
+r24   whole sign-off, spare cells (both)     3 and 4   +0.456 / +2.679    0 / 0       +0.104  0         0      421,955 / 495,675 um2 of cells  ``r24_spare_cells.rst``
+r25   revision 2 ECO, whole sign-off         3         +0.719 / +2.942    0 / 0       +0.104  0         0      421,955 um2 of cells            ``r25_revision2_eco.rst``
+r26   release: clean checkout, make signoff  3, 4, r2  +0.456 / +2.679    0 / 0       +0.104  0         0      421,955 / 495,675 um2 of cells  ``r26_release.rst``
 ====  =====================================  ========  =================  ==========  ======  ========  =====  ==============================  ==============================
 
 A dot means the run did not reach the stage that gives that figure.
