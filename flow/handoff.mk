@@ -56,7 +56,7 @@ handoff: $(HANDOFF_MANIFEST)
 
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(SIGNOFF_LAYOUT) $(SIGNOFF_SDC) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py manifest --corners $(HANDOFF_CORNERS) --config $(CONFIG) --run $(SIGNOFF_RUN) \
-	    --design $(DESIGN) --dir $(HANDOFF_DIR) --out $@ $(HANDOFF_VIEWS)
+	    --design $(DESIGN) --cell $(DESIGN_TOP) --dir $(HANDOFF_DIR) --out $@ $(HANDOFF_VIEWS)
 
 # Layout views
 $(HANDOFF_DIR)/$(DESIGN).odb: $(HANDOFF_STAMP)
@@ -73,9 +73,10 @@ $(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_STAMP)
 
 $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_INPUTS)
 	mkdir -p $(HANDOFF_DIR)/logs
-	$(call logged,VIEW=abstract HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	$(call logged,VIEW=abstract ABSTRACT=$@ HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	    $(LAYOUT) flow/handoff.tcl,$(HANDOFF_DIR)/logs/abstract.log)
 	grep '^handoff: ' $(HANDOFF_DIR)/logs/abstract.log
+	test -s $@
 
 # The sign-off run's own parasitics, once their nets are found to match the layout's
 $(HANDOFF_DIR)/$(DESIGN).%.spef: $(SIGNOFF_RUN)/parasitics/%.spef $(HANDOFF_INPUTS) $(SIGNOFF_LAYOUT)

@@ -50,7 +50,8 @@ foreach lef $ADDITIONAL_LEFS {
     read_lef $lef
 }
 
-# Abstract of the block. Pins and antenna figures are taken from write_abstract_lef, but the
+# Abstract of the block, written to ABSTRACT. Files carry the configuration's name and the cell
+# inside them the top's, so that a revision drops into the block's place. Pins and antenna figures are taken from write_abstract_lef, but the
 # obstructions are written here, because its own either trace every shape (420,000 rectangles)
 # or close whole layers, the PLL keep-out included.
 if {$view eq "abstract"} {
@@ -106,10 +107,10 @@ if {$view eq "abstract"} {
     }
     append obstructions "  END\nEND $DESIGN_NAME\nEND LIBRARY\n"
 
-    set channel [open $out_dir/$DESIGN_NAME.lef w]
+    set channel [open $::env(ABSTRACT) w]
     puts -nonewline $channel "[string range $text 0 $pins_end]$obstructions"
     close $channel
-    puts "handoff: abstract with [llength [$block getBTerms]] pins, $straps met5 strap shapes"
+    puts "handoff: abstract of cell $DESIGN_NAME in [file tail $::env(ABSTRACT)] with [llength [$block getBTerms]] pins, $straps met5 strap shapes"
     exit
 }
 

@@ -85,12 +85,25 @@ def describe(name: str, design: str) -> str:
         (r"port_slacks\.rpt", "port slacks of the hand-off SDCs against the project's constraints"),
         (r"port_hold\.rpt", "worst hold slack of each port group by mode and corner"),
         (r"model_arcs\.rpt", "arcs of each timing model by clock"),
+        (r"masks\.rst", "masks that the revision changes against the base layout"),
     ]
     for pattern, text in patterns:
         match = re.fullmatch(pattern, name)
         if match:
             return text.format(*match.groups())
     raise ValueError(f"no description for {name}")
+
+
+def cell_names(path: Path) -> set:
+    """Names of the cells that a hand-off view defines."""
+    text = path.read_text()
+    if path.suffix == ".lef":
+        return set(re.findall(r"^MACRO\s+(\S+)", text, re.M))
+    if path.suffix == ".lib":
+        return set(re.findall(r"^\s*cell\s*\(\s*\"?([^\")\s]+)\"?\s*\)", text, re.M))
+    if path.suffix == ".v":
+        return set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
+    return set()
 
 
 def git(*words: str) -> str:
@@ -113,8 +126,19 @@ def manifest(args) -> int:
               + f"{written:%Y-%m-%d %H:%M} UTC, verdict {run.get('verdict')}), which read the DEF and GDS listed "
               + f"here and the SDC of every mode ({', '.join(modes)}).")
 
+    # Files carry the configuration's name, the cell inside them the top's: every abstract,
+    # timing model and netlist must define that one cell.
+    for path in args.files:
+        if path.suffix in (".lef", ".lib", ".v"):
+            names = cell_names(path)
+            if names != {args.cell}:
+                print(f"handoff: {path} defines {sorted(names) or 'no cell'}, not the one cell {args.cell}", file=sys.stderr)
+                return 1
+
     lines = [f"{args.design} hand-off", "=" * (len(args.design) + 9), ""]
     lines += textwrap.wrap(origin, 90) + [""]
+    lines += textwrap.wrap(f"The chip top instantiates the cell {args.cell}. Its abstract, timing models and netlist "
+                           f"define that cell alone; the file names carry the configuration's name, {args.design}.", 90) + [""]
     if run.get("verdict") != "PASS":
         # Not signed off: the open items stand on the pending list, and the hand-off says so.
         open_items = [f"{check}: {item['name']}: {item.get('text', '')}"
@@ -184,6 +208,7 @@ def main() -> int:
     write.add_argument("--config", type=Path, required=True)
     write.add_argument("--run", type=Path, required=True)
     write.add_argument("--design", required=True)
+    write.add_argument("--cell", required=True, help="the top's cell name, which every view defines")
     write.add_argument("--corners", nargs="+", required=True)
     write.add_argument("--dir", type=Path, required=True)
     write.add_argument("--out", type=Path, required=True)
