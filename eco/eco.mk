@@ -32,12 +32,14 @@ $(STAMP_DIR)/synth.stamp: $(ECO_COPY)
 function: $(ECO_COPY)
 
 # The ECO: the netlist edit on the base's database, the changed nets routed alone with every
-# other net held, and their wiring spliced back into the base's DEF. The base is taken as it
-# stands, and a missing base stops here.
+# other net held, and their wiring spliced back into the base's DEF. The base's layout is
+# made by its own configuration first, so that a clean build completes; where it stands
+# already, its stamps leave it as it is.
 ECO_STAMP := $(STAMP_DIR)/eco.stamp
 $(ECO_STAMP): FORCE $(FLOW_VIEWS)
 	mkdir -p $(@D)
-	test -s $(ECO_BASE).odb || { echo "eco: $(ECO_BASE).odb is missing; the block's layout comes first"; exit 1; }
+	$(MAKE) --no-print-directory DESIGN=ratnagiri_csr finish gds
+	test -s $(ECO_BASE).odb || { echo "eco: $(ECO_BASE).odb is missing after the block's layout"; exit 1; }
 	$(STAMP) $@ $(ECO_BASE).odb $(ECO_BASE).def $(FLOW_VIEWS) $(FLOW_SETTINGS) eco/procs.tcl eco/revision2.tcl eco/route.tcl eco/finish.tcl scripts/eco_def.py
 
 $(FINISH_DB) $(FINISH_DEF) $(FINISH_DIR)/$(DESIGN_TOP).v &: $(ECO_STAMP)
