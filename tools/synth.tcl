@@ -55,9 +55,28 @@ link_design
 # by a constant in one mode
 set_dont_touch [get_cells -filter {ref_name =~ sky130_fd_sc_hd__*} *]
 
-read_sdc -read_dir /opt/signoff constraints/func_a.sdc
+# A speed grade's clock periods come first (SDC_GRADE), then the mode's constraints. Each file
+# that read_sdc is given is read in an interpreter of its own, so the two are read through one
+# file that sources both, in the folders that it may read.
+set sdc constraints/func_a.sdc
+set sdc_dirs [list -read_dir /opt/signoff]
+if {[info exists env(SDC_GRADE)] && $env(SDC_GRADE) ne ""} {
+    set sdc $out/func_a.grade.sdc
+    set channel [open $sdc w]
+    puts $channel "# Written by tools/synth.tcl: the grade's periods, then the mode's constraints"
+    puts $channel "source [file normalize $env(SDC_GRADE)]"
+    puts $channel "source [file normalize constraints/func_a.sdc]"
+    close $channel
+    lappend sdc_dirs -read_dir [file normalize [file dirname $env(SDC_GRADE)]] -read_dir [file normalize constraints]
+}
+read_sdc {*}$sdc_dirs $sdc
 
-synthesize -stages $out/stages
+# A grade may ask for more search (SYNTH_EFFORT); the released configurations keep the default.
+set effort {}
+if {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne ""} {
+    set effort [list -effort $env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort -stages $out/stages
 report_results
 report_results > $out/results.txt
 report_estimate > $out/estimate.txt
