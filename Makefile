@@ -8,7 +8,7 @@ BUILD := build
 # Configurations: the released three-channel block, or with DESIGN=ratnagiri_csr4 on the
 # command line the four-channel derivative. The block's folders are the defaults in the
 # includes, and the derivative's are named here.
-DESIGNS := ratnagiri_csr ratnagiri_csr4 ratnagiri_csr_r2
+DESIGNS := ratnagiri_csr ratnagiri_csr4 ratnagiri_csr_r2 ratnagiri_csr_s90
 DESIGN := ratnagiri_csr
 ifeq ($(DESIGN),ratnagiri_csr)
 CONFIG := signoff/ratnagiri_csr.toml
@@ -43,6 +43,27 @@ SIGNOFF_BUILD := synth finish gds
 SIGNOFF_CHECKS := eco-bench-test eco-tap-test routed-latency routed-latency-layout switch-sim-routed scan-sim-routed reset-check \
     reset-check-routed mask-diff mask-diff-test eco-slack
 HANDOFF_EXTRA = $(HANDOFF_DIR)/masks.rst
+else ifeq ($(DESIGN),ratnagiri_csr_s90)
+# Speed grade 90 of the block: the block's RTL, outline and pin order, with the sample clocks
+# 1.2 times faster. Its constraints are the block's files with the grade's periods read first.
+CONFIG := signoff/ratnagiri_csr_s90.toml
+PIN_ORDER := doc/pin_order.rst
+DESIGN_TOP := ratnagiri_csr
+FLOW_DIR := build/flow_s90
+HANDOFF_DIR := build/handoff_s90
+SWITCH_DIR := build/switch_s90
+RESET_DIR := build/reset_s90
+DESIGN_SETTINGS := flow/settings_s90.tcl
+FLOW_GRADE := s90
+SDC_GRADE := constraints/grade_s90.sdc
+SYNTH_EFFORT := high
+# The switch bench at the grade's clocks, with the shortest pulse scaled by 75/90
+SWITCH_DEFINES := SWITCH_HIGH_A_PS=5556 SWITCH_LOW_A_PS=5555 SWITCH_HIGH_B_PS=6510 SWITCH_LOW_B_PS=6510
+SWITCH_MIN_PULSE := 5.417
+SWITCH_BOUND_TEST := 5.6
+# Rise/fall difference: 0.08 ns of the 0.139 ns between the 5.556 ns half period and the
+# 5.417 ns pulse, the rest for the source's duty cycle
+RISE_FALL_BUDGET := 0.08
 else
 $(error DESIGN is one of $(DESIGNS), not $(DESIGN))
 endif

@@ -45,16 +45,16 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # Resets are asserted asynchronously. In test mode they pass the reset synchronizers
 # straight to the registers, and the clock mux's own synchronizers still run on the sample
 # clocks, so the wire is bounded by the shortest destination period.
-set_max_delay 13.333 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $::csr_clk_a_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 50.0 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # Rate select and mux status between the register block, now on scan_clk, and the mux's
 # synchronizers on the sample clocks. Bound each way by one destination period.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_a]
+set_max_delay $::csr_clk_a_period -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_a]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_a]
-set_max_delay 15.625 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_b]
+set_max_delay $::csr_clk_b_period -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_b]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_b]
 set_max_delay 50.0 -ignore_clock_latency -from [get_clocks clk_a] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks clk_a] -to [get_clocks scan_clk]
@@ -62,7 +62,7 @@ set_max_delay 50.0 -ignore_clock_latency -from [get_clocks clk_b] -to [get_clock
 set_false_path -hold -from [get_clocks clk_b] -to [get_clocks scan_clk]
 
 # Mux hand-over tokens between the two sample clocks, into two-flop synchronizers
-set_max_delay 15.625 -ignore_clock_latency -from [get_clocks clk_a] -to [get_clocks clk_b]
+set_max_delay $::csr_clk_b_period -ignore_clock_latency -from [get_clocks clk_a] -to [get_clocks clk_b]
 set_false_path -hold -from [get_clocks clk_a] -to [get_clocks clk_b]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_b] -to [get_clocks clk_a]
+set_max_delay $::csr_clk_a_period -ignore_clock_latency -from [get_clocks clk_b] -to [get_clocks clk_a]
 set_false_path -hold -from [get_clocks clk_b] -to [get_clocks clk_a]

@@ -1,12 +1,17 @@
 # Clocks and environment shared by every mode
 
-# Sample clocks
-create_clock -name clk_a -period 13.333 [get_ports clk_a]
-set_clock_uncertainty -setup 0.400 [get_clocks clk_a]
+# Sample clocks: period and setup uncertainty, 3% of the period. These are the block's. A
+# speed grade sets its own in a file of its own that is read ahead of the mode's, so that
+# every mode of every configuration comes from these files with the periods as parameters.
+if {![info exists ::csr_clk_a_period]} {set ::csr_clk_a_period 13.333; set ::csr_clk_a_setup 0.400}
+if {![info exists ::csr_clk_b_period]} {set ::csr_clk_b_period 15.625; set ::csr_clk_b_setup 0.469}
+
+create_clock -name clk_a -period $::csr_clk_a_period [get_ports clk_a]
+set_clock_uncertainty -setup $::csr_clk_a_setup [get_clocks clk_a]
 set_clock_uncertainty -hold 0.050 [get_clocks clk_a]
 
-create_clock -name clk_b -period 15.625 [get_ports clk_b]
-set_clock_uncertainty -setup 0.469 [get_clocks clk_b]
+create_clock -name clk_b -period $::csr_clk_b_period [get_ports clk_b]
+set_clock_uncertainty -setup $::csr_clk_b_setup [get_clocks clk_b]
 set_clock_uncertainty -hold 0.050 [get_clocks clk_b]
 
 # Register clock

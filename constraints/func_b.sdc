@@ -15,7 +15,7 @@ set_case_analysis 0 [get_pins {u_clk_ctrl.u_gate_a.u_cell/GCLK u_clk_ctrl.u_gate
 
 # Forwarded core clock, for the receiver of the result stream
 create_generated_clock -name res_clk -source [get_ports clk_b] -divide_by 1 [get_ports res_clk]
-set_clock_uncertainty -setup 0.469 [get_clocks res_clk]
+set_clock_uncertainty -setup $::csr_clk_b_setup [get_clocks res_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks res_clk]
 
 # Clock paths, scan_clk and res_clk included
@@ -52,26 +52,26 @@ set_false_path -to [get_ports {scan_out[*]}]
 
 # Resets are asserted asynchronously and released through a two-flop synchronizer in each
 # domain they reach. Bound the wire to those flops by the shortest destination period.
-set_max_delay 13.333 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $::csr_clk_a_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # Register port and core: four-phase handshakes, the rate select and the mux status, each
 # into a two-flop synchronizer. Bound each way by one destination period.
-set_max_delay 15.625 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk_b]
+set_max_delay $::csr_clk_b_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk_b]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk_b]
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_b] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk_b] -to [get_clocks reg_clk]
 
 # Idle side of the mux: the rate select and the a side status, into two-flop synchronizers
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk_a]
+set_max_delay $::csr_clk_a_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk_a]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk_a]
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_a] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk_a] -to [get_clocks reg_clk]
 
 # Mux hand-over tokens between the two sample clocks, into two-flop synchronizers
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_b] -to [get_clocks clk_a]
+set_max_delay $::csr_clk_a_period -ignore_clock_latency -from [get_clocks clk_b] -to [get_clocks clk_a]
 set_false_path -hold -from [get_clocks clk_b] -to [get_clocks clk_a]
-set_max_delay 15.625 -ignore_clock_latency -from [get_clocks clk_a] -to [get_clocks clk_b]
+set_max_delay $::csr_clk_b_period -ignore_clock_latency -from [get_clocks clk_a] -to [get_clocks clk_b]
 set_false_path -hold -from [get_clocks clk_a] -to [get_clocks clk_b]

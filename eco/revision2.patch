@@ -69,9 +69,9 @@ index 1cebe76..e47128f 100644
    localparam logic [31:0] ID_VALUE = 32'h5243_5352;
 +  localparam logic [7:0] VERSION = 8'h02;
  
-   // clocks, in ps so that the periods are exact
-   localparam int HIGH_A_PS = 6667;
-@@ -474,6 +475,7 @@ module switch_tb;
+   // clocks, in ps so that the periods are exact: the block's, or a speed grade's by define
+ `ifndef SWITCH_HIGH_A_PS
+@@ -480,6 +481,7 @@ module switch_tb;
      wait_clock_settled();
      reg_expect(ADDR_MODE, {31'd0, select_b}, "after the switches");
      reg_expect(ADDR_ID, ID_VALUE, "after the switches");

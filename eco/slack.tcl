@@ -18,7 +18,9 @@ set side [dict get {slow max fast min} $corner]
 
 set mode $::env(MODE)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+foreach sdc [mode_sdc_files $mode] {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 

@@ -25,7 +25,9 @@ foreach lib $libs {
 }
 read_db $::env(STAGE_DB)
 set mode $::env(MODE)
-read_sdc constraints/$mode.sdc
+foreach sdc [mode_sdc_files $mode] {
+    read_sdc $sdc
+}
 source flow/rc.tcl
 set_propagated_clock [all_clocks]
 

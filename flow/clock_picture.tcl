@@ -10,7 +10,9 @@ foreach lib $SLOW_LIB_FILES {
     read_liberty $lib
 }
 read_def $::env(STAGE_DEF)
-read_sdc $SDC_FILE
+foreach sdc [mode_sdc_files [file rootname [file tail $SDC_FILE]]] {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 proc draw_clock_tree {} {

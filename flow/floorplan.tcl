@@ -4,7 +4,9 @@ source flow/procs.tcl
 
 read_verilog $SYNTH_NETLIST
 link_design $DESIGN_NAME
-read_sdc $SDC_FILE
+foreach sdc [mode_sdc_files [file rootname [file tail $SDC_FILE]]] {
+    read_sdc $sdc
+}
 
 # Kit cells that the RTL places by hand (clock muxes, clock gates, the forwarded clock
 # buffer) keep their size and place in the tree.

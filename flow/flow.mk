@@ -10,12 +10,19 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 # The stages find their configuration's settings and folders from these.
 export FLOW_DESIGN := $(DESIGN_TOP)
 export FLOW_BUILD_DIR := $(FLOW_DIR)
+# A speed grade: its layout settings, its clock periods ahead of each mode's constraints, and
+# its synthesis effort. All are empty for the released configurations.
+FLOW_GRADE ?=
+SDC_GRADE ?=
+SYNTH_EFFORT ?=
+export FLOW_GRADE
+export SDC_GRADE
 
 # Synthesis and the equivalence checker take the block by its channel count, as it was
 # released, and a configuration chosen by define by its top and defines.
 ifeq ($(RTL_DEFINES),)
 RTL_CONFIG = $(NUM_CHANNELS)
-RTL_STAMP = NUM_CHANNELS=$(NUM_CHANNELS)
+RTL_STAMP = NUM_CHANNELS=$(NUM_CHANNELS)$(if $(SDC_GRADE), SDC_GRADE=$(SDC_GRADE))$(if $(SYNTH_EFFORT), SYNTH_EFFORT=$(SYNTH_EFFORT))
 else
 RTL_CONFIG = $(DESIGN_TOP) $(RTL_DEFINES)
 RTL_STAMP = TOP=$(DESIGN_TOP) DEFINES=$(RTL_DEFINES)
@@ -83,7 +90,7 @@ FORCE:
 $(FLOW_NETLIST): $(STAMP_DIR)/synth.stamp
 	mkdir -p $(@D)
 	rm -rf $(@D)/stages
-	$(call logged,RTL_DIR=$(SYNTH_RTL_DIR) $(SYNTH) $(@D) $(RTL_CONFIG),$(@D)/synth.log)
+	$(call logged,RTL_DIR=$(SYNTH_RTL_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH) $(@D) $(RTL_CONFIG),$(@D)/synth.log)
 	grep -E '^(cells|registers|area|worst slack)' $(@D)/results.txt
 
 # Run-time SRAM views: antenna gate areas on the inputs in the LEF. In the Liberty, the
@@ -121,6 +128,10 @@ CTS_LATENCY_BUDGET ?= 3.36
 # sign-off's 150 ps and the SDC's 0.5 ns on clock paths (specification, section Clock
 # distribution).
 TRIAL_PIN_SLEW ?= 0.120
+# Rise/fall difference from the clock pin to any sink: 0.1 ns of the 0.167 ns between mode A's
+# half period and the shortest pulse allowed (specification, section Pulse width); a speed
+# grade sets its own.
+RISE_FALL_BUDGET ?= 0.1
 TRIAL_TRANSITION ?= 0.40
 # The built tree's slews, on placement estimates, where a configuration judges them ('none'
 # reports them only); the routed tree is always held to sign-off's and the SDC's limits.
@@ -131,7 +142,7 @@ OPENROAD ?= openroad
 .PHONY: trial-cts-test
 
 trial-cts: $(TRIAL_CTS_TABLES) $(TRIAL_CTS_DIR)/clock_tree.png
-	$(PYTHON) scripts/clock_latency.py --budget $(CLOCK_LATENCY_BUDGET) --skew 0.6 --port-offset 0.5 --rise-fall 0.1 \
+	$(PYTHON) scripts/clock_latency.py --budget $(CLOCK_LATENCY_BUDGET) --skew 0.6 --port-offset 0.5 --rise-fall $(RISE_FALL_BUDGET) \
 	    --pin-slew $(TRIAL_PIN_SLEW) --transition $(TRIAL_TRANSITION) \
 	    --report $(TRIAL_CTS_DIR)/clock_latency.rpt $(TRIAL_CTS_TABLES)
 
@@ -373,7 +384,7 @@ $(CTS_DIR)/%.tsv: $(CTS_DB) flow/clock_latency.tcl
 	$(call logged,STAGE_DB=$< MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) TABLE=$@ $(LAYOUT) flow/clock_latency.tcl,$(CTS_DIR)/$*.log)
 
 cts-latency: $(CTS_TABLES)
-	$(PYTHON) scripts/clock_latency.py --budget $(CTS_LATENCY_BUDGET) --skew 0.6 --port-offset 0.5 --rise-fall 0.1 \
+	$(PYTHON) scripts/clock_latency.py --budget $(CTS_LATENCY_BUDGET) --skew 0.6 --port-offset 0.5 --rise-fall $(RISE_FALL_BUDGET) \
 	    --pin-slew $(CTS_PIN_SLEW) --transition $(CTS_TRANSITION) \
 	    --report $(CTS_DIR)/clock_latency.rpt $(CTS_TABLES)
 
@@ -468,9 +479,9 @@ $(eval $(call routed_table,signoff))
 $(eval $(call routed_table,layout))
 
 routed-latency: $(call routed_tables,signoff)
-	$(PYTHON) scripts/clock_latency.py --budget 3.5 --skew 0.6 --port-offset 0.5 --rise-fall 0.1 \
+	$(PYTHON) scripts/clock_latency.py --budget 3.5 --skew 0.6 --port-offset 0.5 --rise-fall $(RISE_FALL_BUDGET) \
 	    --pin-slew none --transition none --report $(ROUTED_LATENCY_DIR)/signoff.rpt $^
 
 routed-latency-layout: $(call routed_tables,layout)
-	$(PYTHON) scripts/clock_latency.py --budget 3.5 --skew 0.6 --port-offset 0.5 --rise-fall 0.1 \
+	$(PYTHON) scripts/clock_latency.py --budget 3.5 --skew 0.6 --port-offset 0.5 --rise-fall $(RISE_FALL_BUDGET) \
 	    --pin-slew none --transition none --report $(ROUTED_LATENCY_DIR)/layout.rpt $^

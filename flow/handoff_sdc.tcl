@@ -78,6 +78,9 @@ proc plain_lines {file} {
             lappend lines "" {*}[plain_lines [file join [file dirname $file] $name]] ""
         } elseif {[regexp {^\s*source\s+/\S+\s*$} $line]} {
             continue
+        } elseif {[regexp {^\s*(if \{!\[info exists ::csr_\w+\]\} \{.*\}|set ::csr_\w+ \S+)\s*$} $line]} {
+            # The periods of the configuration, as parameters: their values go into the lines below.
+            continue
         } elseif {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> variable clock]} {
             lassign [reference_of $clock] clock pin early late
             if {$pin eq ""} {
@@ -94,6 +97,10 @@ proc plain_lines {file} {
             }
             lappend lines "$indent$command $reference($variable) $rest"
         } else {
+            # The period parameters take the values that this session read.
+            while {[regexp {\$::(csr_\w+)} $line -> name]} {
+                set line [string map [list "\$::$name" [set ::$name]] $line]
+            }
             lappend lines $line
         }
     }

@@ -6,7 +6,9 @@ guard_stop "placement macro" [macro_faults $KEEPOUT]
 
 # SDC_DIR lets the guard tests give the stage a broken copy of the constraints.
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : [file dirname $SDC_FILE]}]
-read_sdc $sdc_dir/[file tail $SDC_FILE]
+foreach sdc [mode_sdc_files [file rootname [file tail $SDC_FILE]] $sdc_dir] {
+    read_sdc $sdc
+}
 source flow/rc.tcl
 file mkdir $BUILD_DIR/place
 

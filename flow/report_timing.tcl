@@ -1,7 +1,9 @@
 # Timing of one saved stage in one mode: STAGE_DB and MODE from the environment
 source flow/load.tcl
 read_db $::env(STAGE_DB)
-read_sdc constraints/$::env(MODE).sdc
+foreach sdc [mode_sdc_files $::env(MODE)] {
+    read_sdc $sdc
+}
 source flow/rc.tcl
 estimate_parasitics -placement
 

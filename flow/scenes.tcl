@@ -17,7 +17,9 @@ set TIMING_MODES {func_a func_b shift capture}
 
 proc read_modes {} {
     foreach mode $::TIMING_MODES {
-        read_sdc -mode $mode constraints/$mode.sdc
+        foreach sdc [mode_sdc_files $mode] {
+            read_sdc -mode $mode $sdc
+        }
     }
 }
 

@@ -17,6 +17,20 @@ set SLOW_LIB_FILES [list $KIT_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1
 set FAST_LIB_FILES [list $KIT_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $BUILD_DIR/views/$SRAM_MASTER.lib]
 set SYNTH_NETLIST $BUILD_DIR/synth/$DESIGN_NAME.v
 set SDC_FILE constraints/func_a.sdc
+# A speed grade's clock periods, in a file that is read ahead of each mode's constraints
+# (flow/settings_s90.tcl); the block's own periods are the constraints' defaults.
+set SDC_GRADE ""
+
+# Constraint files of one mode, in the order they are read: the grade's periods, if any,
+# then the mode's file from DIR
+proc mode_sdc_files {mode {dir constraints}} {
+    set files {}
+    if {$::SDC_GRADE ne ""} {
+        lappend files $::SDC_GRADE
+    }
+    lappend files $dir/$mode.sdc
+    return $files
+}
 set REPORT_MODES {func_a func_b}
 
 set DONT_USE_CELLS {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*}
@@ -191,4 +205,12 @@ if {[info exists ::env(FLOW_DESIGN)] && $::env(FLOW_DESIGN) ne $DESIGN_NAME} {
         error "settings: no settings for $::env(FLOW_DESIGN)"
     }
     source flow/settings_csr4.tcl
+}
+
+# A speed grade of the block: its own values over the block's, when make names it
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    if {$::env(FLOW_GRADE) ne "s90"} {
+        error "settings: no settings for speed grade $::env(FLOW_GRADE)"
+    }
+    source flow/settings_s90.tcl
 }

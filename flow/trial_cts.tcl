@@ -1,7 +1,9 @@
 # Trial clock tree on the floorplan, to measure insertion delay before the rest of the flow
 source flow/load.tcl
 read_db $BUILD_DIR/floorplan/$DESIGN_NAME.odb
-read_sdc $SDC_FILE
+foreach sdc [mode_sdc_files [file rootname [file tail $SDC_FILE]]] {
+    read_sdc $sdc
+}
 source flow/rc.tcl
 file mkdir $BUILD_DIR/trial_cts
 

@@ -123,8 +123,10 @@ proc constraint_faults {sdc_dir modes libraries} {
     }
     foreach mode $modes {
         set ::guard_mode $mode
-        if {[catch {read_sdc -mode $mode $sdc_dir/$mode.sdc} message]} {
-            lappend faults "$mode: $sdc_dir/$mode.sdc stops with: $message"
+        foreach sdc [mode_sdc_files $mode $sdc_dir] {
+            if {[catch {read_sdc -mode $mode $sdc} message]} {
+                lappend faults "$mode: $sdc stops with: $message"
+            }
         }
     }
     foreach command $::guard_queries {

@@ -10,6 +10,9 @@ read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 read_liberty $kit/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
 read_verilog $netlist
 link_design $design
+if {[info exists ::env(SDC_GRADE)] && $::env(SDC_GRADE) ne ""} {
+    read_sdc $::env(SDC_GRADE)
+}
 read_sdc constraints/func_a.sdc
 
 # Both sides of the core clock mux run in this simulation, so the case analysis of

@@ -8,6 +8,11 @@ SWITCH_SEED ?= 1
 SWITCH_COUNT ?= 1000
 SWITCH_TEST_COUNT ?= 100
 SWITCH_TIMEOUT ?= 2h
+# The shortest core_clk pulse allowed, the bound of the test that must fail, above the source
+# clocks' own half periods, and the bench's defines for a speed grade's clocks
+SWITCH_MIN_PULSE ?= 6.500
+SWITCH_BOUND_TEST ?= 6.7
+SWITCH_DEFINES ?=
 
 # The synthesized netlist by default. A routed netlist is simulated the same way, given
 # with a folder of parasitics (SWITCH_SPEF_DIR, one CORNER.spef for each corner); the SRAM
@@ -21,13 +26,13 @@ SWITCH_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primi
     $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 SWITCH_BENCH_DIR ?= sim/switch
 SWITCH_BENCH := $(addprefix $(SWITCH_BENCH_DIR)/,switch_pulse_pkg.sv switch_pulse_meter.sv switch_tb.sv)
-SWITCH_SDF_INPUTS := sim/switch/sdf.tcl constraints/func_a.sdc constraints/common.sdc
+SWITCH_SDF_INPUTS := sim/switch/sdf.tcl constraints/func_a.sdc constraints/common.sdc $(SDC_GRADE)
 
 .PHONY: switch-sim switch-sim-test switch-sim-routed
 
 # One run: $(1) netlist, $(2) SDF, $(3) corner, $(4) defines, $(5) plusargs, $(6) log.
 # The kit's cell models are read without FUNCTIONAL, so that their specify blocks take the SDF.
-switch_run = timeout $(SWITCH_TIMEOUT) $(SWITCH_SIM) switch_tb $(SWITCH_SEED) $(SWITCH_THREADS) '$(call sim_defines,$(4))' \
+switch_run = timeout $(SWITCH_TIMEOUT) $(SWITCH_SIM) switch_tb $(SWITCH_SEED) $(SWITCH_THREADS) '$(call sim_defines,$(4) $(SWITCH_DEFINES))' \
     $(SWITCH_CELL_MODELS) $(SWITCH_SRAM_MODEL) $(1) $(SWITCH_BENCH) \
     +sdf=$(2) +corner=$(3) +seed=$(SWITCH_SEED) $(5) > $(6) 2>&1
 
@@ -35,7 +40,7 @@ switch_run = timeout $(SWITCH_TIMEOUT) $(SWITCH_SIM) switch_tb $(SWITCH_SEED) $(
 switch-sim: $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_DIR)/$(corner).sdf) $(SWITCH_SRAM_MODEL)
 	for corner in $(SWITCH_CORNERS); do \
 	    rm -f $(SWITCH_DIR)/$$corner.log; \
-	    $(call switch_run,$(SWITCH_NETLIST),$(SWITCH_DIR)/$$corner.sdf,$$corner,,+switches=$(SWITCH_COUNT),$(SWITCH_DIR)/$$corner.log) & \
+	    $(call switch_run,$(SWITCH_NETLIST),$(SWITCH_DIR)/$$corner.sdf,$$corner,,+switches=$(SWITCH_COUNT) +min_pulse_ns=$(SWITCH_MIN_PULSE),$(SWITCH_DIR)/$$corner.log) & \
 	done; \
 	wait; \
 	failed=0; \
@@ -75,12 +80,12 @@ $(SWITCH_TEST_DIR)/or2.ss_100C_1v60.sdf: $(SWITCH_TEST_DIR)/or2.v $(SWITCH_SDF_I
 	test -s $@
 
 switch-sim-test: $(SWITCH_TEST_DIR)/or2.ss_100C_1v60.sdf $(SWITCH_DIR)/tt_025C_1v80.sdf $(SWITCH_SRAM_MODEL)
-	$(call switch_run,$(SWITCH_TEST_DIR)/or2.v,$(SWITCH_TEST_DIR)/or2.ss_100C_1v60.sdf,ss_100C_1v60,CORE_CLK_PIN=X,+switches=$(SWITCH_TEST_COUNT),$(SWITCH_TEST_DIR)/or2.log); \
+	$(call switch_run,$(SWITCH_TEST_DIR)/or2.v,$(SWITCH_TEST_DIR)/or2.ss_100C_1v60.sdf,ss_100C_1v60,CORE_CLK_PIN=X,+switches=$(SWITCH_TEST_COUNT) +min_pulse_ns=$(SWITCH_MIN_PULSE),$(SWITCH_TEST_DIR)/or2.log); \
 	    status=$$?; grep '^SWITCH \|^ERROR: a pulse' $(SWITCH_TEST_DIR)/or2.log; \
-	    test $$status -ne 0 && grep -q '^SWITCH FAIL' $(SWITCH_TEST_DIR)/or2.log && grep -q '^ERROR: a pulse at core_clk is under 6.500 ns' $(SWITCH_TEST_DIR)/or2.log
-	$(call switch_run,$(SWITCH_NETLIST),$(SWITCH_DIR)/tt_025C_1v80.sdf,tt_025C_1v80,,+switches=$(SWITCH_TEST_COUNT) +min_pulse_ns=6.7,$(SWITCH_TEST_DIR)/bound.log); \
+	    test $$status -ne 0 && grep -q '^SWITCH FAIL' $(SWITCH_TEST_DIR)/or2.log && grep -q '^ERROR: a pulse at core_clk is under $(SWITCH_MIN_PULSE) ns' $(SWITCH_TEST_DIR)/or2.log
+	$(call switch_run,$(SWITCH_NETLIST),$(SWITCH_DIR)/tt_025C_1v80.sdf,tt_025C_1v80,,+switches=$(SWITCH_TEST_COUNT) +min_pulse_ns=$(SWITCH_BOUND_TEST),$(SWITCH_TEST_DIR)/bound.log); \
 	    status=$$?; grep '^SWITCH \|^ERROR: a pulse' $(SWITCH_TEST_DIR)/bound.log; \
-	    test $$status -ne 0 && grep -q '^SWITCH FAIL' $(SWITCH_TEST_DIR)/bound.log && grep -q '^ERROR: a pulse at core_clk is under 6.700 ns' $(SWITCH_TEST_DIR)/bound.log
+	    test $$status -ne 0 && grep -q '^SWITCH FAIL' $(SWITCH_TEST_DIR)/bound.log && grep -q "^ERROR: a pulse at core_clk is under $$(printf %.3f $(SWITCH_BOUND_TEST)) ns" $(SWITCH_TEST_DIR)/bound.log
 
 # The same run on the routed netlist with each corner's parasitics from the whole sign-off
 # run, so that the SRAM clock pins are measured behind their wires. It works in a folder of

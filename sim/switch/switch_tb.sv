@@ -20,11 +20,17 @@ module switch_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h5243_5352;
 
-  // clocks, in ps so that the periods are exact
-  localparam int HIGH_A_PS = 6667;
-  localparam int LOW_A_PS = 6666;
-  localparam int HIGH_B_PS = 7812;
-  localparam int LOW_B_PS = 7813;
+  // clocks, in ps so that the periods are exact: the block's, or a speed grade's by define
+`ifndef SWITCH_HIGH_A_PS
+`define SWITCH_HIGH_A_PS 6667
+`define SWITCH_LOW_A_PS 6666
+`define SWITCH_HIGH_B_PS 7812
+`define SWITCH_LOW_B_PS 7813
+`endif
+  localparam int HIGH_A_PS = `SWITCH_HIGH_A_PS;
+  localparam int LOW_A_PS = `SWITCH_LOW_A_PS;
+  localparam int HIGH_B_PS = `SWITCH_HIGH_B_PS;
+  localparam int LOW_B_PS = `SWITCH_LOW_B_PS;
   localparam int HALF_REG_PS = 20000;
 
   localparam realtime CORE_RESET_NS = 50.0;
