@@ -2461,3 +2461,122 @@ DEF and holds the base layers, ports, pins, their order, the outline and the
 clock tree, with goals of no cell added, removed, moved or resized. Masks are
 compared with the base's GDS layer by layer, and no layer of the cells (li1
 and below) may differ.
+
+
+Speed grade 90
+==============
+
+Speed grade 90 is a faster grade of the block, ``ratnagiri_csr_s90``. It is
+the block's design (three channels, nine SRAMs, the same ports, register
+map and CONFIG value as revision 1) with both sample clocks 1.2 times
+faster, so that the two rates keep their ratio. It keeps the block's outline
+and pin order and takes the block's place on the chip, and the chip top
+instantiates it as the cell ``ratnagiri_csr``. Its function is the block's,
+cycle for cycle at every port, and it must pass the block's testbench as it
+stands. Everything not given here is the block's.
+
+Requirements
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Block
+     - Grade
+   * - clk_a (mode A), period and setup uncertainty
+     - 75 MHz, 13.333 ns, 0.400 ns
+     - 90.0 MHz, 11.111 ns, 0.334 ns
+   * - clk_b (mode B), period and setup uncertainty
+     - 64 MHz, 15.625 ns, 0.469 ns
+     - 76.8 MHz, 13.020 ns, 0.391 ns
+   * - Hold uncertainty, OCV derates
+     - 50 ps, 5% (SRAMs 10%)
+     - the block's
+   * - res_clk
+     - the active sample clock's period and uncertainty
+     - the same rule
+   * - reg_clk, scan_clk, modes, corners
+     - 40 ns, 50 ns, four modes, ss, tt, ff
+     - the block's
+   * - Port budgets
+     - ADC 6.0 ns max, 1.0 ns min; result stream 5.3 ns on res_clk; register port and scan 18 ns
+     - the block's, in ns
+   * - Clock insertion delay, skew
+     - 3.5 ns, 0.6 ns, SRAM clock pins included
+     - the block's
+   * - Shortest core_clk pulse in a switch
+     - 6.5 ns
+     - 5.417 ns (6.5 ns x 75/90)
+   * - Rise/fall difference, pin to any sink
+     - 0.1 ns
+     - 0.08 ns
+   * - Static IR drop, with each SRAM at
+     - 3%, 6.0 mW
+     - 3%, 7.2 mW
+   * - Outline, pin order, spare plan, throughput
+     - the block's
+     - the block's
+
+The constraints of all four modes are the block's files. They take the two
+sample clocks' periods and setup uncertainties as parameters, the block's by
+default, and the grade's come from one short file that the flow, synthesis,
+sign-off and the hand-off read ahead of each mode's own.
+
+The block's testbench drives clk_a at the first clock's period, which the
+grade's design description gives as 11.111 ns, but it drives clk_b at the
+block's 15.625 ns in every run. The testbench is locked, so the grade's
+mode B is exercised at the block's clk_b period in simulation, and its
+13.020 ns period is judged by timing alone. The clock switch simulation runs
+both clocks at the grade's periods.
+
+Margins
+-------
+
+Mode A's half period is 5.556 ns against the 5.417 ns pulse, a margin of
+0.139 ns. The rise and fall difference from the pin to the farthest sink
+takes 0.08 ns of it, which leaves 0.059 ns for the source's own duty cycle.
+The block's routed trees have 0.058 ns (block) and 0.090 ns (derivative) in
+release 1.3, so the grade's tree must be built as the block's.
+
+The SRAM read data is captured a half cycle after the falling edge. In
+mode A that leaves 5.556 ns less 0.53 ns (read), 0.1 ns (falling-edge
+distortion), 0.6 ns (skew), 0.334 ns (uncertainty) and about 0.3 ns (wire
+and setup), about 3.7 ns, against 4.7 ns in the block.
+
+The 32-bit ramp addition of each rotator, about 3.9 ns with its select at
+about 1 ns, has 11.111 ns less 0.5 ns (register), 0.2 ns (setup), 0.6 ns
+(skew) and 0.334 ns (uncertainty), about 9.5 ns, so the NCO's one-cycle
+accumulation is kept with room.
+
+The port budgets stay in ns, so the room inside the block shrinks by the
+period's 2.222 ns. Behind the ADC input's 6.0 ns it is 4.777 ns in mode A,
+and before the result stream's 5.3 ns it is 5.477 ns. The register port
+runs on reg_clk and keeps the block's room.
+
+The block's worst setup paths at 75 MHz take about 12.2 ns at ss. They are
+carry chains in the rotators' frame accumulation and in the
+multiply-accumulate partial sums of the filter bank, and about 1.5 ns must
+come out of them.
+
+Method
+------
+
+The gap is measured first, by sign-off's timing of release 1.3's routed
+block against the grade's constraints. The flow then closes it on the
+frozen RTL. Synthesis maps against the grade's period, at a higher effort,
+and chooses its adder and multiplier forms for that period, and placement,
+the clock tree and every repair work against the grade's constraints.
+
+Where a class of paths can't close that way, and its report shows why, a
+pipeline register goes into the RTL behind a parameter whose default
+elaborates today's logic, so that the netlists of the block, the derivative
+and revision 2 stay byte for byte. Its latency stays hidden at every port,
+and the architecture's two limits hold. Each NCO's phase and frequency
+accumulation closes in one cycle, and a tracker correction takes effect
+within 256 cycles of its frame's last sample, with any added stage counted
+against those 256 cycles.
+
+Sign-off of the grade has its own configuration, ``ratnagiri_csr_s90``, with
+the grade's limits and the block's twelve project checks.
