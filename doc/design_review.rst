@@ -524,7 +524,10 @@ has not been made yet, the row names the run that will cover it.
        mux taps the flag's own output.
      - make eco-tap-test (a size-0 tap and a far size-1 tap must be refused);
        sign-off's electrical check of revision 2
-     - tap test passed; electrical to be read in the release run
+     - tap test passed; sign-off's electrical check of revision 2 passed in
+       the release run r26, with no pin over its slew, capacitance or fanout
+       limit in any mode or corner (worst slew at ss 0.967 ns against 1.0 ns,
+       at a gate of the base's logic)
    * - E2
      - A net that loses a pin is routed again in full, which would delete its
        met4 and via3 (794 of the base's scan hops carry them, so a spare
@@ -534,8 +537,9 @@ has not been made yet, the row names the run that will cover it.
        splice must use a hop on met1 to met3. Trimming only the dead branch
        is not done.
      - the ECO stage's check, and sign-off's frozen layer items via3 and met4
-     - revision 2 touches no such net; frozen items to be read in the release
-       run
+     - revision 2 touches no such net; in the release run r26 the frozen
+       items layer/via3 and layer/met4 passed with 0 changes, as did via4,
+       met5 and the clock tree
    * - E3
      - A leg of 350 um on met3 into one small gate input breaks met3's antenna
        ratio (about 3,520 against 2,780), and a metal-only change can't add a

@@ -186,7 +186,12 @@ Hand-off views
 
 ``make handoff`` writes the views below into ``build/handoff/``, with a
 manifest that names each file, the commit it was built from and the sign-off
-run that passed it.
+run that passed it. Every configuration follows one naming rule. The file
+names carry the configuration's name (``ratnagiri_csr``, ``ratnagiri_csr4``,
+``ratnagiri_csr_r2`` or ``ratnagiri_csr_s90``), and the cell inside the
+abstract, the timing models and the netlist is the top module's, which the
+chip top instantiates. The manifest names that cell and fails unless every
+view defines it alone.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +235,7 @@ arcs in its model, so the shift model times only scan_in among the data inputs.
 Clock figures
 =============
 
-Measured on the routed layout with the sign-off run's parasitics (run r23). Insertion delay
+Measured on release 1.3's routed layout with the sign-off run's parasitics (run r26). Insertion delay
 counts from the clock pin to the latest sink, mux included, and skew takes in the SRAM clock
 pins.
 
@@ -246,26 +251,26 @@ pins.
    * - func_a
      - ss_100C_1v60
      - 3.220 ns from clk_a
-     - 0.347 ns
-     - 0.292 ns
+     - 0.343 ns
+     - 0.296 ns
    * - func_a
      - ff_n40C_1v95
-     - 1.261 ns from clk_a
+     - 1.259 ns from clk_a
      - 0.146 ns
-     - 0.113 ns
+     - 0.114 ns
    * - func_b
      - ss_100C_1v60
      - 3.317 ns from clk_b
-     - 0.347 ns
-     - 0.292 ns
+     - 0.343 ns
+     - 0.295 ns
    * - func_b
      - ff_n40C_1v95
-     - 1.299 ns from clk_b
+     - 1.298 ns from clk_b
      - 0.146 ns
-     - 0.113 ns
+     - 0.114 ns
    * - shift, capture
      - ss_100C_1v60
-     - 3.835 ns mean arrival from scan_clk
+     - 3.834 ns mean arrival from scan_clk
      - .
      - .
 
@@ -273,21 +278,23 @@ In the test modes scan_clk runs from its pin at the north-west corner to the mux
 1,400 um, and the register tree arrives about 0.8 ns before the core tree (r10). The test modes are
 not held to the 3.5 ns limit.
 
-At the east edge the result data, valid and last change 0.12 ns (ff) to 2.09 ns (ss) after
-res_clk's rising edge at its pin, in either functional mode (run r14, not measured again on
-the 1.2 layout), so a receiver on
-res_clk that samples on the next rising edge has the rest of the period, less its own setup
-time, and 0.12 ns of hold at its pins before the chip top's own routing.
+At the east edge the result data, valid and last change 0.19 ns (ff) to 1.55 ns (ss) after
+res_clk's rising edge at its pin, in either functional mode (run r26, from the hand-off's
+port slacks: the latest change is the period less the setup uncertainty, the 5.3 ns budget
+and the setup slack, and the earliest is the hold slack plus the 50 ps hold uncertainty). A
+receiver on res_clk that samples on the next rising edge therefore has the rest of the
+period, less its own setup time, and 0.19 ns of hold at its pins before the chip top's own
+routing.
 
 
 Power and IR drop
 =================
 
-The workload run of the testbench (one spectrum per channel at 75 MHz) draws 110.3 mW at
-typical, of which 9.8 mW is the clock network and 80.0 mW the nine SRAMs (run r23). The
+The workload run of the testbench (one spectrum per channel at 75 MHz) draws 110.4 mW at
+typical, of which 9.8 mW is the clock network and 80.0 mW the nine SRAMs (run r26). The
 SRAM share is a high estimate: sign-off adds the specification's 6 mW for each SRAM (54 mW)
 to the 26.0 mW that their typical Liberty view gives at the workload's activity. In the same run the static drop on the block's grid, fed at the met5
-strap ends, is 10.5 mV (0.58%) at worst (run r23). The chip top's own drop
+strap ends, is 10.5 mV (0.58%) at worst (run r26). The chip top's own drop
 up to those strap ends comes on top and must fit the chip's share of the limit.
 
 The SRAMs have a typical Liberty view only. Every path into or out of an SRAM, the
@@ -330,7 +337,7 @@ Four-channel derivative
 (specification, section Four-channel derivative). Every one of its views
 carries that name, from the top module to the netlist, LEF, Liberty, GDS,
 DEF, SPEF and SDC files, so its views cannot be mixed with the block's. It is
-signed off in release 1.2 (run r23): its whole sign-off run read SIGNOFF PASS
+signed off in release 1.3 (run r26): its whole sign-off run read SIGNOFF PASS
 in func_a, func_b, shift and capture, and every check of the project's own
 passed. Its clock tree takes the block's method and settings, and both hold
 copies of the tracker's and the dechirp unit's clock gates
@@ -346,8 +353,9 @@ layers. The groups placed from the keep-out or from the west end of the north
 edge keep the block's positions, and the register port and the result stream,
 which are centred on their edges, move with the larger die. The positions
 below are measured from the die's lower-left corner on the routed layout of
-r23, where the pins took a new order within their groups and the register-port
-and result-stream groups moved by up to 49 um, and ``doc/pin_order_csr4.rst`` (``make
+r26, whose pins stand where r23 put them (r23 gave the pins a new order within
+their groups and moved the register-port and result-stream groups by up to
+49 um), and ``doc/pin_order_csr4.rst`` (``make
 DESIGN=ratnagiri_csr4 pin-order``) lists every pin. The derivative's LEF comes
 with its hand-off.
 
@@ -398,14 +406,14 @@ Hand-off
 ``make DESIGN=ratnagiri_csr4 handoff`` writes the block's view set (section
 Hand-off views) into ``build/handoff4/``, with ratnagiri_csr4 in every file
 name, for example ``ratnagiri_csr4.lef`` and
-``lib/ratnagiri_csr4.func_a.ss_100C_1v60.lib``, from the sign-off run of r23.
+``lib/ratnagiri_csr4.func_a.ss_100C_1v60.lib``, from the sign-off run of r26.
 Its manifest states the sign-off verdict; an OPEN verdict would be named there
 with every open item.
 
 Clock figures
 -------------
 
-Measured on the routed layout with the sign-off run's parasitics (run r23), as
+Measured on release 1.3's routed layout with the sign-off run's parasitics (run r26), as
 for the block.
 
 .. list-table::
@@ -419,44 +427,44 @@ for the block.
      - res_clk at its pin, after the registers' mean
    * - func_a
      - ss_100C_1v60
-     - 3.425 ns from clk_a
-     - 0.366 ns
-     - 0.324 ns
+     - 3.406 ns from clk_a
+     - 0.352 ns
+     - 0.344 ns
    * - func_a
      - ff_n40C_1v95
-     - 1.327 ns from clk_a
-     - 0.161 ns
-     - 0.124 ns
+     - 1.319 ns from clk_a
+     - 0.145 ns
+     - 0.132 ns
    * - func_b
      - ss_100C_1v60
-     - 3.450 ns from clk_b
-     - 0.366 ns
-     - 0.324 ns
+     - 3.439 ns from clk_b
+     - 0.352 ns
+     - 0.344 ns
    * - func_b
      - ff_n40C_1v95
-     - 1.342 ns from clk_b
-     - 0.161 ns
-     - 0.124 ns
+     - 1.336 ns from clk_b
+     - 0.145 ns
+     - 0.132 ns
    * - shift, capture
      - ss_100C_1v60
-     - 4.207 ns mean arrival from scan_clk
+     - 4.194 ns mean arrival from scan_clk
      - .
      - .
 
-The layout tool's own extraction reads 3.353 ns from clk_b and 0.365 ns of
-skew at ss (r23). The clock switch simulation of the routed netlist passed at
+The layout tool's own extraction reads 3.356 ns from clk_b and 0.348 ns of
+skew at ss (r26). The clock switch simulation of the routed netlist passed at
 ss, tt and ff, with a shortest pulse of 6.573 ns (res_clk low at ss) and every
-register and coefficient read back unchanged (r23).
+register and coefficient read back unchanged (r26).
 
 Power and IR drop
 -----------------
 
-The workload run draws 124.6 mW at typical, of which 11.3 mW is the clock
-network and 88.9 mW the ten SRAMs (r23). As in the block, the SRAM share is a
+The workload run draws 124.8 mW at typical, of which 11.3 mW is the clock
+network and 88.9 mW the ten SRAMs (r26). As in the block, the SRAM share is a
 high estimate, because sign-off adds the specification's 6 mW for each SRAM
 (60 mW) to the 28.9 mW that their typical Liberty view gives. The static drop
-on the derivative's grid, fed at the met5 strap ends, is 11.9 mV (0.66%) at
-worst (r23), and the chip top's own drop up to the
+on the derivative's grid, fed at the met5 strap ends, is 12.0 mV (0.66%) at
+worst (r26), and the chip top's own drop up to the
 strap ends comes on top.
 
 
@@ -471,11 +479,16 @@ derivative has no revision 2.
 
 Its base layers are those of the block's release layout, cell for cell, and
 the pins, abstract, outline and clock tree are the same, so a chip top built
-around revision 1 takes revision 2 in place. ``make DESIGN=ratnagiri_csr_r2
-handoff`` writes its views to ``build/handoff_r2/`` under the names
-``ratnagiri_csr_r2.*``, with the same contents as the block's hand-off set
-and one more file, ``masks.rst``, which lists every GDS layer with the XOR of
-the two layouts.
+around revision 1 takes revision 2 in place. The chip top instantiates
+revision 2 as the cell ``ratnagiri_csr``, the block's cell name, with the
+block's pins and abstract. ``make DESIGN=ratnagiri_csr_r2 handoff`` writes its
+views to ``build/handoff_r2/``, and the revision is carried by the file names
+alone: ``ratnagiri_csr_r2.gds``, ``.def``, ``.odb``, ``.v``, ``.lef``,
+``ratnagiri_csr_r2.CORNER.spef`` and ``lib/ratnagiri_csr_r2.MODE.CORNER.lib``,
+each of which defines the cell ``ratnagiri_csr``. The set holds the block's
+kinds of view and one more file, ``masks.rst``, which lists every GDS layer
+with the XOR of the two layouts, and its routed switch simulation reads
+CONFIG at version 0x02.
 
 Six masks change: mcon (67/44), met1 (68/20), via (68/44), met2 (69/20), via2
 (69/44) and met3 (70/20). via3, met4, via4 and met5 are the base's, and so is
