@@ -17,6 +17,7 @@ steps=(
     "flow-ci DESIGN=ratnagiri_csr4"
     "early DESIGN=ratnagiri_csr4"
     "function DESIGN=ratnagiri_csr_r2 FUNCTION_CHECKS=lock,design,bench"
+    "function DESIGN=ratnagiri_csr_s90 FUNCTION_CHECKS=lock,design,bench"
 )
 
 passed=0
