@@ -71,10 +71,12 @@ DESIGN_TOP ?= $(DESIGN)
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/spares.mk
 include sim/switch/switch.mk
 include sim/reset/reset.mk
 include sim/scan/scan.mk
 include flow/handoff.mk
+include flow/paths.mk
 ifdef ECO_REVISION
 include eco/eco.mk
 endif

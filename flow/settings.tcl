@@ -159,6 +159,10 @@ set SPARE_TIE sky130_fd_sc_hd__conb_1
 # distance from any register to the centre of its nearest cluster (um)
 set SPARE_SHARE 0.01
 set SPARE_MAX_DISTANCE 350
+# The first pass adds clusters until every register is this near one (um). The tenth held
+# back is for moving the clusters onto logic and legalizing them, after which the rule runs
+# again against the full distance.
+set SPARE_PLACE_REACH [expr {0.9 * $SPARE_MAX_DISTANCE}]
 # Registers of these blocks get a cluster at their own centre, whatever their share of the
 # logic: the register port's host side and the core register block, where register and
 # interface changes land.

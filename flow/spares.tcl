@@ -124,8 +124,11 @@ for {set round 0} {$round < 30} {incr round} {
 }
 set centres [concat $fixed $free]
 
-# Coverage: a cluster at the farthest register until every register is near one
+# Coverage: a cluster at the farthest register until every register is near one. The reach
+# test plants a first pass that stops past the limit by setting SPARE_PLACE_REACH in the
+# environment.
 set limit [expr {$SPARE_MAX_DISTANCE * $dbu}]
+set reach [expr {([info exists ::env(SPARE_PLACE_REACH)] ? $::env(SPARE_PLACE_REACH) : $SPARE_PLACE_REACH) * $dbu}]
 while 1 {
     set worst {}
     set worst_distance 0
@@ -137,7 +140,7 @@ while 1 {
             set worst_distance $distance
         }
     }
-    if {$worst_distance <= $limit * 0.9} {
+    if {$worst_distance <= $reach} {
         break
     }
     lappend centres $worst
@@ -241,7 +244,10 @@ while {[lindex [set worst [farthest_register]] 0] > $limit} {
         error "spares: [lindex $worst 1] still lies [expr {[lindex $worst 0] / $dbu}] um from the nearest cluster after 10 more clusters"
     }
     lassign $worst distance name x y
-    add_cluster {*}[lrange [lindex $points [lindex [nearest $x $y $points] 0]] 0 1]
+    set anchor [lrange [lindex $points [lindex [nearest $x $y $points] 0]] 0 1]
+    puts [format "spares: added %s_%02d at (%.1f, %.1f) um for %s, %.0f um from the nearest cluster" \
+        $SPARE_PREFIX $cluster {*}[lmap value $anchor {expr {$value / $dbu}}] $name [expr {$distance / $dbu}]]
+    add_cluster {*}$anchor
     global_connect
     detailed_placement
 }
