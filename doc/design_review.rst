@@ -19,8 +19,12 @@ and before the block's layout. E1 to E7 come from the review of the spare
 cells and of the metal-only ECO method for revision 2 (the sections Floorplan,
 Spare cells and Revision 2 by metal-only ECO, and the interface document's
 section on revision 2), made by one reviewer from the requirements and the
-changed plan, after the first ECO trial and before the release run. Each row
-gives the case
+changed plan, after the first ECO trial and before the release run. G1 to
+G12 come from the review of speed grade 90's plan (the specification's section
+Speed grade 90), made by one reviewer from the requirements and the changed
+plan, after the gap run on release 1.3's layout and while a first trial
+layout of the grade was built, and before the grade's first layout that keeps
+the block's pins (G4). Each row gives the case
 that fails, the fix now in the specification (or the reason for none), and the
 test or run that covers it, with the result of its last run. Where that run
 has not been made yet, the row names the run that will cover it.
@@ -556,8 +560,12 @@ has not been made yet, the row names the run that will cover it.
      - low
      - The rule runs again on the legalized clusters against 350 um, adding a
        cluster at a time.
-     - the placement stage and make check-floorplan on both configurations
-     - no cluster added in either configuration; 326 and 344 um
+     - the placement stage and make check-floorplan on both configurations,
+       and make spare-reach-test with the block's first pass planted at
+       400 um
+     - no cluster added in either release layout (326 and 344 um), and two
+       in the planted run, from 445 to 326 um, which passed the floorplan
+       check (r28)
    * - E5
      - The interface gave a revision 2 CONFIG value for the derivative, which
        has no revision 2, and did not mark the register map's CONFIG values
@@ -583,3 +591,243 @@ has not been made yet, the row names the run that will cover it.
        into the shortest chain of its tree near the spare.
      - scan-sim-routed of any ECO that takes a spare flop
      - no spare flop taken in revision 2
+   * - G1
+     - The plan costs the ramp at about 3.9 ns with 1 ns of select, against
+       9.5 ns. The block's own worst path of release 1.0.1 was this update,
+       from u_pfb.br_k[2] to g_rot[2].u_rot.freq[31] at +0.880 ns in func_a
+       (r14). It spends 0.83 ns in clock to Q, 2.0 ns decoding the last branch
+       and fanning it out to the rotators, 8.3 ns in the operand select and a
+       32-bit carry chain with two fa_1 cells, and 0.645 ns in setup, and its
+       launching tap is 0.52 ns late, of which 0.25 ns comes back as
+       reconvergence credit. That is 12.05 ns, which misses the grade's
+       11.111 ns less 0.334 ns by 1.28 ns. It is also the one class that may
+       not take a pipeline register, so the plan's fallback can't close it.
+     - high
+     - Budget the NCO from that path. Decode the frame's last branch a cycle
+       early into a register in each rotator, which moves no event and leaves
+       only FREQ, its select and the adder in the cycle, and map the 32-bit
+       FREQ, SWEEP and frame-phase additions as carry-lookahead adders. The
+       specification states that the one-cycle rule covers the accumulation
+       from register to register, not its control, so a registered select
+       term is allowed. The change goes behind the grade's own define (G7).
+     - sign-off's timing slack in func_a at ss at the freq and sweep
+       endpoints of every rotator, with RTL assertions a_correction_latency
+       and a_correction_before_frame_end and bench runs workload and switch
+     - open
+   * - G2
+     - The plan keeps about 3.7 ns of the 5.556 ns half period after the SRAM
+       read, charging 1.53 ns to the path (0.53 ns read, 0.1 ns falling-edge
+       distortion, 0.6 ns skew, 0.3 ns wire and setup). The block's report
+       shows more. In
+       shift at ss the worst SRAM read, a dechirp SRAM into its capture
+       register, meets by +19.95 ns in a 25 ns half period with 1.5 ns of
+       uncertainty (r14), so it takes 3.55 ns from the SRAM's falling clock
+       edge. In the grade's mode A that leaves 5.556 ns less 0.334 ns and
+       3.55 ns, which is 1.67 ns. The 0.53 ns read rests on the typical-only
+       view, and a read twice as slow at ss would leave about 1.1 ns. Nothing
+       can come out of this path, because the register already stands at the
+       pins with no logic in front of it.
+     - medium
+     - Take the SRAM read slacks from the run that measures the gap (release
+       1.3's layout against the grade's constraints, func_a at ss), derive
+       the margin from them and say what makes up the 3.55 ns. Require at
+       least 0.53 ns of setup slack on these endpoints, the SRAM's own read
+       time, because the kit has no slow view of the memory.
+     - sign-off's timing slack in func_a and func_b at ss at the SRAM capture
+       registers of the filter bank and the dechirp unit
+     - open
+   * - G3
+     - The 0.08 ns share for the rise/fall difference is already spent on the
+       block's tree as the switch simulation reads it. On release 1.2's
+       routed block the routed switch simulation at ss gives a 6.580 ns low
+       pulse at an SRAM clock pin from a 6.666 ns source low phase (r22, and
+       again on revision 2's run of release 1.3's tree, r25), a loss of
+       0.086 ns, while make routed-latency read 0.060 and 0.058 ns on the
+       same layouts. The derivative's res_clk loses 0.093 ns (6.573 ns, r22
+       and r26), and routed-latency does not judge res_clk at all. With the
+       block's tree the grade's pulse is 5.555 ns less 0.086 ns, 5.469 ns,
+       and from a source at the plan's own 0.059 ns allowance it is 5.410 ns,
+       under 5.417 ns. Neither check sees this. routed-latency reads about
+       0.06 ns against 0.08 ns, and the switch benches drive clk_a at 5.556
+       and 5.555 ns, so they pass any loss under 0.138 ns.
+     - high
+     - The switch simulations take the allowance off the source, with clk_a
+       at 5.497 ns high and 5.614 ns low for half the switches and the
+       reverse for the rest, and keep the 5.417 ns limit at core_clk, res_clk
+       and every SRAM clock pin, so that they judge the share of the mux and
+       the tree as simulated. routed-latency also judges res_clk at its pin
+       against 0.08 ns. The integration notes state what the chip top must
+       deliver at the clk_a pin, each phase 5.497 ns or longer. The mux alone
+       takes about 0.06 ns (r04), so a grade tree that fails is changed at its
+       gate and stage loads before the layout goes on.
+     - make switch-sim and make switch-sim-routed at ss, tt and ff, and make
+       routed-latency, each with DESIGN=ratnagiri_csr_s90
+     - open
+   * - G4
+     - The grade must keep the block's pin order, but the order is an output
+       of the layout. The floorplan fixes only each group's edge and span, and
+       the pin placer orders the bits from the netlist that it is given. When
+       release 1.2's synthesis changed the netlist, the bits within every
+       group took a new order and the derivative's groups moved by up to
+       49 um (r23). The grade's netlist is synthesized for another period at
+       a higher effort, so its pins will move too, and nothing compares them.
+       check-floorplan holds the edges only, the grade's limits hold only the
+       die area, and make pin-order for the grade writes its order over the
+       block's pin order document.
+     - high
+     - The grade's floorplan places every signal pin at the position and on
+       the layer of the block's release 1.3 layout, read from that layout's
+       finished DEF. check-floorplan with the grade compares every pin of the
+       placed and the finished layout with the block's, and make pin-order for
+       the grade compares instead of writing.
+     - make check-floorplan with DESIGN=ratnagiri_csr_s90 in CI, the same
+       comparison on the finished DEF, and make pin-order for the grade
+     - open
+   * - G5
+     - The grade leans on repair to take about 1.5 ns out of whole classes of
+       paths, but the flow repairs setup only where a path misses and only up
+       to 0.0 ns, on placement and global-route estimates. Detailed routing,
+       sign-off's extraction and the ECO rounds all come after the last setup
+       repair. The ECO rounds put a clock buffer ahead of every tap more than
+       0.35 ns early without looking at setup, and r14's worst path carried
+       0.55 ns of such delay on its launching tap. Hold repair at ff also adds
+       its buffers after setup repair. The derivative's trial R4, repaired on
+       its failing paths only, routed to -0.135 ns (r21). At +0.7 ns of slack
+       the block never depended on this, but in the grade every repaired path
+       leaves the route stage at about 0 ns, and sign-off is the first check
+       to see what it loses later.
+     - medium
+     - The grade's settings repair setup to a margin of 0.2 ns, above R4's
+       loss. The ECO rounds time setup at ss before they keep a tap delay, and
+       a tap that launches a path with less slack than the delay is balanced
+       from the capture side instead, as r14 proposed.
+     - sign-off's timing slack in func_a and func_b at ss and hold at ff on
+       the grade, and the slack reports of the route stage and the ECO rounds
+     - open
+   * - G6
+     - The plan names two classes and about 1.5 ns. The records show more
+       paths of the same RTL over the grade's 10.777 ns (11.111 ns less
+       0.334 ns): the NCO update of G1 (12.05 ns, r14), rotator 2's cosine
+       mixer multiplier (12.02 ns at +0.909 ns, r14), the butterfly's complex
+       multiply (12.19 ns at +0.741 ns in the derivative, r16) and the sum of
+       acc_i and acc_q into u_frame.pair (12.78 ns at +0.154 ns in the
+       derivative, r22), which would miss by 2.0 ns. The frame accumulators
+       that the plan names (acc_i and acc_q, 27 bits) are loops that must give
+       a result every cycle, as are the 44-bit shift-and-add partial of the
+       frame rotation and FREQ, SWEEP and the frame phase, so a pipeline
+       register can't split them without changing the cycle counts.
+     - medium
+     - The gap run lists every class with its deficit and its remedy. A
+       pipeline register goes only into forward paths (the adder tree, the
+       mixer and butterfly multipliers, the pair sum). The loops get a faster
+       adder form or a carry-save accumulator resolved outside the loop, and
+       the NCO gets the change of G1.
+     - sign-off's timing slack in func_a at ss on release 1.3's layout against
+       the grade's constraints, then on the grade's layout
+     - open
+   * - G7
+     - The pipeline register sits behind a parameter whose default is today's
+       logic, but nothing can set that parameter for the grade. The grade's
+       design description names the top without parameters (it can give
+       defines, as the derivative's does), the grade's synthesis call passes
+       only the channel count, and sign-off's rtl, equivalence and bench
+       checks and the block's testbench elaborate the top at its defaults.
+       Either the register never reaches the grade's netlist, or the netlist
+       has it and the equivalence check compares it with RTL that lacks it.
+     - medium
+     - A define of the grade's own, given in its design description, its
+       bench and its synthesis call, sets the parameters in the top module
+       without renaming it, because the chip top instantiates
+       ratnagiri_csr. The block, the derivative and revision 2 are shown
+       unchanged by the sha256 sums of their netlists, DEFs and GDS against
+       r26.
+     - sign-off's equiv, rtl and bench checks on the grade, and the checksums
+       of the three released configurations against r26
+     - open
+   * - G8
+     - The plan says that the grade behaves as the block cycle for cycle at
+       every port and that an added register's latency stays hidden there.
+       The interface document gives cycle counts that such a register moves.
+       A frame sample is written to the dechirp buffer 46 cycles after its
+       frame's last sample, which decides whether a run stopped in cycle t
+       loses a spectrum, channel c's settings are read in cycle 70 + 24c, I
+       and Q are scaled in cycles 29 and 45, and the first header leaves
+       3,034 cycles after the swap. One register in the adder tree makes
+       these 47, 71 + 24c, 30 and 46, and one in the butterfly adds 21 cycles
+       (7 stages for each of 3 channels) to the header. The testbench checks
+       only the spacing of the headers and the values, and a host can't
+       choose the cycle of a write, so it would still pass. The rotator's
+       correction assertion takes its window from BANK_LATENCY and
+       FrameLatency, so a stage that is not added to them widens the window
+       by a cycle.
+     - medium
+     - The specification drops "cycle for cycle" for any added stage and
+       lists, for each stage, the events that it moves and by how much, and
+       the interface document gives the grade's cycle counts. BANK_LATENCY
+       and FrameLatency follow the grade's define, so that
+       a_correction_latency keeps the 256-cycle bound.
+     - RTL assertions a_correction_latency and a_correction_before_frame_end
+       in every bench run, and the interface document read against the
+       grade's RTL
+     - open
+   * - G9
+     - Three port figures are off. res_ready's 5.3 ns counts from res_clk at
+       its pin, which arrives 0.296 ns after the registers' mean at ss in
+       release 1.3 (integration notes, Clock figures), so its room is 5.18 ns,
+       not 5.477 ns, while the outputs gain the same amount. The room shrinks
+       by 2.156 ns in mode A and by 2.527 ns in mode B, not by 2.222 ns, and
+       mode B's rooms (6.629 ns at the ADC, 7.329 ns at the result stream) are
+       not given. The port registers must lie within 3% of the period from
+       the mean arrival, which is 0.333 ns at 90 MHz, but the trial, built and
+       routed tree checks still allow 0.5 ns.
+     - low
+     - Give these figures, and let the grade's tree checks hold the port
+       registers to 0.333 ns.
+     - sign-off's port timing in func_a and func_b at ss, and make trial-cts,
+       cts-latency and routed-latency with the grade's port offset
+     - open
+   * - G10
+     - The plan gives the SRAM figure but no drop. Sign-off adds the 7.2 mW
+       to the 26.0 mW that the SRAMs' typical view gives at the workload's
+       activity (r26), and the workload runs at 11.111 ns, so that share and
+       the cells' 30.4 mW grow by 1.2 as well. That is about 96 mW of SRAMs
+       and 36 mW of cells, 132 mW or 74 mA at typical, against the block's
+       110.4 mW. Scaled from the block's 10.5 mV it gives about 12.6 mV
+       (0.70%), and about 33 mV on the straps below the keep-out's top edge
+       (27.7 mV in the block), both under the 54 mV limit.
+     - low
+     - The specification gives this estimate, and the grade keeps the block's
+       grid.
+     - sign-off's static IR check on the grade
+     - open
+   * - G11
+     - The plan says that everything it does not give is the block's, but the
+       interface document gives clk_a and clk_b as 75 and 64 MHz, and times
+       derived from them. Core edge 1 comes 53.3 to 66.7 ns after core_rst_n
+       rises in mode A and 93.8 to 125 ns in mode B, the core_clk pulse in
+       flight at a reset lasts at most 7.8 ns, and the core side ends a
+       register reset's handshake within 62.5 ns. In the grade these are
+       44.4 to 55.6 ns, 78.1 to 104.2 ns, 6.5 ns and 52.1 ns, and a testbench
+       written from the interface would use the block's.
+     - low
+     - The interface document gives the grade's clocks and these times beside
+       the block's.
+     - bench runs reset_core, reset_reg and reset_both on the grade, which
+       count edges, and reading
+     - open
+   * - G12
+     - The spare reach of 350 um rests on 93% of the register inputs having
+       2.0 ns of setup slack in func_a at 75 MHz (median 5.7 ns, r23), which
+       a patch of one spare and two 350 um legs fits (1.7 ns, with 0.3 ns for
+       detours). In the grade every such slack is 2.156 ns smaller, so a
+       register with 4.0 ns in the block keeps 1.84 ns, and the median falls
+       to about 3.5 ns. The plan keeps the block's rule without knowing how
+       many registers it still covers.
+     - low
+     - Measure the share with 2.0 ns or more on the grade's first routed
+       layout and state it. If it falls well under 93%, clusters are added
+       where the slack is low, or the reach is shortened there. Every ECO
+       still reports the slack of its changed paths.
+     - make check-floorplan on the grade (reach), and sign-off's slack report
+       of the grade's layout
+     - open
