@@ -1,18 +1,18 @@
 name,figure,value
 ratnagiri_csr,bench_spectrum_interval_cycles,32768
-ratnagiri_csr,cell_area_um2,414950
-ratnagiri_csr,core_area_um2,5.0298e+06
+ratnagiri_csr,cell_area_um2,421955
+ratnagiri_csr,core_area_um2,5.02983e+06
 ratnagiri_csr,die_area_um2,5.1261e+06
 ratnagiri_csr,excepted_endpoints,511
 ratnagiri_csr,exceptions,84
-ratnagiri_csr,hold_slack_ns,0.10914
-ratnagiri_csr,max_delays_ns,118.96
+ratnagiri_csr,hold_slack_ns,0.104433
+ratnagiri_csr,max_delays_ns,118.958
 ratnagiri_csr,period_ns,13.333
-ratnagiri_csr,power_mw,110.3
-ratnagiri_csr,setup_slack_ns,0.75204
+ratnagiri_csr,power_mw,110.39
+ratnagiri_csr,setup_slack_ns,0.718987
 ratnagiri_csr,synth_cells,35304
 ratnagiri_csr,timed_endpoints,53894
-ratnagiri_csr,wire_length_um,2.2378e+06
+ratnagiri_csr,wire_length_um,2.24116e+06
 ratnagiri_csr4,bench_spectrum_interval_cycles,32768
 ratnagiri_csr4,cell_area_um2,495675
 ratnagiri_csr4,core_area_um2,5.61949e+06
