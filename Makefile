@@ -10,6 +10,12 @@ BUILD := build
 # includes, and the derivative's are named here.
 DESIGNS := ratnagiri_csr ratnagiri_csr4 ratnagiri_csr_r2 ratnagiri_csr_s90
 DESIGN := ratnagiri_csr
+# A speed grade's values, which the flow exports to its steps: set here, so that a make that
+# another configuration calls never takes them from its caller's environment
+FLOW_GRADE :=
+SDC_GRADE :=
+PIN_SOURCE_DEF :=
+SYNTH_EFFORT :=
 ifeq ($(DESIGN),ratnagiri_csr)
 CONFIG := signoff/ratnagiri_csr.toml
 PIN_ORDER := doc/pin_order.rst
@@ -47,9 +53,13 @@ else ifeq ($(DESIGN),ratnagiri_csr_s90)
 # Speed grade 90 of the block: the block's RTL, outline and pin order, with the sample clocks
 # 1.2 times faster. Its constraints are the block's files with the grade's periods read first.
 CONFIG := signoff/ratnagiri_csr_s90.toml
-PIN_ORDER := doc/pin_order.rst
 DESIGN_TOP := ratnagiri_csr
 FLOW_DIR := build/flow_s90
+# The grade takes the block's pins from the block's floorplan, and its own pin order, written
+# under build/, must equal the block's document.
+PIN_SOURCE_DEF := build/flow/floorplan/ratnagiri_csr.def
+PIN_ORDER := $(FLOW_DIR)/pin_order.rst
+PIN_ORDER_REFERENCE := doc/pin_order.rst
 HANDOFF_DIR := build/handoff_s90
 SWITCH_DIR := build/switch_s90
 RESET_DIR := build/reset_s90
@@ -64,6 +74,8 @@ SWITCH_BOUND_TEST := 5.6
 # Rise/fall difference: 0.08 ns of the 0.139 ns between the 5.556 ns half period and the
 # 5.417 ns pulse, the rest for the source's duty cycle
 RISE_FALL_BUDGET := 0.08
+SIGNOFF_CHECKS := check-floorplan check-floorplan-test finish-test cts-latency routed-latency routed-latency-layout switch-sim-routed \
+    scan-sim scan-sim-routed reset-check reset-check-routed pin-order-check pin-order-check-test
 else
 $(error DESIGN is one of $(DESIGNS), not $(DESIGN))
 endif
@@ -126,3 +138,17 @@ picture: $(PICTURE_DEF)
 # The chip top's pin order, from the final layout
 pin-order: $(FINISH_DEF)
 	$(PYTHON) scripts/pin_order.py $(FINISH_DEF) $(PIN_ORDER)
+
+# A configuration that takes another's pins must have that one's pin order, pin for pin. The
+# check must fail on a copy of the final DEF with one signal pin moved.
+.PHONY: pin-order-check pin-order-check-test
+pin-order-check: pin-order
+	test -n "$(PIN_ORDER_REFERENCE)" || { echo "pin-order-check: $(DESIGN) has no reference pin order"; exit 1; }
+	cmp $(PIN_ORDER) $(PIN_ORDER_REFERENCE) && echo "pin-order-check: $(PIN_ORDER) equals $(PIN_ORDER_REFERENCE)"
+
+pin-order-check-test: $(FINISH_DEF)
+	mkdir -p $(FLOW_DIR)/pin_order_test
+	sed '/^PINS /,/^END PINS/{0,/+ PLACED ( 400 \([0-9]*\) )/s//+ PLACED ( 400 1\1 )/}' $(FINISH_DEF) > $(FLOW_DIR)/pin_order_test/moved.def
+	! cmp -s $(FINISH_DEF) $(FLOW_DIR)/pin_order_test/moved.def
+	$(PYTHON) scripts/pin_order.py $(FLOW_DIR)/pin_order_test/moved.def $(FLOW_DIR)/pin_order_test/moved.rst
+	! cmp $(FLOW_DIR)/pin_order_test/moved.rst $(PIN_ORDER_REFERENCE)

@@ -12,11 +12,9 @@ export FLOW_DESIGN := $(DESIGN_TOP)
 export FLOW_BUILD_DIR := $(FLOW_DIR)
 # A speed grade: its layout settings, its clock periods ahead of each mode's constraints, and
 # its synthesis effort. All are empty for the released configurations.
-FLOW_GRADE ?=
-SDC_GRADE ?=
-SYNTH_EFFORT ?=
 export FLOW_GRADE
 export SDC_GRADE
+export PIN_SOURCE_DEF
 
 # Synthesis and the equivalence checker take the block by its channel count, as it was
 # released, and a configuration chosen by define by its top and defines.
@@ -74,9 +72,16 @@ $(STAMP_DIR)/synth.stamp: FORCE
 	if cmp -s $(SYNTH_VARS).new $(SYNTH_VARS); then rm $(SYNTH_VARS).new; else mv $(SYNTH_VARS).new $(SYNTH_VARS); fi
 	$(STAMP) $@ $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_VARS)
 
-$(STAMP_DIR)/floorplan.stamp: FORCE $(FLOW_NETLIST) $(FLOW_VIEWS)
+$(STAMP_DIR)/floorplan.stamp: FORCE $(FLOW_NETLIST) $(FLOW_VIEWS) $(PIN_SOURCE_DEF)
 	$(STAMP) $@ $(FLOW_NETLIST) $(FLOW_VIEWS) $(FLOW_SETTINGS) $(FLOW_SDC) $(GUARDS) \
-	    flow/floorplan.tcl flow/procs.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+	    flow/floorplan.tcl flow/procs.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(PIN_SOURCE_DEF)
+
+# A configuration that takes the block's pins has the block's floorplan made first; where it
+# stands already, its stamps leave it as it is.
+ifneq ($(PIN_SOURCE_DEF),)
+$(PIN_SOURCE_DEF): FORCE
+	$(MAKE) --no-print-directory DESIGN=ratnagiri_csr floorplan
+endif
 
 $(STAMP_DIR)/place.stamp: FORCE $(FLOORPLAN_DB)
 	$(STAMP) $@ $(FLOORPLAN_DB) $(FLOW_VIEWS) $(FLOW_SETTINGS) $(FLOW_SDC) $(GUARDS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl

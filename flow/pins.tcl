@@ -3,6 +3,53 @@ proc port_names {patterns} {
     lmap port [get_ports $patterns] {get_full_name $port}
 }
 
+# A speed grade takes the block's signal pins exactly as they stand in the block's floorplan
+# (PIN_SOURCE_DEF), since the pin placer orders each group by the netlist, which differs.
+if {$PIN_SOURCE_DEF ne ""} {
+    set channel [open $PIN_SOURCE_DEF]
+    set text [read $channel]
+    close $channel
+    set start [string first "\nPINS " $text]
+    set end [string first "\nEND PINS" $text]
+    if {$start < 0 || $end < 0} {
+        error "pins: no PINS section in $PIN_SOURCE_DEF"
+    }
+    set entries {}
+    foreach line [split [string range $text $start $end] \n] {
+        if {[regexp {^\s*- \S+ \+ NET } $line]} {
+            lappend entries $line
+        } elseif {[llength $entries]} {
+            lset entries end "[lindex $entries end] [string trim $line]"
+        }
+    }
+    set tech [[ord::get_db] getTech]
+    set copied 0
+    foreach entry $entries {
+        if {![regexp {^\s*- (\S+) \+ NET .*\+ USE (\w+)} $entry -> name use] || $use in {POWER GROUND}} {
+            continue
+        }
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+                $entry -> layer x1 y1 x2 y2 status x y]} {
+            error "pins: pin $name of $PIN_SOURCE_DEF is not one rectangle placed at orientation N"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pins: $PIN_SOURCE_DEF has pin $name, which the design lacks"
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        $pin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
+        incr copied
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            error "pins: [$bterm getName] has no pin in $PIN_SOURCE_DEF"
+        }
+    }
+    puts "pins: $copied signal pins taken from $PIN_SOURCE_DEF"
+    return
+}
+
 set die [$block getDieArea]
 set die_x2 [expr {[$die xMax] / double($dbu)}]
 set die_y2 [expr {[$die yMax] / double($dbu)}]

@@ -20,6 +20,9 @@ set SDC_FILE constraints/func_a.sdc
 # A speed grade's clock periods, in a file that is read ahead of each mode's constraints
 # (flow/settings_s90.tcl); the block's own periods are the constraints' defaults.
 set SDC_GRADE ""
+# A DEF whose signal pins a speed grade takes as they stand (flow/pins.tcl); empty for the
+# block, whose pins are placed here
+set PIN_SOURCE_DEF ""
 
 # Constraint files of one mode, in the order they are read: the grade's periods, if any,
 # then the mode's file from DIR

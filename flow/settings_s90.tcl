@@ -7,3 +7,9 @@ if {![info exists ::env(SDC_GRADE)] || $::env(SDC_GRADE) eq ""} {
     error "settings: speed grade s90 without its clock periods (SDC_GRADE)"
 }
 set SDC_GRADE $::env(SDC_GRADE)
+
+# Floorplan. The block's pins, taken from the block's floorplan, which make builds first.
+if {![info exists ::env(PIN_SOURCE_DEF)] || $::env(PIN_SOURCE_DEF) eq ""} {
+    error "settings: speed grade s90 without the block's pins (PIN_SOURCE_DEF)"
+}
+set PIN_SOURCE_DEF $::env(PIN_SOURCE_DEF)
