@@ -101,9 +101,18 @@ ECO_SLACK_CASES := $(foreach mode,func_a func_b,$(foreach corner,slow fast,$(mod
 ECO_SPEF_slow := ss_100C_1v60
 ECO_SPEF_fast := ff_n40C_1v95
 
-$(ECO_SLACK_DIR)/base.%.tsv: eco/slack.tcl
+# The base's sign-off parasitics come from the block's whole sign-off run. Where a build has
+# made the revision alone, sign-off's extraction of the base runs by itself into that run's
+# folder, which holds no run yet.
+ECO_BASE_SPEF_DIR := build/signoff/ratnagiri_csr/parasitics
+
+$(ECO_BASE_SPEF_DIR)/%.spef:
+	$(SIGNOFF) run signoff/ratnagiri_csr.toml --only parasitics -j 4
+	test -s $@
+
+$(ECO_SLACK_DIR)/base.%.tsv: eco/slack.tcl $(foreach corner,$(ECO_SPEF_slow) $(ECO_SPEF_fast),$(ECO_BASE_SPEF_DIR)/$(corner).spef)
 	mkdir -p $(@D)
-	$(call logged,STAGE_DB=$(ECO_BASE).odb SPEF=build/signoff/ratnagiri_csr/parasitics/$(ECO_SPEF_$(call case_corner,$*)).spef \
+	$(call logged,STAGE_DB=$(ECO_BASE).odb SPEF=$(ECO_BASE_SPEF_DIR)/$(ECO_SPEF_$(call case_corner,$*)).spef \
 	    MODE=$(call case_mode,$*) CORNER=$(call case_corner,$*) ENDPOINTS='$(ECO_ENDPOINTS)' TABLE=$@ $(LAYOUT) eco/slack.tcl,$(@D)/base.$*.log)
 
 $(ECO_SLACK_DIR)/eco.%.tsv: eco/slack.tcl $(FINISH_DB)
