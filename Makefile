@@ -69,11 +69,13 @@ SDC_GRADE := constraints/grade_s90.sdc
 SYNTH_EFFORT := high
 # The switch bench at the grade's clocks, with the shortest pulse scaled by 75/90
 SWITCH_DEFINES := SWITCH_HIGH_A_PS=5556 SWITCH_LOW_A_PS=5555 SWITCH_HIGH_B_PS=6510 SWITCH_LOW_B_PS=6510
-SWITCH_MIN_PULSE := 5.417
+SWITCH_MIN_PULSE := 5.456
 SWITCH_BOUND_TEST := 5.6
-# Rise/fall difference: 0.08 ns of the 0.139 ns between the 5.556 ns half period and the
-# 5.417 ns pulse, the rest for the source's duty cycle
-RISE_FALL_BUDGET := 0.08
+# Rise/fall difference: the block's 0.1 ns of the 0.139 ns between the 5.556 ns half period
+# and the 5.417 ns pulse, which leaves 0.039 ns for the source's duty cycle. The switch
+# simulation, whose source is even, holds every pulse to 5.456 ns, the 5.417 ns limit plus
+# that share, and its planted faults must fail against the same bound.
+RISE_FALL_BUDGET := 0.1
 SIGNOFF_CHECKS := check-floorplan check-floorplan-test finish-test cts-latency routed-latency routed-latency-layout switch-sim-routed \
     scan-sim scan-sim-routed reset-check reset-check-routed pin-order-check pin-order-check-test
 else

@@ -2511,7 +2511,10 @@ Requirements
      - 5.417 ns (6.5 ns x 75/90)
    * - Rise/fall difference, pin to any sink
      - 0.1 ns
-     - 0.08 ns
+     - 0.1 ns
+   * - Duty cycle of clk_a at its pin, each phase at least
+     - 6.600 ns
+     - 5.517 ns
    * - Static IR drop, with each SRAM at
      - 3%, 6.0 mW
      - 3%, 7.2 mW
@@ -2535,25 +2538,39 @@ Margins
 -------
 
 Mode A's half period is 5.556 ns against the 5.417 ns pulse, a margin of
-0.139 ns. The rise and fall difference from the pin to the farthest sink
-takes 0.08 ns of it, which leaves 0.059 ns for the source's own duty cycle.
-The block's routed trees have 0.058 ns (block) and 0.090 ns (derivative) in
-release 1.3, so the grade's tree must be built as the block's.
+0.139 ns. The grade keeps the block's tree and its 0.1 ns budget for the
+rise and fall difference from the pin to the farthest sink, which leaves
+0.039 ns for the source's own duty cycle, so each phase of clk_a must last
+5.517 ns or more at the pin. That is tighter than the block's 0.067 ns, and
+the chip top must deliver it. The routed switch simulation measures the
+tree's share directly: its source is even, and every pulse at core_clk,
+res_clk and the SRAM clock pins must be 5.456 ns or longer, the 5.417 ns
+limit plus the source's share. On the block's tree the simulation reads
+0.086 ns of loss at an SRAM clock pin (r25), against 0.058 ns by timing
+analysis, so the simulation is the binding check.
 
 The SRAM read data is captured a half cycle after the falling edge. In
 mode A that leaves 5.556 ns less 0.53 ns (read), 0.1 ns (falling-edge
 distortion), 0.6 ns (skew), 0.334 ns (uncertainty) and about 0.3 ns (wire
-and setup), about 3.7 ns, against 4.7 ns in the block.
+and setup), about 3.7 ns, against 4.7 ns in the block. Timed on release
+1.3's layout against the grade's constraints, the worst read (a dechirp
+buffer into its capture register) keeps 1.28 ns of setup slack in func_a at
+ss, less than the estimate, because its clock pin and wires cost more than
+the sum above. The kit has no slow view of the memory, so these endpoints
+must keep at least 0.53 ns, the read time itself.
 
 The 32-bit ramp addition of each rotator, about 3.9 ns with its select at
 about 1 ns, has 11.111 ns less 0.5 ns (register), 0.2 ns (setup), 0.6 ns
 (skew) and 0.334 ns (uncertainty), about 9.5 ns, so the NCO's one-cycle
 accumulation is kept with room.
 
-The port budgets stay in ns, so the room inside the block shrinks by the
-period's 2.222 ns. Behind the ADC input's 6.0 ns it is 4.777 ns in mode A,
-and before the result stream's 5.3 ns it is 5.477 ns. The register port
-runs on reg_clk and keeps the block's room.
+The port budgets stay in ns, so the room inside the block shrinks with the
+period less its uncertainty, by 2.156 ns in mode A and 2.527 ns in mode B.
+Behind the ADC input's 6.0 ns it is 4.777 ns in mode A and 6.629 ns in
+mode B. The result stream's 5.3 ns counts from res_clk at its pin, which
+arrives about 0.3 ns after the registers' mean at ss, so res_ready has about
+5.18 ns in mode A (7.03 ns in mode B), and the outputs gain as much. The
+register port runs on reg_clk and keeps the block's room.
 
 The block's worst setup paths at 75 MHz take about 12.2 ns at ss. They are
 carry chains in the rotators' frame accumulation and in the

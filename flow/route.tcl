@@ -48,7 +48,9 @@ detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_
 # sign-off antenna check with all the met4 of its net, and credited neither the driver's
 # diffusion nor the net's other gates, so a diode beside it would not count either. Where
 # that met4 breaks the side-area ratio (with the 30% margin of the repair above), the pin
-# gets a buffer of its own beside it, and both nets are routed again.
+# gets a buffer of its own beside it, and both nets are routed again. Where a configuration
+# sets SRAM_ANTENNA_PADS, the landing pad of a via from met3 on the pin counts as no met4
+# wire, so such a pin is buffered too.
 proc met4_wire {net} {
     set wire [$net getWire]
     set length 0
@@ -102,7 +104,9 @@ proc via_only_sram_pins {limit} {
             set touched 0
             foreach pin_box $pin_boxes {
                 foreach wire_box $wire_boxes {
-                    incr touched [$pin_box intersects $wire_box]
+                    if {![info exists ::SRAM_ANTENNA_PADS] || max([$wire_box dx], [$wire_box dy]) > $::dbu} {
+                        incr touched [$pin_box intersects $wire_box]
+                    }
                 }
             }
             if {!$touched} {
@@ -142,7 +146,10 @@ if {[llength $antenna_pins]} {
         }
         set pin "[$inst getName]/[[$iterm getMTerm] getName]"
         puts "route: antenna buffer at $pin, [format %.1f [expr {[lindex [met4_wire $net] 0] / double($dbu)}]] um of met4 on [$net getName]"
-        odb::dbWire_destroy [$net getWire]
+        # Two pins of one net: the first buffer has taken its wires already.
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
         insert_buffer -net [$net getName] -load_pins [list $pin] -buffer_cell sky130_fd_sc_hd__buf_2 \
             -location [list $x $y] -buffer_name sram_antenna_buf_$index -net_name sram_antenna_net_$index
         incr index

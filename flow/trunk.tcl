@@ -16,7 +16,8 @@ set GATE_CLONES 1
 # spine ran 460 um from it to their centres, and groups near the spine were fed out to the
 # centre and back (3.322 ns from clk_b in its trial, over the 3.3 ns budget); twelve regions
 # gave 3.199 ns, and the derivative 3.227 ns against 3.249 ns with eight (run record r21).
-set TRUNK_REGIONS 12
+# A speed grade may set its own count (GRADE_TRUNK_REGIONS).
+set TRUNK_REGIONS [expr {[info exists GRADE_TRUNK_REGIONS] ? $GRADE_TRUNK_REGIONS : 12}]
 set TAPS_PER_DRIVER 5
 set GATED_TAPS_PER_DRIVER 4
 # Trunk and branch nets run on met3 and met4 at twice the spacing and the layer's own
