@@ -42,3 +42,17 @@ ratnagiri_csr_r2,setup_slack_ns,0.718986
 ratnagiri_csr_r2,synth_cells,35254
 ratnagiri_csr_r2,timed_endpoints,53894
 ratnagiri_csr_r2,wire_length_um,2.24324e+06
+ratnagiri_csr_s90,bench_spectrum_interval_cycles,32768
+ratnagiri_csr_s90,cell_area_um2,420729
+ratnagiri_csr_s90,core_area_um2,5.02983e+06
+ratnagiri_csr_s90,die_area_um2,5.1261e+06
+ratnagiri_csr_s90,excepted_endpoints,519
+ratnagiri_csr_s90,exceptions,84
+ratnagiri_csr_s90,hold_slack_ns,0.10723
+ratnagiri_csr_s90,max_delays_ns,114.131
+ratnagiri_csr_s90,period_ns,11.111
+ratnagiri_csr_s90,power_mw,132.541
+ratnagiri_csr_s90,setup_slack_ns,0.660537
+ratnagiri_csr_s90,synth_cells,35054
+ratnagiri_csr_s90,timed_endpoints,53902
+ratnagiri_csr_s90,wire_length_um,2.10499e+06
