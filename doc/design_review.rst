@@ -613,7 +613,8 @@ has not been made yet, the row names the run that will cover it.
      - sign-off's timing slack in func_a at ss at the freq and sweep
        endpoints of every rotator, with RTL assertions a_correction_latency
        and a_correction_before_frame_end and bench runs workload and switch
-     - open
+     - no RTL change: the grade's synthesis and flow met it, and the NCO
+       class reads +0.800 ns in func_a at ss on the grade's layout (r29)
    * - G2
      - The plan keeps about 3.7 ns of the 5.556 ns half period after the SRAM
        read, charging 1.53 ns to the path (0.53 ns read, 0.1 ns falling-edge
@@ -635,7 +636,9 @@ has not been made yet, the row names the run that will cover it.
        time, because the kit has no slow view of the memory.
      - sign-off's timing slack in func_a and func_b at ss at the SRAM capture
        registers of the filter bank and the dechirp unit
-     - open
+     - measured: the worst SRAM read keeps +1.276 ns on release 1.3's
+       layout against the grade's constraints and +1.834 ns on the grade's
+       layout, over the 0.53 ns now required (r29)
    * - G3
      - The 0.08 ns share for the rise/fall difference is already spent on the
        block's tree as the switch simulation reads it. On release 1.2's
@@ -662,7 +665,11 @@ has not been made yet, the row names the run that will cover it.
        gate and stage loads before the layout goes on.
      - make switch-sim and make switch-sim-routed at ss, tt and ff, and make
        routed-latency, each with DESIGN=ratnagiri_csr_s90
-     - open
+     - fixed differently: the grade keeps the 0.1 ns tree budget, the
+       source's share is 0.039 ns (each clk_a phase 5.517 ns or more, in
+       the integration notes), and the switch simulations hold every pulse
+       to 5.456 ns from an even source: 5.522 ns synthesized and 5.463 ns
+       routed at ss (r29). routed-latency still does not judge res_clk
    * - G4
      - The grade must keep the block's pin order, but the order is an output
        of the layout. The floorplan fixes only each group's edge and span, and
@@ -682,7 +689,9 @@ has not been made yet, the row names the run that will cover it.
        the grade compares instead of writing.
      - make check-floorplan with DESIGN=ratnagiri_csr_s90 in CI, the same
        comparison on the finished DEF, and make pin-order for the grade
-     - open
+     - fixed: the grade copies the block's pins from the block's
+       floorplan, and make pin-order-check (with a planted moved pin)
+       compares its pin order with the block's document; passed (r29)
    * - G5
      - The grade leans on repair to take about 1.5 ns out of whole classes of
        paths, but the flow repairs setup only where a path misses and only up
@@ -703,7 +712,8 @@ has not been made yet, the row names the run that will cover it.
        from the capture side instead, as r14 proposed.
      - sign-off's timing slack in func_a and func_b at ss and hold at ff on
        the grade, and the slack reports of the route stage and the ECO rounds
-     - open
+     - not changed: sign-off reads +0.661 ns in func_a and +0.107 ns of
+       hold at ff on the grade, against +0.596 ns at the route stage (r29)
    * - G6
      - The plan names two classes and about 1.5 ns. The records show more
        paths of the same RTL over the grade's 10.777 ns (11.111 ns less
@@ -724,7 +734,8 @@ has not been made yet, the row names the run that will cover it.
        the NCO gets the change of G1.
      - sign-off's timing slack in func_a at ss on release 1.3's layout against
        the grade's constraints, then on the grade's layout
-     - open
+     - measured: seven classes failed on release 1.3's layout, all met on
+       the grade's (r29); no pipeline register was needed
    * - G7
      - The pipeline register sits behind a parameter whose default is today's
        logic, but nothing can set that parameter for the grade. The grade's
@@ -743,7 +754,7 @@ has not been made yet, the row names the run that will cover it.
        r26.
      - sign-off's equiv, rtl and bench checks on the grade, and the checksums
        of the three released configurations against r26
-     - open
+     - not needed: no RTL change was made
    * - G8
      - The plan says that the grade behaves as the block cycle for cycle at
        every port and that an added register's latency stays hidden there.
@@ -769,7 +780,7 @@ has not been made yet, the row names the run that will cover it.
      - RTL assertions a_correction_latency and a_correction_before_frame_end
        in every bench run, and the interface document read against the
        grade's RTL
-     - open
+     - not needed: no RTL change was made, so every cycle count stands
    * - G9
      - Three port figures are off. res_ready's 5.3 ns counts from res_clk at
        its pin, which arrives 0.296 ns after the registers' mean at ss in
@@ -785,7 +796,8 @@ has not been made yet, the row names the run that will cover it.
        registers to 0.333 ns.
      - sign-off's port timing in func_a and func_b at ss, and make trial-cts,
        cts-latency and routed-latency with the grade's port offset
-     - open
+     - fixed in the specification's Margins; the tree checks keep 0.5 ns,
+       and sign-off's clocks check passed the grade's port registers
    * - G10
      - The plan gives the SRAM figure but no drop. Sign-off adds the 7.2 mW
        to the 26.0 mW that the SRAMs' typical view gives at the workload's
@@ -799,7 +811,8 @@ has not been made yet, the row names the run that will cover it.
      - The specification gives this estimate, and the grade keeps the block's
        grid.
      - sign-off's static IR check on the grade
-     - open
+     - measured: 132.5 mW and 12.8 mV (0.71%) by sign-off's ir check on
+       the grade (r29)
    * - G11
      - The plan says that everything it does not give is the block's, but the
        interface document gives clk_a and clk_b as 75 and 64 MHz, and times
@@ -814,7 +827,8 @@ has not been made yet, the row names the run that will cover it.
        the block's.
      - bench runs reset_core, reset_reg and reset_both on the grade, which
        count edges, and reading
-     - open
+     - fixed: the integration notes give the grade's clocks and reset
+       times; the bench's reset runs passed on the grade
    * - G12
      - The spare reach of 350 um rests on 93% of the register inputs having
        2.0 ns of setup slack in func_a at 75 MHz (median 5.7 ns, r23), which
@@ -830,4 +844,5 @@ has not been made yet, the row names the run that will cover it.
        still reports the slack of its changed paths.
      - make check-floorplan on the grade (reach), and sign-off's slack report
        of the grade's layout
-     - open
+     - measured: 89.0% of the register endpoints keep 2.0 ns or more in
+       func_a on the grade (median 8.82 ns); the block's rule stands (r29)

@@ -497,3 +497,90 @@ base's mask set with these six layers replaced. The port budgets are met as
 in revision 1, but a few input paths of the register port drive the new taps,
 so the timing models and SDCs of the hand-off set are written again from
 revision 2's own layout, and the chip top takes those.
+
+
+Speed grade 90
+==============
+
+``ratnagiri_csr_s90`` is the block at 90.0 MHz in mode A and 76.8 MHz in mode B
+(specification, section Speed grade 90). It takes the block's place on the chip: the chip top
+instantiates it as the cell ``ratnagiri_csr``, with the block's outline, pins, pin order and
+abstract, and the same ports, protocols, register map and CONFIG value. ``make
+DESIGN=ratnagiri_csr_s90 handoff`` writes its views to ``build/handoff_s90/`` under the names
+``ratnagiri_csr_s90.*``, each of which defines the cell ``ratnagiri_csr``. The chip top times
+it with the grade's timing models and SDCs, never the block's.
+
+What the chip top provides
+--------------------------
+
+clk_a runs at 11.111 ns and clk_b at 13.020 ns, each with 3% of its period as setup
+uncertainty (0.334 ns and 0.391 ns). Each phase of clk_a must last 5.517 ns or more at its
+pin, a tighter duty cycle than the block's, because the tree takes 0.1 ns of the 0.139 ns
+between the half period and the 5.417 ns shortest pulse. The port budgets are the block's in
+ns, so the chip top's wiring keeps the block's 6.0 ns to the ADC input, 5.3 ns on the result
+stream against res_clk, and 18 ns on the register port. reg_clk and scan_clk are the block's.
+
+Reset times follow the faster clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Block
+     - Grade
+   * - Core edge 1 after core_rst_n rises, mode A
+     - 53.3 to 66.7 ns
+     - 44.4 to 55.6 ns
+   * - Core edge 1 after core_rst_n rises, mode B
+     - 93.8 to 125 ns
+     - 78.1 to 104.2 ns
+   * - core_clk pulse in flight at a core reset, at most
+     - 7.8 ns
+     - 6.5 ns
+   * - Core's acknowledge low after a register reset, at most
+     - 62.5 ns
+     - 52.1 ns
+
+core_rst_n and reg_rst_n keep the block's shortest pulses (50 ns and 120 ns).
+
+Figures
+-------
+
+From the grade's whole sign-off run and its routed tree check on sign-off's parasitics
+(run r29): setup slack +0.661 ns in func_a and +2.513 ns in func_b at ss, hold +0.107 ns at
+ff, 132.5 mW at typical (96.0 mW in the nine SRAMs at 7.2 mW each, 12.0 mW in the clock
+network), and a static drop of 12.8 mV (0.71%) at the met5 strap ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - Mode
+     - Corner
+     - Insertion delay
+     - Skew
+     - res_clk at its pin, after the registers' mean
+   * - func_a
+     - ss_100C_1v60
+     - 3.189 ns from clk_a
+     - 0.365 ns
+     - 0.173 ns
+   * - func_a
+     - ff_n40C_1v95
+     - 1.242 ns from clk_a
+     - 0.158 ns
+     - 0.061 ns
+   * - func_b
+     - ss_100C_1v60
+     - 3.229 ns from clk_b
+     - 0.365 ns
+     - 0.173 ns
+   * - func_b
+     - ff_n40C_1v95
+     - 1.262 ns from clk_b
+     - 0.159 ns
+     - 0.061 ns
+
+The routed switch simulation passed at ss, tt and ff with a shortest pulse of 5.463 ns
+(res_clk low at ss) from an even source, against 5.456 ns, the 5.417 ns limit plus the
+source's share, and every register and coefficient read back unchanged.
