@@ -63,6 +63,9 @@ try    change                                                       result
        mended
 =====  ===========================================================  =============================================
 
+The tries changed the pins, the clock tree and the antenna buffers, not the logic, and their
+path classes were not read one by one; only their worst slack was (sign-off's +0.584 ns on
+try 0, the route stage's +0.686 ns on try 1 and +0.596 ns on try 4, all in func_a at ss).
 Tries 2 and 3, and trial counts of 14 and 18 regions, were judged on the built tree alone and
 not routed. Sixteen regions gave the lowest insertion delay and rise/fall difference of those
 counts (3.309 ns and 0.100 ns with fourteen, 3.397 ns and 0.097 ns with eighteen, in func_b).
