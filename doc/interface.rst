@@ -241,8 +241,9 @@ Register map
 
 Channel registers repeat every 8 addresses from 0x10 for channels
 c = 0 to NUM_CHANNELS - 1. NUM_CHANNELS is 3 in the block (ratnagiri_csr) and
-4 in its four-channel derivative (ratnagiri_csr4), which is otherwise the same
-at its ports and registers.
+4 in its four-channel derivative (ratnagiri_csr4) and in that derivative with
+2 KB dechirp memories (ratnagiri_csr4_2k), which are otherwise the same at
+their ports and registers.
 
 .. list-table::
    :header-rows: 1
@@ -255,6 +256,9 @@ at its ports and registers.
      - 0x0000_0103
      - 0x10 to 0x27 (channels 0 to 2)
    * - ratnagiri_csr4
+     - 0x0000_0104
+     - 0x10 to 0x2F (channels 0 to 3)
+   * - ratnagiri_csr4_2k
      - 0x0000_0104
      - 0x10 to 0x2F (channels 0 to 3)
 
@@ -455,6 +459,37 @@ high, the first header is on the port 3,034 cycles after the swap, a packet
 takes 203 cycles, and the last word of the spectrum is taken 3,642 cycles
 after the swap. In ratnagiri_csr4 the four transforms put the first header on
 the port 4,040 cycles after the swap and the last word is taken after 4,851.
+
+In ratnagiri_csr4_2k the frame's four buffer writes take four cycles and the
+swap follows the fourth, so it comes four cycles later in the frame, and the
+transforms no longer pause for fill writes:
+
+.. list-table:: Cycles of a spectrum, counted from the frame's last sample
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Event
+     - ratnagiri_csr
+     - ratnagiri_csr4
+     - ratnagiri_csr4_2k
+   * - Swap
+     - end of 46
+     - end of 46
+     - end of 50
+   * - First header on the port
+     - 3,080
+     - 4,086
+     - 3,946
+   * - Last word taken (res_ready high)
+     - 3,688
+     - 4,897
+     - 4,757
+   * - FLAGS.RES_DROP set after a cut
+     - end of 48
+     - end of 48
+     - end of 52
+
+The spacing of the swaps, and so of the headers, stays 32,768 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -675,7 +710,10 @@ write takes effect at the end of that cycle.
        complete (counted in FRAME, with its frame sample and tracker step)
        but not written, and if it was the last frame of a spectrum, that
        spectrum is lost. The next run refills the same half from its first
-       frame.
+       frame. In ratnagiri_csr4_2k a frame is decided in the same cycle and its
+       four words are written in the four cycles after it, so a stop that
+       lands in those cycles still writes the whole frame, and a frame 127
+       still swaps and gives its spectrum.
    * - CTRL.RUN = 1 written (core bus cycle t)
      - The run starts with the first sample of branch 0 captured at the end
        of cycle t + 2 or later.

@@ -2597,3 +2597,171 @@ against those 256 cycles.
 
 Sign-off of the grade has its own configuration, ``ratnagiri_csr_s90``, with
 the grade's limits and the block's twelve project checks.
+
+
+Derivative with 2 KB dechirp memories
+=====================================
+
+``ratnagiri_csr4_2k`` is the four-channel derivative with its four dechirp
+buffers replaced by two sky130_sram_2kbyte_1rw1r_32x512_8 macros (683.1 x
+416.54 um, port 0 read and write, port 1 read only). It has eight SRAMs
+instead of ten, 16 SRAM clock pins instead of 20, and 1,713,404 um2 of macros
+instead of 1,907,125 um2. Its function, ports, register map, CONFIG value
+(0x0000_0104), clocks, modes, corners, port budgets and targets are those of
+``ratnagiri_csr4``. Spectrum values and their spacing of 32,768 cycles are
+unchanged. Only the cycles at which a spectrum's headers and the drop flag
+appear move, and they are given below beside the derivative's.
+
+The define ``CSR_DECHIRP_2K`` selects it, and implies ``CSR_FOUR_CHANNELS``.
+The top cell stays ``ratnagiri_csr4``, because the chip top and the testbench
+instantiate that cell at four channels. The level, its build folders and its
+hand-off files carry the name ``ratnagiri_csr4_2k``. Without the define the
+dechirp unit elaborates the derivative's logic, so the four released
+configurations are unchanged.
+
+Buffer organisation
+-------------------
+
+SRAM ``u_dechirp.u_half[h]`` holds half h of all four channels. The word of
+channel c at fill index j (bin i after the transform) sits at address
+4 j + c, so the channel is address bits 1:0 and the index bits 8:2. At any
+time one SRAM is filling and the other holds the four spectra being
+transformed and streamed, and the two swap every 128 frames. After reset
+half 0 fills first.
+
+Because the fill and the butterfly engine never share an SRAM, the
+derivative's one-word skid register and its 11-cycle fill pauses go. The
+transforms take 28 stages of 139 cycles, 3,892 cycles, whatever the run
+does.
+
+Fill bursts
+-----------
+
+The frame sample of every channel is valid in cycle 46 after the frame's last
+sample (cycle 0), as in the derivative. In that cycle the frame is decided
+once: if RUN is 1, the fill index j, the filling half and the four channels'
+words are latched, and the frame is written whole. The four words then go to
+port 0 of the filling SRAM in four consecutive cycles, whatever RUN does
+afterwards:
+
+.. list-table:: Fill burst (cycle 0 holds the frame's last sample)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Event
+     - Derivative
+     - 2 KB
+   * - Frame sample valid, frame decided (RUN sampled)
+     - 46
+     - 46
+   * - Buffer writes: channel 0, 1, 2 and 3
+     - 47, all four SRAMs
+     - 47, 48, 49, 50
+   * - Swap (filling half changes, for j = 127)
+     - end of 46
+     - end of 50
+   * - Transforms of four channels
+     - 48 to 4,083
+     - 52 to 3,943
+   * - Header of channel 0 on the result port (res_ready high)
+     - 4,086
+     - 3,946
+   * - Last word of channel 3 taken (res_ready high)
+     - 4,897
+     - 4,757
+   * - FLAGS.RES_DROP set, when a swap cuts a spectrum
+     - end of 48
+     - end of 52
+
+The swap is taken at the same edge at which the SRAM takes channel 3's word,
+and the engine's first access to the new half is two cycles later, so every
+spectrum is built from whole frames. STATUS's fill index and spectrum number
+follow the same rules as in the derivative: the index is updated at the end
+of cycle 46, and the spectrum number and fill half at the swap. A new frame is
+never decided inside a burst, because frame samples come 256 cycles apart.
+
+.. list-table:: SRAM port use
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - SRAM
+     - Port 0
+     - Port 1
+   * - Filling
+     - fill writes in cycles 47 to 50 of each frame, at addresses 4 j to
+       4 j + 3, and nothing else
+     - idle
+   * - Transformed and streamed
+     - butterfly results, one word a cycle
+     - butterfly operands, then the magnitude reads of the stream
+
+Run stop, restart and resets
+----------------------------
+
+A stop is a CTRL write of RUN = 0. It acts only where RUN is sampled, in
+cycle 46 of each frame, so a stop that lands inside a burst (cycles 47 to 50)
+lets the burst finish, and if the frame was j = 127 the swap follows at the
+end of cycle 50. The spectrum of that swap is transformed and streamed as
+usual, and STATUS reads fill index 0 from the cycle after the stop. A stop
+that lands in cycles t - 46 to t + 1 of the interface document's rule leaves
+the frame unwritten, as in the derivative.
+
+A restart needs a second CTRL write. The register port takes a core access
+only after the previous one's acknowledge, which rises at the fifth reg_clk
+edge or later, so the two writes reach the core at least 200 ns apart, 12
+cycles in mode B, and a restart never falls inside the burst that a stop let
+finish. The next run refills the half that
+the last run left filling, from index 0, and its spectrum numbers start at 0.
+
+A core reset during a burst stops it. The words already written stay in the
+filling SRAM and are overwritten by the next run, which writes every word of
+that half before its first swap, so they never reach a spectrum. A core reset
+during the transforms or the stream ends them, and res_valid drops at once,
+as in the derivative. After the reset half 0 fills first, and the first
+spectrum of the first run comes at that run's first swap, 128 frames after
+its first frame, with spectrum number 0. A register-port reset alone does
+not touch the core's CTRL.RUN, so a burst in flight completes, and the clock
+switch that MODE.SEL_B's return to 0 may start only pauses core_clk between
+two writes of the burst.
+
+If res_ready is held low past the next swap, the overrun rule of the
+interface document (section Overrun) applies unchanged, counted from the
+swap at the end of cycle 50.
+
+RTL
+---
+
+The change sits in ``csr_dechirp`` and ``csr_dechirp_fill`` behind the
+define, and in the wrapper ``csr_sram_512x32``, which maps the macro's
+active-low selects and write enable as ``csr_sram_256x32`` does. Each SRAM
+has one set of port 0 registers (select, 9-bit address and data, written by
+the fill burst or by the engine) on the ungated core clock, and one set of
+port 1 registers and a capture register behind the dechirp gate. Read data
+appears after the falling edge, 0.383 ns after the clock in the typical view
+(0.339 ns for the 1 KB macro), and is registered at the next rising edge with
+no logic in front.
+
+Assertions in the RTL hold the organisation: every fill burst writes four
+words, channels 0 to 3 at 4 j to 4 j + 3, into one SRAM in four consecutive
+cycles; a swap happens only with the fourth write of a j = 127 burst; and no
+SRAM is written by the fill in a cycle in which the engine or the stream
+selects it on either port.
+
+Floorplan and power
+-------------------
+
+Starting utilization is 45% over the core less the keep-out, as for every
+configuration. The filter-bank columns set the core's height at the block's
+1,923.04 um, and the width follows from the measured cell area. The west and
+middle are the derivative's: six filter-bank SRAMs, rotators and tracker. The
+two 2 KB macros stand in the east third, one row near the south edge and one
+near the north, with the butterfly engine west of them and the result stream
+on the east edge between them. The macro's pins lie on all four edges: port 0
+has din0, wmask0, dout0 and addr0[1:0] on the south edge and addr0[8:2],
+csb0, web0 and clk0 on the west; port 1 has dout1, clk1 and addr1[1:0] on the
+north, addr1[6:2] and csb1 on the east and addr1[8:7] on the south. The
+address assignment above puts the channel bits beside each port's data pins.
+
+IR drop is judged at 3% on VPWR and VGND with 6 mW for each 1 KB SRAM and
+8.64 mW for each 2 KB SRAM at 75 MHz, the 6 mW scaled by the typical views'
+energy per clock edge of the two macros (13.81 against 9.59).
