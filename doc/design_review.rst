@@ -24,7 +24,12 @@ G12 come from the review of speed grade 90's plan (the specification's section
 Speed grade 90), made by one reviewer from the requirements and the changed
 plan, after the gap run on release 1.3's layout and while a first trial
 layout of the grade was built, and before the grade's first layout that keeps
-the block's pins (G4). Each row gives the case
+the block's pins (G4). M1 to M6 come from the review of the plan for the
+derivative with 2 KB dechirp memories, made by one reviewer from the
+requirements, that configuration's locked limits and the project as it
+stood, and N1 onward from a second review of the specification's section
+Derivative with 2 KB dechirp memories, made by another reviewer from the
+requirements and the specification alone, before the RTL. Each row gives the case
 that fails, the fix now in the specification (or the reason for none), and the
 test or run that covers it, with the result of its last run. Where that run
 has not been made yet, the row names the run that will cover it.
@@ -846,3 +851,185 @@ has not been made yet, the row names the run that will cover it.
        of the grade's layout
      - measured: 89.0% of the register endpoints keep 2.0 ns or more in
        func_a on the grade (median 8.82 ns); the block's rule stands (r29)
+   * - M1
+     - The four fill writes of a frame are no longer one event. If RUN falls
+       after channel 0's word of fill index 127 and each write is gated by
+       RUN, channel 0's word lands and the swap happens, channels 1 to 3 are
+       not written, and their spectrum n goes out built on frame 127 of
+       spectrum n - 2. Taking the swap at channel 0's write instead sends
+       channels 1 to 3's words into the half that has just started filling.
+       The bench's stops fall at frame 60 mod 128, so neither is seen there.
+     - medium
+     - The frame is decided once, in cycle 46, where the derivative decides
+       its fill write. The half, the index and the four words are latched,
+       all four are written whatever RUN does, and the swap follows the
+       fourth write.
+     - RTL assertions on every burst and swap; the project's burst
+       simulation with a stop inside a j = 127 burst, and its fault run on
+       an RTL that gates each write by RUN
+     - to be run
+   * - M2
+     - The locked testbench instantiates ``ratnagiri_csr4`` under the
+       four-channel define and reads the four-channel cases only under it. A
+       top named ``ratnagiri_csr4_2k`` does not elaborate, and without the
+       define the bench runs three-channel cases.
+     - medium
+     - The top cell stays ``ratnagiri_csr4``. The level, build folders and
+       hand-off files carry ``ratnagiri_csr4_2k``, and its define implies the
+       four-channel one.
+     - sign-off's bench, coverage and mutant checks on ratnagiri_csr4_2k
+     - to be run
+   * - M3
+     - The 2 KB macro's pins lie on all four edges, not one edge a port, so
+       orientation alone cannot put the address registers beside their pins.
+       With the channel in the top address bits, they sit at the far corner
+       from dout1, where the derivative's first tree found its latest gated
+       registers (r15).
+     - low
+     - The specification gives the pins as they are. The channel takes
+       address bits 1:0, beside each port's data pins, and the orientation is
+       chosen with it. The far-corner registers are checked on the trial tree.
+     - make trial-cts and sign-off's timing and electrical checks on
+       ratnagiri_csr4_2k
+     - to be run
+   * - M4
+     - At 45% with about 0.45 mm2 of cells the filter-bank columns need 707
+       rows (1,923.04 um, the block's height), so the core is about 2,680 um
+       wide, not 2,690 x 1,920 um at 1.4:1.
+     - low
+     - The filter-bank columns set the height, and the width follows from
+       the measured cell area at freeze.
+     - the floorplan check's utilization
+     - to be run
+   * - M5
+     - The new wrapper stands in ``rtl/``, which every configuration's
+       synthesis, equivalence and ECO copy read, so an unchanged netlist must
+       be shown, not asserted.
+     - low
+     - The sha256 sums of the four released configurations' synthesized
+       netlists, DEFs, GDS and routed netlists are compared with release
+       1.4's.
+     - the rebuild in this configuration's first run record
+     - to be run
+   * - M6
+     - With the derivative's 300 um inset the gap between the two 2 KB rows
+       is about 410 um, under the derivative's 500 um result-stream pin
+       window.
+     - low
+     - The window is fitted to the gap, and its 37 pins fit.
+     - the floorplan check (pin sides) and the pin order document
+     - to be run
+   * - N1
+     - The first text wrote channel c of fill index j at 4 j + c and dropped
+       the bit reversal, so a tone at bin 10 came out at bins 108, 104, 106
+       and 12 in a model of the transform, and every stream word of the bench
+       cases would differ.
+     - high
+     - Channel c of index j goes to 4 bitrev7(j) + c, and bin i of channel c
+       is read at 4 i + c.
+     - sign-off's bench on ratnagiri_csr4_2k and the RTL's burst assertion
+     - to be run
+   * - N2
+     - With the fill index updated at the end of cycle 46 and the half and
+       spectrum number at the swap four cycles later, STATUS showed in
+       cycles 47 to 50 of a j = 127 frame a mix that names a frame already
+       written and now transformed.
+     - medium
+     - All three STATUS fields change at the end of cycle 46 as in the
+       derivative. The burst keeps its latched half, and the engine has its
+       own half, which changes at the swap.
+     - the project's burst simulation, which reads STATUS's fields in every
+       cycle of a j = 127 burst
+     - to be run
+   * - N3
+     - A restart within 46 cycles of a stop writes the stopped run's last
+       frame, which is still in the pipeline, into the new run's buffer, and
+       after frame j = 127 sends that spectrum with number 0. This is
+       inherited from every configuration and the bench never restarts that
+       soon.
+     - medium
+     - No RTL change, so that every configuration keeps the derivative's
+       function. The interface document gives the rule that a restart comes
+       at least 48 cycles after the stop, and the RTL's fill-order assertion
+       fires on a frame written against it.
+     - reading
+     - done
+   * - N4
+     - The plan changed only the dechirp unit, so nothing made the 2 KB
+       define imply the four-channel one. With the 2 KB define alone the RTL
+       built a three-channel ``ratnagiri_csr``, which the design description's
+       top does not name.
+     - medium
+     - The top module's file sets the four-channel define under the 2 KB
+       one, and the dechirp unit stops elaboration at any other channel
+       count.
+     - sign-off's design and bench checks on ratnagiri_csr4_2k with the 2 KB
+       define alone
+     - to be run
+   * - N5
+     - The 2 KB configuration's views keep the cell name ``ratnagiri_csr4``
+       with another outline, pins and macros, so a chip top that takes the
+       wrong file gets a different cell under one name.
+     - medium
+     - No change. The locked testbench and the chip top instantiate
+       ``ratnagiri_csr4`` at four channels (M2), and one chip takes one
+       configuration. The hand-off files carry the configuration's name, and
+       the manifest gives the cell and the outline.
+     - the hand-off manifest of ratnagiri_csr4_2k
+     - to be run
+   * - N6
+     - No outline, die, macro positions, orientations or pin windows were
+       given, the derivative's die-area goal cannot apply, and the floorplan
+       check expects ten SRAMs.
+     - medium
+     - The outline is fixed at this configuration's RTL freeze from its
+       measured cell area, and the specification then gives it with the
+       macro slots and pin windows. The floorplan check expects eight SRAMs
+       at this level.
+     - the floorplan check on ratnagiri_csr4_2k
+     - to be run
+   * - N7
+     - The configuration departs from the requirements' memory plan (ten
+       SRAMs, one buffer SRAM a channel, 6 mW a SRAM) without saying so or
+       why.
+     - medium
+     - The specification states the request that it answers and the three
+       departures.
+     - reading
+     - done
+   * - N8
+     - The bench's stops fall before the cycle-46 decision and never after a
+       j = 127 frame, and its core resets fall far from any swap, so no test
+       reaches a stop inside a burst, the spectrum after it, or a reset inside
+       a burst.
+     - medium
+     - The project's burst simulation stops the run at every bus cycle from
+       44 to 51 of a j = 127 frame and of a j = 5 frame, and resets the core
+       at every cycle from 46 to 53, and checks each spectrum's words.
+     - the project's burst simulation and its fault run
+     - to be run
+   * - N9
+     - The stop rule was stated loosely, and left out a stop in cycle 46,
+       which still writes the frame.
+     - low
+     - A frame is written if the stop's bus cycle, counted from the frame's
+       cycle 0, is 46 or later.
+     - the project's burst simulation
+     - to be run
+   * - N10
+     - The macro area was 1,713,404 um2 instead of 1,713,352 um2, and the
+       read time was given from the clock, not from the falling edge.
+     - low
+     - Both corrected, with 0.529 ns at the 27.6 fF limit and about 4.7 ns
+       of read margin in mode A.
+     - reading
+     - done
+   * - N11
+     - The swap's cycle was given as the end of cycle 46 here and as cycle 47
+       in the section Pipeline latencies, and the engine's first access
+       loosely.
+     - low
+     - The swap is the edge at the end of the cycle given, and the SRAM
+       takes the first read at the end of cycle 53.
+     - the project's burst simulation
+     - to be run

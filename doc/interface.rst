@@ -710,13 +710,20 @@ write takes effect at the end of that cycle.
        complete (counted in FRAME, with its frame sample and tracker step)
        but not written, and if it was the last frame of a spectrum, that
        spectrum is lost. The next run refills the same half from its first
-       frame. In ratnagiri_csr4_2k a frame is decided in the same cycle and its
-       four words are written in the four cycles after it, so a stop that
-       lands in those cycles still writes the whole frame, and a frame 127
-       still swaps and gives its spectrum.
+       frame. In ratnagiri_csr4_2k the frame is decided in the same cycle, 46
+       cycles after its last sample, and its four words are written in the
+       four cycles after that whatever RUN does, so a stop that lands in
+       those cycles still writes the whole frame, and a frame 127 still
+       swaps and gives its spectrum.
    * - CTRL.RUN = 1 written (core bus cycle t)
      - The run starts with the first sample of branch 0 captured at the end
-       of cycle t + 2 or later.
+       of cycle t + 2 or later. A restart must come at least 48 cycles after
+       the stop's bus cycle. A frame whose sample is still in the pipeline
+       is written if RUN is 1 again when it arrives, so an earlier restart
+       can put the stopped run's last frame into the new run's buffer (and
+       after a last frame of a spectrum, send that spectrum with number 0).
+       A host that waits 0.75 us (48 cycles of clk_b) after the stop's
+       acknowledge keeps the rule in both modes.
    * - res_ready held low past the next swap
      - See Overrun.
    * - Core access while the core is in reset or core_clk is stopped

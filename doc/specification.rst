@@ -2605,11 +2605,18 @@ Derivative with 2 KB dechirp memories
 ``ratnagiri_csr4_2k`` is the four-channel derivative with its four dechirp
 buffers replaced by two sky130_sram_2kbyte_1rw1r_32x512_8 macros (683.1 x
 416.54 um, port 0 read and write, port 1 read only). It has eight SRAMs
-instead of ten, 16 SRAM clock pins instead of 20, and 1,713,404 um2 of macros
+instead of ten, 16 SRAM clock pins instead of 20, and 1,713,352 um2 of macros
 instead of 1,907,125 um2. Its function, ports, register map, CONFIG value
 (0x0000_0104), clocks, modes, corners, port budgets and targets are those of
 ``ratnagiri_csr4``. Spectrum values and their spacing of 32,768 cycles are
-unchanged. Only the cycles at which a spectrum's headers and the drop flag
+unchanged.
+
+It answers a request for a smaller macro area (0.194 mm2 less) and a
+transform engine that never shares an SRAM with the fill. It departs from the
+requirements' memory plan in three points, which this section gives: eight
+SRAMs instead of ten, each dechirp SRAM holding one half of every channel's
+double buffer instead of one channel's two halves, and IR drop judged with
+8.64 mW for each 2 KB SRAM. Only the cycles at which a spectrum's headers and the drop flag
 appear move, and they are given below beside the derivative's.
 
 The define ``CSR_DECHIRP_2K`` selects it, and implies ``CSR_FOUR_CHANNELS``.
@@ -2622,9 +2629,12 @@ configurations are unchanged.
 Buffer organisation
 -------------------
 
-SRAM ``u_dechirp.u_half[h]`` holds half h of all four channels. The word of
-channel c at fill index j (bin i after the transform) sits at address
-4 j + c, so the channel is address bits 1:0 and the index bits 8:2. At any
+SRAM ``u_dechirp.u_half[h]`` holds half h of all four channels. Frame f of
+a run has fill index j = f mod 128, as in the derivative, and channel c's
+word of it is written at address 4 bitrev7(j) + c, so that the in-place
+transform finds its input in bit-reversed order and bin i of channel c lands
+at 4 i + c. The channel is address bits 1:0, and the bit-reversed index or
+the bin bits 8:2. At any
 time one SRAM is filling and the other holds the four spectra being
 transformed and streamed, and the two swap every 128 frames. After reset
 half 0 fills first.
@@ -2639,8 +2649,8 @@ Fill bursts
 
 The frame sample of every channel is valid in cycle 46 after the frame's last
 sample (cycle 0), as in the derivative. In that cycle the frame is decided
-once: if RUN is 1, the fill index j, the filling half and the four channels'
-words are latched, and the frame is written whole. The four words then go to
+once: if RUN is 1, the fill index j, the filling half, the spectrum number and
+the four channels' words are latched, and the frame is written whole. The four words then go to
 port 0 of the filling SRAM in four consecutive cycles, whatever RUN does
 afterwards:
 
@@ -2657,9 +2667,15 @@ afterwards:
    * - Buffer writes: channel 0, 1, 2 and 3
      - 47, all four SRAMs
      - 47, 48, 49, 50
-   * - Swap (filling half changes, for j = 127)
+   * - STATUS fill index, fill half and spectrum number updated
+     - end of 46
+     - end of 46
+   * - Swap (for j = 127), the engine's half changes
      - end of 46
      - end of 50
+   * - First read of the new half taken by its SRAM
+     - end of 49
+     - end of 53
    * - Transforms of four channels
      - 48 to 4,083
      - 52 to 3,943
@@ -2674,10 +2690,14 @@ afterwards:
      - end of 52
 
 The swap is taken at the same edge at which the SRAM takes channel 3's word,
-and the engine's first access to the new half is two cycles later, so every
-spectrum is built from whole frames. STATUS's fill index and spectrum number
-follow the same rules as in the derivative: the index is updated at the end
-of cycle 46, and the spectrum number and fill half at the swap. A new frame is
+and that SRAM takes the engine's first read at the end of cycle 53, so every
+spectrum is built from whole frames. The swap is the edge at the end of the
+cycle given, which the section Pipeline latencies lists as the fill write's
+cycle 47 in the derivative. STATUS changes at the end of cycle 46, as in the
+derivative, so a host reads either the fields from before the frame or those
+from after it, never a mix. The fill burst keeps the half it latched, and the
+engine and the stream keep the other half until the swap, so the stream of the
+previous spectrum reads the right SRAM in cycles 47 to 50. A new frame is
 never decided inside a burst, because frame samples come 256 cycles apart.
 
 .. list-table:: SRAM port use
@@ -2688,8 +2708,8 @@ never decided inside a burst, because frame samples come 256 cycles apart.
      - Port 0
      - Port 1
    * - Filling
-     - fill writes in cycles 47 to 50 of each frame, at addresses 4 j to
-       4 j + 3, and nothing else
+     - fill writes in cycles 47 to 50 of each frame, at addresses
+       4 bitrev7(j) to 4 bitrev7(j) + 3, and nothing else
      - idle
    * - Transformed and streamed
      - butterfly results, one word a cycle
@@ -2698,20 +2718,28 @@ never decided inside a burst, because frame samples come 256 cycles apart.
 Run stop, restart and resets
 ----------------------------
 
-A stop is a CTRL write of RUN = 0. It acts only where RUN is sampled, in
-cycle 46 of each frame, so a stop that lands inside a burst (cycles 47 to 50)
-lets the burst finish, and if the frame was j = 127 the swap follows at the
-end of cycle 50. The spectrum of that swap is transformed and streamed as
-usual, and STATUS reads fill index 0 from the cycle after the stop. A stop
-that lands in cycles t - 46 to t + 1 of the interface document's rule leaves
-the frame unwritten, as in the derivative.
+A stop is a CTRL write of RUN = 0, which changes RUN at the end of its core
+bus cycle t. It acts only where RUN is sampled, in cycle 46 of each frame.
+Counted from the frame's cycle 0, a stop with t of 45 or less leaves the frame
+unwritten, as in the derivative, and one with t of 46 or more lets the
+frame's burst finish. If the frame was j = 127, the swap then follows at the
+end of cycle 50, and that spectrum is transformed and streamed as usual.
+STATUS reads fill index 0 from the cycle after the stop.
 
 A restart needs a second CTRL write. The register port takes a core access
 only after the previous one's acknowledge, which rises at the fifth reg_clk
 edge or later, so the two writes reach the core at least 200 ns apart, 12
 cycles in mode B, and a restart never falls inside the burst that a stop let
-finish. The next run refills the half that
-the last run left filling, from index 0, and its spectrum numbers start at 0.
+finish. The next run refills the half that the last run left filling, from
+index 0, and its spectrum numbers start at 0.
+
+A restart must come at least 48 core cycles after the stop, in this
+configuration as in every other. A frame whose sample is still in the
+pipeline at the stop is written if RUN is 1 again in its cycle 46, so a
+restart sooner than that can write the stopped run's last frame into the new
+run's buffer, and after a frame j = 127 send a spectrum with the new run's
+number 0. The RTL's fill-order assertion fires on such a frame. The interface
+document (section Concurrent requests) gives the rule.
 
 A core reset during a burst stops it. The words already written stay in the
 filling SRAM and are overwritten by the next run, which writes every word of
@@ -2737,15 +2765,20 @@ active-low selects and write enable as ``csr_sram_256x32`` does. Each SRAM
 has one set of port 0 registers (select, 9-bit address and data, written by
 the fill burst or by the engine) on the ungated core clock, and one set of
 port 1 registers and a capture register behind the dechirp gate. Read data
-appears after the falling edge, 0.383 ns after the clock in the typical view
-(0.339 ns for the 1 KB macro), and is registered at the next rising edge with
-no logic in front.
+appears after the falling edge, 0.383 ns after it at the typical view's
+smallest load (0.339 ns for the 1 KB macro) and 0.529 ns at its 27.6 fF
+limit, and is registered at the next rising edge with no logic in front, so
+the read keeps about 4.7 ns in mode A.
 
-Assertions in the RTL hold the organisation: every fill burst writes four
-words, channels 0 to 3 at 4 j to 4 j + 3, into one SRAM in four consecutive
-cycles; a swap happens only with the fourth write of a j = 127 burst; and no
-SRAM is written by the fill in a cycle in which the engine or the stream
-selects it on either port.
+Assertions in the RTL hold the organisation. Every fill burst writes four
+words, channels 0 to 3 at 4 bitrev7(j) to 4 bitrev7(j) + 3, into one SRAM in
+four consecutive cycles. A swap happens only with the fourth write of a
+j = 127 burst. No SRAM is written by the fill in a cycle in which the engine
+or the stream selects it on either port.
+
+The define ``CSR_DECHIRP_2K`` sets ``CSR_FOUR_CHANNELS`` in the top module's
+file, and elaboration stops with an error if the dechirp unit is built with the
+2 KB define at a channel count other than four.
 
 Floorplan and power
 -------------------
