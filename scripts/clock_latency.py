@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Judge the core clock's insertion delay, skew, rise/fall difference, port-register
-arrivals and slews from the tables that flow/clock_latency.tcl writes, one for each mode and
-corner: the clock pins' slew at the typical corner, and the largest transition on the clock
-nets at the slow corner."""
+"""Judge the core clock's insertion delay, skew, rise/fall difference (at the sinks and at
+res_clk's pin), port-register arrivals and slews from the tables that flow/clock_latency.tcl
+writes, one for each mode and corner: the clock pins' slew at the typical corner, and the
+largest transition on the clock nets at the slow corner."""
 
 import argparse
 import statistics
@@ -124,6 +124,11 @@ def judge(header, sinks, stages, forwarded, args):
             lines.append(f"  {kind} pins {min(arrivals):.3f} to {max(arrivals):.3f} ns")
     lines.append(f"  res_clk at its pin {forwarded['early']:.3f} to {forwarded['late']:.3f} ns, "
                  f"{forwarded['late'] - mean:+.3f} ns from the mean register arrival")
+    # res_clk's pulses at its pin reach the chip top's result stream registers.
+    difference = forwarded["fall"] - forwarded["late"]
+    verdict = "ok" if abs(difference) <= args.rise_fall else "OVER"
+    missed += verdict != "ok"
+    lines.append(f"  res_clk fall less rise {difference:+.3f} ns at its pin ({verdict}, limit {args.rise_fall:.3f})")
     for group in ("adc", "stream"):
         members = [sink for sink in registers if sink["group"] == group]
         if not members:
@@ -149,7 +154,7 @@ def main():
     parser.add_argument("--budget", type=float, required=True, help="insertion delay budget at the slow corner, ns")
     parser.add_argument("--skew", type=float, default=0.6, help="skew limit, ns")
     parser.add_argument("--port-offset", type=float, default=0.5, help="port registers' limit from the mean, ns")
-    parser.add_argument("--rise-fall", type=float, default=0.1, help="limit on fall less rise latency at a sink, ns")
+    parser.add_argument("--rise-fall", type=float, default=0.1, help="limit on fall less rise latency at a sink and at res_clk's pin, ns")
     parser.add_argument("--pin-slew", type=limit, default=0.150,
                         help="limit on the slew at any clock pin at the typical corner, ns, or 'none' to report it only")
     parser.add_argument("--transition", type=limit, default=0.5,
