@@ -46,7 +46,7 @@ SYNTH_RTL_DIR := $(ECO_SOURCE_DIR)/rtl
 SWITCH_BENCH_DIR := $(ECO_SOURCE_DIR)/sim/switch
 SCAN_PLACE_DIR := $(ECO_BASE_DIR)/place
 SIGNOFF_BUILD := synth finish gds
-SIGNOFF_CHECKS := eco-bench-test eco-tap-test routed-latency routed-latency-layout switch-sim-routed scan-sim-routed reset-check \
+SIGNOFF_CHECKS := eco-bench-test eco-tap-test routed-latency routed-latency-layout routed-latency-test switch-sim-routed scan-sim-routed reset-check \
     reset-check-routed mask-diff mask-diff-test eco-slack
 HANDOFF_EXTRA = $(HANDOFF_DIR)/masks.rst
 else ifeq ($(DESIGN),ratnagiri_csr_s90)
@@ -76,8 +76,8 @@ SWITCH_BOUND_TEST := 5.6
 # simulation, whose source is even, holds every pulse to 5.456 ns, the 5.417 ns limit plus
 # that share, and its planted faults must fail against the same bound.
 RISE_FALL_BUDGET := 0.1
-SIGNOFF_CHECKS := check-floorplan check-floorplan-test finish-test cts-latency routed-latency routed-latency-layout switch-sim-routed \
-    scan-sim scan-sim-routed reset-check reset-check-routed pin-order-check pin-order-check-test
+SIGNOFF_CHECKS := check-floorplan check-floorplan-test finish-test cts-latency routed-latency routed-latency-layout \
+    routed-latency-test switch-sim-routed scan-sim scan-sim-routed reset-check reset-check-routed pin-order-check pin-order-check-test
 else
 $(error DESIGN is one of $(DESIGNS), not $(DESIGN))
 endif

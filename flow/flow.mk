@@ -133,9 +133,9 @@ CTS_LATENCY_BUDGET ?= 3.36
 # sign-off's 150 ps and the SDC's 0.5 ns on clock paths (specification, section Clock
 # distribution).
 TRIAL_PIN_SLEW ?= 0.120
-# Rise/fall difference from the clock pin to any sink: 0.1 ns of the 0.167 ns between mode A's
-# half period and the shortest pulse allowed (specification, section Pulse width); a speed
-# grade sets its own.
+# Rise/fall difference from the clock pin to any sink, and to res_clk's own pin: 0.1 ns of the
+# 0.167 ns between mode A's half period and the shortest pulse allowed (specification, section
+# Pulse width); a speed grade sets its own.
 RISE_FALL_BUDGET ?= 0.1
 TRIAL_TRANSITION ?= 0.40
 # The built tree's slews, on placement estimates, where a configuration judges them ('none'
@@ -450,7 +450,8 @@ $(FINAL_GDS): $(FINISH_DEF) flow/gds.py $(FLOW_DIR)/views/$(SRAM).lef
 	grep '^gds: wrote' $(FINISH_DIR)/gds.log
 
 # The routed tree measured on extracted wires and held to the specification's limits: 3.5 ns
-# of insertion delay, 0.6 ns of skew, and the plan's 0.1 ns rise/fall. Its slews are reported
+# of insertion delay, 0.6 ns of skew, and the plan's 0.1 ns rise/fall at the sinks and at
+# res_clk's pin. Its slews are reported
 # only, since sign-off's clock and electrical checks judge them on the same layout. This
 # timer reads them higher than sign-off does (160.1 against at most 138.4 ps on the block's
 # SRAM clock pins, r20), so the trial and built trees' limits err on the safe side. routed-latency takes
@@ -483,10 +484,25 @@ endef
 $(eval $(call routed_table,signoff))
 $(eval $(call routed_table,layout))
 
+ROUTED_JUDGE = $(PYTHON) scripts/clock_latency.py --budget 3.5 --skew 0.6 --port-offset 0.5 --rise-fall $(RISE_FALL_BUDGET) \
+    --pin-slew none --transition none
+
 routed-latency: $(call routed_tables,signoff)
-	$(PYTHON) scripts/clock_latency.py --budget 3.5 --skew 0.6 --port-offset 0.5 --rise-fall $(RISE_FALL_BUDGET) \
-	    --pin-slew none --transition none --report $(ROUTED_LATENCY_DIR)/signoff.rpt $^
+	$(ROUTED_JUDGE) --report $(ROUTED_LATENCY_DIR)/signoff.rpt $^
 
 routed-latency-layout: $(call routed_tables,layout)
-	$(PYTHON) scripts/clock_latency.py --budget 3.5 --skew 0.6 --port-offset 0.5 --rise-fall $(RISE_FALL_BUDGET) \
-	    --pin-slew none --transition none --report $(ROUTED_LATENCY_DIR)/layout.rpt $^
+	$(ROUTED_JUDGE) --report $(ROUTED_LATENCY_DIR)/layout.rpt $^
+
+# The routed judge must fail a set whose res_clk falls 0.2 ns later at its pin than in func_a's
+# slow table, and miss nothing else. The planted copy stands in for that table.
+ROUTED_TEST_DIR := $(ROUTED_LATENCY_DIR)/test
+.PHONY: routed-latency-test
+routed-latency-test: $(call routed_tables,signoff)
+	mkdir -p $(ROUTED_TEST_DIR)
+	awk -F '\t' -v OFS='\t' '$$1 == "forwarded" { $$8 = sprintf("%.4f", $$8 + 0.2); $$9 = sprintf("%.4f", $$9 + 0.2) } 1' \
+	    $(ROUTED_LATENCY_DIR)/signoff/func_a.slow.tsv > $(ROUTED_TEST_DIR)/res_clk_late_fall.tsv
+	! cmp -s $(ROUTED_LATENCY_DIR)/signoff/func_a.slow.tsv $(ROUTED_TEST_DIR)/res_clk_late_fall.tsv
+	$(ROUTED_JUDGE) $(ROUTED_TEST_DIR)/res_clk_late_fall.tsv $(filter-out %/func_a.slow.tsv,$^) > $(ROUTED_TEST_DIR)/judge.log 2>&1; \
+	    status=$$?; cat $(ROUTED_TEST_DIR)/judge.log; test $$status -eq 1 \
+	    && grep -q '^  res_clk fall less rise +0\.[0-9]* ns at its pin (OVER, limit' $(ROUTED_TEST_DIR)/judge.log \
+	    && grep -q '^FAIL: 1 limits missed' $(ROUTED_TEST_DIR)/judge.log

@@ -150,7 +150,8 @@ $(HANDOFF_DIR)/model_arcs.rpt: $(foreach case,$(HANDOFF_MODEL_CASES),$(HANDOFF_D
 # checks. The checks all run, whatever fails first. A sign-off verdict of OPEN counts as passed
 # here, because each of its failures is listed in signoff/pending.
 SIGNOFF_CHECK_DIR := $(HANDOFF_DIR)/signoff
-SIGNOFF_CHECKS ?= check-floorplan check-floorplan-test finish-test cts-latency routed-latency routed-latency-layout switch-sim-routed scan-sim scan-sim-routed reset-check reset-check-routed
+SIGNOFF_CHECKS ?= check-floorplan check-floorplan-test finish-test cts-latency routed-latency routed-latency-layout \
+    routed-latency-test switch-sim-routed scan-sim scan-sim-routed reset-check reset-check-routed
 
 # Named through a variable, so that make -n only prints this recipe instead of running it
 check_make = $(MAKE) --no-print-directory
