@@ -102,10 +102,10 @@ Power at typical with sign-off's split is 132.5 mW: 96.0 mW in the SRAMs (7.2 mW
 12.0 mW in the clock network, 17.9 mW sequential, 6.7 mW combinational, 0.09 mW leakage. The
 static drop is 12.8 mV (0.71%). 39,363 placed cells, 420,729 um2 of standard cells.
 
-The picture shows the finished layout with its fill, drawn as the block's is. It was made
-with ``make DESIGN=ratnagiri_csr_s90 picture`` from the finished DEF of the release run r31
-(``flow_s90/finish/ratnagiri_csr.def``, sha256 631e9ee7), which equals this run's layout by
-sha256.
+The picture shows the finished layout with its fill, drawn as the block's is and scaled to
+960 pixels wide. It was made with ``make DESIGN=ratnagiri_csr_s90 picture
+PICTURE_DEF=build/flow_s90/finish/ratnagiri_csr.def`` from the finished DEF of the release run
+r31 (sha256 631e9ee7), which equals this run's layout by sha256.
 
 .. image:: images/r29_grade_routed.png
    :width: 480
