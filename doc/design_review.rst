@@ -669,7 +669,10 @@ has not been made yet, the row names the run that will cover it.
        source's share is 0.039 ns (each clk_a phase 5.517 ns or more, in
        the integration notes), and the switch simulations hold every pulse
        to 5.456 ns from an even source: 5.522 ns synthesized and 5.463 ns
-       routed at ss (r29). routed-latency still does not judge res_clk
+       routed at ss (r29). routed-latency now judges res_clk at its pin
+       against the same 0.1 ns and fails a planted 0.2 ns lag
+       (routed-latency-test); on release 1.4's layouts res_clk reads
+       +0.040 ns at worst, the grade's in func_a at ss (r32)
    * - G4
      - The grade must keep the block's pin order, but the order is an output
        of the layout. The floorplan fixes only each group's edge and span, and

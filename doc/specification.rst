@@ -1281,7 +1281,9 @@ Pulse width
 Mode A's half period is 6.667 ns against the 6.5 ns minimum, a margin of
 0.167 ns. The rise and fall difference from pin to farthest sink takes
 0.1 ns of it, which leaves 0.067 ns for the source's own duty cycle. Mode B's
-half period, 7.8125 ns, leaves 1.31 ns.
+half period, 7.8125 ns, leaves 1.31 ns. The same 0.1 ns holds from the clock
+pin to res_clk's own pin, because the chip top clocks the result stream from
+there.
 
 SRAM read path
 --------------
@@ -2596,4 +2598,4 @@ within 256 cycles of its frame's last sample, with any added stage counted
 against those 256 cycles.
 
 Sign-off of the grade has its own configuration, ``ratnagiri_csr_s90``, with
-the grade's limits and the block's twelve project checks.
+the grade's limits, the block's project checks and the pin-order check.
