@@ -2598,6 +2598,11 @@ within 256 cycles of its frame's last sample, with any added stage counted
 against those 256 cycles.
 
 Sign-off of the grade has its own configuration, ``ratnagiri_csr_s90``, with
+the grade's limits, the block's project checks and the pin-order check.
+
+
+Derivative with 2 KB dechirp memories
+=====================================
 
 ``ratnagiri_csr4_2k`` is the four-channel derivative with its four dechirp
 buffers replaced by two sky130_sram_2kbyte_1rw1r_32x512_8 macros (683.1 x
@@ -2795,9 +2800,3 @@ address assignment above puts the channel bits beside each port's data pins.
 IR drop is judged at 3% on VPWR and VGND with 6 mW for each 1 KB SRAM and
 8.64 mW for each 2 KB SRAM at 75 MHz, the 6 mW scaled by the typical views'
 energy per clock edge of the two macros (13.81 against 9.59).
-=======
-the grade's limits, the block's project checks and the pin-order check.
-
-
-Derivative with 2 KB dechirp memories
-==============================
