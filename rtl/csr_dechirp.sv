@@ -1,10 +1,12 @@
 // Dechirp transform unit.
-// Each channel's buffer SRAM fills one half with 128 frame samples at
-// bit-reversed addresses while the other half holds the last complete set. At
-// every swap one shared butterfly engine runs the in-place 128-point transform
-// of every channel in turn, then streams each channel's packet of header,
-// magnitudes and four strongest peaks. The engine, magnitude, peak and stream
-// logic run on a gated clock, and the fill path stays on the core clock.
+// Frame samples fill one half of each channel's double buffer at bit-reversed
+// addresses while the other half holds the last complete set. At every swap one
+// shared butterfly engine runs the in-place 128-point transform of every channel
+// in turn, then streams each channel's packet of header, magnitudes and four
+// strongest peaks. Each channel has a 256x32 SRAM for its two halves, or with
+// CSR_DECHIRP_2K one 512x32 SRAM holds one half of all four channels, so that the
+// engine never shares an SRAM with the fill. The engine, magnitude, peak and
+// stream logic run on a gated clock, and the fill path stays on the core clock.
 module csr_dechirp #(
   parameter int NUM_CHANNELS = 4
 ) (
@@ -47,11 +49,19 @@ module csr_dechirp #(
   logic                          fill_write;
   logic                          swap;
   logic [15:0]                   ready_spectrum;
+`ifdef CSR_DECHIRP_2K
+  logic [1:0]                    port0_select;
+  logic [1:0][8:0]               port0_address;
+  logic [1:0][31:0]              port0_data;
+  logic [1:0][31:0]              port1_data;
+  logic [1:0][31:0]              port0_unused;
+`else
   logic [NUM_CHANNELS-1:0]       port0_select;
   logic [NUM_CHANNELS-1:0][7:0]  port0_address;
   logic [NUM_CHANNELS-1:0][31:0] port0_data;
   logic [NUM_CHANNELS-1:0][31:0] port1_data;
   logic [NUM_CHANNELS-1:0][31:0] port0_unused;
+`endif
 
   state_t                        state;
   logic [1:0]                    channel;
@@ -70,9 +80,15 @@ module csr_dechirp #(
   logic                          issue;
   logic [6:0]                    issue_address;
 
+`ifdef CSR_DECHIRP_2K
+  logic [1:0]                    port1_select;
+  logic [1:0][8:0]               port1_address;
+  logic [1:0][31:0]              capture;
+`else
   logic [NUM_CHANNELS-1:0]       port1_select;
   logic [NUM_CHANNELS-1:0][7:0]  port1_address;
   logic [NUM_CHANNELS-1:0][31:0] capture;
+`endif
   logic                          read_valid;
   logic                          read_stream;
   logic                          read_phase;
@@ -93,6 +109,14 @@ module csr_dechirp #(
   logic                          butterfly_busy;
   logic [5:0]                    write_butterfly;
   logic [6:0]                    write_low;
+`ifdef CSR_DECHIRP_2K
+  logic [6:0]                    write_address;
+  logic                          transform_empty;
+
+  logic                          engine_write;
+  logic [6:0]                    engine_address;
+  logic [31:0]                   engine_data;
+`else
   logic [7:0]                    write_address;
   logic                          transform_empty;
 
@@ -102,6 +126,7 @@ module csr_dechirp #(
   logic                          engine_write;
   logic [7:0]                    engine_address;
   logic [31:0]                   engine_data;
+`endif
 
   logic                          magnitude_valid;
   logic [6:0]                    magnitude_bin;
@@ -129,6 +154,13 @@ module csr_dechirp #(
     return ((7'(index) & ~mask) << 1) | (7'(index) & mask);
   endfunction
 
+`ifdef CSR_DECHIRP_2K
+  // The two SRAMs' address map puts the channel in two bits, for four channels.
+  if (NUM_CHANNELS != 4) begin : g_channels
+    $fatal(1, "csr_dechirp: CSR_DECHIRP_2K needs NUM_CHANNELS = 4, not %0d", NUM_CHANNELS);
+  end
+`endif
+
   // fill path
   csr_dechirp_fill #(
     .NUM_CHANNELS (NUM_CHANNELS)
@@ -150,6 +182,9 @@ module csr_dechirp #(
     .fill_index      (fill_index),
     .spectrum_number (spectrum_number),
     .ready_spectrum  (ready_spectrum),
+`ifdef CSR_DECHIRP_2K
+    .work_half       (work_half),
+`endif
     .port0_select    (port0_select),
     .port0_address   (port0_address),
     .port0_data      (port0_data)
@@ -158,8 +193,13 @@ module csr_dechirp #(
   // clock gate control
   // The request stays up until the gated clock has had an edge to see it. A
   // gated edge happens at the end of every cycle in which gate_open is high.
+`ifdef CSR_DECHIRP_2K
+  assign engine_busy = state != STATE_IDLE || st_valid || read_valid || flight_valid
+    || capture_valid || butterfly_busy || magnitude_in_flight != 2'd0;
+`else
   assign engine_busy = state != STATE_IDLE || st_valid || skid_valid || read_valid || flight_valid
     || capture_valid || butterfly_busy || magnitude_in_flight != 2'd0;
+`endif
   assign leftover = state != STATE_IDLE || output_leftover;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -169,7 +209,11 @@ module csr_dechirp #(
       res_drop_pulse <= 1'b0;
     end else begin
       start_request <= swap | (start_request & ~gate_open);
+`ifdef CSR_DECHIRP_2K
+      gate_open <= swap | start_request | engine_busy;
+`else
       gate_open <= swap | start_request | fill_write | engine_busy;
+`endif
       res_drop_pulse <= start_request & gate_open & leftover;
     end
   end
@@ -187,17 +231,27 @@ module csr_dechirp #(
   );
 
   // sequencer
+`ifndef CSR_DECHIRP_2K
   assign work_half = ~fill_half;
+`endif
   assign span = 7'd1 << stage;
   assign read_low = pair_low(butterfly, stage);
   assign twiddle = 6'((7'(butterfly) & (span - 7'd1)) << (3'd6 - stage));
 
+`ifdef CSR_DECHIRP_2K
+  assign issue_butterfly = state == STATE_TRANSFORM;
+`else
   assign issue_butterfly = state == STATE_TRANSFORM && (issue_phase || !skid_valid);
+`endif
   assign issue_bin = state == STATE_BINS && room;
   assign issue = (issue_butterfly || issue_bin) && !start_request;
   assign issue_address = issue_bin ? bin : (issue_phase ? read_low : read_low | span);
 
+`ifdef CSR_DECHIRP_2K
+  assign transform_empty = !read_valid && !flight_valid && !capture_valid && !butterfly_busy;
+`else
   assign transform_empty = !read_valid && !flight_valid && !capture_valid && !butterfly_busy && !skid_valid;
+`endif
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -312,6 +366,45 @@ module csr_dechirp #(
     end
   end
 
+`ifdef CSR_DECHIRP_2K
+  // buffer SRAMs, one a half, with their port 1 and capture registers
+  for (genvar h = 0; h < 2; h++) begin : g_port1
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port1_select[h] <= 1'b0;
+        port1_address[h] <= '0;
+      end else begin
+        port1_select[h] <= issue && work_half == 1'(h);
+        if (issue && work_half == 1'(h)) begin
+          port1_address[h] <= {issue_address, channel};
+        end
+      end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        capture[h] <= '0;
+      end else begin
+        capture[h] <= port1_data[h];
+      end
+    end
+  end
+
+  csr_sram_512x32 u_half [1:0] (
+    .clk      (clk),
+    .p0_cs    (port0_select),
+    .p0_we    (2'b11),
+    .p0_wmask (8'hff),
+    .p0_addr  (port0_address),
+    .p0_wdata (port0_data),
+    .p0_rdata (port0_unused),
+    .p1_cs    (port1_select),
+    .p1_addr  (port1_address),
+    .p1_rdata (port1_data)
+  );
+
+  assign selected_data = capture[work_half];
+`else
   // buffer SRAMs, with their port 1 and capture registers
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_buf
     always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -357,6 +450,8 @@ module csr_dechirp #(
     end
   end
 
+`endif
+
   // butterfly engine
   csr_dechirp_butterfly u_butterfly (
     .clk        (gated_clk),
@@ -373,7 +468,11 @@ module csr_dechirp #(
   );
 
   assign write_low = pair_low(write_butterfly, stage);
+`ifdef CSR_DECHIRP_2K
+  assign write_address = result_second ? write_low | span : write_low;
+`else
   assign write_address = {work_half, result_second ? write_low | span : write_low};
+`endif
 
   // Results come out in issue order, so a counter gives their addresses.
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -386,6 +485,11 @@ module csr_dechirp #(
     end
   end
 
+`ifdef CSR_DECHIRP_2K
+  assign engine_write = result_valid && !start_request;
+  assign engine_address = write_address;
+  assign engine_data = result_data;
+`else
   // write skid
   // A fill write takes port 0 for one cycle, and the result of that cycle
   // waits here. No new butterfly starts while it waits, so the hole that the
@@ -407,6 +511,7 @@ module csr_dechirp #(
   assign engine_write = (skid_valid || result_valid) && !start_request;
   assign engine_address = skid_valid ? skid_address : write_address;
   assign engine_data = skid_valid ? skid_data : result_data;
+`endif
 
   // magnitudes and peaks
   assign peaks_clear = start_request | push_header;
@@ -468,6 +573,26 @@ module csr_dechirp #(
   // The assertions stop during reset, which lint reports as a synchronous use
   // of the asynchronous reset.
   /* verilator lint_off SYNCASYNCNET */
+`ifdef CSR_DECHIRP_2K
+  // A burst decided k cycles ago writes the SRAM of the half that was not the
+  // engine's then. Neither the engine nor the stream may use that SRAM in the
+  // same cycle. A reset in those k cycles ends the burst, so the check skips it.
+  for (genvar h = 0; h < 2; h++) begin : g_check
+    a_port_collision: assert property (
+      @(posedge clk) disable iff (!rst_n)
+      !(port0_select[h] && port1_select[h] && port0_address[h] == port1_address[h])
+    );
+
+    for (genvar k = 1; k <= 4; k++) begin : g_burst
+      a_fill_alone: assert property (
+        @(posedge clk) disable iff (!rst_n)
+        !($past(fill_write, k) && $past(work_half, k) != 1'(h)
+          && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4))
+          || (!port1_select[h] && !($past(engine_write) && $past(work_half) == 1'(h)))
+      );
+    end
+  end
+`else
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_check
     a_port_collision: assert property (
       @(posedge clk) disable iff (!rst_n)
@@ -479,6 +604,7 @@ module csr_dechirp #(
     @(posedge clk) disable iff (!rst_n)
     !(fill_write && skid_valid && result_valid && !start_request)
   );
+`endif
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -1,6 +1,12 @@
 // Ratnagiri-CSR chirp sounding receiver core, NUM_CHANNELS tracked channels
 // The four-channel derivative is this module under its own name, so that its views cannot
-// be taken for the three-channel block's.
+// be taken for the three-channel block's. Its form with 2 KB dechirp memories keeps that
+// name and exists only at four channels.
+`ifdef CSR_DECHIRP_2K
+`ifndef CSR_FOUR_CHANNELS
+`define CSR_FOUR_CHANNELS
+`endif
+`endif
 `ifdef CSR_FOUR_CHANNELS
 module ratnagiri_csr4 #(
   parameter int NUM_CHANNELS = 4
