@@ -88,6 +88,7 @@ include flow/flow.mk
 include flow/spares.mk
 include sim/switch/switch.mk
 include sim/reset/reset.mk
+include sim/burst/burst.mk
 include sim/scan/scan.mk
 include flow/handoff.mk
 include flow/paths.mk
