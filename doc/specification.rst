@@ -2651,8 +2651,12 @@ Fill bursts
 
 The frame sample of every channel is valid in cycle 46 after the frame's last
 sample (cycle 0), as in the derivative. In that cycle the frame is decided
-once: if RUN is 1, the fill index j, the filling half, the spectrum number and
-the four channels' words are latched, and the frame is written whole. The four words then go to
+once: if RUN is 1, the frame is written whole. Channel 0's word and its
+address go into the filling SRAM's port 0 registers at the end of cycle 46,
+and the spectrum number is latched for the header. The rotators hold their
+frame samples until the next frame, so channels 1 to 3 are taken from them as
+they are written, and an assertion compares each with its value in cycle 46.
+The channel in the port 0 address bits 1:0 counts the burst. The four words then go to
 port 0 of the filling SRAM in four consecutive cycles, whatever RUN does
 afterwards:
 
@@ -2712,7 +2716,8 @@ never decided inside a burst, because frame samples come 256 cycles apart.
    * - Filling
      - fill writes in cycles 47 to 50 of each frame, at addresses
        4 bitrev7(j) to 4 bitrev7(j) + 3, and nothing else
-     - idle
+     - idle, but for one read issued in cycle 50 by a stream that the swap
+       cuts, which the SRAM takes in cycle 51 and whose data is dropped
    * - Transformed and streamed
      - butterfly results, one word a cycle
      - butterfly operands, then the magnitude reads of the stream
