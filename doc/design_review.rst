@@ -870,7 +870,10 @@ has not been made yet, the row names the run that will cover it.
      - RTL assertions on every burst and swap; the project's burst
        simulation with a stop inside a j = 127 burst, and its fault run on
        an RTL that gates each write by RUN
-     - to be run
+     - passed: no assertion fired, the burst simulation's stops at bus
+       cycles 44 to 51 of frames 127 and 5 wrote frames whole or not at all,
+       and the fault run failed with frame 127 written in part, 1 of 4 words
+       (r33)
    * - M2
      - The locked testbench instantiates ``ratnagiri_csr4`` under the
        four-channel define and reads the four-channel cases only under it. A
@@ -881,7 +884,8 @@ has not been made yet, the row names the run that will cover it.
        hand-off files carry ``ratnagiri_csr4_2k``, and its define implies the
        four-channel one.
      - sign-off's bench, coverage and mutant checks on ratnagiri_csr4_2k
-     - to be run
+     - passed with the 2 KB define alone: bench 18 of 18, coverage 99.92%
+       of lines, mutants 28 of 30 and 17 of 20 caught (r33)
    * - M3
      - The 2 KB macro's pins lie on all four edges, not one edge a port, so
        orientation alone cannot put the address registers beside their pins.
@@ -931,7 +935,8 @@ has not been made yet, the row names the run that will cover it.
      - Channel c of index j goes to 4 bitrev7(j) + c, and bin i of channel c
        is read at 4 i + c.
      - sign-off's bench on ratnagiri_csr4_2k and the RTL's burst assertion
-     - to be run
+     - passed: bench 18 of 18 and the burst simulation's shadow of every
+       written word (r33)
    * - N2
      - With the fill index updated at the end of cycle 46 and the half and
        spectrum number at the swap four cycles later, STATUS showed in
@@ -943,7 +948,8 @@ has not been made yet, the row names the run that will cover it.
        own half, which changes at the swap.
      - the project's burst simulation, which reads STATUS's fields in every
        cycle of a j = 127 burst
-     - to be run
+     - passed: reads in cycles 44 to 53 of frame 127 gave the fields from
+       before the frame up to cycle 46 and from after it from cycle 47 (r33)
    * - N3
      - A restart within 46 cycles of a stop writes the stopped run's last
        frame, which is still in the pipeline, into the new run's buffer, and
@@ -968,7 +974,8 @@ has not been made yet, the row names the run that will cover it.
        count.
      - sign-off's design and bench checks on ratnagiri_csr4_2k with the 2 KB
        define alone
-     - to be run
+     - passed: the bench built the four-channel top and read four-channel
+       cases (r33)
    * - N5
      - The 2 KB configuration's views keep the cell name ``ratnagiri_csr4``
        with another outline, pins and macros, so a chip top that takes the
@@ -1010,7 +1017,7 @@ has not been made yet, the row names the run that will cover it.
        44 to 51 of a j = 127 frame and of a j = 5 frame, and resets the core
        at every cycle from 46 to 53, and checks each spectrum's words.
      - the project's burst simulation and its fault run
-     - to be run
+     - passed, and the fault run failed as it must (r33)
    * - N9
      - The stop rule was stated loosely, and left out a stop in cycle 46,
        which still writes the frame.
@@ -1018,7 +1025,8 @@ has not been made yet, the row names the run that will cover it.
      - A frame is written if the stop's bus cycle, counted from the frame's
        cycle 0, is 46 or later.
      - the project's burst simulation
-     - to be run
+     - passed: stops at 44 and 45 left the frame unwritten, stops at 46 to
+       51 wrote it whole (r33)
    * - N10
      - The macro area was 1,713,404 um2 instead of 1,713,352 um2, and the
        read time was given from the clock, not from the falling edge.
@@ -1035,4 +1043,5 @@ has not been made yet, the row names the run that will cover it.
      - The swap is the edge at the end of the cycle given, and the SRAM
        takes the first read at the end of cycle 53.
      - the project's burst simulation
-     - to be run
+     - measured: first read taken at the end of cycle 53, first header at
+       3,946 and last word at 4,757, RES_DROP at the end of 52 (r33)
