@@ -46,7 +46,11 @@ esac
 
 kit=$PDK_ROOT/sky130A/libs.ref
 cell_lib=$kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-sram_lib=$kit/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+# The configuration's SRAM masters, which make passes; the 1 KB macro alone by default
+sram_libs=
+for sram in ${SRAM_MASTERS:-sky130_sram_1kbyte_1rw1r_32x256_8}; do
+    sram_libs="$sram_libs $kit/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib"
+done
 
 if [ ! -f "$netlist" ] || [ ! -d "$stages" ]; then
     echo "equiv: $netlist or the stages folder $stages is missing" >&2
@@ -68,8 +72,15 @@ if [ $placed = 1 ]; then
 fi
 
 # Reference from the RTL
+lib_options="--lib $cell_lib"
+liberty_files="'$cell_lib'"
+for lib in $sram_libs; do
+    lib_options="$lib_options --lib $lib"
+    liberty_files="$liberty_files, '$lib'"
+done
+
 # shellcheck disable=SC2086
-gatesyn ref --top "$top" $design_options --lib "$cell_lib" --lib "$sram_lib" \
+gatesyn ref --top "$top" $design_options $lib_options \
     $remove_port --findings "$work/in/findings.txt" -o "$work/in/ref.v" rtl/*.sv
 
 if [ $placed = 1 ]; then
@@ -105,7 +116,7 @@ input_paths:
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
-liberty_files: ['$cell_lib', '$sram_lib']
+liberty_files: [$liberty_files]
 mode: replace
 golden_x: dont_care
 coarse_cells: true

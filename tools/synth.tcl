@@ -25,14 +25,24 @@ set rtl_dir [expr {[info exists env(RTL_DIR)] ? $env(RTL_DIR) : "rtl"}]
 set platform $env(FLOW_HOME)/platforms/sky130hd
 file mkdir $out
 
+# The configuration's SRAM masters, which make passes; the 1 KB macro alone by default
+set srams sky130_sram_1kbyte_1rw1r_32x256_8
+if {[info exists env(SRAM_MASTERS)] && $env(SRAM_MASTERS) ne ""} {
+    set srams $env(SRAM_MASTERS)
+}
+
 set_thread_count 6
 
 # Libraries, macros last
 read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $kit/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+foreach sram $srams {
+    read_liberty $kit/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
+}
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $kit/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+foreach sram $srams {
+    read_lef $kit/sky130_sram_macros/lef/$sram.lef
+}
 
 # Scan flops come in by a swap after the floorplan, so synthesis maps only to plain flops
 # that have a scan twin of the same size. Clock gates and latches are instantiated only.
