@@ -7,9 +7,16 @@ BUILD := build
 
 # Configurations: the released three-channel block, or with DESIGN=ratnagiri_csr4 on the
 # command line the four-channel derivative. The block's folders are the defaults in the
-# includes, and the derivative's are named here.
+# includes, and the derivative's are named here. make signoff takes the released four
+# (DESIGNS); ratnagiri_csr4_2k, the derivative with 2 KB dechirp memories, builds on its own.
 DESIGNS := ratnagiri_csr ratnagiri_csr4 ratnagiri_csr_r2 ratnagiri_csr_s90
 DESIGN := ratnagiri_csr
+# Layout settings by a name other than the top's, and the dechirp buffers' SRAM master where
+# it is not the filter bank's: set here, so that a make that another configuration calls
+# never takes them from its caller's environment
+FLOW_DESIGN :=
+DECHIRP_SRAM :=
+SIM_DEFINES :=
 # A speed grade's values, which the flow exports to its steps: set here, so that a make that
 # another configuration calls never takes them from its caller's environment
 FLOW_GRADE :=
@@ -28,6 +35,23 @@ SWITCH_DIR := build/switch4
 RESET_DIR := build/reset4
 DESIGN_SETTINGS := flow/settings_csr4.tcl
 RTL_DEFINES := CSR_FOUR_CHANNELS
+else ifeq ($(DESIGN),ratnagiri_csr4_2k)
+# The derivative with its dechirp buffers in two 2 KB SRAMs. The top keeps the derivative's
+# name, and the define implies the four-channel one in the RTL. A netlist carries no define,
+# so the project's benches get the four-channel one as well.
+CONFIG := signoff/ratnagiri_csr4_2k.toml
+PIN_ORDER := doc/pin_order_csr4_2k.rst
+DESIGN_TOP := ratnagiri_csr4
+FLOW_DESIGN := ratnagiri_csr4_2k
+FLOW_DIR := build/flow4_2k
+HANDOFF_DIR := build/handoff4_2k
+SWITCH_DIR := build/switch4_2k
+RESET_DIR := build/reset4_2k
+DESIGN_SETTINGS := flow/settings_csr4.tcl flow/settings_csr4_2k.tcl
+RTL_DEFINES := CSR_DECHIRP_2K
+SIM_DEFINES := CSR_FOUR_CHANNELS
+DECHIRP_SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+MACRO_TEST_SRAM := u_dechirp.u_half[1].u_macro
 else ifeq ($(DESIGN),ratnagiri_csr_r2)
 # Revision 2 of the block: its ECO on the block's finished layout, from a patched copy of the
 # sources (eco/eco.mk)
@@ -79,7 +103,7 @@ RISE_FALL_BUDGET := 0.1
 SIGNOFF_CHECKS := check-floorplan check-floorplan-test finish-test cts-latency routed-latency routed-latency-layout switch-sim-routed \
     scan-sim scan-sim-routed reset-check reset-check-routed pin-order-check pin-order-check-test
 else
-$(error DESIGN is one of $(DESIGNS), not $(DESIGN))
+$(error DESIGN is one of $(DESIGNS) ratnagiri_csr4_2k, not $(DESIGN))
 endif
 DESIGN_TOP ?= $(DESIGN)
 
@@ -133,7 +157,7 @@ ci:
 PICTURE_DEF ?= $(PLACE_DEF)
 PICTURE ?= $(basename $(PICTURE_DEF)).png
 picture: $(PICTURE_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_SRAM_LEF=$(FLOW_DIR)/views/$(SRAM).lef PICTURE_DEF=$(PICTURE_DEF) \
+	QT_QPA_PLATFORM=offscreen PICTURE_SRAM_LEFS='$(SRAM_LEFS)' PICTURE_DEF=$(PICTURE_DEF) \
 	    PICTURE_PNG=$(PICTURE) openroad -exit -no_init flow/picture.tcl > $(basename $(PICTURE)).log 2>&1
 	test -s $(PICTURE)
 

@@ -25,9 +25,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs have a typical view only, so they carry twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+# The SRAMs have a typical view only, so they carry twice the derate of the cells. The
+# pattern takes every SRAM master of the configuration and names none that it lacks.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
 # Port drive and load
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]

@@ -16,7 +16,10 @@ if {$corner eq "slow"} {
     set libs $FAST_LIB_FILES
 } elseif {$corner eq "typical"} {
     # Sign-off reads the clock pins' slew at the typical corner
-    set libs [list $KIT_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $BUILD_DIR/views/$SRAM_MASTER.lib]
+    set libs [list $KIT_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib]
+    foreach master $SRAM_MASTERS {
+        lappend libs $BUILD_DIR/views/$master.lib
+    }
 } else {
     error "clock latency: CORNER is slow, typical or fast, not $corner"
 }

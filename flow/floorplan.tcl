@@ -110,15 +110,18 @@ foreach layer {li1 met1 met2 met3 met4 met5} {
 }
 puts "floorplan: keep-out $KEEPOUT held clear by $KEEPOUT_HALO um on every layer, rows from [format %.2f [expr {$fence_y2 + $KEEPOUT_RAIL_CLEARANCE}]] um up and [format %.2f [expr {$fence_x2 + $KEEPOUT_RAIL_CLEARANCE}]] um east"
 
-# SRAMs
+# SRAMs: the filter bank's master sets the west columns, the dechirp buffers' the east ones
 set sram [$db findMaster $SRAM_MASTER]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
+set dechirp_sram [$db findMaster $DECHIRP_SRAM_MASTER]
+set dechirp_width [expr {[$dechirp_sram getWidth] / double($dbu)}]
+set dechirp_height [expr {[$dechirp_sram getHeight] / double($dbu)}]
 
 set pfb_west_x [snap_up [expr {$core_x1 + $WEST_BAND_WIDTH}] $site_width $core_x1]
 set pfb_east_x [snap_up [expr {$pfb_west_x + $sram_width + $MAC_CHANNEL_WIDTH}] $site_width $core_x1]
-set dechirp_east_x [snap_down [expr {$core_x2 - $MACRO_HALO - $sram_width}] $site_width $core_x1]
-set dechirp_west_x [snap_down [expr {$dechirp_east_x - $MACRO_SPACING - $sram_width}] $site_width $core_x1]
+set dechirp_east_x [snap_down [expr {$core_x2 - $MACRO_HALO - $dechirp_width}] $site_width $core_x1]
+set dechirp_west_x [snap_down [expr {$dechirp_east_x - $MACRO_SPACING - $dechirp_width}] $site_width $core_x1]
 
 # The filter-bank columns stand above the keep-out, centred in the height left there.
 set stack [expr {3 * $sram_height + 2 * $MACRO_SPACING}]
@@ -132,15 +135,16 @@ if {[lindex $pfb_tops end] > $high} {
     error "floorplan: the filter-bank columns reach [lindex $pfb_tops end] um, over $high um"
 }
 set dechirp_tops [list \
-    [sram_top_up [expr {$core_y1 + $MACRO_HALO + $DECHIRP_ROW_INSET + $sram_height}]] \
+    [sram_top_up [expr {$core_y1 + $MACRO_HALO + $DECHIRP_ROW_INSET + $dechirp_height}]] \
     [sram_top_down [expr {$core_y2 - $MACRO_HALO - $DECHIRP_ROW_INSET}]]]
 
 set column_x [dict create pfb_west $pfb_west_x pfb_east $pfb_east_x dechirp_west $dechirp_west_x dechirp_east $dechirp_east_x]
 set column_tops [dict create pfb_west $pfb_tops pfb_east $pfb_tops dechirp_west $dechirp_tops dechirp_east $dechirp_tops]
 
 set placed {}
+set dechirp_rows [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $SRAM_MASTER} {
+    if {[[$inst getMaster] getName] ni $SRAM_MASTERS} {
         continue
     }
     set name [$inst getName]
@@ -156,10 +160,14 @@ foreach inst [$block getInsts] {
     }
     lassign $slot pattern column row orient
     set x [dict get $column_x $column]
-    set y [expr {[lindex [dict get $column_tops $column] $row] - $sram_height}]
+    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    set y [expr {[lindex [dict get $column_tops $column] $row] - $height}]
     place_macro -macro_name $name -location [list $x $y] -orientation [def_orient $orient] -exact
     $inst setPlacementStatus FIRM
     lappend placed $inst
+    if {[string match dechirp_* $column]} {
+        dict lappend dechirp_rows $row [list $y [expr {$y + $height}]]
+    }
     puts [format "floorplan: %-36s %-12s row %d %-2s at %.3f %.3f" $name $column $row $orient $x $y]
 }
 
@@ -175,6 +183,12 @@ foreach entry $MACRO_PLAN {
         error "floorplan: the planned slot [lrange $entry 1 end] ([lindex $entry 0]) holds [llength $holders] SRAMs [join $holders]"
     }
 }
+
+# Gap between the dechirp rows: from the highest top of the south row to the lowest bottom
+# of the north row
+set dechirp_gap [list \
+    [tcl::mathfunc::max {*}[lmap span [dict get $dechirp_rows 0] {lindex $span 1}]] \
+    [tcl::mathfunc::min {*}[lmap span [dict get $dechirp_rows 1] {lindex $span 0}]]]
 
 # Soft blockages on the macro channels, but beside each edge's pins, where the
 # capture and address registers go

@@ -6,9 +6,15 @@ NUM_CHANNELS ?= $(shell sed -n '/^module $(DESIGN_TOP) /,/NUM_CHANNELS =/s/^ *pa
 PYTHON ?= python3
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+# A configuration whose dechirp buffers are another master names it in DECHIRP_SRAM. Every
+# step that reads SRAM views takes the list of masters, and synthesis and the equivalence
+# checker find it in the environment.
+SRAMS := $(SRAM) $(filter-out $(SRAM),$(DECHIRP_SRAM))
+export SRAM_MASTERS := $(SRAMS)
 
-# The stages find their configuration's settings and folders from these.
-export FLOW_DESIGN := $(DESIGN_TOP)
+# The stages find their configuration's settings and folders from these. The settings go by
+# the top's name unless the configuration names its own (FLOW_DESIGN).
+export FLOW_DESIGN := $(or $(FLOW_DESIGN),$(DESIGN_TOP))
 export FLOW_BUILD_DIR := $(FLOW_DIR)
 # A speed grade: its layout settings, its clock periods ahead of each mode's constraints, and
 # its synthesis effort. All are empty for the released configurations.
@@ -27,10 +33,12 @@ RTL_STAMP = TOP=$(DESIGN_TOP) DEFINES=$(RTL_DEFINES)
 endif
 
 # Simulator defines with the configuration's own, which also pick the benches' top
-sim_defines = $(strip $(1) $(RTL_DEFINES))
+sim_defines = $(strip $(1) $(RTL_DEFINES) $(SIM_DEFINES))
 
 FLOW_NETLIST := $(FLOW_DIR)/synth/$(DESIGN_TOP).v
-FLOW_VIEWS := $(FLOW_DIR)/views/$(SRAM).lef $(FLOW_DIR)/views/$(SRAM).lib
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(FLOW_DIR)/views/$(sram).lef)
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(FLOW_DIR)/views/$(sram).lib)
+FLOW_VIEWS := $(foreach sram,$(SRAMS),$(FLOW_DIR)/views/$(sram).lef $(FLOW_DIR)/views/$(sram).lib)
 FLOORPLAN_DB := $(FLOW_DIR)/floorplan/$(DESIGN_TOP).odb
 FLOORPLAN_DEF := $(FLOW_DIR)/floorplan/$(DESIGN_TOP).def
 TRIAL_CTS_DB := $(FLOW_DIR)/trial_cts/$(DESIGN_TOP).odb
@@ -103,11 +111,11 @@ $(FLOW_NETLIST): $(STAMP_DIR)/synth.stamp
 # kit drives; the copy gives them 0.5 ns, the view's own default_max_transition on its other
 # inputs, so the repair holds those pins, and only those, to 0.5 ns. Sign-off reads this
 # copy too. The recipe fails unless it changed exactly those three limits.
-$(FLOW_DIR)/views/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef
+$(SRAM_LEFS): $(FLOW_DIR)/views/%.lef: $(SRAM_KIT)/lef/%.lef
 	mkdir -p $(@D)
 	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
-$(FLOW_DIR)/views/$(SRAM).lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+$(SRAM_LIBS): $(FLOW_DIR)/views/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
 	mkdir -p $(@D)
 	grep -q 'default_max_transition *: *0.5 *;' $<
 	test "$$(grep -c 'max_transition *: *0.04 *;' $<)" -eq 3
@@ -332,7 +340,7 @@ BENCH_TEST ?= regs
 BENCH_SEED ?= 1
 BENCH_DIR := $(FLOW_DIR)/bench
 KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
-    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(SRAM_KIT)/verilog/$(SRAM).v
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(foreach sram,$(SRAMS),$(SRAM_KIT)/verilog/$(sram).v)
 
 bench-sim:
 	mkdir -p $(BENCH_DIR)
@@ -443,10 +451,10 @@ finish-test: $(ECO_DB)
 	    status=$$?; echo "finish on the planted fault: exit $$status"; grep '^finish: ' $(FINISH_TEST_DIR)/finish.log; \
 	    test $$status -ne 0 && grep -q 'finish: [1-9][0-9]* router check violations, listed' $(FINISH_TEST_DIR)/finish.log
 
-$(FINAL_GDS): $(FINISH_DEF) flow/gds.py $(FLOW_DIR)/views/$(SRAM).lef
+$(FINAL_GDS): $(FINISH_DEF) flow/gds.py $(SRAM_LEFS)
 	$(call logged,$(KLAYOUT_PYTHON) flow/gds.py $< $@ --lyt $(PLATFORM_DIR)/sky130hd.lyt \
-	    --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_DIR)/views/$(SRAM).lef \
-	    --cells $(KIT_CELLS_GDS) $(SRAM_KIT)/gds/$(SRAM).gds,$(FINISH_DIR)/gds.log)
+	    --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS) \
+	    --cells $(KIT_CELLS_GDS) $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds),$(FINISH_DIR)/gds.log)
 	grep '^gds: wrote' $(FINISH_DIR)/gds.log
 
 # The routed tree measured on extracted wires and held to the specification's limits: 3.5 ns

@@ -118,7 +118,9 @@ if {$view eq "abstract"} {
 # clock-to-output delays and hides hold misses at the chip top.
 set corner $::env(CORNER)
 read_liberty $KIT_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-read_liberty $BUILD_DIR/views/$SRAM_MASTER.lib
+foreach master $SRAM_MASTERS {
+    read_liberty $BUILD_DIR/views/$master.lib
+}
 read_db $BUILD_DIR/finish/$DESIGN_NAME.odb
 
 # Parasitics of the sign-off run. Every net that the file names must be one of the layout's,

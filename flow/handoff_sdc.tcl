@@ -11,7 +11,9 @@ foreach lef $ADDITIONAL_LEFS {
     read_lef $lef
 }
 read_liberty $KIT_DIR/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-read_liberty $BUILD_DIR/views/$SRAM_MASTER.lib
+foreach master $SRAM_MASTERS {
+    read_liberty $BUILD_DIR/views/$master.lib
+}
 read_db $BUILD_DIR/finish/$DESIGN_NAME.odb
 read_spef $::env(SPEF)
 

@@ -16,8 +16,8 @@ add_pdn_stripe -grid core -layer met5 -width $PDN_MET5_WIDTH -pitch $PDN_MET5_PI
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
-# The SRAMs' supply rings are on met4; the core's met5 straps cross them.
-define_pdn_grid -name sram -macro -cells $SRAM_MASTER -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+# The SRAMs' supply rings are on met4, for every master; the core's met5 straps cross them.
+define_pdn_grid -name sram -macro -cells $SRAM_MASTERS -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen -dont_add_pins

@@ -2,7 +2,9 @@
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $::env(PICTURE_SRAM_LEF)
+foreach lef $::env(PICTURE_SRAM_LEFS) {
+    read_lef $lef
+}
 read_def $::env(PICTURE_DEF)
 
 # Cells, macros and signal wires; the grid would hide them

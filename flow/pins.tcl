@@ -67,10 +67,18 @@ place_pin -pin_name scan_clk -layer $IO_PLACER_V -location [list $scan_clock_x $
 set adc_low [expr {$keep_y2 + 60.0}]
 set_io_pin_constraint -pin_names [port_names {adc_data* adc_ovr core_rst_n}] -region left:$adc_low-[expr {$adc_low + 300.0}]
 
-# Result stream and its clock in the middle of the east edge
-set middle_y [expr {$die_y2 / 2}]
+# Result stream and its clock on the east edge, in a window in the middle or in the gap
+# between the dechirp rows
+if {$RESULT_PIN_WINDOW eq "dechirp_gap"} {
+    lassign $dechirp_gap result_low result_high
+} else {
+    set middle_y [expr {$die_y2 / 2}]
+    set result_low [expr {$middle_y - $RESULT_PIN_WINDOW / 2}]
+    set result_high [expr {$middle_y + $RESULT_PIN_WINDOW / 2}]
+}
+puts [format "pins: result stream on the east edge from %.2f to %.2f um" $result_low $result_high]
 set_io_pin_constraint -pin_names [port_names {res_data* res_valid res_last res_ready res_clk}] \
-    -region right:[expr {$middle_y - 250.0}]-[expr {$middle_y + 250.0}]
+    -region right:$result_low-$result_high
 
 # Register port near the middle of the north edge, scan at its west end
 set middle_x [expr {$die_x2 / 2}]

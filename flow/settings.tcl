@@ -10,6 +10,10 @@ set NUM_CORES 6
 set TECH_LEF $PLATFORM_DIR/lef/sky130_fd_sc_hd.tlef
 set SC_LEF $PLATFORM_DIR/lef/sky130_fd_sc_hd_merged.lef
 set SRAM_MASTER sky130_sram_1kbyte_1rw1r_32x256_8
+# The dechirp buffers are the filter bank's master here; a configuration with another
+# appends it to SRAM_MASTERS and to the view lists below.
+set DECHIRP_SRAM_MASTER $SRAM_MASTER
+set SRAM_MASTERS [list $SRAM_MASTER]
 # Run-time copies of the SRAM views: the LEF with antenna gate areas on the inputs, the
 # Liberty with 0.5 ns in place of the 0.04 ns address and mask slew limit that no cell meets.
 set ADDITIONAL_LEFS [list $BUILD_DIR/views/$SRAM_MASTER.lef]
@@ -98,7 +102,9 @@ set CLOCK_MUX_PATTERN {u_clk_ctrl.*}
 set CLOCK_MUX_EXCLUDE {u_clk_ctrl.*reg*}
 set CLOCK_MUX_DENSITY 0.35
 
-# Pins, by edge of the die
+# Pins, by edge of the die. The result stream takes a window of RESULT_PIN_WINDOW um in the
+# middle of the east edge, or, set to dechirp_gap, the gap between the two dechirp rows.
+set RESULT_PIN_WINDOW 500.0
 set PIN_EDGES {
     west  {clk_a clk_b core_rst_n adc_data* adc_ovr}
     east  {res_data* res_valid res_last res_ready res_clk}
@@ -206,12 +212,14 @@ set TAP_WINDOW 0.35
 # ECO on the routed layout: hold repair on sign-off's extraction, with a small margin
 set ECO_HOLD_MARGIN 0.05
 
-# The four-channel derivative's own values over these, when make names it
+# The four-channel derivative's own values over these, when make names it, and those of its
+# configuration with 2 KB dechirp memories over the derivative's
 if {[info exists ::env(FLOW_DESIGN)] && $::env(FLOW_DESIGN) ne $DESIGN_NAME} {
-    if {$::env(FLOW_DESIGN) ne "ratnagiri_csr4"} {
-        error "settings: no settings for $::env(FLOW_DESIGN)"
+    switch $::env(FLOW_DESIGN) {
+        ratnagiri_csr4 { source flow/settings_csr4.tcl }
+        ratnagiri_csr4_2k { source flow/settings_csr4_2k.tcl }
+        default { error "settings: no settings for $::env(FLOW_DESIGN)" }
     }
-    source flow/settings_csr4.tcl
 }
 
 # A speed grade of the block: its own values over the block's, when make names it

@@ -549,7 +549,7 @@ def check(def_path, settings_path, channels):
     core = core_box(text, sizes, dbu)
 
     # Cells
-    sram = settings["SRAM_MASTER"]
+    srams = tcl_list(settings["SRAM_MASTERS"])
     plan = [tcl_list(entry) for entry in tcl_list(settings["MACRO_PLAN"])]
     cell_area = macro_area = 0.0
     macros = {}
@@ -565,7 +565,7 @@ def check(def_path, settings_path, channels):
             problems.append(f"no LEF size for {master} ({name})")
             continue
         width, height = sizes[master]
-        if master == sram:
+        if master in srams:
             macro_area += width * height
         else:
             cell_area += width * height
@@ -575,7 +575,7 @@ def check(def_path, settings_path, channels):
             continue
         box, orient = placed
         boxes[name] = box
-        if master == sram:
+        if master in srams:
             macros[name] = orient
         if overlaps(box, fence):
             problems.append(f"{name} ({master}) lies in the keep-out or its halo")
@@ -620,8 +620,10 @@ def check(def_path, settings_path, channels):
     for entry, names in zip(plan, filled):
         if len(names) != 1:
             problems.append(f"the slot in {entry[1]} row {entry[2]} ({entry[0]}) holds {len(names)} SRAMs")
-    # Six filter-bank SRAMs and one dechirp buffer per channel
-    expected = 6 + channels
+    # Six filter-bank SRAMs and one dechirp buffer per channel, unless the settings give the
+    # dechirp buffers' count
+    dechirp = int(settings.get("DECHIRP_SRAM_COUNT", channels))
+    expected = 6 + dechirp
     if len(macros) != expected:
         problems.append(f"{len(macros)} SRAMs placed, {expected} planned at {channels} channels")
 
@@ -784,7 +786,8 @@ def plant_spare_far(def_path, out_path, settings_path):
     _, fence = keepout_boxes(settings, dbu)
     boxes = placed_boxes(text, sizes, dbu)
     masters, _, _ = connections(text)
-    blocked = [fence] + [box for name, box in boxes.items() if masters[name] == settings["SRAM_MASTER"]]
+    srams = tcl_list(settings["SRAM_MASTERS"])
+    blocked = [fence] + [box for name, box in boxes.items() if masters[name] in srams]
     clusters = spare_clusters(settings, masters)
     centres = cluster_centres(clusters, boxes)
     places = register_centres(masters, boxes, clusters)

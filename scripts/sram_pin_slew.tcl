@@ -1,11 +1,13 @@
 # Largest slew at the SRAM address and mask pins at ss, read in OpenROAD from a whole
 # sign-off run's own database, parasitics and constraints, for the run records: sign-off's
 # electrical check judges these pins but prints only the design's worst pin.
-#   SO=build/signoff/NAME SRAM_LIB=FLOW_DIR/views/SRAM.lib SDC=constraints/MODE.sdc \
+#   SO=build/signoff/NAME SRAM_LIBS='FLOW_DIR/views/SRAM.lib ...' SDC=constraints/MODE.sdc \
 #       openroad -no_splash -no_init -exit scripts/sram_pin_slew.tcl
 set run $::env(SO)
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $::env(SRAM_LIB)
+foreach lib $::env(SRAM_LIBS) {
+    read_liberty $lib
+}
 read_db $run/layout/final.odb
 set spef $run/parasitics/ss_100C_1v60.spef
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
@@ -19,7 +21,7 @@ set_propagated_clock [all_clocks]
 set worst 0.0
 set worst_pin ""
 set count 0
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8" *]] {
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*" *]] {
     set name [get_full_name $pin]
     if {![regexp {/(addr[01]|wmask0)\[} $name]} {
         continue

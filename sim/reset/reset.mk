@@ -8,7 +8,7 @@ RESET_TIMEOUT ?= 10m
 
 RESET_SOURCE_NETLIST ?= $(FLOW_NETLIST)
 RESET_NETLIST := $(RESET_DIR)/netlist/$(DESIGN).v
-RESET_SRAM_MODEL := $(RESET_DIR)/models/$(SRAM).v
+RESET_SRAM_MODELS := $(foreach sram,$(SRAMS),$(RESET_DIR)/models/$(sram).v)
 RESET_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
     $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 RESET_BENCH := sim/reset/reset_tb.sv
@@ -17,10 +17,10 @@ RESET_BENCH := sim/reset/reset_tb.sv
 
 # One run: $(1) design sources, $(2) log
 reset_run = timeout $(RESET_TIMEOUT) $(RESET_SIM) reset_tb $(RESET_SEED) $(RESET_THREADS) '$(call sim_defines,FUNCTIONAL UNIT_DELAY=)' \
-    $(RESET_CELL_MODELS) $(RESET_SRAM_MODEL) $(1) $(RESET_BENCH) > $(2) 2>&1
+    $(RESET_CELL_MODELS) $(RESET_SRAM_MODELS) $(1) $(RESET_BENCH) > $(2) 2>&1
 
 # Both runs must exit 0 and print the closing PASS line; a run cut short prints none.
-reset-check: $(RESET_NETLIST) $(RESET_SRAM_MODEL)
+reset-check: $(RESET_NETLIST) $(RESET_SRAM_MODELS)
 	$(call reset_run,$(FLOW_RTL),$(RESET_DIR)/rtl.log) || { tail -n 30 $(RESET_DIR)/rtl.log; exit 1; }
 	grep '^RESET ' $(RESET_DIR)/rtl.log
 	grep -q '^RESET PASS' $(RESET_DIR)/rtl.log
@@ -35,7 +35,7 @@ RESET_ROUTED_NETLIST := $(RESET_DIR)/routed/$(DESIGN).v
 
 .PHONY: reset-check-routed
 
-reset-check-routed: $(RESET_ROUTED_NETLIST) $(RESET_SRAM_MODEL)
+reset-check-routed: $(RESET_ROUTED_NETLIST) $(RESET_SRAM_MODELS)
 	$(call reset_run,$(RESET_ROUTED_NETLIST) +scan_out_data,$(RESET_DIR)/routed/netlist.log) || { tail -n 30 $(RESET_DIR)/routed/netlist.log; exit 1; }
 	grep '^RESET ' $(RESET_DIR)/routed/netlist.log
 	grep -q '^RESET PASS' $(RESET_DIR)/routed/netlist.log
@@ -49,8 +49,8 @@ $(RESET_NETLIST): $(RESET_SOURCE_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
 
-# Run-time copy of the kit's SRAM model that does not print every access
-$(RESET_SRAM_MODEL): $(SRAM_KIT)/verilog/$(SRAM).v
+# Run-time copies of the kit's SRAM models that do not print every access
+$(RESET_SRAM_MODELS): $(RESET_DIR)/models/%.v: $(SRAM_KIT)/verilog/%.v
 	mkdir -p $(@D)
 	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
 	grep -q 'parameter VERBOSE = 0 ;' $@
@@ -60,7 +60,7 @@ $(RESET_SRAM_MODEL): $(SRAM_KIT)/verilog/$(SRAM).v
 RESET_TEST_DIR := $(RESET_DIR)/test
 RESET_TEST_RTL := $(patsubst rtl/%,$(RESET_TEST_DIR)/rtl/%,$(FLOW_RTL))
 
-reset-check-test: $(RESET_SRAM_MODEL)
+reset-check-test: $(RESET_SRAM_MODELS)
 	rm -rf $(RESET_TEST_DIR)/rtl
 	mkdir -p $(RESET_TEST_DIR)/rtl
 	cp $(FLOW_RTL) $(RESET_TEST_DIR)/rtl/

@@ -12,7 +12,7 @@ SCAN_PLACE_DIR ?= $(FLOW_DIR)/place
 SCAN_REPORT := $(SCAN_PLACE_DIR)/scan_chains.rpt
 SCAN_ORDER := $(SCAN_PLACE_DIR)/scan_chains.tsv
 SCAN_NETLIST := $(SCAN_DIR)/$(DESIGN).v
-SCAN_SRAM_MODEL := $(SCAN_DIR)/models/$(SRAM).v
+SCAN_SRAM_MODELS := $(foreach sram,$(SRAMS),$(SCAN_DIR)/models/$(sram).v)
 SCAN_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
     $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 
@@ -25,10 +25,10 @@ SCAN_DEFINES := FUNCTIONAL UNIT_DELAY=\#1
 # One run: $(1) netlist, $(2) log, $(3) plusargs. Each chain's length comes from the report,
 # and a length given in $(3) comes first and wins.
 scan_run = timeout $(SCAN_TIMEOUT) $(SCAN_SIM) scan_tb $(SCAN_SEED) $(SCAN_THREADS) '$(call sim_defines,$(SCAN_DEFINES))' \
-    $(SCAN_CELL_MODELS) $(SCAN_SRAM_MODEL) $(1) sim/scan/scan_tb.sv $(3) \
+    $(SCAN_CELL_MODELS) $(SCAN_SRAM_MODELS) $(1) sim/scan/scan_tb.sv $(3) \
     $$(awk '$$1 == "chain" {printf " +length%s=%s", $$2, $$4}' $(SCAN_REPORT)) > $(2) 2>&1
 
-scan-sim: $(SCAN_NETLIST) $(SCAN_SRAM_MODEL)
+scan-sim: $(SCAN_NETLIST) $(SCAN_SRAM_MODELS)
 	test -s $(SCAN_REPORT)
 	$(call scan_run,$(SCAN_NETLIST),$(SCAN_DIR)/scan.log,) || { tail -n 20 $(SCAN_DIR)/scan.log; exit 1; }
 	grep '^SCAN ' $(SCAN_DIR)/scan.log
@@ -45,7 +45,7 @@ SCAN_ROUTED_NETLIST := $(SCAN_DIR)/routed/$(DESIGN).v
 
 .PHONY: scan-sim-routed
 
-scan-sim-routed: $(SCAN_ROUTED_NETLIST) $(SCAN_SRAM_MODEL)
+scan-sim-routed: $(SCAN_ROUTED_NETLIST) $(SCAN_SRAM_MODELS)
 	test -s $(SCAN_REPORT)
 	$(call scan_run,$(SCAN_ROUTED_NETLIST),$(SCAN_DIR)/routed/scan.log,) || { tail -n 20 $(SCAN_DIR)/routed/scan.log; exit 1; }
 	grep '^SCAN ' $(SCAN_DIR)/routed/scan.log
@@ -56,8 +56,8 @@ $(SCAN_ROUTED_NETLIST): $(FINISH_DB) sim/scan/netlist.tcl
 	$(call logged,STAGE_DB=$(FINISH_DB) NETLIST=$@ $(LAYOUT) sim/scan/netlist.tcl,$(SCAN_DIR)/routed/netlist.log)
 	test -s $@
 
-# Run-time copy of the kit's SRAM model that does not print every access
-$(SCAN_SRAM_MODEL): $(SRAM_KIT)/verilog/$(SRAM).v
+# Run-time copies of the kit's SRAM models that do not print every access
+$(SCAN_SRAM_MODELS): $(SCAN_DIR)/models/%.v: $(SRAM_KIT)/verilog/%.v
 	mkdir -p $(@D)
 	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
 	grep -q 'parameter VERBOSE = 0 ;' $@
@@ -70,7 +70,7 @@ $(SCAN_CUT_NETLIST): $(SCAN_NETLIST) sim/scan/cut_chain.py
 	mkdir -p $(@D)
 	$(PYTHON) sim/scan/cut_chain.py $< $(SCAN_ORDER) $@ --chain $(SCAN_CUT_CHAIN)
 
-scan-sim-test: $(SCAN_CUT_NETLIST) $(SCAN_SRAM_MODEL)
+scan-sim-test: $(SCAN_CUT_NETLIST) $(SCAN_SRAM_MODELS)
 	$(call scan_run,$(SCAN_CUT_NETLIST),$(SCAN_DIR)/test/cut.log,); \
 	    status=$$?; grep '^SCAN ' $(SCAN_DIR)/test/cut.log; \
 	    test $$status -ne 0 && grep -q '^SCAN FAIL: 1 of 8 chains' $(SCAN_DIR)/test/cut.log && \

@@ -2,12 +2,13 @@
 set corner $::env(CORNER)
 set netlist $::env(NETLIST)
 set sdf $::env(SDF)
-set design [expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : "ratnagiri_csr"}]
+set design [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "ratnagiri_csr"}]
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
-set sram sky130_sram_1kbyte_1rw1r_32x256_8
 
 read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-read_liberty $kit/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
+foreach sram $::env(SRAM_MASTERS) {
+    read_liberty $kit/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
+}
 read_verilog $netlist
 link_design $design
 if {[info exists ::env(SDC_GRADE)] && $::env(SDC_GRADE) ne ""} {

@@ -21,7 +21,7 @@ SWITCH_SOURCE_NETLIST ?= $(FLOW_NETLIST)
 SWITCH_SPEF_DIR ?=
 
 SWITCH_NETLIST := $(SWITCH_DIR)/netlist/$(DESIGN).v
-SWITCH_SRAM_MODEL := $(SWITCH_DIR)/models/$(SRAM).v
+SWITCH_SRAM_MODELS := $(foreach sram,$(SRAMS),$(SWITCH_DIR)/models/$(sram).v)
 SWITCH_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
     $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 SWITCH_BENCH_DIR ?= sim/switch
@@ -33,11 +33,11 @@ SWITCH_SDF_INPUTS := sim/switch/sdf.tcl constraints/func_a.sdc constraints/commo
 # One run: $(1) netlist, $(2) SDF, $(3) corner, $(4) defines, $(5) plusargs, $(6) log.
 # The kit's cell models are read without FUNCTIONAL, so that their specify blocks take the SDF.
 switch_run = timeout $(SWITCH_TIMEOUT) $(SWITCH_SIM) switch_tb $(SWITCH_SEED) $(SWITCH_THREADS) '$(call sim_defines,$(4) $(SWITCH_DEFINES))' \
-    $(SWITCH_CELL_MODELS) $(SWITCH_SRAM_MODEL) $(1) $(SWITCH_BENCH) \
+    $(SWITCH_CELL_MODELS) $(SWITCH_SRAM_MODELS) $(1) $(SWITCH_BENCH) \
     +sdf=$(2) +corner=$(3) +seed=$(SWITCH_SEED) $(5) > $(6) 2>&1
 
 # Every corner must pass. The corners run side by side.
-switch-sim: $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_DIR)/$(corner).sdf) $(SWITCH_SRAM_MODEL)
+switch-sim: $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_DIR)/$(corner).sdf) $(SWITCH_SRAM_MODELS)
 	for corner in $(SWITCH_CORNERS); do \
 	    rm -f $(SWITCH_DIR)/$$corner.log; \
 	    $(call switch_run,$(SWITCH_NETLIST),$(SWITCH_DIR)/$$corner.sdf,$$corner,,+switches=$(SWITCH_COUNT) +min_pulse_ns=$(SWITCH_MIN_PULSE),$(SWITCH_DIR)/$$corner.log) & \
@@ -55,15 +55,15 @@ $(SWITCH_NETLIST): $(SWITCH_SOURCE_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
 
-# Run-time copy of the kit's SRAM model that does not print every access
-$(SWITCH_SRAM_MODEL): $(SRAM_KIT)/verilog/$(SRAM).v
+# Run-time copies of the kit's SRAM models that do not print every access
+$(SWITCH_SRAM_MODELS): $(SWITCH_DIR)/models/%.v: $(SRAM_KIT)/verilog/%.v
 	mkdir -p $(@D)
 	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
 	grep -q 'parameter VERBOSE = 0 ;' $@
 
 $(SWITCH_DIR)/%.sdf: $(SWITCH_NETLIST) $(if $(SWITCH_SPEF_DIR),$(SWITCH_SPEF_DIR)/%.spef) $(SWITCH_SDF_INPUTS)
 	mkdir -p $(@D)
-	$(call logged,CORNER=$* NETLIST=$< SPEF=$(if $(SWITCH_SPEF_DIR),$(SWITCH_SPEF_DIR)/$*.spef) SDF=$@ $(LAYOUT) sim/switch/sdf.tcl,$(SWITCH_DIR)/$*.sdf.log)
+	$(call logged,CORNER=$* NETLIST=$< SPEF=$(if $(SWITCH_SPEF_DIR),$(SWITCH_SPEF_DIR)/$*.spef) SDF=$@ DESIGN_TOP=$(DESIGN_TOP) $(LAYOUT) sim/switch/sdf.tcl,$(SWITCH_DIR)/$*.sdf.log)
 	test -s $@
 
 # Known bad inputs, each of which must fail: the core clock NAND replaced by an or2 driven
@@ -76,10 +76,10 @@ $(SWITCH_TEST_DIR)/or2.v: $(SWITCH_NETLIST) sim/switch/or2_mux.py
 	$(PYTHON) sim/switch/or2_mux.py $< $@
 
 $(SWITCH_TEST_DIR)/or2.ss_100C_1v60.sdf: $(SWITCH_TEST_DIR)/or2.v $(SWITCH_SDF_INPUTS)
-	$(call logged,CORNER=ss_100C_1v60 NETLIST=$< SDF=$@ $(LAYOUT) sim/switch/sdf.tcl,$(SWITCH_TEST_DIR)/or2.sdf.log)
+	$(call logged,CORNER=ss_100C_1v60 NETLIST=$< SDF=$@ DESIGN_TOP=$(DESIGN_TOP) $(LAYOUT) sim/switch/sdf.tcl,$(SWITCH_TEST_DIR)/or2.sdf.log)
 	test -s $@
 
-switch-sim-test: $(SWITCH_TEST_DIR)/or2.ss_100C_1v60.sdf $(SWITCH_DIR)/tt_025C_1v80.sdf $(SWITCH_SRAM_MODEL)
+switch-sim-test: $(SWITCH_TEST_DIR)/or2.ss_100C_1v60.sdf $(SWITCH_DIR)/tt_025C_1v80.sdf $(SWITCH_SRAM_MODELS)
 	$(call switch_run,$(SWITCH_TEST_DIR)/or2.v,$(SWITCH_TEST_DIR)/or2.ss_100C_1v60.sdf,ss_100C_1v60,CORE_CLK_PIN=X,+switches=$(SWITCH_TEST_COUNT) +min_pulse_ns=$(SWITCH_MIN_PULSE),$(SWITCH_TEST_DIR)/or2.log); \
 	    status=$$?; grep '^SWITCH \|^ERROR: a pulse' $(SWITCH_TEST_DIR)/or2.log; \
 	    test $$status -ne 0 && grep -q '^SWITCH FAIL' $(SWITCH_TEST_DIR)/or2.log && grep -q '^ERROR: a pulse at core_clk is under $(SWITCH_MIN_PULSE) ns' $(SWITCH_TEST_DIR)/or2.log

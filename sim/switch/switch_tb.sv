@@ -106,6 +106,10 @@ module switch_tb;
 
   bind sky130_sram_1kbyte_1rw1r_32x256_8 switch_pulse_meter #(.POINT(switch_pulse_pkg::POINT_SRAM)) u_clk0_meter (.clock(clk0));
   bind sky130_sram_1kbyte_1rw1r_32x256_8 switch_pulse_meter #(.POINT(switch_pulse_pkg::POINT_SRAM)) u_clk1_meter (.clock(clk1));
+`ifdef CSR_DECHIRP_2K
+  bind sky130_sram_2kbyte_1rw1r_32x512_8 switch_pulse_meter #(.POINT(switch_pulse_pkg::POINT_SRAM)) u_clk0_meter (.clock(clk0));
+  bind sky130_sram_2kbyte_1rw1r_32x512_8 switch_pulse_meter #(.POINT(switch_pulse_pkg::POINT_SRAM)) u_clk1_meter (.clock(clk1));
+`endif
 
   // run settings
   int      seed = 1;
