@@ -1,10 +1,10 @@
-# Sign-off configuration of the four-channel derivative with 2 KB dechirp memories, a flat block
-# with eight SRAMs; the specification's limits come from its own locked file. The top cell is
-# the derivative's, ratnagiri_csr4.
+# Sign-off configuration of the four-channel derivative with 2 KB dechirp memories, a flat
+# block with eight SRAMs; the specification's limits come from its own locked file.
 include = "signoff/ratnagiri_csr4_2k.limits.toml"
 design = "designs/ratnagiri_csr4_2k.json"
 
-# Its own build folder; a trial layout in another folder is judged with -D flow=FOLDER.
+# The configuration's flow has a build folder of its own; a trial layout in another folder is
+# judged with -D flow=FOLDER. The cell inside the files keeps the derivative's name.
 [vars]
 flow = "build/flow4_2k"
 
@@ -43,10 +43,11 @@ modes = ["func_b"]
 period_ns = 15.625
 uncertainty_ns = [0.05, 0.469]
 
-# The run-time views that the layout was made with: the LEF gives the SRAM inputs an antenna
-# gate area, which the kit's lacks, and the Liberty, the kit's typical view, gives the address
-# and mask pins 0.5 ns of slew, the view's own limit on its other inputs, in place of the
-# 0.04 ns that no cell of the kit drives. Those pins are judged against that 0.5 ns.
+# The run-time views that the layout was made with, for each SRAM master: the LEF gives the
+# SRAM inputs an antenna gate area, which the kit's lacks, and the Liberty, the kit's typical
+# view, gives the address and mask pins 0.5 ns of slew, the view's own limit on its other
+# inputs, in place of the 0.04 ns that no cell of the kit drives. Those pins are judged
+# against that 0.5 ns.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
