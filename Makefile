@@ -7,9 +7,9 @@ BUILD := build
 
 # Configurations: the released three-channel block, or with DESIGN=ratnagiri_csr4 on the
 # command line the four-channel derivative. The block's folders are the defaults in the
-# includes, and the derivative's are named here. make signoff takes the released four
-# (DESIGNS); ratnagiri_csr4_2k, the derivative with 2 KB dechirp memories, builds on its own.
-DESIGNS := ratnagiri_csr ratnagiri_csr4 ratnagiri_csr_r2 ratnagiri_csr_s90
+# includes, and the others' are named here. make signoff takes every configuration in
+# DESIGNS.
+DESIGNS := ratnagiri_csr ratnagiri_csr4 ratnagiri_csr_r2 ratnagiri_csr_s90 ratnagiri_csr4_2k
 DESIGN := ratnagiri_csr
 # Layout settings by a name other than the top's, and the dechirp buffers' SRAM master where
 # it is not the filter bank's: set here, so that a make that another configuration calls
@@ -52,6 +52,11 @@ RTL_DEFINES := CSR_DECHIRP_2K
 SIM_DEFINES := CSR_FOUR_CHANNELS
 DECHIRP_SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 MACRO_TEST_SRAM := u_dechirp.u_half[1].u_macro
+# Its checks add the trial tree, the synthesized netlist's switch simulation and the burst
+# simulation of the fill.
+SIGNOFF_CHECKS := check-floorplan check-floorplan-test trial-cts finish-test cts-latency routed-latency \
+    routed-latency-layout routed-latency-test switch-sim switch-sim-routed scan-sim scan-sim-routed reset-check \
+    reset-check-routed burst-sim burst-sim-test
 else ifeq ($(DESIGN),ratnagiri_csr_r2)
 # Revision 2 of the block: its ECO on the block's finished layout, from a patched copy of the
 # sources (eco/eco.mk)

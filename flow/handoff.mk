@@ -196,6 +196,7 @@ signoff:
 	-$(MAKE) --no-print-directory DESIGN=ratnagiri_csr4 signoff 2>&1 $(call signoff_log,ratnagiri_csr4)
 	-$(MAKE) --no-print-directory DESIGN=ratnagiri_csr_r2 signoff 2>&1 $(call signoff_log,ratnagiri_csr_r2)
 	-$(MAKE) --no-print-directory DESIGN=ratnagiri_csr_s90 signoff 2>&1 $(call signoff_log,ratnagiri_csr_s90)
+	-$(MAKE) --no-print-directory DESIGN=ratnagiri_csr4_2k signoff 2>&1 $(call signoff_log,ratnagiri_csr4_2k)
 	passed=0; failed=0; verdicts=; \
 	for design in $(DESIGNS); do \
 	    count=$$(grep '^signoff: [0-9]* passed, [0-9]* failed' $(SIGNOFF_LOG_DIR)/$$design.log | tail -n 1); \

@@ -18,6 +18,9 @@ steps=(
     "early DESIGN=ratnagiri_csr4"
     "function DESIGN=ratnagiri_csr_r2 FUNCTION_CHECKS=lock,design,bench"
     "function DESIGN=ratnagiri_csr_s90 FUNCTION_CHECKS=lock,design,bench"
+    "function DESIGN=ratnagiri_csr4_2k FUNCTION_CHECKS=lock,design,bench"
+    "burst-sim DESIGN=ratnagiri_csr4_2k"
+    "burst-sim-test DESIGN=ratnagiri_csr4_2k"
 )
 
 passed=0
