@@ -898,7 +898,11 @@ has not been made yet, the row names the run that will cover it.
        chosen with it. The far-corner registers are checked on the trial tree.
      - make trial-cts and sign-off's timing and electrical checks on
        ratnagiri_csr4_2k
-     - to be run
+     - measured: on the trial tree the 93 gated port 1 and capture
+       registers arrive within +0.05 ns of the mean (3.047 ns from clk_b at
+       ss), the north SRAM's clk1 at +0.17 ns. The trial's latest sink is a
+       result-stream register at 3.249 ns, over the 3.24 ns gate (listed),
+       and the routed tree reads 3.315 ns (r33)
    * - M4
      - At 45% with about 0.45 mm2 of cells the filter-bank columns need 707
        rows (1,923.04 um, the block's height), so the core is about 2,680 um
@@ -907,7 +911,8 @@ has not been made yet, the row names the run that will cover it.
      - The filter-bank columns set the height, and the width follows from
        the measured cell area at freeze.
      - the floorplan check's utilization
-     - to be run
+     - measured: core 2,669.38 x 1,923.04 um (707 rows), 45.4% placed over
+       the core less the keep-out (r33)
    * - M5
      - The new wrapper stands in ``rtl/``, which every configuration's
        synthesis, equivalence and ECO copy read, so an unchanged netlist must
@@ -917,7 +922,8 @@ has not been made yet, the row names the run that will cover it.
        netlists, DEFs, GDS and routed netlists are compared with release
        1.4's.
      - the rebuild in this configuration's first run record
-     - to be run
+     - passed: a clean clone rebuilt the four to GDS, and all 16 files
+       equal release 1.4's by sha256 (r33)
    * - M6
      - With the derivative's 300 um inset the gap between the two 2 KB rows
        is about 410 um, under the derivative's 500 um result-stream pin
@@ -925,7 +931,8 @@ has not been made yet, the row names the run that will cover it.
      - low
      - The window is fitted to the gap, and its 37 pins fit.
      - the floorplan check (pin sides) and the pin order document
-     - to be run
+     - passed: the window is the 397.7 um gap, and the stream has 36 pins
+       (the review counted 37), which fit (r33)
    * - N1
      - The first text wrote channel c of fill index j at 4 j + c and dropped
        the bit reversal, so a tone at bin 10 came out at bins 108, 104, 106
@@ -986,7 +993,7 @@ has not been made yet, the row names the run that will cover it.
        configuration. The hand-off files carry the configuration's name, and
        the manifest gives the cell and the outline.
      - the hand-off manifest of ratnagiri_csr4_2k
-     - to be run
+     - not run yet: the hand-off follows at this configuration's closure
    * - N6
      - No outline, die, macro positions, orientations or pin windows were
        given, the derivative's die-area goal cannot apply, and the floorplan
@@ -997,7 +1004,8 @@ has not been made yet, the row names the run that will cover it.
        macro slots and pin windows. The floorplan check expects eight SRAMs
        at this level.
      - the floorplan check on ratnagiri_csr4_2k
-     - to be run
+     - passed on the first layout, with the outline given in the
+       specification and fixed at freeze (r33)
    * - N7
      - The configuration departs from the requirements' memory plan (ten
        SRAMs, one buffer SRAM a channel, 6 mW a SRAM) without saying so or

@@ -2790,17 +2790,81 @@ file, and elaboration stops with an error if the dechirp unit is built with the
 Floorplan and power
 -------------------
 
-Starting utilization is 45% over the core less the keep-out, as for every
-configuration. The filter-bank columns set the core's height at the block's
-1,923.04 um, and the width follows from the measured cell area. The west and
-middle are the derivative's: six filter-bank SRAMs, rotators and tracker. The
-two 2 KB macros stand in the east third, one row near the south edge and one
-near the north, with the butterfly engine west of them and the result stream
-on the east edge between them. The macro's pins lie on all four edges: port 0
-has din0, wmask0, dout0 and addr0[1:0] on the south edge and addr0[8:2],
-csb0, web0 and clk0 on the west; port 1 has dout1, clk1 and addr1[1:0] on the
-north, addr1[6:2] and csb1 on the east and addr1[8:7] on the south. The
-address assignment above puts the channel bits beside each port's data pins.
+The outline is sized as for the derivative, from 45% utilization over the core
+less the keep-out, with taps at 1.7% of the rows outside the SRAMs. Synthesis
+of the frozen RTL gives 41,578 cells (6,058 registers), 434,723 um2 as scan
+twins, and the eight SRAMs take 1,713,352 um2:
+
+.. math::
+
+   C - K = \frac{434{,}723 + 0.983 \times 1{,}713{,}352}{0.45 - 0.017}
+         = 4{,}893{,}644\ \mathrm{um^2}, \qquad C = 5{,}133{,}254\ \mathrm{um^2}
+
+At 1.4:1 that is 704 rows, 1,914.8 um, under the 1,923.02 um that the
+filter-bank columns need, so the core is raised to 707 rows, 1,923.04 um, the
+block's height, and the width is C over that height, 2,669.38 um (5,803
+sites). The aspect ratio is 1.39.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Derivative
+     - 2 KB derivative
+   * - Cell area (scan twins)
+     - 454,898 um2
+     - 434,723 um2
+   * - SRAMs
+     - 10, 1,907,125 um2
+     - 8, 1,713,352 um2
+   * - Core
+     - 2,803.24 x 2,004.64 um
+     - 2,669.38 x 1,923.04 um
+   * - Die
+     - 2,823.48 x 2,026.40 um
+     - 2,689.62 x 1,944.80 um
+   * - Die area
+     - 5,721,500 um2
+     - 5,230,773 um2
+
+The west and middle are the derivative's, with the filter-bank columns
+centred again in the lower core. The two 2 KB SRAMs stand in one column at the
+east edge, 40 um in, with the derivative's 300 um row inset:
+
+.. list-table:: 2 KB SRAM slots (lower-left corners in die coordinates)
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - Instance
+     - Orient
+     - Lower left (um)
+     - Edge toward the gap (um)
+   * - ``u_dechirp.u_half[0]``
+     - N
+     - 1,956.38, 357.06
+     - top at 773.60
+   * - ``u_dechirp.u_half[1]``
+     - FS
+     - 1,956.38, 1,171.26
+     - bottom at 1,171.26
+
+The macro's pins lie on all four edges. Port 0 has din0, wmask0, dout0 and
+addr0[1:0] on the south edge and addr0[8:2], csb0, web0 and clk0 on the west.
+Port 1 has dout1, clk1 and addr1[1:0] on the north, addr1[6:2] and csb1 on the
+east and addr1[8:7] on the south. The south SRAM stands N and the north one
+FS, mirror images across the gap. Port 0, which the fill and the butterfly
+write, then faces west toward its writers, with its data at the west end of
+the outer edge. Port 1's read data, clk1 and channel bits face the gap, where
+the capture registers and the result stream sit. Only port 1's seven index bits
+lie at the outer east corners, and their gated registers are the far sinks
+that the trial tree checks. Turned the other way (FN and S), port 0 would stand
+680 um further from its writers for the sake of those seven bits.
+
+The gap between the rows runs from 773.60 to 1,171.26 um, 397.7 um, and the
+result stream's 36 pins (res_data, res_valid, res_last, res_ready and res_clk)
+take it as their window on the east edge. The keep-out, the other pin edges,
+the routing layers and the grid are the block's.
 
 IR drop is judged at 3% on VPWR and VGND with 6 mW for each 1 KB SRAM and
 8.64 mW for each 2 KB SRAM at 75 MHz, the 6 mW scaled by the typical views'

@@ -9,10 +9,10 @@ lappend ADDITIONAL_LEFS $BUILD_DIR/views/$DECHIRP_SRAM_MASTER.lef
 lappend SLOW_LIB_FILES $BUILD_DIR/views/$DECHIRP_SRAM_MASTER.lib
 lappend FAST_LIB_FILES $BUILD_DIR/views/$DECHIRP_SRAM_MASTER.lib
 
-# Floorplan. The outline is sized by the floorplan script from the measured cell area until
-# this configuration's RTL freeze: at 45% the filter-bank columns set the height (707 rows,
-# the block's 1,923.04 um) and the area sets the width.
-set CORE_SIZE {}
+# Floorplan. Core width and height in um, fixed at this configuration's RTL freeze: the
+# outline that 45% utilization gave (434,723 um2 of cells as scan twins, eight SRAMs), with
+# the height raised to the filter-bank columns' 707 rows, the block's 1,923.04 um.
+set CORE_SIZE {2669.38 1923.04}
 
 # Macros: the derivative's six filter-bank slots, and one 2 KB SRAM in each dechirp row of the
 # east column, at the derivative's 300 um inset. SRAM u_half[h] holds half h of all four

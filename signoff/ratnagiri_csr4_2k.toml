@@ -5,6 +5,12 @@ design = "designs/ratnagiri_csr4_2k.json"
 
 # The configuration's flow has a build folder of its own; a trial layout in another folder is
 # judged with -D flow=FOLDER. The cell inside the files keeps the derivative's name.
+# The outline fixed at this configuration's RTL freeze: a core of 2669.38 x 1923.04 um in a
+# die of 2689.62 x 1944.80 um (5,230,773 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 5230800
+
 [vars]
 flow = "build/flow4_2k"
 
