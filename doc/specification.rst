@@ -2869,3 +2869,13 @@ the routing layers and the grid are the block's.
 IR drop is judged at 3% on VPWR and VGND with 6 mW for each 1 KB SRAM and
 8.64 mW for each 2 KB SRAM at 75 MHz, the 6 mW scaled by the typical views'
 energy per clock edge of the two macros (13.81 against 9.59).
+
+RTL freeze
+----------
+
+The configuration's RTL and outline are frozen from commit 2288f61, after its first full
+pass (run record r33) called for no RTL change. The core is 2669.38 x 1923.04 um in a die of
+2689.62 x 1944.80 um (5,230,773 um2), ``CORE_SIZE`` in ``flow/settings_csr4_2k.tcl``, and the
+die area is a goal of the configuration's sign-off file. The layout built with the fixed
+outline equals the one that the script sized, by sha256. A later RTL change needs a reason
+from a report, a review or a failing test.
