@@ -27,6 +27,20 @@ ratnagiri_csr4,setup_slack_ns,0.456276
 ratnagiri_csr4,synth_cells,41811
 ratnagiri_csr4,timed_endpoints,62402
 ratnagiri_csr4,wire_length_um,2.54398e+06
+ratnagiri_csr4_2k,bench_spectrum_interval_cycles,32768
+ratnagiri_csr4_2k,cell_area_um2,483812
+ratnagiri_csr4_2k,core_area_um2,5.13332e+06
+ratnagiri_csr4_2k,die_area_um2,5.23077e+06
+ratnagiri_csr4_2k,excepted_endpoints,535
+ratnagiri_csr4_2k,exceptions,84
+ratnagiri_csr4_2k,hold_slack_ns,0.107739
+ratnagiri_csr4_2k,max_delays_ns,118.958
+ratnagiri_csr4_2k,period_ns,13.333
+ratnagiri_csr4_2k,power_mw,113.781
+ratnagiri_csr4_2k,setup_slack_ns,1.12482
+ratnagiri_csr4_2k,synth_cells,41578
+ratnagiri_csr4_2k,timed_endpoints,60190
+ratnagiri_csr4_2k,wire_length_um,2.24364e+06
 ratnagiri_csr_r2,bench_spectrum_interval_cycles,32768
 ratnagiri_csr_r2,cell_area_um2,421955
 ratnagiri_csr_r2,core_area_um2,5.02983e+06
