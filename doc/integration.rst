@@ -584,3 +584,32 @@ network), and a static drop of 12.8 mV (0.71%) at the met5 strap ends.
 The routed switch simulation passed at ss, tt and ff with a shortest pulse of 5.463 ns
 (res_clk low at ss) from an even source, against 5.456 ns, the 5.417 ns limit plus the
 source's share, and every register and coefficient read back unchanged.
+
+
+Derivative with 2 KB dechirp memories
+=====================================
+
+``ratnagiri_csr4_2k`` is the four-channel derivative with its dechirp buffers in two
+sky130_sram_2kbyte_1rw1r_32x512_8 macros (specification, section Derivative with 2 KB dechirp
+memories). The chip top instantiates it as the cell ``ratnagiri_csr4``, with the derivative's
+ports, register map, CONFIG value and port budgets, so the derivative's notes above hold for
+it but for what follows. Its hand-off files carry the name ``ratnagiri_csr4_2k``, by the
+hand-off naming rule, and the cell inside them is ``ratnagiri_csr4``, so a chip top takes the
+files of one configuration or the other, never both. Its hand-off views follow at its
+closure and are not written yet.
+
+The die is 2689.62 x 1944.80 um, fixed at its RTL freeze, with the PLL keep-out at the
+south-west corner as in every configuration. Its pins stand on the derivative's edges and
+layers, and ``doc/pin_order_csr4_2k.rst`` (``make DESIGN=ratnagiri_csr4_2k pin-order``) lists
+them from the layout of run r33. clk_a and clk_b stand at y 512.38 and 519.18 um and the ADC
+group from 561.34 to 859.18 um on the west edge, the scan group from x 30.13 to 328.67 um and
+the register port from 945.07 to 1,743.17 um on the north edge, and the result stream's 36
+pins from y 955.06 to 1,038.70 um on the east edge, inside the gap between the two 2 KB
+SRAMs.
+
+On the layout of r33 the core clock arrives at its sinks 3.265 ns after clk_a and 3.315 ns
+after clk_b at most at ss, with 0.336 ns of skew, and res_clk's rise/fall difference at its
+pin is 0.040 ns at most. Power in sign-off's workload at typical is 113.8 mW, of which the
+SRAMs take 78.9 mW, and static IR drop reads 0.61% (10.9 mV) with 8.64 mW for each 2 KB SRAM.
+A spectrum's first header comes 3,896 cycles after its swap (the derivative's 4,040) and the
+last word 4,707 cycles after it, and the spacing of the spectra is unchanged.
