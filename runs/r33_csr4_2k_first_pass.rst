@@ -103,6 +103,10 @@ length read 3.252, 3.251 and 3.327 ns, and splitting group drivers at 0.15 or 0.
 of 0.20 pF left 3.249 ns, so the branch to the stream registers is set by their distance from
 the spine, not by those settings. None was kept, and the miss stands in ``signoff/pending``.
 
+The project's equivalence proofs (``make DESIGN=ratnagiri_csr4_2k equiv equiv-placed``) found
+the synthesized and the placed netlists equal to the RTL, with scan_en and test_mode held at
+0 and the eight SRAMs compared at their pins, as for the other configurations.
+
 Placement closed at +0.618 ns in func_a and +2.841 ns in func_b at ss, with scan flops, clock
 gates, OCV and uncertainty in, at 45.4% over the core less the keep-out.
 
