@@ -19,6 +19,8 @@ steps=(
     "function DESIGN=ratnagiri_csr_r2 FUNCTION_CHECKS=lock,design,bench"
     "function DESIGN=ratnagiri_csr_s90 FUNCTION_CHECKS=lock,design,bench"
     "function DESIGN=ratnagiri_csr4_2k FUNCTION_CHECKS=lock,design,bench"
+    "flow-ci DESIGN=ratnagiri_csr4_2k"
+    "early DESIGN=ratnagiri_csr4_2k"
     "burst-sim DESIGN=ratnagiri_csr4_2k"
     "burst-sim-test DESIGN=ratnagiri_csr4_2k"
 )
