@@ -2611,15 +2611,15 @@ instead of ten, 16 SRAM clock pins instead of 20, and 1,713,352 um2 of macros
 instead of 1,907,125 um2. Its function, ports, register map, CONFIG value
 (0x0000_0104), clocks, modes, corners, port budgets and targets are those of
 ``ratnagiri_csr4``. Spectrum values and their spacing of 32,768 cycles are
-unchanged.
+unchanged. Only the cycles at which a spectrum's headers and the drop flag
+appear move, and they are given below beside the derivative's.
 
 It answers a request for a smaller macro area (0.194 mm2 less) and a
 transform engine that never shares an SRAM with the fill. It departs from the
 requirements' memory plan in three points, which this section gives: eight
 SRAMs instead of ten, each dechirp SRAM holding one half of every channel's
 double buffer instead of one channel's two halves, and IR drop judged with
-8.64 mW for each 2 KB SRAM. Only the cycles at which a spectrum's headers and the drop flag
-appear move, and they are given below beside the derivative's.
+8.64 mW for each 2 KB SRAM.
 
 The define ``CSR_DECHIRP_2K`` selects it, and implies ``CSR_FOUR_CHANNELS``.
 The top cell stays ``ratnagiri_csr4``, because the chip top and the testbench
@@ -2636,8 +2636,7 @@ a run has fill index j = f mod 128, as in the derivative, and channel c's
 word of it is written at address 4 bitrev7(j) + c, so that the in-place
 transform finds its input in bit-reversed order and bin i of channel c lands
 at 4 i + c. The channel is address bits 1:0, and the bit-reversed index or
-the bin bits 8:2. At any
-time one SRAM is filling and the other holds the four spectra being
+the bin bits 8:2. At any time one SRAM is filling and the other holds the four spectra being
 transformed and streamed, and the two swap every 128 frames. After reset
 half 0 fills first.
 
@@ -2656,9 +2655,9 @@ address go into the filling SRAM's port 0 registers at the end of cycle 46,
 and the spectrum number is latched for the header. The rotators hold their
 frame samples until the next frame, so channels 1 to 3 are taken from them as
 they are written, and an assertion compares each with its value in cycle 46.
-The channel in the port 0 address bits 1:0 counts the burst. The four words then go to
-port 0 of the filling SRAM in four consecutive cycles, whatever RUN does
-afterwards:
+The channel in the port 0 address bits 1:0 counts the burst. The four words
+go to port 0 of the filling SRAM in four consecutive cycles, whatever RUN
+does afterwards:
 
 .. list-table:: Fill burst (cycle 0 holds the frame's last sample)
    :header-rows: 1
@@ -2701,9 +2700,9 @@ spectrum is built from whole frames. The swap is the edge at the end of the
 cycle given, which the section Pipeline latencies lists as the fill write's
 cycle 47 in the derivative. STATUS changes at the end of cycle 46, as in the
 derivative, so a host reads either the fields from before the frame or those
-from after it, never a mix. The fill burst keeps the half it latched, and the
-engine and the stream keep the other half until the swap, so the stream of the
-previous spectrum reads the right SRAM in cycles 47 to 50. A new frame is
+from after it, never a mix. The burst writes the SRAM that the engine does
+not hold, and the engine and the stream keep theirs until the swap, so the
+stream of the previous spectrum reads the right SRAM in cycles 47 to 50. A new frame is
 never decided inside a burst, because frame samples come 256 cycles apart.
 
 .. list-table:: SRAM port use
