@@ -178,6 +178,15 @@ die area (um2)                         5,721,500              5,230,773
 .. image:: images/r33_csr4_2k_routed.png
    :width: 480
 
+CI
+--
+
+``.ci/run`` from a clean clone of commit f74cad3, with an empty HOME, passed 15 of 15 steps in
+1,106 s (18.4 minutes), the new configuration's lock, design and bench checks (26 s), its flow
+through placement with the floorplan check and both equivalence proofs (93 s), its early
+sign-off run (59 s) and the burst simulation with its fault run (3 s) included. Without the
+flow and early steps, a clone of 22561e3 took 897 s.
+
 The picture is the finished layout with fill (``make DESIGN=ratnagiri_csr4_2k picture`` on
 the final DEF). Not run here: the hand-off views of this configuration, which follow at its
 closure, and a release run from a clean clone.
