@@ -100,8 +100,13 @@ The trial tree read 3.224 ns from clk_a and 3.249 ns from clk_b, the latter 9 ps
 the 2 KB SRAMs, the far sinks of review row M3, arrive within +0.05 ns of the mean (3.047 ns)
 and the north SRAM's clk1 at +0.17 ns. Moving the spine's feed point to 50, 62 and 68% of its
 length read 3.252, 3.251 and 3.327 ns, and splitting group drivers at 0.15 or 0.18 pF in place
-of 0.20 pF left 3.249 ns, so the branch to the stream registers is set by their distance from
-the spine, not by those settings. None was kept, and the miss stands in ``signoff/pending``.
+of 0.20 pF left 3.249 ns, so the branch to the stream registers is not set by those settings. Its cells show the
+cause: the region driver stands at x = 1,996 um beside the spine, its group driver at 2,524 um
+(527 um of wire, 0.185 pF), and that group driver feeds back west to a tap at 2,266 um, whose 16
+sinks reach out to the stream register at 2,608 um, so the last two stages run out and back
+across the gap. Mending that means placing the group drivers and taps of the trunk script
+differently, which every configuration's tree shares, and it was not tried. None of the trials
+was kept, and the miss stands in ``signoff/pending``.
 
 The project's equivalence proofs (``make DESIGN=ratnagiri_csr4_2k equiv equiv-placed``) found
 the synthesized and the placed netlists equal to the RTL, with scan_en and test_mode held at
