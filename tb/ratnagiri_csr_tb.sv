@@ -1251,6 +1251,81 @@ module ratnagiri_csr_tb;
     end
   endtask
 
+  // core reset sweep over a coefficient write, which must take effect exactly once
+  task automatic core_reset_sweep_coef();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] at_index;
+    logic [31:0] at_zero;
+    logic [9:0]  index;
+    bit done;
+    bit replayed;
+    bit either;
+    bit landed_before;
+    bit landed_after;
+    realtime access_ack_time;
+    realtime reset_fall_time;
+    realtime span;
+    int steps;
+
+    // transfer length
+    reg_write(ADDR_COEF_ADDR, 32'd0);
+    reg_write(ADDR_COEF_DATA, 32'd0);
+    span = ack_rise_time - request_time;
+    steps = int'(span / period_a) + 4;
+    for (int step = 0; step < steps; step++) begin
+      value = sext14(16'(next_random()));
+      index = 10'(1 + next_random() % 1023);
+
+      // h[0] and h[index] each hold a value that differs from the write's
+      reg_write(ADDR_COEF_ADDR, 32'd0);
+      reg_write(ADDR_COEF_DATA, value ^ 32'h1);
+      reg_write(ADDR_COEF_ADDR, {22'd0, index});
+      reg_write(ADDR_COEF_DATA, value ^ 32'h2);
+      reg_write(ADDR_COEF_ADDR, {22'd0, index});
+
+      @(negedge reg_clk);
+      fork
+        begin
+          #(20.0 + REG_DRIVE_NS + real'(step - 1) * period_a);
+          pulse_core_reset(CORE_RESET_NS);
+        end
+        begin
+          reg_access(1'b1, ADDR_COEF_DATA, value, data, done);
+        end
+      join
+      access_ack_time = ack_rise_time;
+      reset_fall_time = core_reset_fall_time;
+      if (!done)
+        report_error($sformatf("coefficient core reset step %0d: the transfer did not complete", step));
+
+      // Before the reset it writes h[index], after it h[0] (COEF_ADDR as reset), never both.
+      reg_write(ADDR_COEF_ADDR, {22'd0, index});
+      reg_read(ADDR_COEF_DATA, at_index);
+      reg_write(ADDR_COEF_ADDR, 32'd0);
+      reg_read(ADDR_COEF_DATA, at_zero);
+      landed_before = at_index === value;
+      landed_after = at_zero === value;
+      replayed = reset_fall_time < access_ack_time;
+      either = replayed && reset_fall_time > access_ack_time - ACK_TAKE_NS;
+      if (landed_before && landed_after)
+        report_error($sformatf("coefficient core reset step %0d: write of %08h to h[%0d] took effect twice, at h[%0d] and at h[0] (reset at %0.3f ns, reg_ack at %0.3f ns)",
+                               step, value, index, index, reset_fall_time, access_ack_time));
+      else if (!landed_before && !landed_after)
+        report_error($sformatf("coefficient core reset step %0d: write of %08h to h[%0d] lost, h[%0d] read %08h and h[0] %08h (reset at %0.3f ns, reg_ack at %0.3f ns)",
+                               step, value, index, index, at_index, at_zero, reset_fall_time, access_ack_time));
+      else if (landed_before && replayed && !either)
+        report_error($sformatf("coefficient core reset step %0d: write took effect before a reset that fell %0.3f ns before reg_ack, expected after it only",
+                               step, access_ack_time - reset_fall_time));
+      else if (landed_after && !replayed)
+        report_error($sformatf("coefficient core reset step %0d: write performed again after a reset that fell after reg_ack", step));
+      if (landed_before && !landed_after && at_zero !== (value ^ 32'h1))
+        report_error($sformatf("coefficient core reset step %0d: h[0] read %08h, expected %08h", step, at_zero, value ^ 32'h1));
+      if (landed_after && !landed_before && at_index !== (value ^ 32'h2))
+        report_error($sformatf("coefficient core reset step %0d: h[%0d] read %08h, expected %08h", step, index, at_index, value ^ 32'h2));
+    end
+  endtask
+
   // register reset sweep over a transfer
   task automatic reg_reset_sweep();
     logic [31:0] data;
@@ -1299,6 +1374,7 @@ module ratnagiri_csr_tb;
     core_reset_alone(1'b0);
     core_reset_sweep(1'b1);
     core_reset_sweep(1'b0);
+    core_reset_sweep_coef();
     $display("res_clk restarted at most %0d sample-clock edges after core_rst_n rose", restart_worst);
   endtask
 
