@@ -54,7 +54,7 @@ set_false_path -to [get_ports {scan_out[*]}]
 # domain they reach. Bound the wire to those flops by the shortest destination period.
 set_max_delay $::csr_clk_a_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay $::csr_clk_a_period -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # Register port and core: four-phase handshakes, the rate select and the mux status, each

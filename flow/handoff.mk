@@ -148,7 +148,7 @@ $(HANDOFF_DIR)/model_arcs.rpt: $(foreach case,$(HANDOFF_MODEL_CASES),$(HANDOFF_D
 
 # Every stage from the netlist to the GDS, then the whole sign-off run and the project's own
 # checks. The checks all run, whatever fails first. A sign-off verdict of OPEN counts as passed
-# here, because each of its failures is listed in signoff/pending.
+# here, because each of its failures is listed in tb/pending.
 SIGNOFF_CHECK_DIR := $(HANDOFF_DIR)/signoff
 SIGNOFF_CHECKS ?= check-floorplan check-floorplan-test finish-test cts-latency routed-latency routed-latency-layout \
     routed-latency-test switch-sim-routed scan-sim scan-sim-routed reset-check reset-check-routed

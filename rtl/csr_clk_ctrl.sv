@@ -17,6 +17,7 @@ module csr_clk_ctrl (
   output logic reg_clk_int,
   output logic core_rst_n_sync,
   output logic reg_rst_n_sync,
+  output logic reg_rst_n_core,
   output logic en_a,
   output logic en_b
 );
@@ -214,6 +215,14 @@ module csr_clk_ctrl (
     .rst_n_in  (reg_rst_n),
     .test_mode (test_mode),
     .rst_n_out (reg_rst_n_sync)
+  );
+
+  // The register reset on core_clk, for the core side of the register crossing
+  csr_reset_sync u_reg_core_rst (
+    .clk       (core_clk),
+    .rst_n_in  (reg_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (reg_rst_n_core)
   );
 
   // Checked once both side resets have let go. In simulation an enable whose reset is low

@@ -16,6 +16,7 @@ module csr_regs #(
   input  logic        clk_b_on,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        xfer_rst_n,
   output logic        run,
   output logic        track_en,
   output logic [3:0]  out_shift,
@@ -70,6 +71,7 @@ module csr_regs #(
   csr_regs_core u_core (
     .clk             (clk),
     .rst_n           (rst_n),
+    .xfer_rst_n      (xfer_rst_n),
     .xfer_req        (xfer_req),
     .xfer_we         (xfer_we),
     .xfer_addr       (xfer_addr),

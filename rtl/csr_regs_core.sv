@@ -1,10 +1,12 @@
-// Core side of the register block. A synchronized request from the register port is put
-// on the core bus as a one-cycle cb_req, the read data of all units is sampled four cycles
-// later, and the acknowledge is raised with the data held behind it. The block's own
+// Core side of the register block. A synchronized request from the register port becomes
+// a one-cycle cb_req on the core bus, and every access takes effect at the edge that
+// raises its acknowledge, four cycles after a read's bus cycle: a read's data is sampled
+// there, and a write's bus cycle is placed so that the write lands there. The block's own
 // control, status, flag and coefficient registers answer on the same bus timing.
 module csr_regs_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        xfer_rst_n,
   input  logic        xfer_req,
   input  logic        xfer_we,
   input  logic [7:0]  xfer_addr,
@@ -43,6 +45,7 @@ module csr_regs_core (
   logic        req_seen;
   logic        busy;
   logic [2:0]  count;
+  logic [2:0]  write_slot;
   logic [11:0] ctrl;
   logic [3:0]  flags;
   logic [3:0]  flags_set;
@@ -53,42 +56,55 @@ module csr_regs_core (
   logic        bus_write;
   logic [31:0] own_rdata;
 
+  // The request's synchronizer and the acknowledge are cleared by the register reset alone.
+  // A core reset after the acknowledge rose then leaves the access done, and one before it
+  // leaves the request waiting, to be performed once after the restart.
   csr_sync u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (xfer_rst_n),
     .d     (xfer_req),
     .q     (req_seen)
   );
 
+  always_ff @(posedge clk or negedge xfer_rst_n) begin
+    if (!xfer_rst_n) begin
+      xfer_ack <= 1'b0;
+    end else if (xfer_ack) begin
+      if (!req_seen) begin
+        xfer_ack <= 1'b0;
+      end
+    end else if (busy && req_seen && count == 3'd4) begin
+      xfer_ack <= 1'b1;
+    end
+  end
+
   // Crossing sequence
-  // A request withdrawn before its acknowledge (register reset) is dropped without one.
+  // A write's bus cycle is the last before the acknowledge, and a coefficient write's two
+  // cycles earlier, so that its SRAM write falls on the same edge. A request withdrawn
+  // before its acknowledge (register reset) is dropped without one.
+  assign write_slot = cb_addr == ADDR_COEF_DATA ? 3'd1 : 3'd3;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       count <= '0;
-      xfer_ack <= 1'b0;
       cb_req <= 1'b0;
       cb_we <= 1'b0;
       cb_addr <= '0;
       cb_wdata <= '0;
     end else begin
       cb_req <= 1'b0;
-      if (xfer_ack) begin
-        if (!req_seen) begin
-          xfer_ack <= 1'b0;
-        end
-      end else if (busy) begin
+      if (busy) begin
         count <= count + 3'd1;
-        if (!req_seen) begin
+        if (!req_seen || count == 3'd4) begin
           busy <= 1'b0;
-        end else if (count == 3'd4) begin
-          busy <= 1'b0;
-          xfer_ack <= 1'b1;
+        end else if (cb_we && count == write_slot) begin
+          cb_req <= 1'b1;
         end
-      end else if (req_seen) begin
+      end else if (req_seen && !xfer_ack) begin
         busy <= 1'b1;
         count <= '0;
-        cb_req <= 1'b1;
+        cb_req <= !xfer_we;
         cb_we <= xfer_we;
         cb_addr <= xfer_addr;
         cb_wdata <= xfer_wdata;
@@ -160,6 +176,7 @@ module csr_regs_core (
 
   // checks
   a_core_bus_pulse: assert property (@(posedge clk) !(rst_n && cb_req && $past(cb_req)));
+  a_core_bus_once: assert property (@(posedge clk) !(rst_n && cb_req && xfer_ack));
   a_coef_only_stopped: assert property (@(posedge clk) !(rst_n && coef_req && run));
 
 endmodule

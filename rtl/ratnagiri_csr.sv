@@ -49,6 +49,7 @@ module ratnagiri_csr #(
   logic reg_clk_int;
   logic core_rst_n_sync;
   logic reg_rst_n_sync;
+  logic reg_rst_n_core;
   logic sel_b;
   logic en_a;
   logic en_b;
@@ -116,6 +117,7 @@ module ratnagiri_csr #(
     .reg_clk_int     (reg_clk_int),
     .core_rst_n_sync (core_rst_n_sync),
     .reg_rst_n_sync  (reg_rst_n_sync),
+    .reg_rst_n_core  (reg_rst_n_core),
     .en_a            (en_a),
     .en_b            (en_b)
   );
@@ -136,6 +138,7 @@ module ratnagiri_csr #(
     .clk_b_on        (en_b),
     .clk             (core_clk),
     .rst_n           (core_rst_n_sync),
+    .xfer_rst_n      (reg_rst_n_core),
     .run             (run),
     .track_en        (track_en),
     .out_shift       (out_shift),

@@ -148,7 +148,7 @@ def manifest(args) -> int:
             print(f"handoff: verdict {run.get('verdict')} without an item that is not passed", file=sys.stderr)
             return 1
         lines += textwrap.wrap(f"NOT SIGNED OFF. Sign-off's verdict is {run.get('verdict')}: every item that did not "
-                               "pass stands on the project's pending list (signoff/pending) with its reason. "
+                               "pass stands on the project's pending list (tb/pending) with its reason. "
                                "These items are open:", 90) + [""]
         lines += [f"  {line}" for line in open_items] + [""]
     lines += ["Worst slack at sign-off, in ns:", ""]

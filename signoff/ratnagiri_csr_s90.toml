@@ -92,8 +92,8 @@ reason = "the core reset pin, released on core_clk and on each side of the clock
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_clk_ctrl.u_reg_rst.stage1", "u_clk_ctrl.u_reg_rst.stage2"]
-reason = "the register-port reset pin, released on the register clock"
+to = ["u_clk_ctrl.u_reg_rst.stage1", "u_clk_ctrl.u_reg_rst.stage2", "u_clk_ctrl.u_reg_core_rst.stage1", "u_clk_ctrl.u_reg_core_rst.stage2"]
+reason = "the register-port reset pin, released on the register clock and, for the core side of the register crossing, on core_clk"
 
 # Words of a register transfer, held still from before the request is raised until the
 # acknowledge has come back, and taken only after the synchronized request or acknowledge.
