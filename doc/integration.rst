@@ -114,8 +114,9 @@ Both resets are active low and asynchronous, and either may be released first.
    mode A and 125 ns in mode B (one source period more in the worst case).
 5. Load the coefficients and channel registers, then set CTRL.RUN.
 
-A rate switch is a write to MODE.SEL_B, made between sweeps, and it is
-complete when CLKSTAT shows only the new side on.
+A rate switch is a write to MODE.SEL_B, during a run or between runs
+(interface document, section Clocks and rate modes), and it is complete when
+CLKSTAT shows only the new side on.
 
 Each scan_out shows the last register of its chain, in operation as well. The
 last register of chain 0 has no reset, so scan_out[0] is unknown after a reset
@@ -320,6 +321,8 @@ What the chip top provides
 * clk_a and clk_b from the PLL, entering just north of the keep-out, and
   reg_clk, reg_rst_n and the register port from the chip controller on the
   north edge.
+* Each phase of clk_a and clk_b at least 6.600 ns at its pin (specification,
+  section Sizes and margins, Pulse width).
 * VPWR and VGND at the met5 strap ends on the west and east edges. The block's
   3% IR-drop limit covers only its own grid, so the chip top's drop up to
   those strap ends must fit within the chip's own share.
@@ -520,7 +523,7 @@ between the half period and the 5.417 ns shortest pulse. The port budgets are th
 ns, so the chip top's wiring keeps the block's 6.0 ns to the ADC input, 5.3 ns on the result
 stream against res_clk, and 18 ns on the register port. reg_clk and scan_clk are the block's.
 
-Reset times follow the faster clocks:
+Reset times and core accesses of the register port follow the faster clocks:
 
 .. list-table::
    :header-rows: 1
@@ -540,6 +543,9 @@ Reset times follow the faster clocks:
    * - Core's acknowledge low after a register reset, at most
      - 62.5 ns
      - 52.1 ns
+   * - reg_ack of a core access, counted from the reg_clk edge that took it
+     - fifth to seventh edge
+     - fourth to seventh edge
 
 core_rst_n and reg_rst_n keep the block's shortest pulses (50 ns and 120 ns).
 

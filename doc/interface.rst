@@ -171,14 +171,17 @@ Clocks and rate modes
 The core runs on core_clk, which is clk_a in mode A and clk_b in mode B, as
 MODE.SEL_B selects. Both sample clocks must run whenever core_rst_n is high,
 because the mux hands over between them. A switch stops core_clk for at least
-four periods of the incoming clock, and neither clock gives a core_clk high or
-low pulse shorter than half its own period. The switch is complete when
-CLKSTAT shows only the new side on.
+four periods of the incoming clock. From sample clocks with the duty cycle
+that the integration notes require (section
+What the chip top provides), no high or low pulse of core_clk or res_clk is
+shorter than 6.5 ns. The switch is complete when CLKSTAT shows only the new
+side on.
 
 The block counts core_clk edges, not time. Samples, frames and spectra are
 numbered by core edges whatever their source, so a switch changes the rate of
-everything but none of the counts. FREQ and SWEEP are in bins and are not
-rescaled on a switch.
+everything but none of the counts. A switch may come during a run or a
+packet, and either pauses with core_clk and goes on at the new rate. FREQ and
+SWEEP are in bins and are not rescaled on a switch.
 
 
 ADC input
@@ -215,10 +218,12 @@ rises at the first edge that samples reg_req high. Every other address is a
 core access. It crosses to core_clk, is performed on the core side, and its
 acknowledge crosses back. With core_clk running, reg_ack rises at the fifth,
 sixth or seventh reg_clk edge counted from the edge that took the request (the
-fifth is typical in mode A). A core access is taken only once the acknowledge
-of the previous one has returned to low through its synchronizer, at most four
-edges after the previous reg_ack rose, so a host that takes one edge for each
-phase never waits for it.
+fifth is typical in mode A). The crossing takes a fixed number of core cycles,
+so in speed grade 90 (ratnagiri_csr_s90) reg_ack rises at the fourth to
+seventh edge. A core access is taken only once the acknowledge of the previous
+one has returned to low through its synchronizer, at most four edges after the
+previous reg_ack rose, so a host that takes one edge for each phase never
+waits for it.
 
 A core read of STATUS, as seen on the port in mode A (``#`` marks valid
 data):
@@ -476,14 +481,14 @@ transforms no longer pause for fill writes:
      - end of 46
      - end of 46
      - end of 50
-   * - First header on the port
-     - 3,080
-     - 4,086
-     - 3,946
+   * - First header on the port (res_valid high)
+     - in cycle 3,080
+     - in cycle 4,086
+     - in cycle 3,946
    * - Last word taken (res_ready high)
-     - 3,688
-     - 4,897
-     - 4,757
+     - end of 3,688
+     - end of 4,897
+     - end of 4,757
    * - FLAGS.RES_DROP set after a cut
      - end of 48
      - end of 48
@@ -672,8 +677,8 @@ write takes effect at the end of that cycle.
        meet a coefficient access.
    * - MODE write during a switch
      - The mux follows and ends on the select written last, with no pulse
-       shorter than half a period of either clock. The MODE write itself is
-       acknowledged at once.
+       shorter than in a single switch (section Clocks and rate modes). The
+       MODE write itself is acknowledged at once.
    * - MODE write during a core reset
      - Taken. The core restarts on the new select.
    * - FREQ or SWEEP write in the same cycle as a tracker correction or the
@@ -714,7 +719,12 @@ write takes effect at the end of that cycle.
        cycles after its last sample, and its four words are written in the
        four cycles after that whatever RUN does, so a stop that lands in
        those cycles still writes the whole frame, and a frame 127 still
-       swaps and gives its spectrum.
+       swaps and gives its spectrum. The tracker's corrections for the last
+       complete frame can still change FREQ and SWEEP up to the end of cycle
+       t + 121 (t + 145 with four channels). A host that sets up the next
+       run therefore writes FREQ and SWEEP after that time (2.3 us after the
+       stop's acknowledge is enough in both modes), or clears CTRL.TRACK in
+       the stop's own write.
    * - CTRL.RUN = 1 written (core bus cycle t)
      - The run starts with the first sample of branch 0 captured at the end
        of cycle t + 2 or later. A restart must come at least 48 cycles after

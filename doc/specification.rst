@@ -108,7 +108,12 @@ The frame in progress (frame F_stop) is abandoned, so it gives no frame
 sample, no ramp, no phase update and no history write. A tracker correction
 for frame F_stop - 1 still lands. Stopping a run does not clear FREQ, SWEEP or
 FPHASE. FRAME counts the complete frames of the current or last run, so it
-reads F_stop after such a stop.
+reads F_stop after such a stop. A run start leaves FRAME and FPHASE at the last
+run's values until frame 0 begins. FRAME returns to 0 at the edge that
+captures sample 256 F0, and FPHASE at the end of the cycle in which that
+sample's branch output enters the rotator (cycle 7 of the branch path in the
+section Pipeline latencies). A run stopped before its first sample therefore
+leaves both as the run before it left them.
 
 The dechirp unit abandons the fill of its current half when the run stops, and
 the next run refills the same half from its first frame. A transform or
@@ -149,8 +154,8 @@ The products are summed exactly, scaled and saturated to 18 bits:
 
 Every right shift in the design is arithmetic (rounding toward minus
 infinity), and sat_n clamps to the n-bit signed range. A clamp sets
-FLAGS.PFB_SAT. The ADC sample is used as it arrives, and adc_ovr only sets
-FLAGS.ADC_OVR.
+FLAGS.PFB_SAT, and only samples of a run set it. The ADC sample is used as it
+arrives, and adc_ovr only sets FLAGS.ADC_OVR.
 
 Start of a run
 --------------
@@ -428,16 +433,21 @@ The engine reads on port 1 and writes on port 0, one word a cycle. A
 butterfly enters as B and then A in consecutive cycles, and A' and B' leave
 seven and eight cycles after B entered. A stage starts its 64 butterflies in
 128 cycles and then waits until its last results are written, because the
-next stage reads them, so a stage takes 139 cycles. A fill write takes
-port 0 for one cycle. The result that it displaces waits in a one-word skid
-register, and no new butterfly starts until the skid has drained, which costs
-11 cycles whenever a fill write falls inside a stage's first 128 cycles. The
-fill writes come at fixed points after the swap, so during a run the
-transforms always take the same time, 3,030 cycles with three channels (21
-stages of 139 cycles and 111 cycles of fill pauses). When the run ends
+next stage reads them, so a stage takes 139 cycles. A fill write takes port 0
+for one cycle. The result that it displaces waits in a one-word skid register,
+and no new butterfly starts until the skid has drained. A fill write therefore
+costs 11 cycles while a stage starts butterflies and writes results, 1 cycle
+once its last butterfly has started but before its last result is written,
+and nothing before its first result or after its last. The fill writes come
+at fixed points after the swap, so during a run the transforms always take
+the same time, 3,030 cycles with three channels (21 stages of 139 cycles and
+111 cycles of fill pauses). The pauses are those of the fill writes of frames
+j = 0 to 10 of the next spectrum, ten of 11 cycles and one of 1 cycle (j = 8,
+which falls after its stage's last butterfly has started). When the run ends
 during the transforms, the fill writes stop and the transforms finish early,
 by up to 111 cycles. For example, a run that stops two frames after the swap
-puts the headers 100 cycles earlier than usual.
+leaves only the fill write of frame j = 0 in the transforms, whose 11 cycles
+are then all the pauses, so the headers come 100 cycles earlier than usual.
 
 Magnitude and peaks
 -------------------
@@ -534,7 +544,7 @@ update at the edge that ends cycle n.
    * - After a swap: header of channel 0 on the result port
      - 3,080
    * - After a swap: last word of channel 2 taken, res_ready high
-     - 3,688
+     - end of 3,688
 
 The last correction lands 137 cycles before the limit, and the ramp at the
 end of the next frame never meets a correction. With four channels the
@@ -1564,11 +1574,13 @@ The butterfly engine transforms channels 0 to 3 in turn after each swap, and
 the packets follow in the same order. Channel 3's header carries c = 3 in bits
 17:16. A spectrum is 4 x 133 = 532 words. The transforms take 28 stages of
 139 cycles (section Transform) and 144 cycles of fill pauses, 4,036 cycles
-(3,030 in the block). With res_ready high the first header is on the port
-4,040 cycles after the swap, each packet takes 203 cycles, and the last word of
-channel 3 is taken 4,851 cycles after the swap. These counts come from a
-simulation of the dechirp unit and the result stream at four channels, which
-gives the block's 3,034 and 3,642 cycles at three.
+(3,030 in the block). The pauses are those of the fill writes of frames j = 0
+to 14, thirteen of 11 cycles, one of 1 cycle (j = 8) and one of none (j = 12,
+before its stage's first result). With res_ready high the first header is on
+the port 4,040 cycles after the swap, each packet takes 203 cycles, and the
+last word of channel 3 is taken 4,851 cycles after the swap. These counts come
+from a simulation of the dechirp unit and the result stream at four channels,
+which gives the block's 3,034 and 3,642 cycles at three.
 
 Every channel's packet therefore ends within its spectrum interval, at 14.8%
 of the 32,768 cycles, which leaves the receiver 27,917 cycles of slack for
@@ -2474,8 +2486,10 @@ map and CONFIG value as revision 1) with both sample clocks 1.2 times
 faster, so that the two rates keep their ratio. It keeps the block's outline
 and pin order and takes the block's place on the chip, and the chip top
 instantiates it as the cell ``ratnagiri_csr``. Its function is the block's,
-cycle for cycle at every port, and it must pass the block's testbench as it
-stands. Everything not given here is the block's.
+cycle for cycle in core cycles, and it must pass the block's testbench as it
+stands. The register port keeps the block's reg_clk, so a core access can be
+acknowledged one reg_clk edge sooner (interface document, section Register
+port). Everything not given here is the block's.
 
 Requirements
 ------------
@@ -2641,7 +2655,7 @@ transformed and streamed, and the two swap every 128 frames. After reset
 half 0 fills first.
 
 Because the fill and the butterfly engine never share an SRAM, the
-derivative's one-word skid register and its 11-cycle fill pauses go. The
+derivative's one-word skid register and its fill pauses go. The
 transforms take 28 stages of 139 cycles, 3,892 cycles, whatever the run
 does.
 
@@ -2688,8 +2702,8 @@ does afterwards:
      - 4,086
      - 3,946
    * - Last word of channel 3 taken (res_ready high)
-     - 4,897
-     - 4,757
+     - end of 4,897
+     - end of 4,757
    * - FLAGS.RES_DROP set, when a swap cuts a spectrum
      - end of 48
      - end of 52
