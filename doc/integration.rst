@@ -540,9 +540,6 @@ Reset times and core accesses of the register port follow the faster clocks:
    * - core_clk pulse in flight at a core reset, at most
      - 7.8 ns
      - 6.5 ns
-   * - Core's acknowledge low after a register reset, at most
-     - 62.5 ns
-     - 52.1 ns
    * - reg_ack of a core access, counted from the reg_clk edge that took it
      - fifth to seventh edge
      - fourth to seventh edge

@@ -605,23 +605,26 @@ token to the b side (specification, section Core clock mux).
 
 The core leaves reset at core edge 2, core registers first change at core
 edge 3, and sample 0 is captured at core edge 3. The core accepts a transfer
-from core edge 3 on: a core access that is waiting is sampled at edge 3, put
-on the core bus in the cycle after edge 5, and a write takes effect at
-edge 6.
+from core edge 3 on: a core access that is waiting is taken at edge 3 and
+takes effect at edge 8. Where reg_rst_n was released while core_clk was
+stopped, as at power-up, the core side of the register crossing also leaves
+reset at core edge 2, and a waiting access is taken at edge 5 and takes
+effect at edge 10.
 
 Register reset alone
 --------------------
 
-reg_rst_n low clears the register port, reg_ack and reg_rdata, and MODE. The
-core keeps running. Note that MODE.SEL_B returns to 0, so a core running on
-clk_b switches to clk_a, with the usual switch. A core access in flight ends as
-described under Transfers cut by a reset.
+reg_rst_n low clears the register port, reg_ack and reg_rdata, and MODE. It
+also clears the core side of the register crossing, which holds the request's
+synchronizer and the acknowledge, through a reset synchronizer of its own on
+core_clk. The core keeps running. Note that MODE.SEL_B returns to 0, so a core
+running on clk_b switches to clk_a, with the usual switch. A core access in
+flight ends as described under Transfers cut by a reset.
 
 reg_rst_n must stay low for at least 120 ns, three periods of reg_clk. The
-core side, at its slowest clock, sees the request fall within three of its
-cycles and returns its acknowledge to 0 in the next (62.5 ns at most in mode
-B), so by the end of the reset the crossing is idle, and the first core access
-after the reset is not held up.
+core side's acknowledge is 0 from the moment reg_rst_n falls, so by the end of
+the reset the crossing is idle, and the first core access after the reset is
+not held up.
 
 After reg_rst_n rises, the port leaves reset at the second rising edge of
 reg_clk. A local access is taken from reg_clk edge 3 on, so reg_ack can rise
@@ -634,21 +637,28 @@ Transfers cut by a reset
 ------------------------
 
 A core access is in flight from the reg_clk edge that takes its request until
-its reg_ack rises. If core_rst_n falls in that time, the access ends in one of
-two ways:
+its reg_ack rises. It takes effect at one core_clk edge, the one at which the
+core raises its acknowledge: a read samples its data there, and a write lands
+there, a COEF_DATA write in the coefficient memory included. If core_rst_n
+falls while the access is in flight, that edge decides how it ends:
 
-* it took effect before the reset, which then clears the register like any
-  earlier write, and a read returns the value from before the reset;
-* it is performed after the core reset ends, so a write lands after the
-  reset, and a read returns the value after it.
+* If core_rst_n falls after the edge, the access took effect before the reset
+  and is not performed again. The reset then clears the register like any
+  earlier write, a read returns the value from before the reset, and a
+  COEF_DATA write stays in the coefficient memory, which no reset clears. The
+  core reset does not clear the acknowledge, so reg_ack rises two to three
+  reg_clk periods after the edge, whether the core is still in reset or not.
+* If core_rst_n falls before the edge, the access is performed once after the
+  core reset ends (section Core reset alone), so a write lands after the
+  reset, and a read returns the value after it. A COEF_DATA access then uses
+  COEF_ADDR as reset (0). reg_ack rises after the restart, more than 270 ns
+  after core_rst_n fell.
 
-The window that decides it is the two reg_clk periods (80 ns) before reg_ack
-rises, in which the register port may already hold the core's acknowledge in
-its synchronizer. If core_rst_n falls before that window, the access is
-performed after the reset. If it falls inside the window, either outcome can
-be seen, and the order is free. A COEF_DATA access performed after the reset
-uses COEF_ADDR as reset (0). A core reset that falls after reg_ack has risen
-finds the access complete.
+The edge comes two to three reg_clk periods before reg_ack, so the first
+outcome can be seen only when core_rst_n falls less than three reg_clk periods
+(120 ns) before reg_ack rises, and an access that a reset cut earlier than
+that was performed after the reset. A core reset that falls after reg_ack has
+risen finds the access complete.
 
 A transfer cut by reg_rst_n may or may not have taken effect in the core, and
 the host gets no acknowledge for it. The core drops a request that is

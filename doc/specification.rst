@@ -703,8 +703,12 @@ Resets
 ------
 
 There are two resets, ``core_rst_n`` for everything on core_clk and the mux,
-and ``reg_rst_n`` for the register port. Each is asserted asynchronously and
-released through a two-register synchronizer in its own domain. In test_mode
+and ``reg_rst_n`` for the register port and the core side of its crossing to
+the core (the request's synchronizer and the acknowledge). Each is asserted
+asynchronously and released through a two-register synchronizer in each
+domain that it reaches, so reg_rst_n has one on reg_clk and one on core_clk.
+A core reset therefore never clears an acknowledge that the register port has
+still to take (interface document, section Resets, Transfers cut by a reset). In test_mode
 the synchronized resets are held released, so that shift never resets a
 chain.
 
