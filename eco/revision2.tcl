@@ -91,28 +91,64 @@ set user_8 [lindex $users 0]
 
 set bit_9 [find_inst {u_regs.u_host.reg_rdata[9]$_DFFE_PP0P_}]
 set driver_9 [driver [pin_net $bit_9 D]]
+while {$driver_9 ne "NULL" && [is_buffer $driver_9]} {
+    set driver_9 [driver [pin_net $driver_9 A]]
+}
+
+# Bit 9's address 0x00 term qualifies a decode of reg_addr[0] with the local access
+# condition. Synthesis has given it two shapes: a NOR3 decode feeding one AND2, or one AND3
+# that reads reg_addr[0] through an inverter beside the condition and the other decode bits.
+set request [copies [lindex [[$block findBTerm reg_req] getNet] 0]]
+set address_0_inverted {}
+foreach net $address_0 {
+    foreach iterm [sinks $net] {
+        set inst [$iterm getInst]
+        if {[regexp {__(inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]]} {
+            lappend address_0_inverted [pin_net $inst Y]
+        }
+    }
+}
 set found {}
 foreach inst [cone [pin_net $bit_9 D] 3] {
-    if {[string match "*__nor3_*" [[$inst getMaster] getName]] && [reads $inst $address_0] ne "NULL"} {
-        lappend found $inst
+    set master [[$inst getMaster] getName]
+    if {[string match "*__nor3_*" $master] && [reads $inst $address_0] ne "NULL"} {
+        lappend found [list nor3 $inst]
+    } elseif {[string match "*__and3_*" $master] && [reads $inst $address_0_inverted] ne "NULL"
+              && [reads $driver_9 [list [pin_net $inst X]]] ne "NULL"} {
+        lappend found [list and3 $inst]
     }
 }
 if {[llength $found] != 1} {
-    error "eco: reg_rdata\[9\] has [llength $found] NOR3 terms on reg_addr\[0\], expected one"
+    error "eco: reg_rdata\[9\] has [llength $found] address 0x00 terms on reg_addr\[0\], expected one"
 }
-set decode [pin_net [lindex $found 0] Y]
-set qualifier [[lindex [sinks $decode] 0] getInst]
-if {[llength [sinks $decode]] != 1 || ![string match "*__and2_*" [[$qualifier getMaster] getName]]} {
-    error "eco: reg_rdata\[9\]'s address 0x00 decode [plain [$decode getName]] does not feed one AND2"
+lassign [lindex $found 0] shape term
+if {$shape eq "nor3"} {
+    set decode [pin_net $term Y]
+    set qualifier [[lindex [sinks $decode] 0] getInst]
+    if {[llength [sinks $decode]] != 1 || ![string match "*__and2_*" [[$qualifier getMaster] getName]]} {
+        error "eco: reg_rdata\[9\]'s address 0x00 decode [plain [$decode getName]] does not feed one AND2"
+    }
+    set access [pin_net $qualifier [expr {[pin_net $qualifier A] eq $decode ? "B" : "A"}]]
+    set shared [pin_net $qualifier X]
+} else {
+    set access NULL
+    foreach pin {A B C} {
+        set gate [driver [pin_net $term $pin]]
+        if {$gate ne "NULL" && [reads $gate $request] ne "NULL"} {
+            set access [pin_net $term $pin]
+        }
+    }
+    if {$access eq "NULL"} {
+        error "eco: reg_rdata\[9\]'s address 0x00 term [plain [$term getName]] reads no local access condition"
+    }
+    set shared [pin_net $term X]
 }
-set access [pin_net $qualifier [expr {[pin_net $qualifier A] eq $decode ? "B" : "A"}]]
-set shared [pin_net $qualifier X]
 set user_9 [reads $driver_9 [list $shared]]
 if {$user_9 eq "NULL"} {
     error "eco: reg_rdata\[9\]'s address 0x00 term does not reach its D input's gate"
 }
 
-lassign [centre [$user_8 getInst]] x y
+lassign [centre $term_gate] x y
 set address_0_low NULL
 set best_distance inf
 foreach net $address_0 {
@@ -132,18 +168,29 @@ if {$address_0_low eq "NULL"} {
     error "eco: no inverter of reg_addr\[0\] in the register port's logic"
 }
 
-set mux [take_spare mux2 $x $y "CONFIG bit 8: bit 8's address term gated with reg_addr\[0\] low"]
-set term [new_net eco2_config_bit_8]
-rewire $mux A1 $term_8
-rewire $mux S $address_0_low
-rewire $mux X $term
+# Each AND is a spare NAND2 and a spare inverter, placed by the small gates that it taps, whose
+# reach is short. The inverter then drives the way to the gate that takes the new term.
+proc spare_and {first second x y name function} {
+    set nand [take_spare nand2 $x $y "$function, inverted"]
+    set low [new_net ${name}_n]
+    rewire $nand A $first
+    rewire $nand B $second
+    rewire $nand Y $low
+    set inverter [take_spare inv $x $y $function]
+    set high [new_net $name]
+    rewire $inverter A $low
+    rewire $inverter Y $high
+    return $high
+}
+
+set term [spare_and $term_8 $address_0_low $x $y eco2_config_bit_8 \
+    "CONFIG bit 8: bit 8's address term gated with reg_addr\[0\] low"]
 rewire [$user_8 getInst] [[$user_8 getMTerm] getName] $term
 
-set mux [take_spare mux2 {*}[centre $driver_9] "CONFIG bit 9: bit 8's old address term on a local access"]
-set term [new_net eco2_config_bit_9]
-rewire $mux A1 $term_8
-rewire $mux S $access
-rewire $mux X $term
+lassign [centre [driver $term_8]] term_x term_y
+lassign [centre [driver $access]] access_x access_y
+set term [spare_and $term_8 $access [expr {($term_x + $access_x) / 2}] [expr {($term_y + $access_y) / 2}] \
+    eco2_config_bit_9 "CONFIG bit 9: bit 8's old address term on a local access"]
 rewire $driver_9 [[$user_9 getMTerm] getName] $term
 
 # Spares keep dont_touch, so that no later repair resizes or removes them.
