@@ -128,8 +128,8 @@ reason = "the register-port reset pin, released on the register clock and, for t
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_host.xfer_addr", "u_regs.u_host.xfer_we", "u_regs.u_host.xfer_wdata"]
-to = ["u_regs.u_core.cb_addr", "u_regs.u_core.cb_we", "u_regs.u_core.cb_wdata"]
-reason = "address, direction and write data of a transfer, held by the four-phase handshake and taken by the core after its synchronized request"
+to = ["u_regs.u_core.cb_addr", "u_regs.u_core.cb_we", "u_regs.u_core.cb_wdata", "u_regs.u_core.cb_req"]
+reason = "address, direction and write data of a transfer, held by the four-phase handshake and taken by the core after its synchronized request, where the direction also decides whether the bus cycle starts at once"
 
 [[crossing]]
 scheme = "qualified"
