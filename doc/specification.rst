@@ -2411,8 +2411,8 @@ Revision 2 by metal-only ECO
 ============================
 
 Revision 2 is the block with one change request, made in metal on the
-finished layout of release 1.3, so that it needs new masks only for the
-layers that carry its wires. The request is that a run start clears FLAGS
+block's finished layout, so that it needs new masks only for the layers that
+carry its wires. The request is that a run start clears FLAGS
 (a bit whose set event falls in the same cycle stays set), and that CONFIG's
 version field reads 0x02. The interface document gives the behaviour. The
 derivative is not changed.
@@ -2435,22 +2435,23 @@ structure it expects before it edits anything. Each new gate is the nearest
 free spare of its kind.
 
 * Run start. An accepted CTRL write with write data bit 0 high while RUN is
-  low. The RUN register's next-state gate already reads the inverted write
-  data and the inverted write enable from buffers beside it, so two spare
-  NOR2s and an inverter form ``wdata[0] & ~run & write`` from those and from
-  RUN, and a spare buffer drives it to the four FLAGS muxes.
+  low, which is the only cycle in which RUN's next state is high and RUN is
+  low. A spare inverter of the next state and a spare NOR2 with RUN form it,
+  and a spare buffer drives it to the four FLAGS muxes.
 * FLAGS. Each bit's next state is its set event or its held value, and the
   gate of the held value reads the flag's own output. A spare mux puts that
   input low on a run start, so the bit takes its set event alone. A set
   event in the same cycle therefore keeps its bit set.
 * CONFIG version. On a local read, bit 8 of the read data is high at
   addresses 0x00 and 0x01 and bit 9 only at 0x00. Bit 8's address term is
-  gated with reg_addr[0] low by a spare mux, which takes reg_addr[0] low from
-  an inverter of the read-data logic. Bit 9's term for address 0x00 is shared
-  with other bits of the ID, so it stays, and bit 9 takes bit 8's old address
-  term instead, qualified by the local access condition in a second spare mux.
+  gated with reg_addr[0] low, taken from an inverter of the read-data logic,
+  by a spare NAND2 and a spare inverter. Bit 9's term for address 0x00 is
+  shared with other bits of the ID, so it stays, and bit 9 takes bit 8's old
+  address term instead, qualified by the local access condition in a second
+  NAND2 and inverter. Each pair sits beside the small gates that it taps,
+  within their reach.
 
-The muxes and gates read only nets that are local to the register blocks,
+The new gates read only nets that are local to the register blocks,
 whose wires stay on met1 to met3. A long net, such as a set event's copy
 from the filter bank, would be routed again in full and change met4.
 
