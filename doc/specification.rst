@@ -2435,9 +2435,14 @@ structure it expects before it edits anything. Each new gate is the nearest
 free spare of its kind.
 
 * Run start. An accepted CTRL write with write data bit 0 high while RUN is
-  low, which is the only cycle in which RUN's next state is high and RUN is
-  low. A spare inverter of the next state and a spare NOR2 with RUN form it,
-  and a spare buffer drives it to the four FLAGS muxes.
+  low. RUN's next-state gate is an O22AI, one of whose OR pairs holds RUN
+  through an inverted copy of its output, so with RUN low the gate's output is
+  the NOR of its other pair, the accepted write of a 1. Spare cells form that
+  NOR with RUN low from the pair's own nets (a NOR2 of the first term and RUN,
+  an inverter of the second, a NAND2 and an inverter joining them), and a
+  spare buffer drives the result to the four FLAGS muxes. The gate's output
+  itself is too weak for another leg: a tap there failed the 1.0 ns slew
+  limit at ss.
 * FLAGS. Each bit's next state is its set event or its held value, and the
   gate of the held value reads the flag's own output. A spare mux puts that
   input low on a run start, so the bit takes its set event alone. A set

@@ -9,22 +9,84 @@ file mkdir $out_dir
 
 source eco/procs.tcl
 
-# Run start: the RUN register's next state high while its output is low, which happens
-# only in the cycle that applies an accepted CTRL write setting RUN while it is 0. The
-# inverter taps the next state, and the NOR2 a copy of RUN, each within what its driver
-# can carry.
+# Run start: an accepted CTRL write setting RUN while RUN is low. RUN's next state comes from
+# an O22AI, whose one OR pair holds RUN through an inverted copy of its output, so that with
+# RUN low the gate's output is the NOR of its other pair, the accepted write of RUN = 1. The
+# run start is that NOR with RUN low, taken from the pair's nets, because a leg on the
+# O22AI's own output failed the 1.0 ns slew limit at ss.
 set ctrl [find_inst {u_regs.u_core.ctrl[0]$_DFFE_PP0P_}]
-lassign [centre [driver [pin_net $ctrl D]]] x y
+set next_gate [driver [pin_net $ctrl D]]
+while {$next_gate ne "NULL" && [is_buffer $next_gate]} {
+    set next_gate [driver [pin_net $next_gate A]]
+}
+if {$next_gate eq "NULL" || ![string match "*__o22ai_*" [[$next_gate getMaster] getName]]} {
+    error "eco: RUN's next state does not come from an O22AI"
+}
 
-set inverter [take_spare inv $x $y "run start: RUN's next state inverted"]
-set next_low [new_net eco2_run_next_low]
-rewire $inverter A [signal_tap [pin_net $ctrl D] 0 $inverter "RUN's next state"]
-rewire $inverter Y $next_low
-set nor [take_spare nor2 $x $y "run start: next state high and RUN low"]
-set start [new_net eco2_run_start_local]
-rewire $nor A $next_low
+# RUN's copies through buffers and inverters, each with its parity
+set run_copies [list [list [pin_net $ctrl Q] 0]]
+for {set index 0} {$index < [llength $run_copies]} {incr index} {
+    lassign [lindex $run_copies $index] net parity
+    foreach iterm [sinks $net] {
+        set inst [$iterm getInst]
+        set flip [regexp {__(inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]]
+        if {[is_buffer $inst] || $flip} {
+            set output [[lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
+            if {$output ne "NULL" && $output ni [lmap copy $run_copies {lindex $copy 0}]} {
+                lappend run_copies [list $output [expr {($parity + $flip) % 2}]]
+            }
+        }
+    }
+}
+set run_low [lmap copy $run_copies {expr {[lindex $copy 1] ? [lindex $copy 0] : [continue]}}]
+set run_any [lmap copy $run_copies {lindex $copy 0}]
+set write_pair {}
+set hold_pairs 0
+foreach pair {{A1 A2} {B1 B2}} {
+    set nets [lmap pin $pair {pin_net $next_gate $pin}]
+    if {[lindex $nets 0] in $run_low || [lindex $nets 1] in $run_low} {
+        incr hold_pairs
+    } elseif {[lindex $nets 0] ni $run_any && [lindex $nets 1] ni $run_any} {
+        lappend write_pair $nets
+    }
+}
+if {$hold_pairs != 1 || [llength $write_pair] != 1} {
+    error "eco: RUN's next-state gate has $hold_pairs pairs that hold RUN and [llength $write_pair] write pairs, expected one of each"
+}
+lassign [lindex $write_pair 0] write_low_1 write_low_2
+lassign [centre $next_gate] x y
+
+# The pair nets are tapped at copies that keep to met1 to met3, found from the small gates
+# behind their buffers, so each tapping spare is the nearest to that gate: a NOR2 of the
+# first term and RUN, an inverter of the second, then a NAND2 and an inverter that join them.
+proc unbuffered {net} {
+    set gate [driver $net]
+    while {$gate ne "NULL" && [is_buffer $gate]} {
+        set net [pin_net $gate A]
+        set gate [driver $net]
+    }
+    return $net
+}
+set first_term [unbuffered $write_low_1]
+set second_term [unbuffered $write_low_2]
+set nor [take_spare nor2 {*}[centre [driver $first_term]] "run start: first write term low and RUN low"]
+set first_and_run [new_net eco2_run_first_term]
+rewire $nor A [signal_tap $first_term 0 $nor "RUN's first write term"]
 rewire $nor B [signal_tap [pin_net $ctrl Q] 0 $nor "RUN"]
-rewire $nor Y $start
+rewire $nor Y $first_and_run
+set inverter [take_spare inv {*}[centre [driver $second_term]] "run start: second write term inverted"]
+set second_low [new_net eco2_run_second_term_n]
+rewire $inverter A [signal_tap $second_term 0 $inverter "RUN's second write term"]
+rewire $inverter Y $second_low
+set nand [take_spare nand2 $x $y "run start: both write terms low and RUN low, inverted"]
+set start_low [new_net eco2_run_start_n]
+rewire $nand A $first_and_run
+rewire $nand B $second_low
+rewire $nand Y $start_low
+set inverter [take_spare inv $x $y "run start: both write terms low and RUN low"]
+set start [new_net eco2_run_start_local]
+rewire $inverter A $start_low
+rewire $inverter Y $start
 set buffer [take_spare buf $x $y "run start: drives the four FLAGS muxes"]
 set run_start [new_net eco2_run_start]
 rewire $buffer A $start
