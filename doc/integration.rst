@@ -236,7 +236,7 @@ arcs in its model, so the shift model times only scan_in among the data inputs.
 Clock figures
 =============
 
-Measured on release 1.3's routed layout with the sign-off run's parasitics (run r26). Insertion delay
+Measured on the routed layout with the sign-off run's parasitics (run r34). Insertion delay
 counts from the clock pin to the latest sink, mux included, and skew takes in the SRAM clock
 pins.
 
@@ -251,27 +251,27 @@ pins.
      - res_clk at its pin, after the registers' mean
    * - func_a
      - ss_100C_1v60
-     - 3.220 ns from clk_a
-     - 0.343 ns
-     - 0.296 ns
+     - 3.142 ns from clk_a
+     - 0.347 ns
+     - 0.278 ns
    * - func_a
      - ff_n40C_1v95
-     - 1.259 ns from clk_a
-     - 0.146 ns
-     - 0.114 ns
+     - 1.224 ns from clk_a
+     - 0.144 ns
+     - 0.107 ns
    * - func_b
      - ss_100C_1v60
-     - 3.317 ns from clk_b
-     - 0.343 ns
-     - 0.295 ns
+     - 3.143 ns from clk_b
+     - 0.347 ns
+     - 0.278 ns
    * - func_b
      - ff_n40C_1v95
-     - 1.298 ns from clk_b
-     - 0.146 ns
-     - 0.114 ns
+     - 1.231 ns from clk_b
+     - 0.144 ns
+     - 0.107 ns
    * - shift, capture
      - ss_100C_1v60
-     - 3.834 ns mean arrival from scan_clk
+     - 3.853 ns mean arrival from scan_clk
      - .
      - .
 
@@ -279,23 +279,23 @@ In the test modes scan_clk runs from its pin at the north-west corner to the mux
 1,400 um, and the register tree arrives about 0.8 ns before the core tree (r10). The test modes are
 not held to the 3.5 ns limit.
 
-At the east edge the result data, valid and last change 0.19 ns (ff) to 1.55 ns (ss) after
-res_clk's rising edge at its pin, in either functional mode (run r26, from the hand-off's
+At the east edge the result data, valid and last change 0.21 ns (ff) to 1.42 ns (ss) after
+res_clk's rising edge at its pin, in either functional mode (run r34, from the hand-off's
 port slacks: the latest change is the period less the setup uncertainty, the 5.3 ns budget
 and the setup slack, and the earliest is the hold slack plus the 50 ps hold uncertainty). A
 receiver on res_clk that samples on the next rising edge therefore has the rest of the
-period, less its own setup time, and 0.19 ns of hold at its pins before the chip top's own
+period, less its own setup time, and 0.21 ns of hold at its pins before the chip top's own
 routing.
 
 
 Power and IR drop
 =================
 
-The workload run of the testbench (one spectrum per channel at 75 MHz) draws 110.4 mW at
-typical, of which 9.8 mW is the clock network and 80.0 mW the nine SRAMs (run r26). The
+The workload run of the testbench (one spectrum per channel at 75 MHz) draws 110.0 mW at
+typical, of which 9.7 mW is the clock network and 80.0 mW the nine SRAMs (run r34). The
 SRAM share is a high estimate: sign-off adds the specification's 6 mW for each SRAM (54 mW)
 to the 26.0 mW that their typical Liberty view gives at the workload's activity. In the same run the static drop on the block's grid, fed at the met5
-strap ends, is 10.5 mV (0.58%) at worst (run r26). The chip top's own drop
+strap ends, is 10.6 mV (0.59%) at worst (run r34). The chip top's own drop
 up to those strap ends comes on top and must fit the chip's share of the limit.
 
 The SRAMs have a typical Liberty view only. Every path into or out of an SRAM, the
@@ -339,10 +339,10 @@ Four-channel derivative
 ``ratnagiri_csr4`` is the block built with four channels and ten SRAMs
 (specification, section Four-channel derivative). Every one of its views
 carries that name, from the top module to the netlist, LEF, Liberty, GDS,
-DEF, SPEF and SDC files, so its views cannot be mixed with the block's. It is
-signed off in release 1.3 (run r26): its whole sign-off run read SIGNOFF PASS
-in func_a, func_b, shift and capture, and every check of the project's own
-passed. Its clock tree takes the block's method and settings, and both hold
+DEF, SPEF and SDC files, so its views cannot be mixed with the block's. Its
+whole sign-off run on the layout of run r34 read SIGNOFF OPEN, with only the
+items of the project's pending list open (the testbench's reset_core run and
+the checks that need it), and every check of the project's own passed. Its clock tree takes the block's method and settings, and both hold
 copies of the tracker's and the dechirp unit's clock gates
 (``clock_gate_clone_N``, ten in each), which the routed netlist and the GDS
 contain and the synthesized netlist does not.
@@ -356,9 +356,8 @@ layers. The groups placed from the keep-out or from the west end of the north
 edge keep the block's positions, and the register port and the result stream,
 which are centred on their edges, move with the larger die. The positions
 below are measured from the die's lower-left corner on the routed layout of
-r26, whose pins stand where r23 put them (r23 gave the pins a new order within
-their groups and moved the register-port and result-stream groups by up to
-49 um), and ``doc/pin_order_csr4.rst`` (``make
+r34, whose pin placer follows the netlist and so gave the pins a new order
+within their groups, and ``doc/pin_order_csr4.rst`` (``make
 DESIGN=ratnagiri_csr4 pin-order``) lists every pin. The derivative's LEF comes
 with its hand-off.
 
@@ -384,10 +383,10 @@ with its hand-off.
    * - reg_clk, reg_rst_n, reg_req, reg_we, reg_addr[7:0], reg_wdata[31:0],
        reg_ack, reg_rdata[31:0]
      - north
-     - x 1,034.77 to 1,766.17
+     - x 1,011.77 to 1,766.17
    * - res_data[31:0], res_valid, res_last, res_ready, res_clk
      - east
-     - y 1,018.30 to 1,183.54
+     - y 1,018.30 to 1,128.46
 
 Outline and registers
 ---------------------
@@ -409,15 +408,15 @@ Hand-off
 ``make DESIGN=ratnagiri_csr4 handoff`` writes the block's view set (section
 Hand-off views) into ``build/handoff4/``, with ratnagiri_csr4 in every file
 name, for example ``ratnagiri_csr4.lef`` and
-``lib/ratnagiri_csr4.func_a.ss_100C_1v60.lib``, from the sign-off run of r26.
+``lib/ratnagiri_csr4.func_a.ss_100C_1v60.lib``, from the sign-off run of r34.
 Its manifest states the sign-off verdict; an OPEN verdict would be named there
 with every open item.
 
 Clock figures
 -------------
 
-Measured on release 1.3's routed layout with the sign-off run's parasitics (run r26), as
-for the block.
+Measured on the routed layout with the sign-off run's parasitics (run r34), as for the
+block.
 
 .. list-table::
    :header-rows: 1
@@ -430,44 +429,44 @@ for the block.
      - res_clk at its pin, after the registers' mean
    * - func_a
      - ss_100C_1v60
-     - 3.406 ns from clk_a
+     - 3.401 ns from clk_a
      - 0.352 ns
-     - 0.344 ns
+     - 0.441 ns
    * - func_a
      - ff_n40C_1v95
-     - 1.319 ns from clk_a
-     - 0.145 ns
-     - 0.132 ns
+     - 1.326 ns from clk_a
+     - 0.158 ns
+     - 0.165 ns
    * - func_b
      - ss_100C_1v60
-     - 3.439 ns from clk_b
+     - 3.425 ns from clk_b
      - 0.352 ns
-     - 0.344 ns
+     - 0.441 ns
    * - func_b
      - ff_n40C_1v95
-     - 1.336 ns from clk_b
-     - 0.145 ns
-     - 0.132 ns
+     - 1.340 ns from clk_b
+     - 0.158 ns
+     - 0.166 ns
    * - shift, capture
      - ss_100C_1v60
-     - 4.194 ns mean arrival from scan_clk
+     - 4.136 ns mean arrival from scan_clk
      - .
      - .
 
-The layout tool's own extraction reads 3.356 ns from clk_b and 0.348 ns of
-skew at ss (r26). The clock switch simulation of the routed netlist passed at
-ss, tt and ff, with a shortest pulse of 6.573 ns (res_clk low at ss) and every
-register and coefficient read back unchanged (r26).
+The layout tool's own extraction reads 3.364 ns from clk_b and 0.375 ns of
+skew at ss (r34). The clock switch simulation of the routed netlist passed at
+ss, tt and ff, with a shortest pulse of 6.585 ns (SRAM clock low at ss) and every
+register and coefficient read back unchanged (r34).
 
 Power and IR drop
 -----------------
 
-The workload run draws 124.8 mW at typical, of which 11.3 mW is the clock
-network and 88.9 mW the ten SRAMs (r26). As in the block, the SRAM share is a
+The workload run draws 125.0 mW at typical, of which 11.7 mW is the clock
+network and 88.9 mW the ten SRAMs (r34). As in the block, the SRAM share is a
 high estimate, because sign-off adds the specification's 6 mW for each SRAM
 (60 mW) to the 28.9 mW that their typical Liberty view gives. The static drop
-on the derivative's grid, fed at the met5 strap ends, is 12.0 mV (0.66%) at
-worst (r26), and the chip top's own drop up to the
+on the derivative's grid, fed at the met5 strap ends, is 12.0 mV (0.67%) at
+worst (r34), and the chip top's own drop up to the
 strap ends comes on top.
 
 
@@ -480,7 +479,7 @@ clears FLAGS, and CONFIG's version field reads 0x02 (interface document,
 section Revision 2). Software tells the revisions apart by that field. The
 derivative has no revision 2.
 
-Its base layers are those of the block's release layout, cell for cell, and
+Its base layers are those of the block's layout, cell for cell, and
 the pins, abstract, outline and clock tree are the same, so a chip top built
 around revision 1 takes revision 2 in place. The chip top instantiates
 revision 2 as the cell ``ratnagiri_csr``, the block's cell name, with the
@@ -550,8 +549,8 @@ Figures
 -------
 
 From the grade's whole sign-off run and its routed tree check on sign-off's parasitics
-(run r29): setup slack +0.661 ns in func_a and +2.513 ns in func_b at ss, hold +0.107 ns at
-ff, 132.5 mW at typical (96.0 mW in the nine SRAMs at 7.2 mW each, 12.0 mW in the clock
+(run r34): setup slack +0.600 ns in func_a and +2.452 ns in func_b at ss, hold +0.126 ns at
+ff, 132.3 mW at typical (96.0 mW in the nine SRAMs at 7.2 mW each, 11.7 mW in the clock
 network), and a static drop of 12.8 mV (0.71%) at the met5 strap ends.
 
 .. list-table::
@@ -565,26 +564,26 @@ network), and a static drop of 12.8 mV (0.71%) at the met5 strap ends.
      - res_clk at its pin, after the registers' mean
    * - func_a
      - ss_100C_1v60
-     - 3.189 ns from clk_a
-     - 0.365 ns
-     - 0.173 ns
+     - 3.206 ns from clk_a
+     - 0.339 ns
+     - 0.161 ns
    * - func_a
      - ff_n40C_1v95
-     - 1.242 ns from clk_a
-     - 0.158 ns
-     - 0.061 ns
+     - 1.245 ns from clk_a
+     - 0.138 ns
+     - 0.056 ns
    * - func_b
      - ss_100C_1v60
-     - 3.229 ns from clk_b
-     - 0.365 ns
-     - 0.173 ns
+     - 3.230 ns from clk_b
+     - 0.338 ns
+     - 0.161 ns
    * - func_b
      - ff_n40C_1v95
-     - 1.262 ns from clk_b
-     - 0.159 ns
-     - 0.061 ns
+     - 1.261 ns from clk_b
+     - 0.138 ns
+     - 0.056 ns
 
-The routed switch simulation passed at ss, tt and ff with a shortest pulse of 5.463 ns
+The routed switch simulation passed at ss, tt and ff with a shortest pulse of 5.465 ns
 (res_clk low at ss) from an even source, against 5.456 ns, the 5.417 ns limit plus the
 source's share, and every register and coefficient read back unchanged.
 
@@ -604,15 +603,15 @@ closure and are not written yet.
 The die is 2689.62 x 1944.80 um, fixed at its RTL freeze, with the PLL keep-out at the
 south-west corner as in every configuration. Its pins stand on the derivative's edges and
 layers, and ``doc/pin_order_csr4_2k.rst`` (``make DESIGN=ratnagiri_csr4_2k pin-order``) lists
-them from the layout of run r33. clk_a and clk_b stand at y 512.38 and 519.18 um and the ADC
+them from the layout of run r34. clk_a and clk_b stand at y 512.38 and 519.18 um and the ADC
 group from 561.34 to 859.18 um on the west edge, the scan group from x 30.13 to 328.67 um and
-the register port from 945.07 to 1,743.17 um on the north edge, and the result stream's 36
-pins from y 955.06 to 1,038.70 um on the east edge, inside the gap between the two 2 KB
+the register port from 945.07 to 1,740.87 um on the north edge, and the result stream's 36
+pins from y 975.46 to 1,052.98 um on the east edge, inside the gap between the two 2 KB
 SRAMs.
 
-On the layout of r33 the core clock arrives at its sinks 3.265 ns after clk_a and 3.315 ns
-after clk_b at most at ss, with 0.336 ns of skew, and res_clk's rise/fall difference at its
-pin is 0.040 ns at most. Power in sign-off's workload at typical is 113.8 mW, of which the
-SRAMs take 78.9 mW, and static IR drop reads 0.61% (10.9 mV) with 8.64 mW for each 2 KB SRAM.
+On the layout of r34 the core clock arrives at its sinks 3.302 ns after clk_a and 3.372 ns
+after clk_b at most at ss, with 0.342 ns of skew, and res_clk's rise/fall difference at its
+pin is 0.055 ns at most. Power in sign-off's workload at typical is 113.8 mW, of which the
+SRAMs take 78.9 mW, and static IR drop reads 0.60% (10.8 mV) with 8.64 mW for each 2 KB SRAM.
 A spectrum's first header comes 3,896 cycles after its swap (the derivative's 4,040) and the
 last word 4,707 cycles after it, and the spacing of the spectra is unchanged.
