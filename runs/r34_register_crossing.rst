@@ -234,7 +234,9 @@ Hand-offs and CI
 ``make handoff`` wrote the hand-off sets of the block, the derivative, revision 2 and the speed
 grade from these runs; each manifest states the OPEN verdict and lists the open items. A clean
 clone of commit 3a6943e ran ``.ci/run`` with an empty HOME: 15 of 15 steps passed in 911 s
-(15.2 minutes), beside revision 2's whole sign-off run.
+(15.2 minutes), beside revision 2's whole sign-off run. A second clean clone, of commit
+28246d5 with this record's documents, passed 15 of 15 in 907 s with nothing beside it; the
+commit after it changes only this paragraph.
 
 Not done or not checked
 -----------------------
