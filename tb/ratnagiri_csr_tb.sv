@@ -47,8 +47,8 @@ module ratnagiri_csr_tb;
   // reg_ack and reg_rdata change only this soon after a rising edge of reg_clk
   localparam realtime REG_LAUNCH_NS = 10.0;
 
-  // window before reg_ack in which the port may already hold the core's acknowledge
-  localparam realtime ACK_TAKE_NS = 81.0;
+  // window before reg_ack in which a core access may already have taken effect, three reg_clk periods
+  localparam realtime ACK_TAKE_NS = 121.0;
 
   // core edge 1 after a core reset, in rising edges of the selected sample clock, one late allowed
   localparam int RESTART_A_FIRST = 5;
@@ -1236,8 +1236,8 @@ module ratnagiri_csr_tb;
       join
       if (!done)
         report_error($sformatf("core reset step %0d: the transfer did not complete", step));
-      // The port takes the acknowledge inside its synchronizer, up to two reg_clk edges before reg_ack rises,
-      // so a reset in that window may end the access either way.
+      // An access takes effect two to three reg_clk periods before reg_ack rises, so a reset in that window may
+      // end the access either way.
       replayed = core_reset_fall_time < ack_rise_time;
       either = replayed && core_reset_fall_time > ack_rise_time - ACK_TAKE_NS;
       if (!write && data !== (replayed ? 32'd0 : value) && !(either && data === value))
