@@ -189,7 +189,7 @@ Hand-off views
 manifest that names each file, the commit it was built from and the sign-off
 run that passed it. Every configuration follows one naming rule. The file
 names carry the configuration's name (``ratnagiri_csr``, ``ratnagiri_csr4``,
-``ratnagiri_csr_r2`` or ``ratnagiri_csr_s90``), and the cell inside the
+``ratnagiri_csr_r2``, ``ratnagiri_csr_s90`` or ``ratnagiri_csr4_2k``), and the cell inside the
 abstract, the timing models and the netlist is the top module's, which the
 chip top instantiates. The manifest names that cell and fails unless every
 view defines it alone.
@@ -340,9 +340,8 @@ Four-channel derivative
 (specification, section Four-channel derivative). Every one of its views
 carries that name, from the top module to the netlist, LEF, Liberty, GDS,
 DEF, SPEF and SDC files, so its views cannot be mixed with the block's. Its
-whole sign-off run on the layout of run r34 read SIGNOFF OPEN, with only the
-items of the project's pending list open (the testbench's reset_core run and
-the checks that need it), and every check of the project's own passed. Its clock tree takes the block's method and settings, and both hold
+whole sign-off run on the layout of run r34 reads SIGNOFF PASS (run r35), and
+every check of the project's own passed on that layout (r34). Its clock tree takes the block's method and settings, and both hold
 copies of the tracker's and the dechirp unit's clock gates
 (``clock_gate_clone_N``, ten in each), which the routed netlist and the GDS
 contain and the synthesized netlist does not.
@@ -408,9 +407,9 @@ Hand-off
 ``make DESIGN=ratnagiri_csr4 handoff`` writes the block's view set (section
 Hand-off views) into ``build/handoff4/``, with ratnagiri_csr4 in every file
 name, for example ``ratnagiri_csr4.lef`` and
-``lib/ratnagiri_csr4.func_a.ss_100C_1v60.lib``, from the sign-off run of r34.
-Its manifest states the sign-off verdict; an OPEN verdict would be named there
-with every open item.
+``lib/ratnagiri_csr4.func_a.ss_100C_1v60.lib``, from the sign-off run of r35.
+Its manifest states the sign-off verdict, PASS; an OPEN verdict would be named
+there with every open item.
 
 Clock figures
 -------------
@@ -597,8 +596,9 @@ memories). The chip top instantiates it as the cell ``ratnagiri_csr4``, with the
 ports, register map, CONFIG value and port budgets, so the derivative's notes above hold for
 it but for what follows. Its hand-off files carry the name ``ratnagiri_csr4_2k``, by the
 hand-off naming rule, and the cell inside them is ``ratnagiri_csr4``, so a chip top takes the
-files of one configuration or the other, never both. Its hand-off views follow at its
-closure and are not written yet.
+files of one configuration or the other, never both. ``make DESIGN=ratnagiri_csr4_2k
+handoff`` writes them into ``build/handoff4_2k/`` from its whole sign-off run of r35, which
+reads SIGNOFF PASS.
 
 The die is 2689.62 x 1944.80 um, fixed at its RTL freeze, with the PLL keep-out at the
 south-west corner as in every configuration. Its pins stand on the derivative's edges and
