@@ -141,6 +141,15 @@ run read, and the hand-offs hold those. Nothing that a sign-off run was reading 
 during it: revision 2's run had ended, and the speed grade's run beside it reads none of
 these files.
 
+CI
+--
+
+A clean clone of commit ac688a1, with this record's documents, ran ``.ci/run`` with an empty
+HOME and nothing beside it: 15 of 15 steps passed in 1,168 s (19.5 minutes). The function
+steps of the block and the derivative now run coverage and the whole mutant draw, 301 s and
+276 s, where r34's stopped at the failing reset_core run. The commit after it changes only
+this paragraph.
+
 Not done or not checked
 -----------------------
 
