@@ -515,11 +515,12 @@ What the chip top provides
 --------------------------
 
 clk_a runs at 11.111 ns and clk_b at 13.020 ns, each with 3% of its period as setup
-uncertainty (0.334 ns and 0.391 ns). Each phase of clk_a must last 5.517 ns or more at its
-pin, a tighter duty cycle than the block's, because the tree takes 0.1 ns of the 0.139 ns
-between the half period and the 5.417 ns shortest pulse. The port budgets are the block's in
-ns, so the chip top's wiring keeps the block's 6.0 ns to the ADC input, 5.3 ns on the result
-stream against res_clk, and 18 ns on the register port. reg_clk and scan_clk are the block's.
+uncertainty (0.334 ns and 0.391 ns). Each phase of clk_a and of clk_b must last 5.517 ns or
+more at its pin, the 5.417 ns shortest pulse plus the tree's 0.1 ns. For clk_a that is a
+tighter duty cycle than the block's, since the tree takes 0.1 ns of the 0.139 ns between its
+half period and the shortest pulse. The port budgets are the block's in ns, so the chip
+top's wiring keeps the block's 6.0 ns to the ADC input, 5.3 ns on the result stream against
+res_clk, and 18 ns on the register port. reg_clk and scan_clk are the block's.
 
 Reset times and core accesses of the register port follow the faster clocks:
 
@@ -541,6 +542,9 @@ Reset times and core accesses of the register port follow the faster clocks:
    * - reg_ack of a core access, counted from the reg_clk edge that took it
      - fifth to seventh edge
      - fourth to seventh edge
+   * - reg_ack of a core access performed after a core reset, after core_rst_n fell
+     - more than 270 ns
+     - more than 250 ns
 
 core_rst_n and reg_rst_n keep the block's shortest pulses (50 ns and 120 ns).
 

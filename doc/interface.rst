@@ -174,8 +174,8 @@ because the mux hands over between them. A switch stops core_clk for at least
 four periods of the incoming clock. From sample clocks with the duty cycle
 that the integration notes require (section
 What the chip top provides), no high or low pulse of core_clk or res_clk is
-shorter than 6.5 ns. The switch is complete when CLKSTAT shows only the new
-side on.
+shorter than 6.5 ns (5.417 ns in speed grade 90). The switch is complete when
+CLKSTAT shows only the new side on.
 
 The block counts core_clk edges, not time. Samples, frames and spectra are
 numbered by core edges whatever their source, so a switch changes the rate of
@@ -652,7 +652,7 @@ falls while the access is in flight, that edge decides how it ends:
   core reset ends (section Core reset alone), so a write lands after the
   reset, and a read returns the value after it. A COEF_DATA access then uses
   COEF_ADDR as reset (0). reg_ack rises after the restart, more than 270 ns
-  after core_rst_n fell.
+  after core_rst_n fell (more than 250 ns in speed grade 90).
 
 The edge comes two to three reg_clk periods before reg_ack, so the first
 outcome can be seen only when core_rst_n falls less than three reg_clk periods

@@ -2499,7 +2499,9 @@ instantiates it as the cell ``ratnagiri_csr``. Its function is the block's,
 cycle for cycle in core cycles, and it must pass the block's testbench as it
 stands. The register port keeps the block's reg_clk, so a core access can be
 acknowledged one reg_clk edge sooner (interface document, section Register
-port). Everything not given here is the block's.
+port); one performed after a core reset is acknowledged more than 250 ns
+after core_rst_n fell, where the block's bound is 270 ns (interface document,
+section Resets). Everything not given here is the block's.
 
 Requirements
 ------------
@@ -2538,7 +2540,7 @@ Requirements
    * - Rise/fall difference, pin to any sink
      - 0.1 ns
      - 0.1 ns
-   * - Duty cycle of clk_a at its pin, each phase at least
+   * - Duty cycle of clk_a and of clk_b at its pin, each phase at least
      - 6.600 ns
      - 5.517 ns
    * - Static IR drop, with each SRAM at
