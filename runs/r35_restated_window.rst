@@ -147,7 +147,9 @@ CI
 A clean clone of commit ac688a1, with this record's documents, ran ``.ci/run`` with an empty
 HOME and nothing beside it: 15 of 15 steps passed in 1,168 s (19.5 minutes). The function
 steps of the block and the derivative now run coverage and the whole mutant draw, 301 s and
-276 s, where r34's stopped at the failing reset_core run. The commit after it changes only
+276 s, where r34's stopped at the failing reset_core run. A second clean clone, of commit
+d8ed601, which adds the speed grade's figures for reg_ack after a core reset and for clk_b's
+duty cycle to the documents, passed 15 of 15 in 1,038 s. The commit after it changes only
 this paragraph.
 
 Not done or not checked
