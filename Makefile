@@ -33,6 +33,7 @@ FLOW_DIR := build/flow4
 HANDOFF_DIR := build/handoff4
 SWITCH_DIR := build/switch4
 RESET_DIR := build/reset4
+TRACKER_DIR := build/tracker4
 DESIGN_SETTINGS := flow/settings_csr4.tcl
 RTL_DEFINES := CSR_FOUR_CHANNELS
 else ifeq ($(DESIGN),ratnagiri_csr4_2k)
@@ -47,6 +48,7 @@ FLOW_DIR := build/flow4_2k
 HANDOFF_DIR := build/handoff4_2k
 SWITCH_DIR := build/switch4_2k
 RESET_DIR := build/reset4_2k
+TRACKER_DIR := build/tracker4_2k
 DESIGN_SETTINGS := flow/settings_csr4.tcl flow/settings_csr4_2k.tcl
 RTL_DEFINES := CSR_DECHIRP_2K
 SIM_DEFINES := CSR_FOUR_CHANNELS
@@ -67,6 +69,7 @@ FLOW_DIR := build/r2/flow
 HANDOFF_DIR := build/handoff_r2
 SWITCH_DIR := build/switch_r2
 RESET_DIR := build/reset_r2
+TRACKER_DIR := build/tracker_r2
 ECO_REVISION := revision2
 ECO_SOURCE_DIR := build/r2/src
 ECO_BASE_DIR := build/flow
@@ -92,6 +95,7 @@ PIN_ORDER_REFERENCE := doc/pin_order.rst
 HANDOFF_DIR := build/handoff_s90
 SWITCH_DIR := build/switch_s90
 RESET_DIR := build/reset_s90
+TRACKER_DIR := build/tracker_s90
 DESIGN_SETTINGS := flow/settings_s90.tcl
 FLOW_GRADE := s90
 SDC_GRADE := constraints/grade_s90.sdc
@@ -118,6 +122,7 @@ include flow/spares.mk
 include sim/switch/switch.mk
 include sim/reset/reset.mk
 include sim/burst/burst.mk
+include sim/tracker/tracker.mk
 include sim/scan/scan.mk
 include flow/handoff.mk
 include flow/paths.mk

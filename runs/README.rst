@@ -43,6 +43,7 @@ r32   res_clk rise/fall, release layouts     four      .                  .     
 r33   whole sign-off (2 KB derivative)       4         +1.125 / +3.348    0 / 0       +0.108  0         0      483,812 um2 of cells            ``r33_csr4_2k_first_pass.rst``
 r34   crossing mend, five layouts, sign-off  all five  +0.439 / +2.662    0 / 0       +0.120  0         0      418,516 um2 of cells (block)    ``r34_register_crossing.rst``
 r35   sign-off, bench's restated window      all five  +0.439 / +2.662    0 / 0       +0.120  0         0      418,516 um2 of cells (block)    ``r35_restated_window.rst``
+r36   tracker timing simulation, RTL         3 and 4   .                  .           .       .         .      .                               ``r36_tracker_timing.rst``
 ====  =====================================  ========  =================  ==========  ======  ========  =====  ==============================  ==============================
 
 A dot means the run did not reach the stage that gives that figure.

@@ -23,6 +23,10 @@ steps=(
     "early DESIGN=ratnagiri_csr4_2k"
     "burst-sim DESIGN=ratnagiri_csr4_2k"
     "burst-sim-test DESIGN=ratnagiri_csr4_2k"
+    "tracker-sim"
+    "tracker-sim-test"
+    "tracker-sim DESIGN=ratnagiri_csr4"
+    "tracker-sim DESIGN=ratnagiri_csr4_2k"
 )
 
 passed=0
