@@ -43,7 +43,10 @@ core cycles; CI does not run it. Revision 2 was not run.
     TRACKER FAIL: 3 errors
 
 CI runs the simulation on the block, the derivative and the 2 KB derivative, and the fault
-run on the block.
+run on the block. CI from a clean clone of commit 27ddb27 with an empty HOME: 19 of 19 steps
+passed in 1,875 s, of which the four new steps took about one second each and the block's and
+the derivative's function checks 439 s and 489 s. The four runs printed the figures of the
+table above, and the fault run the lines above.
 
 Not covered
 -----------
